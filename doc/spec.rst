@@ -1,0 +1,526 @@
+.. ======================================================================
+.. spec.rst
+.. Bentonite-SSM engine specification
+.. ======================================================================
+
+==================================
+Bentonite-SSM Engine Specification
+==================================
+
+1. Design
+=========
+
+The Bentonite-SSM engine computes one head of a selective state-space
+layer at a time, in chunks of 64 tokens, with head dimension P = 64 and
+state size N = 16. One engine serves one HBM3E channel of the
+accelerator. It reads its operands from memory through a 512-bit AXI4
+manager port, takes commands and configuration packets on a 64-bit
+AXI4-Stream input, writes BF16 outputs and FP32 final states back through
+the manager port, and reports one completion record per command on a
+32-bit AXI4-Stream output.
+
+The work of one chunk is split into two lane passes and a scan. Pass one
+computes the chunk's local end state from B and x. The scan combines the
+chunk decays and local states of a group of up to eight chunks, carrying
+state between groups. Pass two applies the decayed, causally masked
+scores C·Bᵀ to x and adds C times the state that enters the chunk.
+
+The lanes are 128 BF16 multiply-accumulate units in eight identical
+hardened tiles (``ssm_tile``) of 4 rows by 4 columns. The top level
+(``ssm_engine``) holds the eleven SRAM macros, the AXI manager, the
+loader, the feeders, the scan unit, the command decoder and sequencer,
+the output writer and the completion unit.
+
+1.1 Products per chunk
+----------------------
+
+The table below gives the multiply-accumulate work of one chunk.
+
+=============================== ====================
+Work                            Products per chunk
+=============================== ====================
+Pass one, local end state       65,536
+Pass two, scores C·Bᵀ           65,536
+Pass two, scores · x            262,144
+Pass two, C · entering state    65,536
+Total                           458,752
+=============================== ====================
+
+At 128 lanes the compute bound is 3,584 cycles a chunk. Pass one takes
+512 cycles and pass two 3,072. The throughput target is at most 14,600
+for the product of cycles per chunk and tile columns, which is 3,650
+cycles a chunk at four columns, so the schedule may lose at most 66
+cycles a chunk to pipeline fill, pass changes and stalls.
+
+1.2 Column count
+----------------
+
+The RTL carries the number of lane columns per tile as the parameter
+``COLUMNS`` of ``ssm_pkg``. The word layouts and lane mapping in this
+document are derived for four columns, because a 256-bit x word and a
+state-pair read each give exactly 16 values of p. Any other count needs
+new layouts and a new review of this document before the RTL changes.
+
+2. Number Formats and Arithmetic
+================================
+
+The reference model in ``model/`` defines every rounding bit for bit, and
+the RTL matches it. This section states the rules that the model
+implements.
+
+2.1 Formats
+-----------
+
+BF16 has 1 sign bit, 8 exponent bits and 7 fraction bits. FP32 is IEEE
+754 binary32. Both are used with these rules:
+
+* Subnormal inputs are read as zero of the same sign (flush on input).
+* Results below the smallest normal magnitude are returned as zero of the
+  result's sign (flush on output).
+* Every rounding is round-to-nearest-even (RNE). Results that round
+  beyond the largest finite value become infinity of the result's sign.
+* Every NaN result is the canonical NaN, FP32 ``0x7FC00000`` or BF16
+  ``0x7FC0``. A NaN input gives a NaN result.
+* An exact sum of zero is +0, except that (-0) + (-0) is -0.
+* Infinity minus infinity and zero times infinity give NaN.
+
+2.2 Primitive operations
+------------------------
+
+The model and RTL share five primitives.
+
+================== =========================================================
+Primitive          Definition
+================== =========================================================
+``fp32_add(a,b)``  a + b, rounded once to FP32
+``fp32_mul(a,b)``  a × b, rounded once to FP32
+``mul_bf16(a,b)``  exact a × b of two FP32 values (BF16 values widened
+                   exactly), rounded once to BF16
+``bf16(a)``        FP32 a rounded to BF16
+``E(v)``           the decay exponential of FP32 v (section 2.4)
+================== =========================================================
+
+2.3 Lane accumulation
+---------------------
+
+A lane multiplies two BF16 operands exactly and adds the product into a
+48-bit two's complement accumulator whose least significant bit has the
+weight 2^w. The window exponent w is a signed 10-bit value from the
+configuration (section 4 of the interface specification), one for each
+kind of sum.
+
+For normal operands with biased exponents ea, eb and significands
+ma, mb (hidden bit included, 8 bits each), the product magnitude is
+M × 2^(ea + eb - 268), with M = ma × mb, 15 or 16 bits. The shift into
+the window is sh = ea + eb - 268 - w.
+
+* For sh ≥ 0 the aligned magnitude is M × 2^sh. If its most significant
+  bit lies above bit 46, the product overflows.
+* For sh < 0 the aligned magnitude is M shifted right by -sh, and the
+  bits shifted out are dropped (truncation of the magnitude toward zero).
+* A zero or flushed operand gives a zero product.
+* The aligned magnitude is negated when the operand signs differ, and the
+  result is added to the accumulator modulo 2^48.
+
+Overflow is sticky for the sum. It is set by a product that overflows,
+by a NaN or infinite operand, and by a signed overflow of the 48-bit
+addition. The first product of a sum replaces the accumulator and starts
+a new sticky flag.
+
+Each finished sum gets one conversion to FP32 with RNE. A sum with its
+overflow flag set converts to the canonical NaN. A zero sum converts to
++0. Otherwise the value acc × 2^w is rounded to 24 significant bits,
+flushed below the normal range and turned to infinity above it.
+
+2.4 Decay exponential
+---------------------
+
+E(v) approximates exp(v) for v ≤ 0 by a base-2 exponential with a
+64-segment table and a quadratic.
+
+1. If v is NaN the result is NaN. If v is +0, -0 or positive the result
+   is 1.0. If v is -infinity the result is +0.
+2. z = fp32_mul(v, LOG2E), with LOG2E = ``0x3FB8AA3B``. If z < -126 the
+   result is +0.
+3. W = floor(-z × 2^24), an integer, k = W >> 24 and F = W mod 2^24.
+4. i = F >> 18 (six bits) and d = F mod 2^18.
+5. Q = C0[i] - ((C1[i] × d) >> 18) + ((C2[i] × ((d × d) >> 18)) >> 18),
+   computed in integers, approximates 2^24 × 2^-(F / 2^24).
+6. If Q ≥ 2^24 the result is 2^-k. Otherwise the result has the
+   significand Q / 2^23 and the exponent -k - 1, flushed to +0 below the
+   normal range.
+
+The coefficient tables C0, C1 and C2 are generated by the model
+(``model/exp_table.py``). The same generator writes the RTL's table, so
+both always agree.
+
+2.5 Quantities of a chunk
+-------------------------
+
+For a chunk with local tokens t, s in 0 to 63 and inputs x[t][p], B[t][n],
+C[t][n] (BF16) and log decays a[t] (FP32), the engine computes the
+following values.
+
+================ ===========================================================
+Quantity         Definition
+================ ===========================================================
+S[t]             running sum: S[-1] = +0, S[t] = fp32_add(S[t-1], a[t])
+e[t]             end-decay factor E(fp32_add(S[63], -S[t]))
+A                chunk decay E(S[63])
+Bd[t][n]         mul_bf16(B[t][n], e[t])
+s_loc[n][p]      FP32 of the window sum over t of x[t][p] · Bd[t][n],
+                 window w_state
+score[t][s]      FP32 of the window sum over n of C[t][n] · B[s][n],
+                 window w_score
+G[t][s]          mul_bf16(score[t][s], E(fp32_add(S[t], -S[s]))) for
+                 s ≤ t, +0 for s > t
+Cd[t][n]         mul_bf16(C[t][n], E(S[t]))
+y32[t][p]        FP32 of the window sum over s of G[t][s] · x[s][p] plus
+                 the sum over n of Cd[t][n] · bf16(h[n][p]), window w_out,
+                 one accumulator for both
+y[t][p]          bf16(y32[t][p])
+================ ===========================================================
+
+Here h is the FP32 state entering the chunk. The order of terms inside a
+sum does not change the result, because the fixed-point addition is
+exact modulo 2^48. Masked scores still pass through the lanes, so every
+chunk takes the same number of cycles.
+
+2.6 Scan
+--------
+
+The scan combines elements (A, s), where A is a chunk decay and s a
+1,024-value FP32 state, by
+
+    (A1, s1) ∘ (A2, s2) = (fp32_mul(A1, A2), fp32_add(fp32_mul(A2, s1), s2))
+
+applied to each of the 1,024 values, with the multiply and the add each
+rounded. Writing i→j for slot j := slot i ∘ slot j, a group of L chunks
+(slots 0 to L-1) runs these passes in this fixed order, skipping every
+pass whose source or target slot is L or above:
+
+    fold, 0→1, 2→3, 1→2, 1→3, 4→5, 3→4, 6→7, 5→7, 3→5, 3→7, 5→6
+
+The fold is slot 0 := (1.0, h_in) ∘ slot 0, where h_in is the carry. The
+carry of the first group is the command's initial state, or +0 in every
+value if the command names none. The carry of a later group is slot 7 of
+the group before it. After the scan, slot k holds the state that enters
+chunk k + 1 of the group, and slot L - 1 holds the state that leaves the
+group. Pass two of chunk 0 reads the carry, and pass two of chunk k ≥ 1
+reads slot k - 1. The command's final state is slot L - 1 of its last
+group.
+
+The fixed order was chosen because a scan ordered by the time at which
+each result is needed overwrites operands that later passes still read
+(design review, finding R1).
+
+3. Schedule
+===========
+
+3.1 Lane passes
+---------------
+
+A command of N chunks is split into groups of eight chunks, and the last
+group holds the remaining L = N - 8·(groups before it) chunks. The lane
+passes of a group run in this order:
+
+* L = 8: pass one of chunks 0 to 6, pass two of chunk 0, pass one of
+  chunk 7, pass two of chunks 1 to 7.
+* L < 8: pass one of chunks 0 to L - 1, then pass two of chunks 0 to
+  L - 1.
+
+Pass two of chunk 0 runs before pass one of chunk 7 because pass one of
+chunk 7 overwrites slot 7, which holds the carry. Commands follow one
+another without a gap in the lanes.
+
+3.2 Pass one
+------------
+
+Pass one has eight rounds of 64 cycles, one token t a cycle. A round is
+given by a half h (0 or 1) and a p group g (0 to 3), in the order
+h = 0, g = 0..3, then h = 1, g = 0..3. In a round, tile k computes
+n = 8h + k, and its lane j accumulates x[t][16g + j] · Bd[t][n]. Each
+round gives every tile 16 local state values, s_loc[n][16g..16g+15].
+
+3.3 Pass two
+------------
+
+The chunk is split into two blocks of 32 tokens. In block b, tile k
+holds the tokens t = 32b + 4k + r, for rows r = 0 to 3.
+
+* Phase A, 256 cycles: 16 column groups q = 0..15 of 16 cycles, one n a
+  cycle. Lane (r, c) = lane 4r + c accumulates C[t_r][n] · B[4q + c][n],
+  giving score[t_r][4q + c]. The tile decays, masks and rounds the scores
+  into its operand store.
+* Phases B and C, 1,280 cycles: for each row r = 0..3 and p group
+  g = 0..3, 64 cycles of phase B (one s a cycle, lane j accumulates
+  G[t_r][s] · x[s][16g + j]) followed by 16 cycles of phase C (one n a
+  cycle, lane j accumulates Cd[t_r][n] · bf16(h[n][16g + j])). Each such
+  group of 80 cycles gives every tile 16 outputs y[t_r][16g..16g+15].
+
+A block takes 1,536 cycles and pass two 3,072.
+
+3.4 Cycle counts
+----------------
+
+The table below gives the lane cycles of one chunk by phase.
+
+====================== ==========
+Phase                  Cycles
+====================== ==========
+Pass one               512
+Pass two, phase A      2 × 256
+Pass two, phases B, C  2 × 1,280
+Chunk                  3,584
+====================== ==========
+
+The sequencer inserts no idle cycle between passes, blocks or phases in
+steady state. The lanes wait only when an operand set is not loaded, a
+state slot is not ready, or the output writer has no space (section 6.3).
+
+4. Lane and Tile
+================
+
+4.1 Lane
+--------
+
+A lane has an operand register pair (a, b), an exact 8 × 8 significand
+multiplier with an exponent adder, an alignment shifter into the 48-bit
+window, the accumulator with its clear/hold select and sticky overflow,
+and a 49-bit result hold register (48-bit sum and overflow flag) outside
+the accumulate loop. The add into the accumulator, with its clear/hold
+select, is one cycle, because a lane takes a product every cycle. It is
+never split by pipelining, retiming or a timing exception.
+
+4.2 Tile
+--------
+
+A tile holds 16 lanes, the operand store, the decay-and-mask unit, the
+result converter and its control. The operand store holds the scores G
+of the tile's four rows (4 × 64 BF16), the C values of the next block
+(4 × 16 BF16), the decayed values Cd of the current block (4 × 16 BF16),
+and S[t] with the token index t of each row for the next and the current
+block.
+
+The decay-and-mask unit runs the P1 multiply Bd = mul_bf16(B, e) on the
+operand path, and, off that path, the score decay and mask and the Cd
+values. The result converter turns one held sum a cycle into FP32. It is
+fully busy in phase A and never stalls. Scores stay in the tile. Local
+states and outputs leave it on the result port, in lane order.
+
+4.3 Tile feed protocol
+----------------------
+
+The top drives each tile with a feed bus, registered at the tile's
+input. One product cycle (``feed_valid`` = 1) gives every lane of the
+tile one product. The table below gives the meaning of the fields for
+each operation code.
+
+========= ============== ===================== ============================ ====================
+Op        ``feed_op``    ``feed_data``         Other operand                ``feed_index``
+========= ============== ===================== ============================ ====================
+P1        0              x[t][16g..16g+15]     mul_bf16(``feed_bval``,      unused
+                                               ``feed_scale``)
+PA        1              bits 63:0, B[4q+c][n] C[t_r][n] from the store     [7:4] q, [3:0] n
+                         for c = 0..3
+PB        2              x[s][16g..16g+15]     G[t_r][s] from the store     [5:0] s
+PC        3              bf16(h[n][16g..16g+15]) Cd[t_r][n] from the store  [3:0] n
+========= ============== ===================== ============================ ====================
+
+Lane j takes the 16 bits ``feed_data[16j+15:16j]``, except in PA, where
+lane 4r + c takes ``feed_data[16c+15:16c]``. ``feed_row`` gives r in PB
+and PC. ``feed_first`` marks the first product of a sum and
+``feed_last`` its last. ``feed_window`` carries the window exponent of the
+sum with every product, and the tile carries it with the operands and
+the held sum to the converter, so a new configuration never changes a
+sum already under way (finding 4 of the second review).
+
+In PA, ``feed_scale`` carries S[4q + c] on the cycles with n = c, for
+c = 0..3. The first PA product with q = 0 and n = 0 starts a block: the
+store's next-block C values and S[t] become current at that cycle.
+
+The load lane writes the next block's values into one tile at a time,
+selected by that tile's own ``feed_load_valid``. The table below gives
+its kinds.
+
+================ ================== ============================================
+``feed_load_kind`` ``feed_load_index`` ``feed_load_data``
+================ ================== ============================================
+0 (C word)       [3:2] r, [1:0] w   C[t_r][4w..4w+3], value m at bits 16m+15:16m
+1 (row)          [1:0] r            [31:0] S[t_r], [37:32] t_r
+================ ================== ============================================
+
+The result port gives one FP32 value a cycle with ``result_valid``, in
+lane order j = 0..15 for each finished P1, PB/PC sum group.
+``result_ovf`` is 1 with a result whose sum overflowed. A score that
+overflowed is NaN, so it makes every output sum that it enters overflow
+too, while a masked score is replaced by +0.
+
+4.4 Operand bound
+-----------------
+
+A buffer read issued at edge 0 reaches every lane's operand register by
+edge 6. The table below lists the registers on the way. Every operand
+path has exactly this depth, so x and B stay aligned.
+
+====== =============================================
+Edge   Register
+====== =============================================
+0      SRAM address and enable captured
+1      feeder capture of the SRAM read data
+2      trunk register at the tile cluster
+3      tile input register
+4, 5   P1 decay multiply and BF16 rounding; other ops
+       read the store and are delayed to match
+6      lane operand register
+====== =============================================
+
+RTL assertions in the feeders and in the tile check the depth and data
+of every operand path in every bench run.
+
+5. Memories
+===========
+
+All eleven macros are single-ported and sit in the top. No macro is asked
+for more than one access a cycle.
+
+5.1 Macros
+----------
+
+The table below lists the macros and their contents.
+
+===================== ================== ===========================================
+Instances             Macro              Contents
+===================== ================== ===========================================
+``state0``..``state3`` fakeram7_256x256  Eight state slots of 1,024 FP32
+``xbuf0``, ``xbuf1``  fakeram7_256x256   x of one operand set
+``bbuf0``, ``bbuf1``  fakeram_256x64     B of one operand set
+``cbuf0``, ``cbuf1``  fakeram_256x64     C of one set (pass two), B (pass one)
+``decay``             fakeram7_128x64    log decays and derived values of both sets
+===================== ================== ===========================================
+
+5.2 Word layouts
+----------------
+
+The table below gives each buffer's word address and contents. Value m
+of a word sits at bits 16m+15:16m for BF16 and 32m+31:32m for FP32.
+
+============================ ======================= ===============================
+Buffer, use                  Address                 Values
+============================ ======================= ===============================
+state pair, slot σ           (σ mod 4)·64 + 4n + g   p = 16g + m in the low macro,
+                                                     16g + 8 + m in the high macro
+xbuf                         4s + g                  x[s][16g + m], m = 0..15
+bbuf, pass one               64h + t                 B[t][8h + m], m = 0..3
+cbuf, pass one               64h + t                 B[t][8h + 4 + m], m = 0..3
+bbuf, pass two               16n + q                 B[4q + m][n], m = 0..3
+cbuf, pass two               4t + w                  C[t][4w + m], m = 0..3
+decay, set σ, raw            64σ + i, i = 0..31      a[2i + m], m = 0..1
+decay, set σ, derived        64σ + 32 + i            e[2i + m] (pass one) or
+                                                     S[2i + m] (pass two)
+============================ ======================= ===============================
+
+State macros 0 and 1 form the pair of slots 0 to 3, and macros 2 and 3
+the pair of slots 4 to 7. A read of both macros of a pair gives 16
+values of p for one n.
+
+5.3 Operand sets
+----------------
+
+The x, B and C buffers form two operand sets, set 0 (``xbuf0``,
+``bbuf0``, ``cbuf0``) and set 1, and the decay macro holds one region for
+each set. Lane passes use the sets alternately, so the loader fills one
+set while the lanes read the other. A pass reads the decay macro on even
+cycles at most, which leaves the odd cycles to the loader.
+
+The SRAM Liberty views are typical only, so every timing figure on an
+SRAM path is an estimate and carries a 10% derate. fakeram7_128x64 ships
+without a simulation model, so the project writes its own, and the
+project's models of all three macros write whole words (the kit's models
+OR new data into the old word).
+
+6. Data Movement
+================
+
+6.1 Loader
+----------
+
+The loader turns each lane pass into reads of its chunk's tensors and
+writes them into the free operand set. It issues the log decays first,
+then C, B and x, in the ratio of their buffer write rates, with a skid
+buffer for each stream. It computes the running sums S[t] in token order
+with one FP32 adder, stores them for a pass-two set, and for a pass-one
+set computes the end-decay factors e[t] and the chunk decay A. It
+forwards block 0's C words and row values of a pass-two set to the tiles
+as they arrive, so phase A can start at the first cycle of the pass
+(finding R8). It raises the set's ready flag once every word is written.
+
+The loader also reads a command's initial state into slot 7, once the
+previous command has finished every read of slot 7 (finding 3 of the
+second review).
+
+6.2 Feeders and scan unit
+-------------------------
+
+The feeders read the current set and the state slots on the schedule of
+section 3, round states to BF16 for phase C, and drive the feed buses
+through one trunk register at each tile cluster. They load block 1's C
+words and row values from ``cbuf`` and the decay macro into the tiles
+during block 0's phases B and C.
+
+The scan unit is one pipelined FP32 lane: a multiply, its rounding, an
+add and its rounding. It reads and writes the state macros in the cycles
+that the feeders and the state writes leave free, and runs each pass of
+section 2.6 as soon as its slots are ready.
+
+6.3 Output writer and back-pressure
+-----------------------------------
+
+The output writer rounds each output group (16 FP32 values of one token
+and p group) to BF16 and writes it as one 32-byte strobed beat. It has a
+buffer of 32 such beats. The sequencer starts a phase B group only when
+the writer has reserved room for the group's outputs from all eight
+tiles, and otherwise pauses the lanes between groups, so write
+back-pressure never loses an output (finding 2 of the second review).
+
+A completion record is sent only after the write response of the
+command's last write (finding 1 of the second review).
+
+7. Clocking, Reset and Test
+===========================
+
+There is one clock, ``clk``, the HBM3E controller's 1.0 GHz user clock,
+timed as ``core_clk`` in mode ``func`` and as ``shift_clk`` at 100 MHz in
+mode ``shift``. The port moves 64 bytes a cycle without a crossing.
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer behind a wrapper. Control state (valid bits, state
+machines, counters, sticky flags, handshake registers) is reset
+synchronously from the synchronized reset. Storage and datapath
+registers are not reset. Every clock-gate enable is forced on while
+reset is asserted. Each handshake output is ANDed after its pin register
+with the synchronizer's output, which falls with ``rst_n``, so no
+transfer completes in the first cycle of reset. The interface
+specification gives what a reset does at each port.
+
+The design has full scan with clock gates that have a test enable.
+Each tile has 6 chains and the top 24, in which the tile chains are in
+series with the top's own flip-flops. In mode ``shift``, ``scan_en`` and
+``test_mode`` are held at 1, and in ``func`` at 0.
+
+8. Floorplan
+============
+
+The tile is square at 58% utilization, with every signal pin on its
+south edge on M5 and the clock pin at its middle. It routes on M1 to M6
+and takes power on M6 straps. Every tile is placed R0.
+
+The top is L-shaped. Each quadrant of its bounding box is two tile edges
+plus a 12 um channel plus a bus band of at least 30 um. The south-west
+quadrant holds the eleven macros, the AXI logic on the west edge, the
+feeders, scan unit, sequencer and writer. The north-west and south-east
+quadrants each hold a 2 × 2 cluster of tiles with 12 um channels. The
+north-east quadrant is left to the shared scratchpad controller, with no
+cells, wires, power or pins of the engine in it or on its two edges. The
+top routes signals on M1 to M7 and power on M8 and M9. The static IR
+drop budget of 2% a rail is split 1.5% to the top and 0.5% to the tile.

@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------
+# ssm_tile.limits.toml
+# Specification limits of the hardened tile
+# ----------------------------------------------------------------------
+
+kind = "block"
+kit = "asap7"
+cells = 52000                       # twice the estimated 26,000 cells of a tile
+
+[limits]
+ir_drop_pct = 0.5                   # the tile's share of the 2% per rail; the top holds 1.5%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "shift_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
