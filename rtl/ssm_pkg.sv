@@ -93,6 +93,17 @@ package ssm_pkg;
     logic [31:0] chunk_decay;
   } pass_t;
 
+  // One finished sum group, from the sequencer to the result collector
+  typedef struct packed {
+    logic        output_group;
+    logic [1:0]  command_id;
+    logic [2:0]  slot;
+    logic        half;
+    logic [1:0]  group;
+    logic [39:0] address;
+    logic        last_of_command;
+  } group_desc_t;
+
   // Completion record bits
   localparam int CPL_DONE        = 0;
   localparam int CPL_MALFORMED   = 1;
