@@ -494,7 +494,10 @@ section 2.6 as soon as its slots are ready.
 
 The output writer rounds each output group (16 FP32 values of one token
 and p group) to BF16 and writes it as one 32-byte strobed beat. It has a
-buffer of 32 such beats. The sequencer starts a phase B group only when
+buffer of 16 such beats, two groups of the eight tiles. A group's outputs
+leave the tiles about 100 cycles after its first product, so with the
+write channel ready the buffer holds at most the previous group and the
+current one, and the lanes never wait for it. The sequencer starts a phase B group only when
 the writer has reserved room for the group's outputs from all eight
 tiles, and otherwise pauses the lanes between groups, so write
 back-pressure never loses an output (finding 2 of the second review).
@@ -527,16 +530,81 @@ series with the top's own flip-flops. In mode ``shift``, ``scan_en`` and
 8. Floorplan
 ============
 
+8.1 Tile
+--------
+
 The tile is square at 58% utilization, with every signal pin on its
 south edge on M5 and the clock pin at its middle. It routes on M1 to M6
-and takes power on M6 straps. Every tile is placed R0.
+and takes power on M6 straps. Every tile is placed R0, so one hardened
+block serves all eight sites. The first synthesis gave 6,975 um2 of
+cells, so the core is 109.89 um and the tile, with four rows of margin on
+each side, is 112.05 um a side.
 
-The top is L-shaped. Each quadrant of its bounding box is two tile edges
-plus a 12 um channel plus a bus band of at least 30 um. The south-west
-quadrant holds the eleven macros, the AXI logic on the west edge, the
-feeders, scan unit, sequencer and writer. The north-west and south-east
-quadrants each hold a 2 × 2 cluster of tiles with 12 um channels. The
-north-east quadrant is left to the shared scratchpad controller, with no
-cells, wires, power or pins of the engine in it or on its two edges. The
-top routes signals on M1 to M7 and power on M8 and M9. The static IR
-drop budget of 2% a rail is split 1.5% to the top and 0.5% to the tile.
+8.2 Top outline
+---------------
+
+The top is L-shaped. The table below derives the edge of one quadrant of
+its bounding box from the tile.
+
+=================================== ===========
+Term                                Size (um)
+=================================== ===========
+Core margin (eight rows)            2.16
+Bus band under a cluster, minimum   30.00
+Two tile edges                      224.10
+Channel between tiles, minimum      12.00
+Sum                                 268.26
+Quadrant, rounded up to 2.16 um     270.00
+=================================== ===========
+
+The bounding box is therefore 540 by 540 um, of which the engine owns the
+three quadrants of the L (0.2187 mm2). The die is kept rectangular and
+the north-east quadrant is blocked in full, because rows, tap insertion,
+the power grid generator and the pin placer all work on a rectangular
+core. That quadrant is left to the shared scratchpad controller, with no
+rows, cells, wires, power or pins of the engine in it or on its two outer
+edges.
+
+8.3 Quadrants
+-------------
+
+The north-west quadrant holds tiles 0 to 3 and the south-east quadrant
+tiles 4 to 7, each as a 2 × 2 cluster with 12 um channels. Tile k sits in
+row (k mod 4) / 2 from the south and column k mod 2 of its cluster. Each
+cluster's bottom row takes its bus from a band of at least 30 um below
+it, and its top row takes the bus over the bottom row on M7 into the
+channel between the rows. The east-west bus to the south-east cluster
+runs in its band along the die's south edge, never in a 12 um channel,
+and routing plugs at both ends of each row channel enforce it. The trunk
+register of each cluster and the result registers of its tiles are
+fenced in the cluster's band.
+
+The south-west quadrant holds the eleven macros in four columns whose pin
+edges face a logic spine. The table below lists them from west to east.
+
+================= =============================== ====== ============
+Column or spine   Contents, from the south        Orient Pins face
+================= =============================== ====== ============
+AXI band          AXI manager, loader, writer     \-     \-
+State pair 0      ``state0``, ``state1``          MY     east
+Scan spine        scan unit, state store          \-     \-
+State pair 1      ``state2``, ``state3``          R0     west
+x buffers         ``xbuf0``, ``xbuf1``            MY     east
+Feeder spine      feeders, sequencer              \-     \-
+Small buffers     ``bbuf0``, ``cbuf0``, ``decay``,  R0   west
+                  ``cbuf1``, ``bbuf1``
+================= =============================== ====== ============
+
+Each macro's pin edge keeps room for five hold buffers an input. The AXI
+pins stand on the quadrant's west edge in the groups W, AW, B, AR and R
+from the south, so read data is nearest the loader. The stream, scan,
+clock and reset pins stand on its south edge.
+
+8.4 Power
+---------
+
+The top signals route on M1 to M7, and power is carried on M8 and M9 in
+a mesh fed from bumps 40 um apart on each rail, none over the notch, with
+M7 straps down to the tiles' M6 pins. The static IR drop budget of 2% a
+rail is split 1.5% to the top and 0.5% to the tile, because the drops of
+the two levels add.

@@ -27,6 +27,10 @@ package ssm_pkg;
   localparam int MUL_BF16_LATENCY   = 3;
   localparam int EXP_LATENCY        = 6;
 
+  // Output writer buffer, in 32-byte beats, and the beats of one group
+  localparam int OUTPUT_BEATS       = 16;
+  localparam int GROUP_BEATS        = TILES;
+
   // Tile feed operations
   typedef enum logic [1:0] {
     OP_P1 = 2'd0,

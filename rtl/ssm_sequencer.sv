@@ -49,7 +49,7 @@ module ssm_sequencer
   input  logic              load_busy
 );
 
-  localparam int CREDITS       = 32;
+  localparam int CREDITS       = OUTPUT_BEATS;
   localparam int GROUP_OUTPUTS = TILES;
 
   // ----------------------------------------------------------------------
