@@ -48,6 +48,42 @@ module ssm_decay_unit
   localparam int TAG_DELAY    = MUL_BF16_LATENCY + 1;
 
   // ====================================================================
+  // Score alignment
+  // ====================================================================
+
+  // A score leaves the converter two cycles before the factor launched
+  // for it leaves the exponential, so it waits here.
+  localparam int SCORE_DELAY = 2;
+
+  logic [SCORE_DELAY-1:0]       delay_valid;
+  logic [SCORE_DELAY-1:0][3:0]  delay_lane;
+  logic [SCORE_DELAY-1:0][3:0]  delay_group;
+  logic [SCORE_DELAY-1:0][31:0] delay_score;
+  logic                         aligned_valid;
+  logic [3:0]                   aligned_lane;
+  logic [3:0]                   aligned_group;
+  logic [31:0]                  aligned_score;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= {delay_valid[SCORE_DELAY-2:0], score_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_lane  <= {delay_lane[SCORE_DELAY-2:0], score_lane};
+    delay_group <= {delay_group[SCORE_DELAY-2:0], score_group};
+    delay_score <= {delay_score[SCORE_DELAY-2:0], score};
+  end
+
+  assign aligned_valid = delay_valid[SCORE_DELAY-1];
+  assign aligned_lane  = delay_lane[SCORE_DELAY-1];
+  assign aligned_group = delay_group[SCORE_DELAY-1];
+  assign aligned_score = delay_score[SCORE_DELAY-1];
+
+  // ====================================================================
   // Pass-one operand
   // ====================================================================
 
@@ -214,7 +250,7 @@ module ssm_decay_unit
       multiply_a <= {decayed_value, 16'h0000};
       multiply_b <= decayed_factor;
     end else begin
-      multiply_a <= score;
+      multiply_a <= aligned_score;
       multiply_b <= factor;
     end
   end
@@ -234,12 +270,12 @@ module ssm_decay_unit
   logic [1:0] tag_position;
   logic       tag_masked;
 
-  assign tag_score    = score_valid;
+  assign tag_score    = aligned_valid;
   assign tag_decayed  = decayed_valid;
-  assign tag_row      = decayed_valid ? decayed_multiply[5:4] : score_lane[3:2];
-  assign tag_word     = decayed_valid ? {2'b00, decayed_multiply[3:2]} : score_group;
-  assign tag_position = decayed_valid ? decayed_multiply[1:0] : score_lane[1:0];
-  assign tag_masked   = ~decayed_valid & ({score_group, score_lane[1:0]} > row_token[score_lane[3:2]]);
+  assign tag_row      = decayed_valid ? decayed_multiply[5:4] : aligned_lane[3:2];
+  assign tag_word     = decayed_valid ? {2'b00, decayed_multiply[3:2]} : aligned_group;
+  assign tag_position = decayed_valid ? decayed_multiply[1:0] : aligned_lane[1:0];
+  assign tag_masked   = ~decayed_valid & ({aligned_group, aligned_lane[1:0]} > row_token[aligned_lane[3:2]]);
 
   logic [TAG_DELAY-1:0]      pipe_score;
   logic [TAG_DELAY-1:0]      pipe_decayed;
@@ -300,13 +336,13 @@ module ssm_decay_unit
 
   // Every score meets the factor launched for its own lane
   assert property (@(posedge clk) disable iff (!rst_n)
-    !score_valid
-    || ($past(launch_active, FACTOR_DELAY) && ($past(launch_count, FACTOR_DELAY) == score_lane)));
+    !aligned_valid
+    || ($past(launch_active, FACTOR_DELAY) && ($past(launch_count, FACTOR_DELAY) == aligned_lane)));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !group_end || ((!launch_active || (launch_count == 4'd15)) && !decayed_active));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(score_valid && decayed_valid));
+    !(aligned_valid && decayed_valid));
 
 endmodule

@@ -25,7 +25,7 @@ package ssm_pkg;
   localparam int FP32_MUL_LATENCY   = 3;
   localparam int SCALE_BF16_LATENCY = 2;
   localparam int MUL_BF16_LATENCY   = 3;
-  localparam int EXP_LATENCY        = 6;
+  localparam int EXP_LATENCY        = 8;
 
   // Output writer buffer, in 32-byte beats, and the beats of one group
   localparam int OUTPUT_BEATS       = 16;
