@@ -1,0 +1,39 @@
+# ======================================================================
+# report_timing.tcl
+# Slow-corner timing of a placed or routed stage
+# ======================================================================
+
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(LAYOUT_DB)
+
+# Behind a built tree the clocks propagate and ports count from it
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+read_sdc $::env(LEVEL_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYOUT_SPEF)]} {
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Summary
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Accumulate loop of each lane, from its accumulator back to itself
+set lane 0
+while {[llength [get_cells -quiet "g_lane\\\[$lane\\\].u_lane.accumulator*"]]} {
+  set registers [get_cells "g_lane\\\[$lane\\\].u_lane.accumulator*"]
+  set paths [find_timing_paths -path_delay max \
+    -from [get_pins -of_objects $registers -filter "direction == input && name == CLK"] \
+    -to   [get_pins -of_objects $registers -filter "direction == input && name == D"]]
+  puts [format "Accumulate loop of lane %2d: slack %7.1f ps" $lane [get_property [lindex $paths 0] slack]]
+  incr lane
+}

@@ -1,0 +1,169 @@
+# ======================================================================
+# flat_timing.tcl
+# Flat timing of the engine with every tile inside
+# ======================================================================
+
+# One corner a session (FLAT_CORNER = SS or FF). The top's and the tile's
+# netlists come from TOP_NETLIST and TILE_NETLIST, their parasitics from
+# TOP_SPEF and TILE_SPEF. Where a level has a DEF (TOP_DEF, TILE_DEF) but
+# no SPEF, the placed wires are estimated in a session of their own.
+
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set work         [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]
+set corner       [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "SS"}]
+file mkdir $work
+
+set macro_libs {}
+set macro_lefs {}
+foreach sram {fakeram7_256x256 fakeram_256x64 fakeram7_128x64} {
+  lappend macro_libs $platform_dir/lib/NLDM/$sram.lib
+  lappend macro_lefs $platform_dir/lef/$sram.lef
+}
+
+# ----------------------------------------------------------------------
+# Wire estimate of one placed level
+# ----------------------------------------------------------------------
+
+if {[info exists ::env(FLAT_ESTIMATE)]} {
+  lassign $::env(FLAT_ESTIMATE) def spef
+  foreach vt {LVT RVT SLVT} {
+    foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+      read_liberty $library
+    }
+  }
+  foreach library $macro_libs {
+    read_liberty $library
+  }
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef [concat $macro_lefs [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : ""}]] {
+    read_lef $lef
+  }
+  read_def $def
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement -spef_file $spef
+  exit
+}
+
+# ----------------------------------------------------------------------
+# Parasitics of each level
+# ----------------------------------------------------------------------
+
+set estimated 0
+foreach level {TOP TILE} {
+  if {[info exists ::env(${level}_SPEF)]} {
+    set spef($level) $::env(${level}_SPEF)
+  } elseif {[info exists ::env(${level}_DEF)]} {
+    set spef($level) $work/[string tolower $level]_estimated.spef
+    set ::env(FLAT_ESTIMATE) [list $::env(${level}_DEF) $spef($level)]
+    puts "Estimating placed wires of $::env(${level}_DEF)"
+    exec [info nameofexecutable] -no_init -no_splash -exit [info script] \
+      >& $work/[string tolower $level]_estimate.log
+    unset ::env(FLAT_ESTIMATE)
+    set estimated 1
+  } else {
+    puts "Note: no SPEF or DEF for [string tolower $level], its nets have no parasitics"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  lappend libraries {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]]
+}
+foreach library [concat $libraries $macro_libs] {
+  read_liberty $library
+}
+
+# OpenROAD builds its database from the cell views, and keeps the tile
+# instances as hierarchy for read_spef -path. Plain sta needs neither.
+if {[llength [info commands read_lef]]} {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  set link_options -hier
+} else {
+  set link_options {}
+}
+
+# The tile's netlist goes first, so the top's tile instances link to it
+# and not to a timing view.
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design {*}$link_options ssm_engine
+
+set ::env(MODE) func
+read_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/ssm_engine.sdc"}]
+
+# Routed levels carry their clock trees, placed ones are timed ideal
+if {!$estimated && [info exists spef(TOP)] && [info exists spef(TILE)]} {
+  set_propagated_clock [all_clocks]
+}
+
+set tiles {}
+foreach cell [get_cells -quiet {g_tile?*?.u_tile}] {
+  lappend tiles [get_full_name $cell]
+}
+puts "Tile instances: [llength $tiles]"
+
+if {[info exists spef(TOP)]} {
+  read_spef $spef(TOP)
+}
+if {[info exists spef(TILE)]} {
+  foreach tile $tiles {
+    read_spef -path $tile $spef(TILE)
+  }
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set failed 0
+if {[llength $tiles] != 8} {
+  puts "Tiles: [llength $tiles] of 8 found"
+  set failed 1
+}
+
+if {$corner eq "SS"} {
+  report_tns
+  report_wns
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  set setup [worst_slack -max]
+  puts [format "Setup at %s: worst slack %.1f ps" $corner $setup]
+  if {$setup < 0} {
+    set failed 1
+  }
+}
+
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+set hold [worst_slack -min]
+puts [format "Hold at %s: worst slack %.1f ps" $corner $hold]
+if {$hold < 0} {
+  set failed 1
+}
+
+if {$corner eq "SS"} {
+  set loop_design_ready 1
+  set loop_count        [expr {[info exists ::env(LOOP_COUNT)] ? $::env(LOOP_COUNT) : 128}]
+  source [file join [file dirname [info script]] loop_report.tcl]
+  if {$loop_failed} {
+    set failed 1
+  }
+}
+
+puts "Flat timing at $corner: [expr {$failed ? {FAIL} : {PASS}}]"
+if {$failed} {
+  exit 1
+}
