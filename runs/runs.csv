@@ -1,0 +1,6 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+tile-synth-1,2026-12-20,b57b266,ssm_tile,synthesis,-,-,-,-,-,39867,6786.7,first synthesis; 13868 registers; SLVT 0.4%
+top-synth-1,2026-12-20,73b79fc,ssm_engine,synthesis,-,-,-,-,-,103511,34553.5,tiles as black boxes; 25913 registers; 3 times the planned size
+tile-place-1,2026-12-20,b57b266,ssm_tile,placement,-164.8,-5216,11.7,-,-,39867,8067,six-stage exponential misses in stage 5
+tile-place-2,2026-12-20,3cf6887,ssm_tile,placement,-31.0,-211,13.4,-,-,40565,6925.3,eight-stage exponential; loops 42 to 121 ps
+top-gp-1,2026-12-20,73b79fc,ssm_engine,global placement,-210,-,-,0.098,-,103035,-,stand-in tile views without arcs; global route 280 overflowed edges
