@@ -69,7 +69,7 @@
       "+test=commands",
       "+test=packets",
       "+test=axi_errors",
-      "+test=backpressure +stall=25 +seed=5 +wstall_at=96 +wstall_length=400",
+      "+test=backpressure +stall=25 +jitter=64 +seed=5 +wstall_at=96 +wstall_length=400",
       "+test=special",
       "+test=reset",
       "+test=latency +latency=160"
