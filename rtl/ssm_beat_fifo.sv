@@ -1,0 +1,61 @@
+// ======================================================================
+// ssm_beat_fifo.sv
+// Small register FIFO for read beats
+// ======================================================================
+
+module ssm_beat_fifo #(
+  parameter int DEPTH = 2,
+  parameter int WIDTH = 512
+) (
+  input  logic             clk,
+  input  logic             rst_sync_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head_data,
+  output logic             head_valid,
+  output logic             space
+);
+
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  assign head_data  = entry[read_pointer];
+  assign head_valid = count != '0;
+  assign space      = count != COUNT_BITS'(DEPTH);
+
+  push_needs_space : assert property (@(posedge clk) disable iff (!rst_sync_n) push |-> space);
+  pop_needs_data   : assert property (@(posedge clk) disable iff (!rst_sync_n) pop |-> head_valid);
+
+endmodule
