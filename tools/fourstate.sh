@@ -4,14 +4,13 @@
 # Four-state poppy run of the reset bench
 # ======================================================================
 
-# Usage: tools/fourstate.sh [SEED] [SOURCE_ROOT]
-# SOURCE_ROOT holds rtl/ and sim/models/ (default: the checkout), so
-# that a changed copy of the RTL can be run from the build folder.
-
 set -euo pipefail
 
 project=$(cd "$(dirname "$0")/.." && pwd)
 seed=${1:-1}
+
+# A second argument names another folder with rtl/ and sim/models/, such
+# as a changed copy of the RTL under build/.
 root=$(realpath "${2:-$project}")
 work=$project/build/checks/fourstate
 if [ "$root" != "$project" ]; then

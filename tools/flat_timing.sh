@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# ======================================================================
+# flat_timing.sh
+# laypnr sessions of the flat engine timing
+# ======================================================================
+
+# laypnr times the flat engine in under a minute a corner, where openroad
+# had not read the tiles' parasitics after fifteen. Each corner runs in a
+# session of its own.
+# TOP_SPEF_SS, TOP_SPEF_FF, TILE_SPEF_SS and TILE_SPEF_FF name a routed
+# level's parasitics, and TOP_DEF or TILE_DEF a placed one's.
+
+set -uo pipefail
+
+project=$(cd "$(dirname "$0")/.." && pwd)
+work=${FLAT_WORK:-$project/build/checks/flat}
+PNR_EXE=${PNR_EXE:-/usr/local/bin/laypnr}
+
+mkdir -p "$work"
+cd "$project"
+
+status=0
+for corner in SS FF; do
+  top_spef=TOP_SPEF_$corner
+  tile_spef=TILE_SPEF_$corner
+  log=$work/flat_$corner.log
+
+  env FLAT_CORNER=$corner FLAT_WORK="$work" \
+    ${!top_spef:+TOP_SPEF=${!top_spef}} ${!tile_spef:+TILE_SPEF=${!tile_spef}} \
+    timeout 600 "$PNR_EXE" -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
+  result=$?
+
+  grep -h "^Setup at\|^Hold at\|^Worst loop\|^Loops:\|^Loop report\|^Tiles:\|^Flat timing\|ERROR" "$log"
+  if [ "$result" -ne 0 ]; then
+    echo "flat timing at $corner: exit $result, log in $log"
+    status=1
+  fi
+done
+exit $status
