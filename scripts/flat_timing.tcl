@@ -3,11 +3,6 @@
 # Flat timing of the engine with every tile inside
 # ======================================================================
 
-# One corner a session (FLAT_CORNER = SS or FF). The top's and the tile's
-# netlists come from TOP_NETLIST and TILE_NETLIST, their parasitics from
-# TOP_SPEF and TILE_SPEF. Where a level has a DEF (TOP_DEF, TILE_DEF) but
-# no SPEF, the placed wires are estimated in a session of their own.
-
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set work         [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]
 set corner       [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "SS"}]
@@ -38,8 +33,12 @@ if {[info exists ::env(FLAT_ESTIMATE)]} {
   foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  foreach lef [concat $macro_lefs [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : ""}]] {
+  set tile_lef [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "build/flow/ssm_tile/final/ssm_tile.lef"}]
+  foreach lef $macro_lefs {
     read_lef $lef
+  }
+  if {[file exists $tile_lef]} {
+    read_lef $tile_lef
   }
   read_def $def
   source $platform_dir/setRC.tcl
@@ -51,6 +50,8 @@ if {[info exists ::env(FLAT_ESTIMATE)]} {
 # Parasitics of each level
 # ----------------------------------------------------------------------
 
+# A level placed but not yet routed gives its DEF. Its wires are
+# estimated in a session of its own, as one session holds one layout.
 set estimated 0
 foreach level {TOP TILE} {
   if {[info exists ::env(${level}_SPEF)]} {
@@ -95,10 +96,30 @@ if {[llength [info commands read_lef]]} {
   set link_options {}
 }
 
+# read_spef -path finds no instance whose name holds brackets, so the
+# tiles are renamed from g_tile[k].u_tile to g_tile_k__u_tile in copies of
+# the top's netlist and SPEF. The loop table gives the original names.
+proc rename_tiles {source target pattern} {
+  set input [open $source]
+  set text  [read $input]
+  close $input
+  regsub -all $pattern $text {g_tile_\1__u_tile} text
+  set output [open $target w]
+  puts -nonewline $output $text
+  close $output
+}
+
+set top_netlist $work/ssm_engine_flat.v
+rename_tiles $::env(TOP_NETLIST) $top_netlist {\\g_tile\[([0-9]+)\]\.u_tile(?= )}
+if {[info exists spef(TOP)]} {
+  rename_tiles $spef(TOP) $work/ssm_engine_flat.spef {g_tile\\?\[([0-9]+)\\?\]\.u_tile(?=[:\s])}
+  set spef(TOP) $work/ssm_engine_flat.spef
+}
+
 # The tile's netlist goes first, so the top's tile instances link to it
 # and not to a timing view.
 read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
+read_verilog $top_netlist
 link_design {*}$link_options ssm_engine
 
 set ::env(MODE) func
@@ -110,7 +131,7 @@ if {!$estimated && [info exists spef(TOP)] && [info exists spef(TILE)]} {
 }
 
 set tiles {}
-foreach cell [get_cells -quiet {g_tile?*?.u_tile}] {
+foreach cell [get_cells -quiet {g_tile_*__u_tile}] {
   lappend tiles [get_full_name $cell]
 }
 puts "Tile instances: [llength $tiles]"
@@ -123,6 +144,7 @@ if {[info exists spef(TILE)]} {
     read_spef -path $tile $spef(TILE)
   }
 }
+report_parasitic_annotation
 
 # ----------------------------------------------------------------------
 # Reports

@@ -3,15 +3,12 @@
 # Setup slack of every lane's accumulate loop
 # ======================================================================
 
-# Run alone, the script loads one level from LAYOUT_DB, LAYOUT_DEF or
-# LAYOUT_NETLIST, with SLOW_LIBS, LEVEL_SDC and LAYOUT_SPEF if given.
-# Sourced after a design is loaded and timed (loop_design_ready set), it
-# only reports. LOOP_COUNT is the number of loops that must be found.
-
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
 
+# Flat timing loads and times the design itself, then sets
+# loop_design_ready and loop_count and sources this file.
 if {![info exists loop_design_ready]} {
   set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
   set level        $::env(LEVEL)
@@ -70,11 +67,12 @@ if {![info exists loop_design_ready]} {
 
 # Escaped brackets in a pattern match nothing in names read from DEF, so
 # the search takes any character there. A netlist reader may keep the
-# escapes in the full name, so the numbers are read past them.
+# escapes in the full name, and flat timing renames the tiles to
+# g_tile_k__u_tile, so the numbers are read past both.
 set loop_registers [dict create]
 foreach cell [get_cells -hierarchical -quiet {*g_lane?*?.u_lane.accumulator?*}] {
   set name [get_full_name $cell]
-  if {![regexp {(?:g_tile\\?\[(\d+)\\?\]\.u_tile/)?g_lane\\?\[(\d+)\\?\]\.u_lane\.accumulator\\?\[} $name -> tile lane]} {
+  if {![regexp {(?:g_tile(?:\\?\[|_)(\d+)(?:\\?\]|__)\.?u_tile/)?g_lane\\?\[(\d+)\\?\]\.u_lane\.accumulator\\?\[} $name -> tile lane]} {
     continue
   }
   set key [list [expr {$tile eq "" ? -1 : $tile}] $lane]
@@ -84,7 +82,7 @@ foreach cell [get_cells -hierarchical -quiet {*g_lane?*?.u_lane.accumulator?*}] 
 set loop_rows   {}
 set loop_failed 0
 set loop_worst  {}
-foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $loop_registers]]] {
+foreach key [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $loop_registers]]] {
   lassign $key tile lane
   set label [expr {$tile < 0 ? "g_lane\[$lane\]" : "g_tile\[$tile\].u_tile/g_lane\[$lane\]"}]
   set cells [dict get $loop_registers $key]

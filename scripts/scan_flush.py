@@ -208,8 +208,7 @@ def expand(module, bits):
 def read_modules(paths):
     modules = {}
     for path in paths:
-        opener = open
-        modules.update(Parser(opener(path).read()).modules())
+        modules.update(Parser(open(path).read()).modules())
     return modules
 
 
