@@ -394,6 +394,28 @@ Edge   Register
 RTL assertions in the feeders and in the tile check the depth and data
 of every operand path in every bench run.
 
+4.5 Tile port budgets
+---------------------
+
+Every tile port is registered on both sides of the tile edge. The feed
+buses come from the trunk register of the cluster, and each result port
+goes to one register at the top. Of the 970 ps that a cycle leaves after
+30 ps of setup uncertainty, each crossing gives 600 ps to the top (clock
+to output and the wire across the cluster) and 370 ps to the tile (pin to
+register). The table below gives the tile's budgets, counted from the
+mean clock arrival.
+
+====== ===================== ======================
+Mode   Inputs, max / min     Outputs, max / min
+====== ===================== ======================
+func   600 / 20 ps           600 / 0 ps
+shift  5,000 / 20 ps         5,000 / 0 ps
+====== ===================== ======================
+
+The 20 ps input minimum credits the fastest clock-to-output of the top's
+register at the fast corner (26 ps). Every port is driven by a
+BUFx2_ASAP7_75t_L and loaded with 4 fF.
+
 5. Memories
 ===========
 
