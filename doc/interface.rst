@@ -131,7 +131,7 @@ a word in every cycle in which ``s_axis_cmd_tvalid`` and
 
 A configuration packet is one word with opcode 1. It sets the window
 exponents of every later command, and never of a command already
-received (finding 4 of the second review). The table below gives its
+received (design review, finding S4). The table below gives its
 fields.
 
 ======== ============ ================================================

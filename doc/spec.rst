@@ -332,16 +332,16 @@ input. One product cycle (``feed_valid`` = 1) gives every lane of the
 tile one product. The table below gives the meaning of the fields for
 each operation code.
 
-========= ============== ===================== ============================ ====================
-Op        ``feed_op``    ``feed_data``         Other operand                ``feed_index``
-========= ============== ===================== ============================ ====================
-P1        0              x[t][16g..16g+15]     mul_bf16(``feed_bval``,      unused
-                                               ``feed_scale``)
-PA        1              bits 63:0, B[4q+c][n] C[t_r][n] from the store     [7:4] q, [3:0] n
+========= ============== ========================= ============================ ====================
+Op        ``feed_op``    ``feed_data``             Other operand                ``feed_index``
+========= ============== ========================= ============================ ====================
+P1        0              x[t][16g..16g+15]         mul_bf16(``feed_bval``,      unused
+                                                   ``feed_scale``)
+PA        1              bits 63:0, B[4q+c][n]     C[t_r][n] from the store     [7:4] q, [3:0] n
                          for c = 0..3
-PB        2              x[s][16g..16g+15]     G[t_r][s] from the store     [5:0] s
-PC        3              bf16(h[n][16g..16g+15]) Cd[t_r][n] from the store  [3:0] n
-========= ============== ===================== ============================ ====================
+PB        2              x[s][16g..16g+15]         G[t_r][s] from the store     [5:0] s
+PC        3              bf16(h[n][16g..16g+15])   Cd[t_r][n] from the store    [3:0] n
+========= ============== ========================= ============================ ====================
 
 Lane j takes the 16 bits ``feed_data[16j+15:16j]``, except in PA, where
 lane 4r + c takes ``feed_data[16c+15:16c]``. ``feed_row`` gives r in PB
@@ -349,7 +349,7 @@ and PC. ``feed_first`` marks the first product of a sum and
 ``feed_last`` its last. ``feed_window`` carries the window exponent of the
 sum with every product, and the tile carries it with the operands and
 the held sum to the converter, so a new configuration never changes a
-sum already under way (finding 4 of the second review).
+sum already under way (design review, finding S4).
 
 In PA, ``feed_scale`` carries S[4q + c] on the cycles with n = c, for
 c = 0..3. The first PA product with q = 0 and n = 0 starts a block: the
@@ -359,12 +359,12 @@ The load lane writes the next block's values into one tile at a time,
 selected by that tile's own ``feed_load_valid``. The table below gives
 its kinds.
 
-================ ================== ============================================
-``feed_load_kind`` ``feed_load_index`` ``feed_load_data``
-================ ================== ============================================
-0 (C word)       [3:2] r, [1:0] w   C[t_r][4w..4w+3], value m at bits 16m+15:16m
-1 (row)          [1:0] r            [31:0] S[t_r], [37:32] t_r
-================ ================== ============================================
+=================== ==================== ============================================
+``feed_load_kind``  ``feed_load_index``  ``feed_load_data``
+=================== ==================== ============================================
+0 (C word)          [3:2] r, [1:0] w     C[t_r][4w..4w+3], value m at bits 16m+15:16m
+1 (row)             [1:0] r              [31:0] S[t_r], [37:32] t_r
+=================== ==================== ============================================
 
 The result port gives one FP32 value a cycle with ``result_valid``, in
 lane order j = 0..15 for each finished P1, PB/PC sum group.
@@ -427,15 +427,15 @@ for more than one access a cycle.
 
 The table below lists the macros and their contents.
 
-===================== ================== ===========================================
-Instances             Macro              Contents
-===================== ================== ===========================================
-``state0``..``state3`` fakeram7_256x256  Eight state slots of 1,024 FP32
-``xbuf0``, ``xbuf1``  fakeram7_256x256   x of one operand set
-``bbuf0``, ``bbuf1``  fakeram_256x64     B of one operand set
-``cbuf0``, ``cbuf1``  fakeram_256x64     C of one set (pass two), B (pass one)
-``decay``             fakeram7_128x64    log decays and derived values of both sets
-===================== ================== ===========================================
+========================= ================== ===========================================
+Instances                 Macro              Contents
+========================= ================== ===========================================
+``state0`` to ``state3``  fakeram7_256x256   Eight state slots of 1,024 FP32
+``xbuf0``, ``xbuf1``      fakeram7_256x256   x of one operand set
+``bbuf0``, ``bbuf1``      fakeram_256x64     B of one operand set
+``cbuf0``, ``cbuf1``      fakeram_256x64     C of one set (pass two), B (pass one)
+``decay``                 fakeram7_128x64    log decays and derived values of both sets
+========================= ================== ===========================================
 
 5.2 Word layouts
 ----------------
@@ -488,14 +488,18 @@ writes them into the free operand set. It issues the log decays first,
 then C, B and x, in the ratio of their buffer write rates, with a skid
 buffer for each stream. It computes the running sums S[t] in token order
 with one FP32 adder, stores them for a pass-two set, and for a pass-one
-set computes the end-decay factors e[t] and the chunk decay A. It
-forwards block 0's C words and row values of a pass-two set to the tiles
-as they arrive, so phase A can start at the first cycle of the pass
-(finding R8). It raises the set's ready flag once every word is written.
+set computes the end-decay factors e[t] and the chunk decay A. For a
+pass-two set that is loaded while a pass one runs, it forwards block 0's
+C words and row values to the tiles as they arrive, so phase A can start
+at the first cycle of the pass (design review, finding R8). It raises
+the set's ready flag once every word is written. A pass-two set loaded
+during a pass two is not forwarded, because the tiles still hold block
+1's values of the running pass (design review, finding D1), so the
+feeders load its block 0 during block 1's phases B and C.
 
 The loader also reads a command's initial state into slot 7, once the
-previous command has finished every read of slot 7 (finding 3 of the
-second review).
+previous command has finished every read of slot 7 (design review,
+finding S3).
 
 6.2 Feeders and scan unit
 -------------------------
@@ -522,10 +526,10 @@ write channel ready the buffer holds at most the previous group and the
 current one, and the lanes never wait for it. The sequencer starts a phase B group only when
 the writer has reserved room for the group's outputs from all eight
 tiles, and otherwise pauses the lanes between groups, so write
-back-pressure never loses an output (finding 2 of the second review).
+back-pressure never loses an output (design review, finding S2).
 
 A completion record is sent only after the write response of the
-command's last write (finding 1 of the second review).
+command's last write (design review, finding S1).
 
 7. Clocking, Reset and Test
 ===========================
@@ -604,18 +608,18 @@ fenced in the cluster's band.
 The south-west quadrant holds the eleven macros in four columns whose pin
 edges face a logic spine. The table below lists them from west to east.
 
-================= =============================== ====== ============
-Column or spine   Contents, from the south        Orient Pins face
-================= =============================== ====== ============
-AXI band          AXI manager, loader, writer     \-     \-
-State pair 0      ``state0``, ``state1``          MY     east
-Scan spine        scan unit, state store          \-     \-
-State pair 1      ``state2``, ``state3``          R0     west
-x buffers         ``xbuf0``, ``xbuf1``            MY     east
-Feeder spine      feeders, sequencer              \-     \-
-Small buffers     ``bbuf0``, ``cbuf0``, ``decay``,  R0   west
+================= ================================== ====== ============
+Column or spine   Contents, from the south           Orient Pins face
+================= ================================== ====== ============
+AXI band          AXI manager, loader, writer        \-     \-
+State pair 0      ``state0``, ``state1``             MY     east
+Scan spine        scan unit, state store             \-     \-
+State pair 1      ``state2``, ``state3``             R0     west
+x buffers         ``xbuf0``, ``xbuf1``               MY     east
+Feeder spine      feeders, sequencer                 \-     \-
+Small buffers     ``bbuf0``, ``cbuf0``, ``decay``,   R0     west
                   ``cbuf1``, ``bbuf1``
-================= =============================== ====== ============
+================= ================================== ====== ============
 
 Each macro's pin edge keeps room for five hold buffers an input. The AXI
 pins stand on the quadrant's west edge in the groups W, AW, B, AR and R
