@@ -415,7 +415,11 @@ module ssm_scan_unit
       if (landing_valid && landing_target && landing_buffer == 1'(b)) begin
         target_buffer[b] <= scan_read_data;
       end else if (sum_valid && sum_buffer == 1'(b)) begin
-        target_buffer[b][32 * sum_element +: 32] <= sum;
+        for (int e = 0; e < 8; e++) begin
+          if (sum_element == 3'(e)) begin
+            target_buffer[b][32 * e +: 32] <= sum;
+          end
+        end
       end
     end
   end
