@@ -30,6 +30,10 @@ SYNTH_CMD = TMPDIR=/tmp PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_EXE) $(TOOLS_DIR)/s
 # on it through OPENROAD_EXE
 PNR_CMD = $(PNR_EXE) -no_init -no_splash -exit
 
+# laypnr's tree builder trades skew for setup unless -max_skew bounds it;
+# CTS_MAX_SKEW comes from the level's configuration
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW)
+
 # ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
