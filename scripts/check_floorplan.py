@@ -188,19 +188,34 @@ def trace_chains(layout):
             if pin == "SI":
                 si_on_net.setdefault(net, []).append(inst)
 
+    # Each chain may start and end at a port buffer, which the last
+    # flip-flop's QN drives beside its functional loads
+    def through_buffer(net, toward):
+        for inst, pin in layout["nets"].get(net, []):
+            master = layout["components"].get(inst, ("", None))[0]
+            if pin != "A" or not master.startswith("BUF"):
+                continue
+            output = net_of_pin.get((inst, "Y"))
+            if toward == "SI" and output in si_on_net:
+                return output
+            if toward == "PIN" and any(i == "PIN" and p.startswith("scan_out") for i, p in layout["nets"].get(output, [])):
+                return output
+        return net
+
     chains = {}
     for name in layout["pins"]:
         match = re.match(r"scan_in\[(\d+)\]$", name)
         if not match:
             continue
         chain = int(match.group(1))
-        net = net_of_pin.get(("PIN", name))
+        net = through_buffer(net_of_pin.get(("PIN", name)), "SI")
         length, seen = 0, set()
         while net in si_on_net and len(si_on_net[net]) == 1 and si_on_net[net][0] not in seen:
             inst = si_on_net[net][0]
             seen.add(inst)
             length += 1
             net = net_of_pin.get((inst, "QN"))
+        net = through_buffer(net, "PIN")
         ends = [pin for inst, pin in layout["nets"].get(net, []) if inst == "PIN" and pin.startswith("scan_out")]
         chains[chain] = (length, ends, seen)
     return chains
