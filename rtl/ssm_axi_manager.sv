@@ -58,6 +58,7 @@ module ssm_axi_manager #(
 
   // Read beats to the loader's stream buffers
   output logic         rd_beat_valid,
+  output logic         rd_beat_take,
   output logic [2:0]   rd_beat_stream,
   output logic [511:0] rd_beat_data,
   output logic         rd_beat_error,
@@ -160,8 +161,9 @@ module ssm_axi_manager #(
   assign rd_beat_stream = beat_stream[r_read_pointer];
   assign rd_beat_data   = beat_data[r_read_pointer];
   assign rd_beat_error  = beat_error[r_read_pointer];
-  assign r_pop          = (beat_count != 2'd0) & rd_stream_space[rd_beat_stream];
-  assign rd_beat_valid  = r_pop;
+  assign rd_beat_valid  = beat_count != 2'd0;
+  assign r_pop          = rd_beat_valid & rd_stream_space[rd_beat_stream];
+  assign rd_beat_take   = r_pop;
   assign burst_done     = r_pop & beat_last[r_read_pointer];
 
   always_ff @(posedge clk) begin

@@ -53,7 +53,8 @@ module ssm_beat_fifo #(
 
   assign head_data  = entry[read_pointer];
   assign head_valid = count != '0;
-  assign space      = count != COUNT_BITS'(DEPTH);
+  // A full buffer takes a beat in the cycle its head leaves
+  assign space      = (count != COUNT_BITS'(DEPTH)) | pop;
 
   push_needs_space : assert property (@(posedge clk) disable iff (!rst_sync_n) push |-> space);
   pop_needs_data   : assert property (@(posedge clk) disable iff (!rst_sync_n) pop |-> head_valid);

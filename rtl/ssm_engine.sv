@@ -110,6 +110,7 @@ module ssm_engine
   logic [33:0]         rd_request_address;
   logic [3:0]          rd_request_length;
   logic                rd_beat_valid;
+  logic                rd_beat_take;
   logic [2:0]          rd_beat_stream;
   logic [511:0]        rd_beat_data;
   logic                rd_beat_error;
@@ -338,6 +339,7 @@ module ssm_engine
     .rd_request_address (rd_request_address),
     .rd_request_length  (rd_request_length),
     .rd_beat_valid      (rd_beat_valid),
+    .rd_beat_take       (rd_beat_take),
     .rd_beat_stream     (rd_beat_stream),
     .rd_beat_data       (rd_beat_data),
     .rd_beat_error      (rd_beat_error),
@@ -405,6 +407,7 @@ module ssm_engine
     .rd_request_address   (rd_request_address),
     .rd_request_length    (rd_request_length),
     .rd_beat_valid        (rd_beat_valid),
+    .rd_beat_take         (rd_beat_take),
     .rd_beat_stream       (rd_beat_stream),
     .rd_beat_data         (rd_beat_data),
     .rd_beat_error        (rd_beat_error),
@@ -816,6 +819,7 @@ module ssm_engine
     .pass_start            (pass_start),
     .group_desc_valid      (group_desc_valid),
     .group_desc            (group_desc),
+    .tile_result_valid     (tile_result_valid[0]),
     .result_valid          (result_valid),
     .result_data           (result_data),
     .result_ovf            (result_ovf),

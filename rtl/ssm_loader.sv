@@ -6,10 +6,9 @@
 module ssm_loader
   import ssm_pkg::*;
 #(
-  parameter int X_DEPTH     = 4,
+  parameter int X_DEPTH     = 1,
   parameter int C_DEPTH     = 2,
-  parameter int DECAY_DEPTH = 2,
-  parameter int INIT_DEPTH  = 1
+  parameter int DECAY_DEPTH = 1
 ) (
   input  logic                clk,
   input  logic                rst_sync_n,
@@ -74,6 +73,7 @@ module ssm_loader
   output logic [33:0]         rd_request_address,
   output logic [3:0]          rd_request_length,
   input  logic                rd_beat_valid,
+  input  logic                rd_beat_take,
   input  logic [2:0]          rd_beat_stream,
   input  logic [511:0]        rd_beat_data,
   input  logic                rd_beat_error,
@@ -119,7 +119,7 @@ module ssm_loader
   logic        next_pass_two;
   logic [2:0]  next_chunk;
 
-  // Init job
+  // Initial state reads
   logic        init_active;
   logic [1:0]  init_id;
   logic [33:0] init_address;
@@ -145,6 +145,7 @@ module ssm_loader
   logic [33:0] y_chunk;
   logic [1:0]  set_state [2];
   logic        load_start;
+  logic        load_granted;
   logic        load_complete;
   logic        offer;
   logic        pass_handshake;
@@ -155,7 +156,11 @@ module ssm_loader
     last_in_group = step == 4'((group_length << 1) - 4'd1);
     if (group_length == 4'd8) begin
       next_pass_two = (step == 4'd7) | (step >= 4'd9);
-      next_chunk    = (step == 4'd7) ? 3'd0 : ((step == 4'd8) ? 3'd7 : ((step >= 4'd9) ? 3'(step - 4'd8) : step[2:0]));
+      case (step)
+        4'd7:    next_chunk = 3'd0;
+        4'd8:    next_chunk = 3'd7;
+        default: next_chunk = (step >= 4'd9) ? 3'(step - 4'd8) : step[2:0];
+      endcase
     end else begin
       next_pass_two = step >= group_length;
       next_chunk    = next_pass_two ? 3'(step - group_length) : step[2:0];
@@ -210,7 +215,13 @@ module ssm_loader
   // ------------------------------------------------------------------
   // Load sequence
   // ------------------------------------------------------------------
-  assign load_start     = (load_state == LOAD_IDLE) & command_active & (set_state[load_set] == SET_FREE);
+  // A load starts its reads before its set is released, and the data wait
+  // in the stream buffers and the memory. Not while an initial state is
+  // due: its beats could queue behind data that waits for a pass which
+  // itself waits for that state.
+  assign load_start     = (load_state == LOAD_IDLE) & command_active
+                        & ((set_state[load_set] == SET_FREE) | ~init_active);
+  assign load_granted   = set_state[load_set] == SET_LOADING;
   assign pass_handshake = pass_valid & pass_ready;
   assign offer          = (load_state == LOAD_OFFER) & (~pass_valid | pass_ready);
 
@@ -233,8 +244,7 @@ module ssm_loader
           load_state <= LOAD_ADDRESS;
         end
         LOAD_ADDRESS: begin
-          load_state          <= LOAD_RUN;
-          set_state[load_set] <= SET_LOADING;
+          load_state <= LOAD_RUN;
         end
         LOAD_RUN: begin
           if (load_complete) begin
@@ -251,6 +261,9 @@ module ssm_loader
         end
       endcase
 
+      if (load_state != LOAD_IDLE && load_state != LOAD_OFFER && set_state[load_set] == SET_FREE) begin
+        set_state[load_set] <= SET_LOADING;
+      end
       if (pass_handshake) begin
         set_state[pass.set] <= SET_BUSY;
       end
@@ -319,7 +332,10 @@ module ssm_loader
   // ------------------------------------------------------------------
   // Each stream's virtual time advances by the buffer write cycles that a
   // burst covers, and the stream with the earliest time goes next, so the
-  // reads follow the ratio of the buffer write rates. The decays go first.
+  // reads follow the ratio of the buffer write rates. The decays win ties,
+  // so they go first. They come as four single beats, 24 cycles apart,
+  // because a decay beat takes 16 to 24 cycles to reach the raw region
+  // and would hold up the read data behind it.
   localparam int TIME_BITS = 10;
 
   logic                 load_running;
@@ -327,13 +343,14 @@ module ssm_loader
   logic [33:0]          b_read_address;
   logic [33:0]          c_read_address;
   logic [33:0]          a_read_address;
-  logic [4:0]           x_bursts;
+  logic [5:0]           x_bursts;
   logic [4:0]           b_bursts;
   logic [4:0]           c_bursts;
-  logic                 a_burst;
+  logic [2:0]           a_bursts;
   logic [TIME_BITS-1:0] x_time;
   logic [TIME_BITS-1:0] b_time;
   logic [TIME_BITS-1:0] c_time;
+  logic [TIME_BITS-1:0] a_time;
   logic [TIME_BITS-1:0] init_time;
 
   logic                 a_ok;
@@ -341,13 +358,18 @@ module ssm_loader
   logic                 b_ok;
   logic                 c_ok;
   logic                 init_ok;
-  logic                 pick_b;
-  logic                 pick_x;
-  logic                 pick_bc;
-  logic                 bc_ok;
-  logic                 xi_ok;
-  logic [TIME_BITS-1:0] bc_time;
-  logic [TIME_BITS-1:0] xi_time;
+  logic                 pick_a;
+  logic                 pick_c;
+  logic                 pick_ab;
+  logic                 pick_init;
+  logic                 ab_ok;
+  logic                 cx_ok;
+  logic                 abcx_ok;
+  logic [TIME_BITS-1:0] ab_time;
+  logic [TIME_BITS-1:0] cx_time;
+  logic [TIME_BITS-1:0] abcx_time;
+  logic [2:0]           ab_stream;
+  logic [2:0]           cx_stream;
   logic [2:0]           request_stream;
   logic                 request_take;
 
@@ -358,34 +380,38 @@ module ssm_loader
 
   always_comb begin
     load_running = load_state == LOAD_RUN;
-    a_ok    = load_running & a_burst;
-    x_ok    = load_running & (x_bursts != 5'd0);
+    a_ok    = load_running & (a_bursts != 3'd0);
+    x_ok    = load_running & (x_bursts != 6'd0);
     b_ok    = load_running & (b_bursts != 5'd0);
     c_ok    = load_running & load_pass_two & (c_bursts != 5'd0);
     init_ok = init_active & (init_bursts != 5'd0) & slot7_free;
 
-    pick_b  = earlier(b_ok, b_time, c_ok, c_time);
-    bc_ok   = b_ok | c_ok;
-    bc_time = pick_b ? b_time : c_time;
-    pick_x  = earlier(x_ok, x_time, init_ok, init_time);
-    xi_ok   = x_ok | init_ok;
-    xi_time = pick_x ? x_time : init_time;
-    pick_bc = earlier(bc_ok, bc_time, xi_ok, xi_time);
+    // earliest virtual time, decays then B, C, x, initial state on ties
+    pick_a    = earlier(a_ok, a_time, b_ok, b_time);
+    ab_ok     = a_ok | b_ok;
+    ab_time   = pick_a ? a_time : b_time;
+    ab_stream = pick_a ? STREAM_DECAY : STREAM_B;
+    pick_c    = earlier(c_ok, c_time, x_ok, x_time);
+    cx_ok     = c_ok | x_ok;
+    cx_time   = pick_c ? c_time : x_time;
+    cx_stream = pick_c ? STREAM_C : STREAM_X;
+    pick_ab   = earlier(ab_ok, ab_time, cx_ok, cx_time);
+    abcx_ok   = ab_ok | cx_ok;
+    abcx_time = pick_ab ? ab_time : cx_time;
+    pick_init = ~earlier(abcx_ok, abcx_time, init_ok, init_time);
 
-    if (a_ok) begin
-      request_stream = STREAM_DECAY;
-    end else if (pick_bc) begin
-      request_stream = pick_b ? STREAM_B : STREAM_C;
+    if (pick_init) begin
+      request_stream = STREAM_INIT;
     end else begin
-      request_stream = pick_x ? STREAM_X : STREAM_INIT;
+      request_stream = pick_ab ? ab_stream : cx_stream;
     end
 
-    rd_request_valid  = a_ok | bc_ok | xi_ok;
+    rd_request_valid  = abcx_ok | init_ok;
     rd_request_stream = request_stream;
     case (request_stream)
       STREAM_X: begin
         rd_request_address = x_read_address;
-        rd_request_length  = 4'd7;
+        rd_request_length  = 4'd3;
       end
       STREAM_B: begin
         rd_request_address = b_read_address;
@@ -397,7 +423,7 @@ module ssm_loader
       end
       STREAM_DECAY: begin
         rd_request_address = a_read_address;
-        rd_request_length  = 4'd3;
+        rd_request_length  = 4'd0;
       end
       default: begin
         rd_request_address = init_address;
@@ -409,28 +435,30 @@ module ssm_loader
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      x_bursts  <= 5'd0;
+      x_bursts  <= 6'd0;
       b_bursts  <= 5'd0;
       c_bursts  <= 5'd0;
-      a_burst   <= 1'b0;
+      a_bursts  <= 3'd0;
       x_time    <= '0;
       b_time    <= '0;
       c_time    <= '0;
+      a_time    <= '0;
       init_time <= '0;
     end else if (load_state == LOAD_ADDRESS) begin
-      x_bursts  <= 5'd16;
+      x_bursts  <= 6'd32;
       b_bursts  <= 5'd16;
       c_bursts  <= 5'd16;
-      a_burst   <= 1'b1;
+      a_bursts  <= 3'd4;
       x_time    <= '0;
       b_time    <= '0;
       c_time    <= '0;
+      a_time    <= '0;
       init_time <= '0;
     end else if (request_take) begin
       case (request_stream)
         STREAM_X: begin
-          x_bursts <= x_bursts - 5'd1;
-          x_time   <= x_time + TIME_BITS'(16);
+          x_bursts <= x_bursts - 6'd1;
+          x_time   <= x_time + TIME_BITS'(8);
         end
         STREAM_B: begin
           b_bursts <= b_bursts - 5'd1;
@@ -441,7 +469,8 @@ module ssm_loader
           c_time   <= c_time + TIME_BITS'(16);
         end
         STREAM_DECAY: begin
-          a_burst <= 1'b0;
+          a_bursts <= a_bursts - 3'd1;
+          a_time   <= a_time + TIME_BITS'(24);
         end
         default: begin
           init_time <= init_time + TIME_BITS'(16);
@@ -458,9 +487,10 @@ module ssm_loader
       a_read_address <= a_base + {16'd0, global_chunk, 2'd0};
     end else if (request_take) begin
       case (request_stream)
-        STREAM_X: x_read_address <= x_read_address + 34'd8;
-        STREAM_B: b_read_address <= b_read_address + 34'd2;
-        STREAM_C: c_read_address <= c_read_address + 34'd2;
+        STREAM_X:     x_read_address <= x_read_address + 34'd4;
+        STREAM_B:     b_read_address <= b_read_address + 34'd2;
+        STREAM_C:     c_read_address <= c_read_address + 34'd2;
+        STREAM_DECAY: a_read_address <= a_read_address + 34'd1;
         default: begin
         end
       endcase
@@ -468,12 +498,13 @@ module ssm_loader
   end
 
   // ------------------------------------------------------------------
-  // Initial state
-  // ------------------------------------------------------------------
-  logic         init_pop;
-  logic         init_space;
-  logic         init_head_valid;
-  logic [511:0] init_head;
+  // Initial-state beats go from the read port straight to the state side
+  logic init_take;
+
+  assign init_valid = rd_beat_valid & (rd_beat_stream == STREAM_INIT);
+  assign init_data  = rd_beat_data;
+  assign init_index = init_beats[5:0];
+  assign init_take  = rd_beat_take & (rd_beat_stream == STREAM_INIT);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -488,7 +519,7 @@ module ssm_loader
       if (request_take && request_stream == STREAM_INIT) begin
         init_bursts <= init_bursts - 5'd1;
       end
-      if (init_pop) begin
+      if (init_take) begin
         init_beats <= init_beats + 7'd1;
         if (init_beats == 7'd63) begin
           init_active <= 1'b0;
@@ -506,22 +537,6 @@ module ssm_loader
     end
   end
 
-  ssm_beat_fifo #(.DEPTH(INIT_DEPTH), .WIDTH(512)) u_init_buffer (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .push       (rd_beat_valid & (rd_beat_stream == STREAM_INIT)),
-    .push_data  (rd_beat_data),
-    .pop        (init_pop),
-    .head_data  (init_head),
-    .head_valid (init_head_valid),
-    .space      (init_space)
-  );
-
-  assign init_valid = init_head_valid;
-  assign init_data  = init_head;
-  assign init_index = init_beats[5:0];
-  assign init_pop   = init_head_valid & init_ready;
-
   // ------------------------------------------------------------------
   // x stream
   // ------------------------------------------------------------------
@@ -534,7 +549,7 @@ module ssm_loader
   ssm_beat_fifo #(.DEPTH(X_DEPTH), .WIDTH(512)) u_x_buffer (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
-    .push       (rd_beat_valid & (rd_beat_stream == STREAM_X)),
+    .push       (rd_beat_take & (rd_beat_stream == STREAM_X)),
     .push_data  (rd_beat_data),
     .pop        (x_write & x_words[0]),
     .head_data  (x_head),
@@ -542,7 +557,7 @@ module ssm_loader
     .space      (x_space)
   );
 
-  assign x_write = x_valid;
+  assign x_write = x_valid & load_granted;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -585,11 +600,11 @@ module ssm_loader
   logic [511:0] b_head;
   logic         temp_busy;
 
-  assign b_push      = rd_beat_valid & (rd_beat_stream == STREAM_B);
+  assign b_push      = rd_beat_take & (rd_beat_stream == STREAM_B);
   assign b_head      = b_entry[b_read_slot];
   assign b_ready_one = ~load_pass_two & b_full[b_read_slot];
   assign b_ready_two = load_pass_two & b_full[0] & b_full[1];
-  assign b_write     = (b_ready_one | b_ready_two) & ~temp_busy;
+  assign b_write     = (b_ready_one | b_ready_two) & ~temp_busy & load_granted;
 
   always_comb begin
     b_slice = b_head[128*b_step[1:0] +: 128];
@@ -663,7 +678,7 @@ module ssm_loader
   ssm_beat_fifo #(.DEPTH(C_DEPTH), .WIDTH(512)) u_c_buffer (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
-    .push       (rd_beat_valid & (rd_beat_stream == STREAM_C)),
+    .push       (rd_beat_take & (rd_beat_stream == STREAM_C)),
     .push_data  (rd_beat_data),
     .pop        (c_write & (c_word == 3'd7)),
     .head_data  (c_head),
@@ -675,7 +690,7 @@ module ssm_loader
   // forward register, so cbuf and the tiles see the same words.
   assign c_data    = c_head[64*c_word +: 64];
   assign c_forward = load_forward & ~c_beats[4];
-  assign c_write   = c_valid & (~c_forward | (fwd_free & ~row_valid));
+  assign c_write   = c_valid & load_granted & (~c_forward | (fwd_free & ~row_valid));
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -745,7 +760,7 @@ module ssm_loader
   ssm_beat_fifo #(.DEPTH(DECAY_DEPTH), .WIDTH(512)) u_decay_buffer (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
-    .push       (rd_beat_valid & (rd_beat_stream == STREAM_DECAY)),
+    .push       (rd_beat_take & (rd_beat_stream == STREAM_DECAY)),
     .push_data  (rd_beat_data),
     .pop        (decay_pop),
     .head_data  (decay_head),
@@ -758,6 +773,7 @@ module ssm_loader
     .rst_sync_n      (rst_sync_n),
     .decay_phase_odd (decay_phase_odd),
     .start           (load_state == LOAD_ADDRESS),
+    .granted         (load_granted),
     .pass_two        (load_pass_two),
     .forward         (load_forward),
     .set             (load_set),
@@ -801,18 +817,18 @@ module ssm_loader
   assign load_complete = load_running & x_words[8] & b_beats[5]
                        & (~load_pass_two | c_beats[5]) & sum_done & ~fwd_valid;
 
-  assign rd_stream_space = {init_space, decay_space, c_space, ~b_full[b_write_slot], x_space};
+  assign rd_stream_space = {init_ready, decay_space, c_space, ~b_full[b_write_slot], x_space};
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       rderr_set_valid <= 1'b0;
     end else begin
-      rderr_set_valid <= rd_beat_valid & rd_beat_error;
+      rderr_set_valid <= rd_beat_take & rd_beat_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_beat_valid) begin
+    if (rd_beat_take) begin
       rderr_set_id <= (rd_beat_stream == STREAM_INIT) ? init_id : command_id;
     end
   end

@@ -92,44 +92,44 @@ module ssm_output_writer
   logic       final_addressed;
   pointer_t   final_mark;
   logic [5:0] final_beat;
-  logic       final_address_issue;
-  logic       output_address_issue;
+  logic       final_address_send;
+  logic       output_address_send;
   logic [39:5] address_entry;
   logic [1:0]  address_entry_id;
 
   assign address_entry        = entry_address[address_pointer[POINTER_BITS-2:0]];
   assign address_entry_id     = entry_id[address_pointer[POINTER_BITS-2:0]];
-  assign final_address_issue  = wr_address_ready & fstate_valid & ~final_addressed
+  assign final_address_send  = wr_address_ready & fstate_valid & ~final_addressed
                               & (final_beat[3:0] == 4'd0);
-  assign output_address_issue = wr_address_ready & ~final_address_issue
+  assign output_address_send = wr_address_ready & ~final_address_send
                               & (address_pointer != write_pointer);
 
   always_comb begin
-    wr_address_valid  = final_address_issue | output_address_issue;
-    wr_address_stream = final_address_issue;
-    wr_address        = final_address_issue ? fstate_address[39:6] : address_entry[39:6];
-    wr_address_length = final_address_issue ? 4'd15 : 4'd0;
+    wr_address_valid  = final_address_send | output_address_send;
+    wr_address_stream = final_address_send;
+    wr_address        = final_address_send ? fstate_address[39:6] : address_entry[39:6];
+    wr_address_length = final_address_send ? 4'd15 : 4'd0;
   end
 
   // ------------------------------------------------------------------
   // Write data
   // ------------------------------------------------------------------
   logic         final_turn;
-  logic         output_data_issue;
-  logic         final_data_issue;
+  logic         output_data_send;
+  logic         final_data_send;
   logic [255:0] data_entry;
   logic         data_upper;
 
   assign final_turn        = final_addressed & (data_pointer == final_mark);
-  assign final_data_issue  = final_turn & fstate_valid & wr_data_ready;
-  assign output_data_issue = ~final_turn & (data_pointer != address_pointer) & wr_data_ready;
+  assign final_data_send  = final_turn & fstate_valid & wr_data_ready;
+  assign output_data_send = ~final_turn & (data_pointer != address_pointer) & wr_data_ready;
   assign fstate_ready      = final_turn & wr_data_ready;
   assign data_entry        = entry_data[data_pointer[POINTER_BITS-2:0]];
   assign data_upper        = entry_address[data_pointer[POINTER_BITS-2:0]][5];
 
   // Outputs fill one half of the beat, selected by address bit 5
   always_comb begin
-    wr_data_valid = final_data_issue | output_data_issue;
+    wr_data_valid = final_data_send | output_data_send;
     wr_data       = final_turn ? fstate_data : {data_entry, data_entry};
     wr_strobe     = final_turn ? {64{1'b1}} : (data_upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
     wr_data_last  = final_turn ? (final_beat[3:0] == 4'd15) : 1'b1;
@@ -147,26 +147,26 @@ module ssm_output_writer
       if (out_take) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (output_address_issue) begin
+      if (output_address_send) begin
         address_pointer <= address_pointer + 1'b1;
       end
-      if (output_data_issue) begin
+      if (output_data_send) begin
         data_pointer <= data_pointer + 1'b1;
       end
-      if (final_address_issue) begin
+      if (final_address_send) begin
         final_addressed <= 1'b1;
-      end else if (final_data_issue && final_beat[3:0] == 4'd15) begin
+      end else if (final_data_send && final_beat[3:0] == 4'd15) begin
         final_addressed <= 1'b0;
       end
-      if (final_data_issue) begin
+      if (final_data_send) begin
         final_beat <= final_beat + 6'd1;
       end
-      out_credit_return <= output_data_issue;
+      out_credit_return <= output_data_send;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (final_address_issue) begin
+    if (final_address_send) begin
       final_mark <= address_pointer;
     end
   end
@@ -186,20 +186,20 @@ module ssm_output_writer
 
   logic [1:0] address_id;
 
-  assign address_id  = final_address_issue ? fstate_command_id : address_entry_id;
+  assign address_id  = final_address_send ? fstate_command_id : address_entry_id;
   assign response_id = run_id[wr_response_stream][run_head[wr_response_stream]];
 
   for (genvar stream = 0; stream < 2; stream++) begin : g_runs
-    logic       issue;
+    logic       launch;
     logic       respond;
     logic [1:0] last;
     logic       extend;
     logic       drain;
 
-    assign issue   = wr_address_valid & (wr_address_stream == 1'(stream));
+    assign launch   = wr_address_valid & (wr_address_stream == 1'(stream));
     assign respond = wr_response_valid & (wr_response_stream == 1'(stream));
     assign last    = run_tail[stream] - 2'd1;
-    assign extend  = issue & (run_used[stream] != 3'd0) & (run_id[stream][last] == address_id);
+    assign extend  = launch & (run_used[stream] != 3'd0) & (run_id[stream][last] == address_id);
     assign drain   = respond & (run_count[stream][run_head[stream]] == COUNT_BITS'(1))
                    & ~(extend & (last == run_head[stream]));
 
@@ -209,19 +209,19 @@ module ssm_output_writer
         run_tail[stream] <= 2'd0;
         run_used[stream] <= 3'd0;
       end else begin
-        if (issue && !extend) begin
+        if (launch && !extend) begin
           run_tail[stream] <= run_tail[stream] + 2'd1;
         end
         if (drain) begin
           run_head[stream] <= run_head[stream] + 2'd1;
         end
-        run_used[stream] <= run_used[stream] + 3'(issue && !extend) - 3'(drain);
+        run_used[stream] <= run_used[stream] + 3'(launch && !extend) - 3'(drain);
       end
     end
 
     always_ff @(posedge clk) begin
       for (int run = 0; run < RUNS; run++) begin
-        if (issue && !extend && run_tail[stream] == 2'(run)) begin
+        if (launch && !extend && run_tail[stream] == 2'(run)) begin
           run_id[stream][run]    <= address_id;
           run_count[stream][run] <= COUNT_BITS'(1);
         end else begin
@@ -247,7 +247,7 @@ module ssm_output_writer
   logic                  final_count;
 
   assign cmd_end_ready = 1'b1;
-  assign final_count   = final_address_issue;
+  assign final_count   = final_address_send;
 
   always_comb begin
     for (int id = 0; id < 4; id++) begin

@@ -12,6 +12,7 @@ module ssm_running_sum
 
   // Chunk start
   input  logic         start,
+  input  logic         granted,
   input  logic         pass_two,
   input  logic         forward,
   input  logic         set,
@@ -44,11 +45,14 @@ module ssm_running_sum
   output logic [31:0]  row_sum
 );
 
-  typedef enum logic [1:0] {
-    PHASE_IDLE  = 2'd0,
-    PHASE_SUM   = 2'd1,
-    PHASE_DECAY = 2'd2,
-    PHASE_DRAIN = 2'd3
+  // Raw words go to the set's raw region before the set is released,
+  // because no pass reads that region. Everything else waits for the set.
+  typedef enum logic [2:0] {
+    PHASE_IDLE  = 3'd0,
+    PHASE_RAW   = 3'd1,
+    PHASE_SUM   = 3'd2,
+    PHASE_DECAY = 3'd3,
+    PHASE_DRAIN = 3'd4
   } phase_t;
 
   // Adder and exponential operation tags
@@ -73,8 +77,8 @@ module ssm_running_sum
   logic [31:0] exp_result;
   logic [1:0]  add_tag [FP32_ADD_LATENCY];
   logic [1:0]  exp_tag [EXP_LATENCY];
-  logic [1:0]  add_issue_tag;
-  logic [1:0]  exp_issue_tag;
+  logic [1:0]  add_start_tag;
+  logic [1:0]  exp_start_tag;
   logic [1:0]  add_done_tag;
   logic [1:0]  exp_done_tag;
 
@@ -103,11 +107,11 @@ module ssm_running_sum
         exp_tag[stage] <= TAG_NONE;
       end
     end else begin
-      add_tag[0] <= add_issue_tag;
+      add_tag[0] <= add_start_tag;
       for (int stage = 1; stage < FP32_ADD_LATENCY; stage++) begin
         add_tag[stage] <= add_tag[stage-1];
       end
-      exp_tag[0] <= exp_issue_tag;
+      exp_tag[0] <= exp_start_tag;
       for (int stage = 1; stage < EXP_LATENCY; stage++) begin
         exp_tag[stage] <= exp_tag[stage-1];
       end
@@ -149,26 +153,26 @@ module ssm_running_sum
   logic        decay_ready;
 
   // Decay port choice on the odd cycle
-  logic        raw_read_issue;
-  logic        raw_write_issue;
-  logic        derived_issue;
+  logic        raw_read_start;
+  logic        raw_write_start;
+  logic        derived_write;
   logic        word_to_temp;
 
   always_comb begin
     word_to_temp    = ~pass_two_q & (phase == PHASE_SUM);
-    raw_read_issue  = decay_phase_odd & (phase == PHASE_SUM) & (raw_read != 6'd32)
+    raw_read_start  = decay_phase_odd & (phase == PHASE_SUM) & (raw_read != 6'd32)
                     & (raw_read < raw_written) & (raw_count != 2'd2) & ~raw_wait;
-    raw_write_issue = decay_phase_odd & ~raw_read_issue & (phase != PHASE_IDLE)
+    raw_write_start = decay_phase_odd & ~raw_read_start & (phase != PHASE_IDLE)
                     & decay_valid & (raw_written != 6'd32);
-    derived_issue   = decay_phase_odd & ~raw_read_issue & ~raw_write_issue
+    derived_write   = decay_phase_odd & ~raw_read_start & ~raw_write_start
                     & word_valid & ~word_to_temp;
-    decay_pop       = raw_write_issue & (raw_written[2:0] == 3'd7);
+    decay_pop       = raw_write_start & (raw_written[2:0] == 3'd7);
 
-    decay_enable  = raw_read_issue | raw_write_issue | derived_issue;
-    decay_write   = raw_write_issue | derived_issue;
-    decay_address = derived_issue ? {set_q, 1'b1, word_index} :
-                    (raw_read_issue ? {set_q, raw_read} : {set_q, raw_written});
-    decay_wdata   = derived_issue ? word_data : decay_data[64*raw_written[2:0] +: 64];
+    decay_enable  = raw_read_start | raw_write_start | derived_write;
+    decay_write   = raw_write_start | derived_write;
+    decay_address = derived_write ? {set_q, 1'b1, word_index} :
+                    (raw_read_start ? {set_q, raw_read} : {set_q, raw_written});
+    decay_wdata   = derived_write ? word_data : decay_data[64*raw_written[2:0] +: 64];
 
     temp_write    = word_valid & word_to_temp;
     temp_wdata    = word_data;
@@ -193,7 +197,7 @@ module ssm_running_sum
   logic        row_needed;
   logic        distribute_ok;
   logic        distribute;
-  logic        sum_issue;
+  logic        sum_start;
   logic [31:0] raw_value;
   logic        sum_finished;
 
@@ -206,10 +210,10 @@ module ssm_running_sum
     distribute_ok = (~sum_index[0] | ~word_valid) & (~row_needed | ~row_valid);
     distribute    = sum_have & distribute_ok;
     raw_value     = raw_word[raw_head][32*token[0] +: 32];
-    sum_issue     = (phase == PHASE_SUM) & ~token[6] & (raw_count != 2'd0)
+    sum_start     = (phase == PHASE_SUM) & ~token[6] & (raw_count != 2'd0)
                   & ((add_tag[0] == TAG_NONE & add_tag[1] == TAG_NONE) | result_now)
                   & (~sum_have | distribute_ok);
-    raw_pop       = sum_issue & token[0];
+    raw_pop       = sum_start & token[0];
     sum_finished  = (phase == PHASE_SUM) & token[6] & ~sum_have & ~word_valid
                   & (add_tag[0] == TAG_NONE) & (add_tag[1] == TAG_NONE);
   end
@@ -219,30 +223,30 @@ module ssm_running_sum
   // ------------------------------------------------------------------
   // One spare word is read every second cycle and gives two subtractions
   // and two exponentials, which matches one derived write per odd cycle.
-  logic        temp_issue;
-  logic        a_issue;
+  logic        temp_start;
+  logic        a_start;
   logic        a_done;
   logic [5:0]  decay_index;
 
   always_comb begin
-    temp_issue  = (phase == PHASE_DECAY) & (temp_count != 6'd32) & ~temp_wait;
-    temp_read   = temp_issue;
+    temp_start  = (phase == PHASE_DECAY) & (temp_count != 6'd32) & ~temp_wait;
+    temp_read   = temp_start;
     temp_index  = word_to_temp ? word_index : temp_count[4:0];
-    a_issue     = sum_finished & ~pass_two_q;
+    a_start     = sum_finished & ~pass_two_q;
     decay_ready = a_done & (derived_written == 6'd32);
 
     if (phase == PHASE_SUM) begin
       add_a         = sum_value;
       add_b         = raw_value;
-      add_issue_tag = sum_issue ? TAG_SUM : TAG_NONE;
+      add_start_tag = sum_start ? TAG_SUM : TAG_NONE;
     end else begin
       add_a         = sum_previous;
       add_b         = sub_low ? {~temp_data[31], temp_data[30:0]} : {~temp_data[63], temp_data[62:32]};
-      add_issue_tag = sub_low ? TAG_LOW : (sub_high ? TAG_HIGH : TAG_NONE);
+      add_start_tag = sub_low ? TAG_LOW : (sub_high ? TAG_HIGH : TAG_NONE);
     end
 
-    exp_value     = a_issue ? sum_previous : add_sum;
-    exp_issue_tag = a_issue ? TAG_A : ((phase == PHASE_DECAY) ? add_done_tag : TAG_NONE);
+    exp_value     = a_start ? sum_previous : add_sum;
+    exp_start_tag = a_start ? TAG_A : ((phase == PHASE_DECAY) ? add_done_tag : TAG_NONE);
   end
 
   // ------------------------------------------------------------------
@@ -269,7 +273,7 @@ module ssm_running_sum
       a_done          <= 1'b0;
       decay_index     <= 6'd0;
     end else if (start) begin
-      phase           <= PHASE_SUM;
+      phase           <= PHASE_RAW;
       raw_written     <= 6'd0;
       raw_read        <= 6'd0;
       raw_head        <= 1'b0;
@@ -283,11 +287,11 @@ module ssm_running_sum
       decay_index     <= 6'd0;
     end else begin
       // raw region
-      raw_wait <= raw_read_issue;
-      if (raw_write_issue) begin
+      raw_wait <= raw_read_start;
+      if (raw_write_start) begin
         raw_written <= raw_written + 6'd1;
       end
-      if (raw_read_issue) begin
+      if (raw_read_start) begin
         raw_read <= raw_read + 6'd1;
       end
       if (raw_wait) begin
@@ -299,7 +303,7 @@ module ssm_running_sum
       raw_count <= raw_count + 2'(raw_wait) - 2'(raw_pop);
 
       // serial sum
-      if (sum_issue) begin
+      if (sum_start) begin
         token <= token + 7'd1;
       end
       sum_fresh <= sum_have & ~distribute;
@@ -315,10 +319,10 @@ module ssm_running_sum
       if ((phase == PHASE_SUM && distribute && sum_index[0])
           || (phase == PHASE_DECAY && exp_done_tag == TAG_HIGH)) begin
         word_valid <= 1'b1;
-      end else if (temp_write || derived_issue) begin
+      end else if (temp_write || derived_write) begin
         word_valid <= 1'b0;
       end
-      if (derived_issue) begin
+      if (derived_write) begin
         derived_written <= derived_written + 6'd1;
       end
       if (phase == PHASE_DECAY && exp_done_tag == TAG_HIGH) begin
@@ -326,10 +330,10 @@ module ssm_running_sum
       end
 
       // decay reads and subtractions
-      temp_wait <= temp_issue;
+      temp_wait <= temp_start;
       sub_low   <= temp_wait;
       sub_high  <= sub_low;
-      if (temp_issue) begin
+      if (temp_start) begin
         temp_count <= temp_count + 6'd1;
       end
       if (phase != PHASE_SUM && exp_done_tag == TAG_A) begin
@@ -338,6 +342,11 @@ module ssm_running_sum
 
       // phases
       case (phase)
+        PHASE_RAW: begin
+          if (granted) begin
+            phase <= PHASE_SUM;
+          end
+        end
         PHASE_SUM: begin
           if (sum_finished) begin
             phase <= pass_two_q ? PHASE_DRAIN : PHASE_DECAY;

@@ -54,6 +54,7 @@ module memory_side_tb;
   int pass_one_time = 200;
   int pass_two_time = 400;
   bit budget_mode   = 1'b0;
+  bit trace         = 1'b0;
 
   function automatic bit chance(input int percent);
     return ($urandom % 100) < percent;
@@ -124,6 +125,7 @@ module memory_side_tb;
   logic [33:0]        rd_request_address;
   logic [3:0]         rd_request_length;
   logic               rd_beat_valid;
+  logic               rd_beat_take;
   logic [2:0]         rd_beat_stream;
   logic [511:0]       rd_beat_data;
   logic               rd_beat_error;
@@ -210,7 +212,10 @@ module memory_side_tb;
   endfunction
 
   function automatic logic [511:0] beat_at(input longint index);
-    return memory.exists(index) ? memory[index] : fill_pattern(index);
+    if (memory.exists(index)) begin
+      return memory[index];
+    end
+    return fill_pattern(index);
   endfunction
 
   function automatic logic [15:0] read16(input longint address);
@@ -748,7 +753,15 @@ module memory_side_tb;
       bbuf[set][address] = POISON;
       cbuf[set][address] = POISON;
     end
-    for (int address = 0; address < 64; address++) begin
+    for (int address = 32; address < 64; address++) begin
+      decay[64 * set + address] = POISON;
+    end
+  endtask
+
+  // The raw region is the loader's own and may be written before the
+  // release, so it is poisoned when the load of the set starts.
+  task automatic poison_raw(input int set);
+    for (int address = 0; address < 32; address++) begin
       decay[64 * set + address] = POISON;
     end
   endtask
@@ -756,6 +769,14 @@ module memory_side_tb;
   initial begin
     poison_set(0);
     poison_set(1);
+    poison_raw(0);
+    poison_raw(1);
+  end
+
+  always @(posedge clk) begin
+    if (u_loader.load_start) begin
+      poison_raw(int'(u_loader.load_set));
+    end
   end
 
   always @(posedge clk) begin
@@ -1196,30 +1217,52 @@ module memory_side_tb;
   // ----------------------------------------------------------------------
   // Load cycle budget
   // ----------------------------------------------------------------------
+  // A load is timed from the later of its start and its set's release to
+  // its offer, so reads sent ahead of the release do not count.
   longint load_begin = 0;
-  bit     load_during_pass_one = 1'b0;
-  bit     load_pass_two = 1'b0;
+  longint release_cycle [2] = '{default: 0};
   bit     load_measured = 1'b0;
   longint worst_pass_one_load = 0;
   longint worst_pass_two_load = 0;
   longint worst_other_load = 0;
 
+  // Trace of each load: start to release, and release to offer
+  longint grant_cycle = 0;
+
   always @(posedge clk) begin
     if (u_loader.load_start) begin
-      load_begin           = cycle;
-      load_during_pass_one = lane_running && !lane_pass.pass_two;
-      load_pass_two        = u_loader.next_pass_two;
-      load_measured        = lane_started;
+      grant_cycle = 0;
+    end
+    if (u_loader.load_granted && grant_cycle == 0) begin
+      grant_cycle = cycle;
+    end
+    if (trace && budget_mode && u_loader.offer) begin
+      $display("%0d offer of pass %0d chunk %0d: released %0d cycles after the start, offered %0d after the release",
+               cycle, u_loader.load_pass_two + 1, u_loader.load_chunk, grant_cycle - load_begin, cycle - grant_cycle);
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int set = 0; set < 2; set++) begin
+      if (set_release[set]) begin
+        release_cycle[set] = cycle;
+      end
+    end
+    if (u_loader.load_start) begin
+      load_begin    = cycle;
+      load_measured = lane_started;
     end
     if (u_loader.offer && load_measured) begin
       longint length;
-      length = cycle - load_begin + 1;
-      if (!load_during_pass_one) begin
-        if (length > worst_other_load) worst_other_load = length;
-      end else if (load_pass_two) begin
-        if (length > worst_pass_two_load) worst_pass_two_load = length;
+      longint begin_cycle;
+      begin_cycle = (release_cycle[u_loader.load_set] > load_begin) ? release_cycle[u_loader.load_set] : load_begin;
+      length      = cycle - begin_cycle + 1;
+      if (!(lane_running && !lane_pass.pass_two)) begin
+        worst_other_load = (length > worst_other_load) ? length : worst_other_load;
+      end else if (u_loader.load_pass_two) begin
+        worst_pass_two_load = (length > worst_pass_two_load) ? length : worst_pass_two_load;
       end else begin
-        if (length > worst_pass_one_load) worst_pass_one_load = length;
+        worst_pass_one_load = (length > worst_pass_one_load) ? length : worst_pass_one_load;
       end
     end
   end
@@ -1257,18 +1300,21 @@ module memory_side_tb;
   endtask
 
 
-  // Trace
-  bit trace = 1'b0;
-
+  // Trace of the first read bursts and handshakes (+trace)
   always @(posedge clk) begin
-    if (trace && cycle > 5000 && cycle < 7000) begin
-      if (m_axi_arvalid && m_axi_arready) $display("%0d AR id %0d addr %h len %0d", cycle, m_axi_arid, m_axi_araddr, m_axi_arlen);
-      if (m_axi_rvalid && m_axi_rready) $display("%0d R id %0d data %h last %0d", cycle, m_axi_rid, m_axi_rdata[31:0], m_axi_rlast);
-      if (rd_beat_valid) $display("%0d beat stream %0d data %h", cycle, rd_beat_stream, rd_beat_data[31:0]);
-      if (init_valid && init_ready) $display("%0d init %0d %h", cycle, init_index, init_data[31:0]);
-      if (cmd_valid && cmd_ready) $display("%0d cmd", cycle);
-      if (u_loader.load_start) $display("%0d load start step %0d base %0d remaining %0d two %0d chunk %0d", cycle, u_loader.step, u_loader.group_base, u_loader.remaining, u_loader.next_pass_two, u_loader.next_chunk);
-      if (pass_valid && pass_ready) $display("%0d pass", cycle);
+    if (trace && cycle < 3000) begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        $display("%0d AR id %0d address %h length %0d", cycle, m_axi_arid, m_axi_araddr, m_axi_arlen);
+      end
+      if (m_axi_rvalid && m_axi_rready) begin
+        $display("%0d R id %0d data %h last %0d", cycle, m_axi_rid, m_axi_rdata[31:0], m_axi_rlast);
+      end
+      if (u_loader.load_start) begin
+        $display("%0d load of pass %0d chunk %0d", cycle, u_loader.next_pass_two + 1, u_loader.next_chunk);
+      end
+      if (pass_valid && pass_ready) begin
+        $display("%0d pass accepted", cycle);
+      end
     end
   end
 
