@@ -96,9 +96,10 @@ ID     Stream
 Outputs are written as single-beat bursts of 32 bytes each, with the
 strobe on one half of the beat, AWID 0. Each holds y[T][16g..16g+15] for
 one token T and p group g. The final state is written as four 16-beat
-bursts with AWID 1 after the command's last lane pass. Write data follows
-the order of the write addresses. The engine accepts write responses in
-any order.
+bursts with AWID 1 as soon as the scan of the command's last group ends,
+which can be before the command's last outputs. The order between the
+final state and the outputs is free. Write data follows the order of the
+write addresses. The engine accepts write responses in any order.
 
 3.3 Ordering between commands
 -----------------------------
