@@ -34,10 +34,14 @@ ssm_engine_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 ssm_engine_BLACKBOXES := ssm_tile
 
-# Slow-corner cells of the three thresholds
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard \
-               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_21*.lib.gz \
-               $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_22*.lib*))
+# Cells of the three thresholds at one corner
+corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_21*.lib.gz \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_22*.lib*))
+
+SLOW_LIBS    := $(call corner_libs,SS)
+FAST_LIBS    := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -93,6 +97,14 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 # Layout
 # ----------------------------------------------------------------------
 
+# Layout scripts of a level, less those of the other levels
+level_scripts = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/scripts/$(other)_%), \
+                  $(wildcard flow/scripts/*.tcl))
+
+# Scripts that report or draw, and those of the steps after placement
+REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/write_views.tcl flow/scripts/save_picture.tcl
+LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl
+
 # The stock flow, run on the synthesized netlist. Its synthesis step is
 # skipped by handing it the netlist and SDC as its own results.
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
@@ -103,7 +115,7 @@ orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 define layout_rules
 $(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk $$(filter-out flow/scripts/report_timing.tcl flow/scripts/post_cts.tcl,$$(wildcard flow/scripts/*.tcl)) \
+	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk $$(filter-out $(LATE_SCRIPTS),$$(call level_scripts,$(1))) \
 	  constraints/$(1).sdc tools/tools.mk,)
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place.sha $(BUILD)/$(1)/synth/$(1).v
@@ -127,6 +139,123 @@ timing-place-$(1): $(BUILD)/$(1)/place/$(1).def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# ----------------------------------------------------------------------
+# Clock tree, routing and final
+# ----------------------------------------------------------------------
+
+# Each stage goes on from the stock flow's database of the stage before,
+# through the flow's do- steps, which look at no dates. The stamps decide
+# what is redone, and each stage leaves its DEF and netlist in its own
+# folder.
+#   $(1) level, $(2) stage, $(3) stage before, $(4) steps, $(5) database
+define stage_rules
+$(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3)/$(1).def FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(3)/$(1).def flow/$(1)/config.mk $$(filter-out $(REPORT_SCRIPTS),$$(call level_scripts,$(1))) \
+	  constraints/$(1).sdc tools/tools.mk,)
+
+$(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(3)/$(1).def
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$(call orfs_make,$(1)) $(4) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	LAYOUT_DB=$(call orfs_results,$(1))/$(5) LAYOUT_OUT=$$(@D)/$(1) \
+	  $$(PNR_CMD) flow/scripts/export_layout.tcl > $$(@D)/export.log 2>&1
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
+endef
+
+$(eval $(call stage_rules,ssm_tile,cts,place,do-cts,4_cts.odb))
+$(eval $(call stage_rules,ssm_tile,grt,cts,do-grt,5_1_grt.odb))
+$(eval $(call stage_rules,ssm_tile,route,grt,do-5_2_route,5_2_route.odb))
+$(eval $(call stage_rules,ssm_tile,fill,route,do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
+
+# The final report writes the DEF and netlist before extraction, whose
+# SPEF is kept for the timing reports and views. The GDS is streamed
+# with the platform's layer map, beside the DEF that it is made from.
+define final_rules
+$(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/fill/$(1).def FORCE
+	$$(call stamp,$(BUILD)/$(1)/fill/$(1).def flow/$(1)/config.mk $$(filter-out $(REPORT_SCRIPTS),$$(call level_scripts,$(1))) \
+	  constraints/$(1).sdc tools/tools.mk,)
+
+$(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/fill/$(1).def
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	$(call orfs_make,$(1)) do-finish do-gds > $(BUILD)/$(1)/final.log 2>&1 || { tail -30 $(BUILD)/$(1)/final.log; exit 1; }
+	cp $(call orfs_results,$(1))/6_final.gds $$(@D)/$(1).gds
+	cp $(call orfs_results,$(1))/6_final.v $$(@D)/$(1).v
+	cp $(call orfs_results,$(1))/6_final.spef $$(@D)/$(1).spef
+	cp $(call orfs_results,$(1))/6_final.def $$@
+
+.PHONY: final-$(1)
+final-$(1): $(BUILD)/$(1)/final/$(1).def
+endef
+
+$(eval $(call final_rules,ssm_tile))
+
+# Timing of a stage in both sign-off modes at the slow and fast corners
+slow_LIBS    = $(SLOW_LIBS)
+fast_LIBS    = $(FAST_LIBS)
+typical_LIBS = $(TYPICAL_LIBS)
+
+cts_TIMING   = CLOCK_TREE_BUILT=1 PARASITICS=placement LAYOUT_DB=$(call orfs_results,$(1))/4_cts.odb
+grt_TIMING   = CLOCK_TREE_BUILT=1 PARASITICS=global_routing LAYOUT_DB=$(call orfs_results,$(1))/5_1_grt.odb
+route_TIMING = CLOCK_TREE_BUILT=1 PARASITICS=extract LAYOUT_DB=$(call orfs_results,$(1))/5_2_route.odb
+final_TIMING = CLOCK_TREE_BUILT=1 LAYOUT_SPEF=$(BUILD)/$(1)/final/$(1).spef LAYOUT_DB=$(call orfs_results,$(1))/6_final.odb
+
+define stage_timing_rules
+.PHONY: timing-$(2)-$(1)
+timing-$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  MODE=$(mode) CORNER_LIBS="$($(corner)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LEVEL_SDC=constraints/$(1).sdc LAYER_RC=flow/scripts/$(1)_layer_rc.tcl $(call $(2)_TIMING,$(1)) \
+	    $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl \
+	    > $(BUILD)/$(1)/$(2)/timing_$(mode)_$(corner).rpt 2>&1;))
+	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst" timing_*.rpt
+endef
+
+$(foreach stage,cts grt route final,$(eval $(call stage_timing_rules,ssm_tile,$(stage))))
+
+# ----------------------------------------------------------------------
+# Views and picture
+# ----------------------------------------------------------------------
+
+# Views are timed without the input drivers, as the top's own drivers
+# stand in for them. Each corner is written in a session of its own.
+VIEW_CORNERS := slow fast typical
+
+define view_rules
+$(BUILD)/$(1)/views.sha: $(BUILD)/$(1)/final/$(1).def FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/$(1).def flow/scripts/write_views.tcl flow/scripts/$(1)_layer_rc.tcl \
+	  constraints/$(1).sdc tools/tools.mk,$(VIEW_CORNERS))
+
+$(BUILD)/$(1)/final/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).lib) &: \
+    $(BUILD)/$(1)/views.sha $(BUILD)/$(1)/final/$(1).def
+	grep -v '^[[:space:]]*set_driving_cell' constraints/$(1).sdc > $(BUILD)/$(1)/final/views.sdc
+	if grep -q set_driving_cell $(BUILD)/$(1)/final/views.sdc; then echo "views.sdc still sets a driving cell"; exit 1; fi
+	$(foreach corner,$(VIEW_CORNERS), \
+	  MODE=merged VIEW_LIBS="$($(corner)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_DB=$(call orfs_results,$(1))/6_final.odb LAYOUT_SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	  VIEW_SDC=$(BUILD)/$(1)/final/views.sdc LAYER_RC=flow/scripts/$(1)_layer_rc.tcl \
+	  VIEW_NAME=$(1)_$(corner) VIEW_CELL=$(1) VIEW_LIB=$(BUILD)/$(1)/final/$(1)_$(corner).lib \
+	  $(if $(filter slow,$(corner)),VIEW_LEF=$(BUILD)/$(1)/final/$(1).lef) \
+	    $$(PNR_CMD) flow/scripts/write_views.tcl > $(BUILD)/$(1)/final/views_$(corner).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/final/views_$(corner).log; exit 1; };)
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/final/$(1).lef
+
+# OpenROAD draws the routed DEF; the router's own database stays unread
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/scripts/save_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	LAYOUT_DEF=$(BUILD)/$(1)/final/$(1).def PICTURE=$(BUILD)/$(1)/final/$(1) \
+	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+
+.PHONY: picture-$(1)
+picture-$(1): $(BUILD)/$(1)/final/$(1).png
+endef
+
+$(eval $(call view_rules,ssm_tile))
 
 # ----------------------------------------------------------------------
 # Equivalence

@@ -1,9 +1,10 @@
 # ======================================================================
 # report_timing.tcl
-# Slow-corner timing of a placed or routed stage
+# Timing of a placed or routed stage at one corner
 # ======================================================================
 
-foreach lib $::env(SLOW_LIBS) {
+set libs [expr {[info exists ::env(CORNER_LIBS)] ? $::env(CORNER_LIBS) : $::env(SLOW_LIBS)}]
+foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_DB)
@@ -11,11 +12,25 @@ read_db $::env(LAYOUT_DB)
 # Behind a built tree the clocks propagate and ports count from it
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 read_sdc $::env(LEVEL_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_RC)]} {
+  source $::env(LAYER_RC)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Parasitics: read, extracted, from the global routes or from placement
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
 if {[info exists ::env(LAYOUT_SPEF)]} {
   read_spef $::env(LAYOUT_SPEF)
+} elseif {$parasitics eq "extract"} {
+  # Timing sees extracted wires only once they are read back as SPEF
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  close [file tempfile spef .spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
 }
 
 # Summary
@@ -26,6 +41,9 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
 
 # Accumulate loop of each lane, from its accumulator back to itself
 set lane 0

@@ -30,6 +30,20 @@ proc drop_unread {net} {
   odb::dbNet_destroy $net
 }
 
+# Puts a buffer at a port's pin, inside the core, for the legalizer
+proc buffer_at {bterm name} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set master [$buffer getMaster]
+  lassign [centre [$bterm getBBox]] x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # ----------------------------------------------------------------------
 # Flip-flops and ports
 # ----------------------------------------------------------------------
@@ -76,7 +90,14 @@ for {set index 0} {$index < $chains} {incr index} {
     lappend order {*}[lsort -integer $direction -index 2 $column]
   }
 
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # The chain ports were tied or open when buffer_ports ran, so their
+  # buffers are put in here.
+  set input  [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [buffer_at $input scan_in_buffer_$chain]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm A] connect [$input getNet]
+  [$buffer findITerm Y] connect $previous
+
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
@@ -86,8 +107,15 @@ for {set index 0} {$index < $chains} {incr index} {
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tied   [$output getNet]
   $output disconnect
-  $output connect $previous
   drop_unread $tied
+  set buffer [buffer_at $output scan_out_buffer_$chain]
+  set net    [odb::dbNet_create $block scan_out_buffered_$chain]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $output connect $net
 
   puts "Scan chain $chain: [llength $order] flip-flops"
 }
+
+# Supplies of the new buffers
+global_connect

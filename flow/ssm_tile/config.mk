@@ -66,10 +66,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 # Clock tree
 # ----------------------------------------------------------------------
 
+# Clock wires are priced on M5, where the tree runs, and not at the
+# platform's figure for clock wires, which is nearly three times M5's
+# resistance.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/ssm_tile_layer_rc.tcl
+
+# The tree builder trades skew for setup unless it is bounded. The bound
+# keeps the port registers within sign-off's 30 ps of the mean arrival.
+export CTS_MAX_SKEW = 20
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
+
+# Hold is repaired at both corners with 10 ps in hand. Flat timing of
+# the engine reads hold inside a block 4 to 6 ps worse than the block's
+# own run does.
+export HOLD_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------
 # Routing
