@@ -65,6 +65,7 @@ module ssm_engine
 
   logic rst_sync_n;
   logic decay_phase_odd;
+  logic loader_phase_odd;
 
   ssm_reset_sync u_reset_sync (
     .clk        (clk),
@@ -72,11 +73,15 @@ module ssm_engine
     .rst_sync_n (rst_sync_n)
   );
 
+  // The loader takes a copy of its own, placed beside it, because its
+  // read requests pass the phase on to the AXI manager in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      decay_phase_odd <= 1'b0;
+      decay_phase_odd  <= 1'b0;
+      loader_phase_odd <= 1'b0;
     end else begin
-      decay_phase_odd <= !decay_phase_odd;
+      decay_phase_odd  <= !decay_phase_odd;
+      loader_phase_odd <= !loader_phase_odd;
     end
   end
 
@@ -362,7 +367,7 @@ module ssm_engine
   ssm_loader u_loader (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
-    .decay_phase_odd      (decay_phase_odd),
+    .decay_phase_odd      (loader_phase_odd),
     .cmd_valid            (cmd_valid),
     .cmd_ready            (cmd_ready),
     .cmd                  (cmd),
@@ -868,5 +873,8 @@ module ssm_engine
 
   decay_loader_odd : assert property (@(posedge clk) disable iff (!rst_sync_n)
     loader_decay_enable |-> decay_phase_odd);
+
+  phase_copies : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    loader_phase_odd == decay_phase_odd);
 
 endmodule

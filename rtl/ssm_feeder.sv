@@ -261,32 +261,66 @@ module ssm_feeder
   end
 
   // ----------------------------------------------------------------------
+  // State rounding for phase C
+  // ----------------------------------------------------------------------
+
+  // The increment takes each carry from a reduction of the bits below it
+  // rather than a ripple, because it lies on the path from the state
+  // macros across two SRAM columns to the capture.
+  function automatic logic [15:0] round_bf16(input logic [31:0] value);
+    logic        round_up;
+    logic [15:0] carry;
+    round_up = value[15] && (value[14:0] != 15'd0 || value[16]);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      carry[bit_index] = round_up && &(value[31:16] | ~((16'd1 << bit_index) - 16'd1));
+    end
+    if (value[30:23] == 8'hFF && value[22:0] != 23'd0) begin
+      return 16'h7FC0;
+    end
+    if (value[30:23] == 8'h00) begin
+      return {value[31], 15'd0};
+    end
+    return value[31:16] ^ carry;
+  endfunction
+
+  function automatic logic [255:0] round_state(input logic [511:0] values);
+    logic [255:0] rounded;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rounded[16*lane +: 16] = round_bf16(values[32*lane +: 32]);
+    end
+    return rounded;
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Capture at edge 1
   // ----------------------------------------------------------------------
 
-  logic         capture_valid;
-  logic [1:0]   capture_op;
-  logic         capture_first;
-  logic         capture_last;
-  logic [9:0]   capture_window;
-  logic [1:0]   capture_row;
-  logic [7:0]   capture_index;
-  logic [511:0] capture_data;
-  logic [127:0] capture_bval;
-  logic [63:0]  capture_scale;
-  logic         capture_load_valid;
-  logic [2:0]   capture_load_tile;
-  logic [1:0]   capture_load_kind;
-  logic [3:0]   capture_load_index;
-  logic [63:0]  capture_load_data;
+  logic [CLUSTERS-1:0] capture_valid;
+  logic [1:0]          capture_op;
+  logic                capture_first;
+  logic                capture_last;
+  logic [9:0]          capture_window;
+  logic [1:0]          capture_row;
+  logic [7:0]          capture_index;
+  logic [CLUSTERS-1:0] capture_odd;
+  logic [255:0]        capture_data;
+  logic [127:0]        capture_bval;
+  logic [63:0]         capture_scale;
+  logic [CLUSTERS-1:0] capture_load_valid;
+  logic [2:0]          capture_load_tile;
+  logic [1:0]          capture_load_kind;
+  logic [3:0]          capture_load_index;
+  logic [63:0]         capture_load_data;
 
+  // One valid of each kind for each cluster, so that each enables only
+  // the trunk registers in its own fence.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      capture_valid      <= 1'b0;
-      capture_load_valid <= 1'b0;
+      capture_valid      <= '0;
+      capture_load_valid <= '0;
     end else begin
-      capture_valid      <= read_valid;
-      capture_load_valid <= read_load_valid;
+      capture_valid      <= {CLUSTERS{read_valid}};
+      capture_load_valid <= {CLUSTERS{read_load_valid}};
     end
   end
 
@@ -298,10 +332,11 @@ module ssm_feeder
       capture_window <= read_window;
       capture_row    <= read_row;
       capture_index  <= read_index;
+      capture_odd    <= {CLUSTERS{read_index[0]}};
       case (read_op)
-        OP_PC:   capture_data <= pc_read_data;
+        OP_PC:   capture_data <= round_state(pc_read_data);
         OP_PA:   capture_data[63:0] <= bbuf_read_data[read_set];
-        default: capture_data[255:0] <= xbuf_read_data[read_set];
+        default: capture_data <= xbuf_read_data[read_set];
       endcase
       if (read_op == OP_P1) begin
         capture_bval <= {cbuf_read_data[read_set], bbuf_read_data[read_set]};
@@ -333,34 +368,6 @@ module ssm_feeder
   end
 
   // ----------------------------------------------------------------------
-  // State rounding for phase C
-  // ----------------------------------------------------------------------
-
-  function automatic logic [15:0] round_bf16(input logic [31:0] value);
-    logic round_up;
-    round_up = value[15] && (value[14:0] != 15'd0 || value[16]);
-    if (value[30:23] == 8'hFF && value[22:0] != 23'd0) begin
-      return 16'h7FC0;
-    end
-    if (value[30:23] == 8'h00) begin
-      return {value[31], 15'd0};
-    end
-    return value[31:16] + 16'(round_up);
-  endfunction
-
-  function automatic logic [255:0] round_state(input logic [511:0] values);
-    logic [255:0] rounded;
-    for (int lane = 0; lane < LANES; lane++) begin
-      rounded[16*lane +: 16] = round_bf16(values[32*lane +: 32]);
-    end
-    return rounded;
-  endfunction
-
-  logic [255:0] feed_word;
-
-  assign feed_word = capture_op == OP_PC ? round_state(capture_data) : capture_data[255:0];
-
-  // ----------------------------------------------------------------------
   // Trunk registers at edge 2
   // ----------------------------------------------------------------------
 
@@ -370,20 +377,20 @@ module ssm_feeder
       if (!rst_sync_n) begin
         feed_valid[cluster] <= 1'b0;
       end else begin
-        feed_valid[cluster] <= capture_valid;
+        feed_valid[cluster] <= capture_valid[cluster];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (capture_valid) begin
+      if (capture_valid[cluster]) begin
         feed_op[cluster]     <= capture_op;
         feed_first[cluster]  <= capture_first;
         feed_last[cluster]   <= capture_last;
         feed_window[cluster] <= capture_window;
         feed_row[cluster]    <= capture_row;
         feed_index[cluster]  <= capture_index;
-        feed_data[cluster]   <= feed_word;
-        feed_scale[cluster]  <= capture_index[0] ? capture_scale[63:32] : capture_scale[31:0];
+        feed_data[cluster]   <= capture_data;
+        feed_scale[cluster]  <= capture_odd[cluster] ? capture_scale[63:32] : capture_scale[31:0];
         for (int tile = 0; tile < CLUSTER_SIZE; tile++) begin
           feed_bval[CLUSTER_SIZE*cluster + tile] <= capture_bval[64*cluster + 16*tile +: 16];
         end
@@ -395,14 +402,14 @@ module ssm_feeder
         feed_load_valid[CLUSTER_SIZE*cluster +: CLUSTER_SIZE] <= '0;
       end else begin
         for (int tile = 0; tile < CLUSTER_SIZE; tile++) begin
-          feed_load_valid[CLUSTER_SIZE*cluster + tile] <= capture_load_valid
+          feed_load_valid[CLUSTER_SIZE*cluster + tile] <= capture_load_valid[cluster]
                                                           && capture_load_tile == 3'(CLUSTER_SIZE*cluster + tile);
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (capture_load_valid) begin
+      if (capture_load_valid[cluster]) begin
         feed_load_kind[cluster]  <= capture_load_kind;
         feed_load_index[cluster] <= capture_load_index;
         feed_load_data[cluster]  <= capture_load_data;

@@ -15,7 +15,8 @@ module ssm_result_collector
   input  logic                 group_desc_valid,
   input  group_desc_t          group_desc,
 
-  // Tile results
+  // Tile results, and tile 0's valid ahead of its result register
+  input  logic                    tile_result_valid,
   input  logic [TILES-1:0]        result_valid,
   input  logic [TILES-1:0][31:0]  result_data,
   input  logic [TILES-1:0]        result_ovf,
@@ -52,12 +53,18 @@ module ssm_result_collector
 
   localparam logic [39:0] TILE_STRIDE = 40'd512;
 
-  // FP32 to BF16, round to nearest even, flush and canonical NaN
+  // FP32 to BF16, round to nearest even, flush and canonical NaN. Each
+  // carry of the increment is a reduction of the bits below it rather than
+  // a ripple, because the results reach it late from the far cluster.
   function automatic logic [15:0] round_bf16(input logic [31:0] value);
     logic        round_up;
+    logic [15:0] carry;
     logic [15:0] rounded;
     round_up = value[15] && (value[16] || value[14:0] != 15'd0);
-    rounded  = value[31:16] + 16'(round_up);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      carry[bit_index] = round_up && &(value[31:16] | ~((16'd1 << bit_index) - 16'd1));
+    end
+    rounded  = value[31:16] ^ carry;
     if (value[30:23] == 8'hFF && value[22:0] != 23'd0) begin
       rounded = 16'h7FC0;
     end else if (value[30:23] == 8'h00) begin
@@ -108,6 +115,7 @@ module ssm_result_collector
   logic [TILES-1:0][31:0]  value;
   logic [TILES-1:0]        value_ovf;
   logic [3:0]              value_index;
+  logic [3:0]              next_index;
   logic                    output_mode;
   logic                    group_end;
   logic                    group_overflow;
@@ -126,6 +134,8 @@ module ssm_result_collector
     end
   end
 
+  assign next_index = value_valid ? value_index + 4'd1 : value_index;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       value_index    <= 4'd0;
@@ -133,8 +143,8 @@ module ssm_result_collector
       ovf_set_valid  <= 1'b0;
     end else begin
       ovf_set_valid <= group_end && (group_overflow || |value_ovf);
+      value_index   <= next_index;
       if (value_valid) begin
-        value_index <= value_index + 4'd1;
         if (value_index == 4'd0) begin
           group_overflow <= |value_ovf;
         end else begin
@@ -165,6 +175,8 @@ module ssm_result_collector
   logic [TILES-1:0][255:0] row;
   logic [TILES-1:0][15:0]  pending;
   logic [TILES-1:0][31:0]  row_input;
+  logic [TILES-1:0][255:0] row_shifted;
+  logic [TILES-1:0][255:0] row_above;
   logic [255:0]            column;
   logic                    drain_active;
   logic [2:0]              drain_count;
@@ -172,44 +184,70 @@ module ssm_result_collector
   logic                    drain_step;
   logic                    drain_shift;
   logic                    drain_last;
-  logic                    shift_across;
-  logic                    shift_up;
   logic [39:0]             beat_address;
+  group_desc_t             next_head;
+  logic                    next_output_mode;
+  logic                    next_drain_active;
+  logic [TILES-1:0]        row_output_mode;
+  logic [TILES-1:0][7:0]   row_across;
+  logic [TILES-1:0][7:0]   row_up;
+  logic [TILES-1:0]        row_pending;
 
   always_comb begin
     for (int k = 0; k < TILES; k++) begin
-      row_input[k]           = output_mode ? {rounded[k], pending[k]} : value[k];
+      row_input[k]           = row_output_mode[k] ? {rounded[k], pending[k]} : value[k];
+      row_shifted[k]         = {row_input[k], row[k][255:32]};
       column[32 * k +: 32]   = row[k][31:0];
     end
+    for (int k = 0; k < TILES - 1; k++) begin
+      row_above[k] = row[k + 1];
+    end
+    row_above[TILES - 1] = value;
   end
 
   // A drained word or beat shifts out in the cycle after its handshake, which
   // keeps the handshake off the enables of the 2,048 row bits.
   assign drain_request = drain_active && !drain_shift;
   assign drain_step    = drain_request && (output_mode ? out_ready : local_write_ready);
-  assign shift_across  = (value_valid && (output_mode ? value_index[0] : !value_index[3]))
-                         || (drain_shift && !output_mode);
-  assign shift_up      = (value_valid && !output_mode && value_index[3])
-                         || (drain_shift && output_mode);
+
+  // The row bits take their enables and selects from registered copies, one
+  // for each word or row, computed a cycle ahead from tile 0's own valid, so
+  // that no enable tree starts at the result registers beside the clusters.
+  assign next_head = group_desc_valid && (descriptor_count == 2'd0 || (descriptor_count == 2'd1 && descriptor_pop))
+                     ? group_desc
+                     : (descriptor_pop ? descriptor[1] : descriptor[0]);
+  assign next_output_mode = next_head.output_group;
+  assign next_drain_active = group_end || (drain_active && !(drain_step && drain_count == 3'd7));
+
+  // The copies have no reset of their own. Their inputs are low from the
+  // first edge of a reset, which lasts two edges at least, and they move
+  // only storage, so the reset net is kept off their far ends.
+  always_ff @(posedge clk) begin
+    row_across      <= {8*TILES{(tile_result_valid && (next_output_mode ? next_index[0] : !next_index[3]))
+                                || (drain_step && !next_output_mode)}};
+    row_up          <= {8*TILES{(tile_result_valid && !next_output_mode && next_index[3])
+                                || (drain_step && next_output_mode)}};
+    row_pending     <= {TILES{tile_result_valid && next_output_mode && !next_index[0]}};
+    row_output_mode <= {TILES{next_output_mode}};
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < TILES; k++) begin
-      if (value_valid && output_mode && !value_index[0]) begin
+      if (row_pending[k]) begin
         pending[k] <= rounded[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shift_across) begin
-      for (int k = 0; k < TILES; k++) begin
-        row[k] <= {row_input[k], row[k][255:32]};
+    for (int k = 0; k < TILES; k++) begin
+      for (int w = 0; w < 8; w++) begin
+        if (row_across[k][w]) begin
+          row[k][32 * w +: 32] <= row_shifted[k][32 * w +: 32];
+        end else if (row_up[k][w]) begin
+          row[k][32 * w +: 32] <= row_above[k][32 * w +: 32];
+        end
       end
-    end else if (shift_up) begin
-      for (int k = 0; k < TILES - 1; k++) begin
-        row[k] <= row[k + 1];
-      end
-      row[TILES - 1] <= value;
     end
   end
 
@@ -244,9 +282,18 @@ module ssm_result_collector
     end
   end
 
-  // Pass-one words: tile k holds n = 8 half + k
-  assign local_write_valid     = (value_valid && !output_mode && value_index[3])
-                                 || (drain_request && !output_mode);
+  // Pass-one words: tile k holds n = 8 half + k. The write request is
+  // registered a cycle ahead too, because the state store's arbitration
+  // passes it on to the scan unit and the loader in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      local_write_valid <= 1'b0;
+    end else begin
+      local_write_valid <= (tile_result_valid && !next_output_mode && next_index[3])
+                           || (next_drain_active && !drain_step && !next_output_mode);
+    end
+  end
+
   assign local_write_high      = drain_active;
   assign local_write_slot      = head.slot;
   assign local_write_word      = {head.half, drain_active ? drain_count : value_index[2:0], head.group};
@@ -327,6 +374,15 @@ module ssm_result_collector
 
   drained_before_group : assert property (@(posedge clk) disable iff (!rst_sync_n)
     value_valid |-> !drain_active && !drain_shift);
+
+  row_controls : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    row_across == {8*TILES{(value_valid && (output_mode ? value_index[0] : !value_index[3])) || (drain_shift && !output_mode)}}
+    && row_up == {8*TILES{(value_valid && !output_mode && value_index[3]) || (drain_shift && output_mode)}}
+    && row_pending == {TILES{value_valid && output_mode && !value_index[0]}}
+    && row_output_mode == {TILES{output_mode}});
+
+  write_request : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    local_write_valid == ((value_valid && !output_mode && value_index[3]) || (drain_request && !output_mode)));
 
   tiles_in_lockstep : assert property (@(posedge clk) disable iff (!rst_sync_n)
     result_valid == '0 || result_valid == '1);

@@ -126,10 +126,28 @@ module ssm_sequencer
   logic        block_zero_ready;
   logic        slot_ok;
   logic        accept;
+  logic        offered_valid;
+  pass_t       offered;
 
-  assign block_zero_ready = pass.c_forwarded || (preload_pending && !load_busy && preload_set == pass.set);
-  assign slot_ok          = pass.pass_two ? slot_ready_p2[pass.chunk] && block_zero_ready : slot_free_p1[pass.chunk];
-  assign pass_ready       = (!position_valid || (advance && pass_end)) && slot_ok;
+  // A pass is taken from a local copy, one cycle after the loader first
+  // offers it, so that neither the decision nor the load of the current
+  // pass waits on the loader's register at the far side of the quadrant.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      offered_valid <= 1'b0;
+    end else begin
+      offered_valid <= pass_valid && !accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offered <= pass;
+  end
+
+  assign block_zero_ready = offered.c_forwarded || (preload_pending && !load_busy && preload_set == offered.set);
+  assign slot_ok          = offered.pass_two ? slot_ready_p2[offered.chunk] && block_zero_ready
+                                             : slot_free_p1[offered.chunk];
+  assign pass_ready       = offered_valid && (!position_valid || (advance && pass_end)) && slot_ok;
   assign accept           = pass_valid && pass_ready;
 
   // ----------------------------------------------------------------------
@@ -148,7 +166,7 @@ module ssm_sequencer
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      current <= pass;
+      current <= offered;
     end
   end
 
@@ -161,7 +179,7 @@ module ssm_sequencer
       position_group <= 4'd0;
       position_token <= 6'd0;
     end else if (accept) begin
-      position_op    <= pass.pass_two ? OP_PA : OP_P1;
+      position_op    <= offered.pass_two ? OP_PA : OP_P1;
       position_block <= 1'b0;
       position_half  <= 1'b0;
       position_row   <= 2'd0;
@@ -230,7 +248,7 @@ module ssm_sequencer
   // while no pass runs or during block 1's phases B and C, when the tiles'
   // next-block store is free.
   assign preload_window = !position_valid || (position_block && (position_op == OP_PB || position_op == OP_PC));
-  assign preload_begin  = preload_window && pass_valid && pass.pass_two && !pass.c_forwarded
+  assign preload_begin  = preload_window && offered_valid && offered.pass_two && !offered.c_forwarded
                           && !preload_pending && !load_busy && !load_start;
   assign block_one_load = advance && pb_group_start && !position_block && position_row == 2'd0
                           && position_group[1:0] == 2'd0;
@@ -246,7 +264,7 @@ module ssm_sequencer
         preload_pending <= 1'b0;
       end else if (preload_begin) begin
         preload_pending <= 1'b1;
-        preload_set     <= pass.set;
+        preload_set     <= offered.set;
       end
     end
   end
@@ -256,7 +274,7 @@ module ssm_sequencer
       load_set   <= current.set;
       load_block <= 1'b1;
     end else if (preload_begin) begin
-      load_set   <= pass.set;
+      load_set   <= offered.set;
       load_block <= 1'b0;
     end
   end
@@ -358,6 +376,9 @@ module ssm_sequencer
 
   credit_overflow : assert property (@(posedge clk) disable iff (!rst_sync_n)
     !(credits == 6'(CREDITS) && out_credit_return));
+
+  offer_held : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    offered_valid |-> pass_valid && pass == offered);
 
   pass_set_busy : assert property (@(posedge clk) disable iff (!rst_sync_n)
     !(pass_valid && position_valid && pass.set == current.set && !(advance && pass_end)));
