@@ -25,6 +25,33 @@ proc gcd {a b} {
   return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
 }
 
+# Rows lose the part that lies between low and high in x
+proc cut_rows {low bottom high top} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMin] >= $high || [$box xMax] <= $low} {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    set spacing [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set site    [$row getSite]
+    set end     [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($low - $x) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $spacing
+    }
+    set east_x     [expr {$x + (($high - $x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {($end - $east_x) / $spacing}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+    }
+  }
+}
+
 proc macros_of {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -96,16 +123,16 @@ set tiles     [lsort -dictionary [lmap inst [macros_of ssm_tile] {$inst getName}
 set tile_edge [[[$block findInst [lindex $tiles 0]] getMaster] getWidth]
 
 # North-west cluster: tiles 0 to 3
-set nw_x      [list [$core xMin] [snap_up [expr {[$core xMin] + $tile_edge + $channel}] $x_grid]]
+set nw_x      [list [$core xMin] [snap_down [expr {[$core xMin] + $tile_edge + $channel}] $x_grid]]
 set nw_top    [snap_down [expr {[$core yMax] - $tile_edge}] $tile_grid]
-set nw_bottom [snap_down [expr {$nw_top - $channel - $tile_edge}] $tile_grid]
+set nw_bottom [snap_up [expr {$nw_top - $channel - $tile_edge}] $tile_grid]
 set nw_y      [list $nw_bottom $nw_top]
 
 # South-east cluster: tiles 4 to 7
 set se_east   [snap_down [expr {[$core xMax] - $tile_edge}] $x_grid]
-set se_x      [list [snap_down [expr {$se_east - $channel - $tile_edge}] $x_grid] $se_east]
+set se_x      [list [snap_up [expr {$se_east - $channel - $tile_edge}] $x_grid] $se_east]
 set se_bottom [snap_up [expr {[$core yMin] + $band}] $tile_grid]
-set se_y      [list $se_bottom [snap_up [expr {$se_bottom + $tile_edge + $channel}] $tile_grid]]
+set se_y      [list $se_bottom [snap_down [expr {$se_bottom + $tile_edge + $channel}] $tile_grid]]
 
 if {$nw_bottom - $quadrant < $band || $se_bottom - [$core yMin] < $band} {
   utl::error FLW 911 "Bus band under a tile cluster is narrower than [microns $band] um."
@@ -146,7 +173,21 @@ foreach {columns_x rows_y outer} [list $nw_x $nw_y [$die yMax] $se_x $se_y $quad
       odb::dbObstruction_create $block $layer [expr {$east - $plug}] $bottom $east $outer
     }
   }
+
+  # A cell placed under a plug could leave the channel only downwards, so
+  # repair buffers there turned back into the band. The channel's rows
+  # are cut a plug's width clear of each plug.
+  set top [lindex $rows_y 1]
+  foreach {low high} [list [expr {$west - $plug}] [expr {$west + 2 * $plug}] [expr {$east - 2 * $plug}] [expr {$east + $plug}]] {
+    cut_rows $low $bottom $high $top
+  }
 }
+
+# The strip between each cluster and the notch line lies on the far side
+# of a plug, so a repair buffer there reached the top row only by way of
+# the band. These strips keep no rows.
+cut_rows [expr {[lindex $nw_x 1] + $tile_edge}] $nw_bottom $quadrant [$core yMax]
+cut_rows $quadrant $se_bottom [lindex $se_x 0] $quadrant
 
 # ----------------------------------------------------------------------
 # SRAM columns
@@ -260,7 +301,9 @@ foreach first $macros {
 # The feeder drives each cluster from one trunk register, and each tile
 # result passes one register at the top. Both sit in the cluster's band,
 # below the channel between its columns, with the inverters that turn
-# the flip-flops' QN around.
+# the flip-flops' QN around. The result valid is left out: tile 0's valid
+# also feeds the collector's own control registers, which belong beside
+# the rows that they enable.
 proc is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }
@@ -300,8 +343,10 @@ proc trunk_driver {iterm} {
   return {}
 }
 
-# Registers that a pin drives, through inverters and buffers
-proc result_loads {iterm} {
+# Registers that a pin drives, through inverters and buffers and through
+# at most one gate of more inputs. That gate is the hold mux of a result
+# register with an enable, since the library has no enable flip-flop.
+proc result_loads {iterm {gates 1}} {
   set found {}
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -314,13 +359,20 @@ proc result_loads {iterm} {
     }
     if {[is_register $inst]} {
       lappend found $inst
-    } elseif {[single_input $inst] ne ""} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          set more [result_loads $output]
-          if {[llength $more]} {
-            lappend found $inst {*}$more
-          }
+      continue
+    }
+    set left $gates
+    if {[single_input $inst] eq ""} {
+      if {$gates == 0} {
+        continue
+      }
+      incr left -1
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        set more [result_loads $output $left]
+        if {[llength $more]} {
+          lappend found $inst {*}$more
         }
       }
     }
@@ -341,7 +393,7 @@ for {set cluster 0} {$cluster < 2} {incr cluster} {
         foreach inst [trunk_driver $iterm] {
           dict set members [$inst getName] $inst
         }
-      } elseif {[string match result_* $pin] && [$iterm isOutputSignal]} {
+      } elseif {[regexp {^result_(data|ovf)} $pin] && [$iterm isOutputSignal]} {
         foreach inst [result_loads $iterm] {
           dict set members [$inst getName] $inst
         }

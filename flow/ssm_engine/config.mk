@@ -74,7 +74,8 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/ssm_engine_pdn.tcl
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/ssm_engine_tile_nets.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
 
 # ----------------------------------------------------------------------
