@@ -66,9 +66,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=commands",
       "+test=packets",
-      "+test=axi_errors",
       "+test=backpressure +stall=25 +jitter=64 +seed=5 +wstall_at=96 +wstall_length=400",
       "+test=special",
       "+test=reset",

@@ -72,16 +72,17 @@ module ssm_axi_memory (
   // ------------------------------------------------------------------
   // Storage
   // ------------------------------------------------------------------
-  bit [511:0] memory       [longint];
-  bit [63:0]  written      [longint];
-  int         written_epoch[longint];
-  longint     written_cycle[longint];
-  bit [511:0] expect_data  [longint];
-  bit [63:0]  expect_check [longint];
-  bit [63:0]  expect_allow [longint];
-  int         expect_epoch [longint];
-  bit         read_error   [longint];
-  bit         write_error  [longint];
+  bit [511:0] memory         [longint];
+  bit [63:0]  written        [longint];
+  int         written_epoch  [longint];
+  longint     written_cycle  [longint];
+  bit [511:0] expect_data    [longint];
+  bit [63:0]  expect_check   [longint];
+  bit [63:0]  expect_compare [longint];
+  bit [63:0]  expect_allow   [longint];
+  int         expect_epoch   [longint];
+  bit         read_error     [longint];
+  bit         write_error    [longint];
 
   typedef struct {
     int     id;
@@ -132,6 +133,7 @@ module ssm_axi_memory (
   int           beats_read;
   int           mismatch_count;
   int           protocol_count;
+  int           partial_compared;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -193,6 +195,7 @@ module ssm_axi_memory (
     longint     beat;
     int         beat_epoch;
     bit [63:0]  check;
+    bit [63:0]  compare;
     bit [63:0]  allow;
     bit [511:0] data;
     handle = open_case("expect.hex");
@@ -201,11 +204,15 @@ module ssm_axi_memory (
     while ($fgets(line, handle)) begin
       if (skip_line(line))
         continue;
-      if ($sscanf(line, "%h %h %h %h %h", beat, beat_epoch, check, allow, data) == 5) begin
-        expect_data[beat]  = data;
-        expect_check[beat] = check;
-        expect_allow[beat] = allow;
-        expect_epoch[beat] = beat_epoch;
+      if ($sscanf(line, "%h %h %h %h %h %h", beat, beat_epoch, check, compare, allow, data) == 6) begin
+        expect_data[beat]    = data;
+        expect_check[beat]   = check;
+        expect_compare[beat] = compare | check;
+        expect_allow[beat]   = allow;
+        expect_epoch[beat]   = beat_epoch;
+      end else begin
+        $display("ERROR: expect.hex: cannot read line '%s'", line);
+        errors++;
       end
     end
     $fclose(handle);
@@ -276,14 +283,15 @@ module ssm_axi_memory (
   initial begin
     if (!$value$plusargs("messages=%d", message_limit))
       message_limit = 8;
-    errors         = 0;
-    mismatch_count = 0;
-    protocol_count = 0;
-    beats_written  = 0;
-    beats_accepted = 0;
-    bursts_read    = 0;
-    beats_read     = 0;
-    wstall_end     = 0;
+    errors           = 0;
+    mismatch_count   = 0;
+    protocol_count   = 0;
+    partial_compared = 0;
+    beats_written    = 0;
+    beats_accepted   = 0;
+    bursts_read      = 0;
+    beats_read       = 0;
+    wstall_end       = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("latency=%d", latency))
@@ -341,7 +349,10 @@ module ssm_axi_memory (
       protocol_error($sformatf("write to 0x%0h after reset %0d, expected only after reset %0d",
                                beat * 64, epoch, expect_epoch[beat]));
 
-    check = strobe & expect_check[beat];
+    // Outputs of a command that a reset cuts are compared where written
+    check = strobe & expect_compare[beat];
+    if ((check & ~expect_check[beat]) != 0)
+      partial_compared++;
     for (int half = 0; half < 2; half++) begin
       bit [255:0] want;
       bit [255:0] got;
@@ -605,8 +616,8 @@ module ssm_axi_memory (
                response_queue.size() + (bvalid ? 1 : 0));
     $display("memory: %0d read bursts, %0d beats read, %0d beats written",
              bursts_read, beats_read, beats_written);
-    $display("memory: %0d beats compared, %0d never written, %0d wrong",
-             expect_check.num(), missing, wrong);
+    $display("memory: %0d beats compared, %0d never written, %0d wrong, %0d writes of cut commands compared",
+             expect_check.num(), missing, wrong, partial_compared);
   endtask
 
 endmodule

@@ -68,7 +68,7 @@ module ssm_engine_tb;
   initial begin
     bench_errors   = 0;
     watchdog       = 200000;
-    drain          = 400;
+    drain          = 128;
     measure_base   = 0;
     measure_chunks = 0;
     measure_from   = 0;
@@ -450,7 +450,7 @@ module ssm_engine_tb;
   initial begin
     last_progress = 0;
     if (!$value$plusargs("idle_limit=%d", idle_limit))
-      idle_limit = 20000;
+      idle_limit = 5000;
   end
 
   always @(posedge clk) begin

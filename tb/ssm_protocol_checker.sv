@@ -155,7 +155,7 @@ module ssm_protocol_checker (
         if (awid > 4'd1)
           fail($sformatf("write ID %0d", awid));
       end
-      if (cpl_tvalid && !cpl_tlast)
+      if (!cpl_tlast)
         fail("completion TLAST low");
     end
 

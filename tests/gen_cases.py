@@ -54,6 +54,10 @@ def to_fp32(values):
     return np.asarray(values, dtype=np.float32).view(np.uint32).astype(np.uint64)
 
 
+def fp_values(bf16_bits):
+    return (np.asarray(bf16_bits, dtype=np.uint64) << 16).astype(np.uint32).view(np.float32).astype(np.float64)
+
+
 def spread(random, shape, scale, tiny_share):
     """Normal values, with a share scaled down far enough to be truncated in the window."""
     values = random.normal(0.0, scale, shape)
@@ -63,12 +67,16 @@ def spread(random, shape, scale, tiny_share):
 
 
 def operands(random, chunks):
+    """Operands of a command. Some log decays are tiny, so that differences of running sums
+    cancel deeply and exercise every normalization shift."""
     tokens = 64 * chunks
     x = to_bf16(spread(random, (tokens, 64), 1.0, 0.08))
     b = to_bf16(spread(random, (tokens, 16), 0.5, 0.05))
     c = to_bf16(spread(random, (tokens, 16), 0.5, 0.05))
-    a = to_fp32(-0.2 * random.random(tokens))
-    return x, b, c, a
+    a = -0.2 * random.random(tokens)
+    tiny = random.random(tokens) < 0.15
+    a[tiny] *= 2.0 ** -random.integers(6, 23, tokens)[tiny]
+    return x, b, c, to_fp32(a)
 
 
 def initial_state(random):
@@ -160,12 +168,13 @@ class Case:
 
     # commands
     def command(self, chunks, has_init=False, has_final=False, x_base=None, inputs=None,
-                read_errors=(), write_errors=(), completes=True, send=True):
+                read_errors=(), write_errors=(), outcome="complete", send=True):
         """Place a command's operands, send its packet and run it in the model.
 
         read_errors and write_errors name byte offsets into the regions, as
-        (tensor, offset). A command that a reset will cut is not modelled,
-        and its output regions may be written but are not compared.
+        (tensor, offset). The outcome tells how far a reset lets the command
+        get: "complete", "written" (every write done, the record lost) or
+        "cut". What a cut command writes before the reset is still compared.
         """
         tokens = 64 * chunks
         x, b, c, a = inputs if inputs is not None else operands(self.random, chunks)
@@ -203,12 +212,13 @@ class Case:
         outputs = [(command.y_base, 128 * tokens)]
         if has_final:
             outputs.append((command.final_base, 4096))
+        required = dict(complete=(True, True), written=(True, True), cut=(False, False))[outcome]
         for kind, (address, size) in enumerate(outputs):
-            self.regions.append((address, size, self.epoch, completes, command.tag, kind))
-        if not completes:
-            return command
+            self.regions.append((address, size, self.epoch, required[kind], command.tag, kind))
 
         result = model.run_command(self.model, command)
+        if outcome not in ("complete", "written"):
+            return command
         read_beats = set()
         for address, size in ((command.x_base, 128 * tokens), (command.b_base, 32 * tokens),
                               (command.c_base, 32 * tokens), (command.a_base, 4 * tokens)):
@@ -222,7 +232,7 @@ class Case:
         write_error = any(kind == 1 and beat in write_beats for kind, beat in self.errors)
         record = model.completion_record(command.tag, overflow=result["overflow"],
                                          read_error=read_error, write_error=write_error)
-        self.expect_record(record)
+        self.expect_record(record, required=outcome == "complete")
         return command
 
     def malformed(self, words, lasts=None):
@@ -243,9 +253,10 @@ class Case:
             lines.append(f"{beat:x} {int.from_bytes(data, 'little'):0128x}")
         (folder / "memory.hex").write_text("\n".join(lines) + "\n")
 
-        lines = [HEADER + ": beat, reset interval, compared bytes, writable bytes, data"]
+        lines = [HEADER + ": beat, reset interval, required bytes, bytes compared if written, "
+                 "writable bytes, data"]
         entries = {}
-        for address, size, epoch, checked, tag, kind in self.regions:
+        for address, size, epoch, required, tag, kind in self.regions:
             for beat in self.beats(address, size):
                 low = max(address, beat * BEAT) - beat * BEAT
                 high = min(address + size, (beat + 1) * BEAT) - beat * BEAT
@@ -253,18 +264,18 @@ class Case:
                 old = entries.get(beat, (epoch, 0, 0))
                 if old[0] != epoch:
                     raise ValueError(f"beat {beat:#x} is written after two resets")
-                entries[beat] = (epoch, old[1] | (mask if checked else 0), old[2] | mask)
+                entries[beat] = (epoch, old[1] | (mask if required else 0), old[2] | mask)
         if self.loaded & entries.keys():
             raise ValueError("an output region overlaps an input region")
         for beat in sorted(entries):
             epoch, check, allow = entries[beat]
             data = int.from_bytes(self.model[beat * BEAT:(beat + 1) * BEAT], "little")
-            lines.append(f"{beat:x} {epoch:x} {check:016x} {allow:016x} {data:0128x}")
+            lines.append(f"{beat:x} {epoch:x} {check:016x} {allow:016x} {allow:016x} {data:0128x}")
         (folder / "expect.hex").write_text("\n".join(lines) + "\n")
 
         lines = [HEADER + ": first beat, beats, tag, kind (0 outputs, 1 final state)"]
         lines += [f"{address // BEAT:x} {size // BEAT:x} {tag:x} {kind:x}"
-                  for address, size, epoch, checked, tag, kind in self.regions]
+                  for address, size, epoch, required, tag, kind in self.regions]
         (folder / "regions.hex").write_text("\n".join(lines) + "\n")
 
         lines = [HEADER + ": operation and fields"] + self.stream
@@ -301,14 +312,6 @@ def latency():
     command = case.command(16, has_init=True, has_final=True)
     case.meta.update(measure_base=command.y_base // BEAT, measure_chunks=16, measure_from=7, measure_to=15,
                      measure_limit=3650)
-    return case
-
-
-def commands():
-    # windows stay at their reset value
-    case = Case("commands", 102, base=0xA7_0000_0000)
-    for chunks in (1, 3, 9):
-        case.command(chunks, has_init=True, has_final=True)
     return case
 
 
@@ -351,37 +354,39 @@ def packets():
     case.config(-40, -40, -40)
     case.malformed([word(-30, -30, -30) | (1 << 45)])
     case.malformed([word(-31, -31, -31), 0], [False, True])
-    first = case.command(1)
+
+    # SLVERR on an x beat and a decay beat
+    first = case.command(1, read_errors=[("x", 128 * 5), ("a", 64)])
     after_first = case.received
 
-    # a record queued behind a running command, then a new window for later commands only
+    # a record queued behind a running command, then new windows for later commands only;
+    # SLVERR on one output write. The windows lie far from the first ones: x near 2^112,
+    # B near 2^102 and C near 2^-94 keep outputs finite, while every local state sum lies
+    # beyond the FP32 range and converts to infinity.
     case.malformed([0x0000_0000_B00D_0000])
-    case.config(-38, -42, -39)
-    case.command(1, has_final=True)
+    case.config(80, -30, 210)
+    x, b, c, a = operands(case.random, 1)
+    x = fp.bf16(to_fp32(fp_values(x) * 2.0 ** 112))
+    b = fp.bf16(to_fp32(fp_values(b) * 2.0 ** 102))
+    c = fp.bf16(to_fp32(fp_values(c) * 2.0 ** -94))
+    case.command(1, inputs=(x, b, c, a), has_final=True, write_errors=[("y", 128 * 40 + 64)])
 
-    # dependent command: the first command's outputs as x
+    # dependent command: the first command's outputs as x; SLVERR on an initial-state beat
+    # and on a final-state burst
     case.wait_records(after_first)
-    case.command(1, x_base=first.y_base, has_init=True)
-    return case
-
-
-def axi_errors():
-    case = Case("axi_errors", 104)
-    case.config(-40, -40, -40)
-    case.command(1, read_errors=[("x", 128 * 5), ("a", 64)])
-    case.command(1, write_errors=[("y", 128 * 40 + 64)])
-    case.command(1, has_init=True, has_final=True, read_errors=[("init", 256 * 3)],
-                 write_errors=[("final", 4096 - 64)])
+    case.command(1, x_base=first.y_base, has_init=True, has_final=True,
+                 read_errors=[("init", 256 * 3)], write_errors=[("final", 4096 - 64)])
     return case
 
 
 def backpressure():
-    case = Case("backpressure", 105)
+    # back-to-back commands with initial and final states at the reset windows, the
+    # second one a group of eight and a group of one
+    case = Case("backpressure", 102, base=0xA7_0000_0000)
     case.ready(READY_RANDOM)
-    case.config(-40, -40, -40)
-    case.command(2, has_init=True, has_final=True)
-    case.command(1, has_final=True)
-    case.meta["watchdog"] = 30000 + 12000 * 3
+    for chunks in (2, 9):
+        case.command(chunks, has_init=True, has_final=True)
+    case.meta["watchdog"] = 30000 + 12000 * case.chunks
     return case
 
 
@@ -400,11 +405,23 @@ def special():
     a[30] = 0x0000_0005
     a[41] = to_fp32(-100.0)
     a[42] = 0x8000_0000
+
+    # running sums and their differences that fall below the normal range (tokens 0 to 2,
+    # rows of tile 0) and beyond the largest value (tokens 33 to 35)
+    a[0:3] = to_fp32([-(2.0 ** -125), 1.5 * 2.0 ** -126, -1.25 * 2.0 ** -125])
+    a[33:36] = to_fp32([3.0e38, -3.0e38, -3.0e38])
+
+    # The tiles' pass-one multiplier keeps its last B value (token 63) through phase A,
+    # where it meets those large running sums and overflows; its product is unused there.
+    b[63, 8:] = to_bf16(2.0)
     case.command(1, inputs=(x, b, c, a), has_final=True)
 
-    # NaN operand
+    # sums that overflow, each in its own p column: a NaN operand (p 7), a column of
+    # large values beyond the window (p 5) and one product too large (p 9)
     x, b, c, a = operands(random, 1)
     x[10, 7] = 0x7FC1
+    x[:, 5] = to_bf16(np.full(64, 100.0))
+    x[40, 9] = to_bf16(4096.0)
     case.command(1, inputs=(x, b, c, a), has_final=True)
 
     # infinite operands and an infinite decay
@@ -414,61 +431,78 @@ def special():
     a[50] = 0xFF80_0000
     case.command(1, inputs=(x, b, c, a), has_final=True)
 
-    # sums beyond the window: a column of large values and one product too large
+    # rounding corners of the score decay. Every score is 16.0625, which lies halfway
+    # between two BF16 values, so the diagonal (decay exactly 1.0) must round to even. The
+    # running sums repeat -(2^18 - 2^-6), -2^18 and 0 (the log decays may be positive), so
+    # the difference of the first two cancels down to the last guard bits of the adders
+    # while its decay, 0.98, still shows in the outputs.
+    case.config(-32, -40, -32)
     x, b, c, a = operands(random, 1)
-    x[:, 5] = to_bf16(np.full(64, 100.0))
-    x[40, 9] = to_bf16(4096.0)
+    c[:, :2] = to_bf16(1.0)
+    b[:, 0] = to_bf16(16.0)
+    b[:, 1] = to_bf16(0.0625)
+    b[:, 2:] = 0
+    steps = [-(2.0 ** 18 - 2.0 ** -6), -(2.0 ** -6), 2.0 ** 18]
+    a = to_fp32([steps[t % 3] for t in range(64)])
+
+    # token 60 (decay factor 1.0) gives every lane of pass one a product far above the
+    # window, which must set the overflow flag of its sums
+    x[60, :] = to_bf16(2.0 ** 20)
+    b[60, 2:] = to_bf16(1.0)
     case.command(1, inputs=(x, b, c, a), has_final=True)
+
+    # scores within 0.2% of the FP32 maximum on four rows, which round to BF16 infinity
+    # once decayed; the other rows take their outputs from the initial state alone
+    case.config(-40, 90, -40)
+    x, b, c, a = operands(random, 1)
+    rows = [2, 22, 33, 57]
+    c[rows, :2] = to_bf16(2.0 ** 64)
+    b[rows, 0] = to_bf16(1.9921875 * 2.0 ** 63)
+    b[rows, 1] = to_bf16(2.0 ** 55)
+    case.command(1, inputs=(x, b, c, a), has_init=True, has_final=True)
+
     return case
 
 
 def reset():
     case = Case("reset", 107)
 
-    # reset with no traffic
+    # reset with no traffic, then a window that the next reset undoes
     case.idle(20)
     case.reset(WHEN_NOW, 0, 3)
     case.config(-40, -40, -40)
-    case.command(1, has_final=True)
-    case.wait_records()
 
-    # command stream cut mid-packet; windows return to their reset value
-    cut = case.command(1, send=False, completes=False)
+    # command stream cut mid-packet
+    cut = case.command(1, send=False)
     case.lost_packet(model.command_words(cut)[:3])
     case.reset(WHEN_NOW, 0, 4)
-    case.command(1, has_init=True, has_final=True)
-    case.wait_records()
 
     # read data in flight
-    case.command(2, completes=False)
+    case.command(2, has_init=True, outcome="cut")
     case.reset(WHEN_READ_BURST, 0, 6)
-    case.command(1)
-    case.wait_records()
 
-    # output writes in flight, and the next command's reads
-    case.command(1, completes=False)
-    case.command(1, completes=False)
-    case.reset(WHEN_WRITES, 30, 2)
-    case.command(1, has_init=True, has_final=True)
-    case.wait_records()
-
-    # final state burst in flight
-    case.command(1, has_final=True, completes=False)
+    # final state burst in flight, and the next command's reads
+    case.command(1, has_final=True, outcome="cut")
+    case.command(1, has_init=True, outcome="cut")
     case.reset(WHEN_STATE_WRITE, 3, 5)
-    case.command(1)
-    case.wait_records()
 
     # completion record waiting
     case.ready(READY_HELD)
-    case.command(1, has_final=True, completes=False)
+    case.command(1, has_init=True, has_final=True, outcome="written")
     case.reset(WHEN_RECORD, 20, 3)
     case.ready(READY_ALWAYS)
+
+    # output writes in flight, and the next command's reads
+    case.command(1, has_final=True, outcome="cut")
+    case.command(1, outcome="cut")
+    case.reset(WHEN_WRITES, 30, 2)
+
     case.command(1, has_init=True, has_final=True)
     return case
 
 
-RUNS = dict(workload=workload, commands=commands, packets=packets, axi_errors=axi_errors,
-            backpressure=backpressure, special=special, reset=reset, latency=latency)
+RUNS = dict(workload=workload, packets=packets, backpressure=backpressure, special=special,
+            reset=reset, latency=latency)
 
 
 def main(names):
