@@ -380,11 +380,12 @@ def packets():
 
 
 def backpressure():
-    # back-to-back commands with initial and final states at the reset windows, the
-    # second one a group of eight and a group of one
+    # back-to-back commands of 3, 9 and 1 chunks with initial and final states at the
+    # reset windows: a short group, a group of eight and one, and an initial state that
+    # must wait until the nine-chunk command has finished with slot 7
     case = Case("backpressure", 102, base=0xA7_0000_0000)
     case.ready(READY_RANDOM)
-    for chunks in (2, 9):
+    for chunks in (3, 9, 1):
         case.command(chunks, has_init=True, has_final=True)
     case.meta["watchdog"] = 30000 + 12000 * case.chunks
     return case
