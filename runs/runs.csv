@@ -5,3 +5,5 @@ tile-place-1,2026-12-20,b57b266,ssm_tile,placement,-164.8,-5216,11.7,-,-,39867,8
 tile-place-2,2026-12-20,3cf6887,ssm_tile,placement,-31.0,-211,13.4,-,-,40565,6925.3,eight-stage exponential; loops 42 to 121 ps
 top-gp-1,2026-12-20,73b79fc,ssm_engine,global placement,-210,-,-,0.098,-,103035,-,stand-in tile views without arcs; global route 280 overflowed edges
 tile-route-1,2026-12-20,ee2c2da,ssm_tile,final (GDS),21.5,0,8.2,0,0,51813,8856,sign-off slack +27.8/+8.3 ps; IR 0.30%; drc and lvs pass
+top-synth-2,2026-12-20,36ce86b,ssm_engine,synthesis,-,-,-,-,-,77895,30796.8,after buffer cuts and read-ahead; 18944 registers
+top-place-16,2026-12-20,97dd823,ssm_engine,placement,-264.7,-15714,28.9,2884,-,102369,-,routed tile views; scan-in port paths worst; running sum -196.9 ps
