@@ -1,0 +1,126 @@
+.. ======================================================================
+.. verification.rst
+.. Testbench runs, coverage, mutants and own checks
+.. ======================================================================
+
+===========================
+Verification of the Engine
+===========================
+
+1. Testbench
+============
+
+The top-level testbench (``tb/``) was written from the engine
+specification and the interface specification, not from the RTL. It
+holds an AXI4 memory model with a configurable read latency, reordering
+between IDs, back-pressure on every channel and error injection, reset
+together with the engine; a command driver that restarts with a packet
+header after a reset; a completion monitor; protocol checks on every
+port; and a final comparison of every written region against the image
+that the reference model (``model/``) computes. ``tests/gen_cases.py``
+writes each run's memory image, packets and expected results into
+``tests/cases/``.
+
+The table below lists the runs. Each ends in ``BENCH PASS`` only if
+every output, final state and completion record is bit-exact and no
+protocol or operand-bound assertion fired.
+
+============ ================================================================
+Run          Contents
+============ ================================================================
+workload     one command of 24 chunks (three scan groups) at a read latency
+             of 128; steady-state cycles a chunk over chunks 8 to 23
+             (``FIGURE chunk_cycles``) and the power window
+packets      malformed packets of every kind, windows changed between
+             queued commands, held completion records, a dependent command
+             sent after the earlier completion, read and write error
+             responses on x, decays, outputs, initial and final states
+backpressure commands of 3, 9 and 1 chunks with initial and final states,
+             25% back-pressure on every channel, write data stalled for
+             400 cycles in a pass two
+special      subnormal inputs, NaN and infinities, a sum that overflows the
+             window, a product above the window, a score halfway between two
+             BF16 values, arithmetic underflow and overflow
+reset        reset with no traffic, in mid-packet, with reads and writes in
+             flight, during a final-state burst, with a record waiting, and
+             an access in the first cycle after each reset
+latency      16 chunks at a read latency of 160, held to 3,650 cycles a chunk
+============ ================================================================
+
+The operand bound of six cycles is checked by assertions in the feeders
+(SRAM read to tile port, two cycles, data included) and in the tile
+(tile input register to lane operand register, three cycles, data
+included), evaluated in every run.
+
+The table below gives the figures of the bench at commit fbcbcef, built
+with Verilator as the sign-off command builds it.
+
+=============================== ===========
+Figure                          Value
+=============================== ===========
+``chunk_cycles`` (latency 128)  3,588
+``chunk_cycles`` (latency 160)  3,593
+Tile columns                    4
+Six runs in sign-off            27 s
+=============================== ===========
+
+2. Coverage and Mutants
+=======================
+
+Line and branch coverage of all runs together, measured by the sign-off
+command, is 99.9% of lines and 99.4% of branches in the engine and 100%
+of both in the tile. The six branches left in the engine hold a
+handshake that the schedule seldom or never produces, so no exclusion is
+listed.
+
+The mutants check of the engine (run mutants-engine-1, commit 7580b23)
+caught 28 of 30 drawn mutants and 16 of 20 in control logic, against the
+bars of 26 and 14. The tile's draw caught 30 of 30 and 20 of 20. The
+survivors of the engine's draw are listed below with the reason no short
+test reaches them.
+
+=========== ===================================================================
+Survivor    Reason
+=========== ===================================================================
+16          a bit of the infinity test of the exponential's input, which a NaN
+            or infinite decay gives the same result either way
+20          the scan unit's final-read slot forced to the done state, which
+            only the order of a final read against the next group would show
+91          the reset of the exponential's tags in the running sum, which the
+            pipeline empties by itself during any reset
+94          the collector's command-end queue, where a command's final state
+            always goes out before its last outputs
+97, 107     the loader's initial-state timer, which only changes when the
+            reads of an initial state are issued
+=========== ===================================================================
+
+A second draw of the tile (``--seed 2``) caught 23 of 30, mostly errors
+of one unit in the last place inside the decay unit that the rounding to
+BF16 hides. That is a known weakness of the bench: the decay factors are
+checked only through rounded outputs.
+
+3. Own Checks
+=============
+
+The project's own scripts cover what the sign-off command does not. Each
+was seen to fail once on a bad input, as the table below records.
+
+======================== ============================= ============================
+Check                    Runs on                       Seen to fail on
+======================== ============================= ============================
+Four-state run after     RTL of the engine             a copy with one valid
+reset                                                  register's reset removed
+Scan flush               stitched netlist of a level   a copy with one scan input
+                                                       cut
+Loop report              placed or routed tile, flat   a clock of 900 ps, and a
+                         engine                        missing loop
+Floorplan check          placed DEF of a level         a DEF with one pin moved
+                                                       to the north edge
+Loop list                tile timing report            a report without lane 7
+======================== ============================= ============================
+
+The four-state run holds every input idle, so it checks only the
+outputs that reset itself must settle. The scan flush has run on the
+tile's placed netlist (six chains of 2,363 and 2,364 flip-flops) and not
+yet on the top. Flat timing has run only on placed levels with estimated
+wires, because the top is not routed yet.
