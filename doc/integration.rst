@@ -1,0 +1,72 @@
+.. ======================================================================
+.. integration.rst
+.. Notes for placing the engine in the accelerator
+.. ======================================================================
+
+===============================
+Integration of the Engine
+===============================
+
+1. Block
+========
+
+The engine (``ssm_engine``) is one hardened block for each HBM3E
+channel. Its bounding box is 535.68 um square in the latest placement
+(540 um by the derivation of the engine specification, section 8.2), and
+the block owns the L of its south-west, north-west and south-east
+quadrants. The north-east quadrant is free for the shared scratchpad
+controller: the engine has no cells, wires, power or pins in it or on
+its two edges. The tile (``ssm_tile``) is hardened once and placed eight
+times R0 inside the engine, so the chip sees only the engine.
+
+2. Pins and Timing
+==================
+
+The table below gives the pin groups, their edges and their budgets, all
+counted from the mean clock arrival at the engine's port registers.
+
+===================== ============================ ==========================
+Pins                  Edge                         Input and output delay
+===================== ============================ ==========================
+``m_axi_*``           west edge of the south-west  450 ps
+                      quadrant, W, AW, B, AR, R
+                      from the south
+``s_axis_cmd_*``      south edge                   400 ps
+``m_axis_cpl_*``      south edge                   500 ps
+``clk``, ``rst_n``,   south edge                   500 ps (4,000 ps in shift)
+scan pins
+===================== ============================ ==========================
+
+Every port is registered inside the engine, and each handshake output is
+also gated by the engine's reset, so a partner never sees a handshake in
+the cycle in which ``rst_n`` falls. ``clk`` is the HBM3E controller's
+1.0 GHz user clock, and there is no other clock. ``rst_n`` must also
+reset the memory controller's user port (it is the channel's ARESETn),
+the command sender and the completion receiver.
+
+3. Power
+========
+
+The engine takes VDD and VSS on M9 straps, with bumps every 40 um along
+each rail's straps and none over the north-east quadrant. M8 and M9 carry
+only power, and signals stay on M1 to M7. The static IR drop budget is
+1.5% a rail in the engine's own grid and 0.5% in each tile. The SRAMs
+were analysed at 5 mW for each 256 x 256, 2 mW for each 256 x 64 and
+1.5 mW for the 128 x 64 macro; these figures are estimates.
+
+4. Views
+========
+
+``make views-ssm_tile`` writes the tile's LEF and its Liberty at SS, FF
+and TT, each from a session with one corner loaded and from an SDC
+without a driving cell. The engine's views are not written yet, because
+the engine is not routed.
+
+5. Software
+===========
+
+Commands are executed in order, but a command's reads may pass any write
+of an earlier command. A command that reads what an earlier one writes
+(outputs as the next layer's x, or a final state as the next initial
+state) must be sent after the earlier command's completion record. The
+interface specification, section 3.3, gives the rule.
