@@ -340,8 +340,12 @@ test: model-tests \
 
 # The tile first: the top reads its views
 .PHONY: signoff
+# The top has no layout stages after placement yet, so its run fails on
+# the missing final database until they exist
 signoff:
+	$(MAKE) views-ssm_tile picture-ssm_tile
 	$(MAKE) signoff-ssm_tile
+	$(MAKE) place-ssm_engine
 	$(MAKE) signoff-ssm_engine
 
 .PHONY: clean
