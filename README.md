@@ -14,19 +14,20 @@ The routed tile, 111.5 um square, from run tile-route-1.
 
 ## Targets and results
 
-**The engine is not signed off.** The tile has been routed and has passed
-every layout, timing and deck check of the sign-off command; the top has
-been placed but not routed. The table below gives each target against its
+**The engine is not signed off.** The tile is signed off: its whole
+sign-off run gave SIGNOFF PASS (run tile-signoff-1, commit 7580b23). The
+top has been placed but not routed, so it has had no whole sign-off run. The table below gives each target against its
 latest measurement, with the run (records in `runs/`, table in
 `runs/runs.csv`) and the commit of its inputs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps (sign-off) | tile-route-1, ee2c2da |
-| Tile hold at FF, routed | >= 0 ps | +8.3 ps (sign-off) | tile-route-1, ee2c2da |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-1, 7580b23 |
+| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | tile-signoff-1, 7580b23 |
+| Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-1, 7580b23 |
 | Accumulate loops, 128 lanes, SS | >= 0 ps | 42.2 ps worst, placed | tile-place-2, 3cf6887 |
 | Tile IR drop | <= 0.5% | 0.30% | tile-route-1, ee2c2da |
-| Tile DRC and LVS | no error | pass | tile-route-1, ee2c2da |
+| Tile DRC and LVS | no error | pass | tile-signoff-1, 7580b23 |
 | Top setup at SS, placed | >= -50 ps (trial) | -264.7 ps (open) | top-place-16, 97dd823 |
 | Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, fbcbcef |
 | Cycles a chunk, latency 160 | <= 3,650 | 3,593 | bench latency, fbcbcef |
@@ -49,8 +50,8 @@ Closed:
   levels, 4 columns a tile, all eleven macros.
 - The testbench, written from the specification, with six runs that pass
   (`doc/verification.rst`), coverage and the mutant bars.
-- The tile from synthesis to GDS, views and a sign-off run in which every
-  layout, timing, equivalence and deck check passed (`runs/tile-route-1.rst`).
+- The tile from synthesis to GDS and views, signed off with SIGNOFF PASS
+  (`runs/tile-signoff-1.rst`, figures in `runs/signoff.csv`).
 
 Open, each with its figure in `signoff/pending`:
 - The top's placed setup slack is -264.7 ps, and the top is not routed,
