@@ -26,7 +26,7 @@ latest measurement, with the run (records in `runs/`, table in
 | Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | tile-signoff-1, 7580b23 |
 | Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-1, 7580b23 |
 | Accumulate loops, 128 lanes, SS | >= 0 ps | 42.2 ps worst, placed | tile-place-2, 3cf6887 |
-| Tile IR drop | <= 0.5% | 0.30% | tile-route-1, ee2c2da |
+| Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-1, 7580b23 |
 | Tile DRC and LVS | no error | pass | tile-signoff-1, 7580b23 |
 | Top setup at SS, placed | >= -50 ps (trial) | -264.7 ps (open) | top-place-16, 97dd823 |
 | Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, fbcbcef |
