@@ -100,3 +100,10 @@ if {$mode eq "shift"} {
 } else {
   port_budget $outside {scan_en test_mode scan_in* scan_out*} 500
 }
+
+# In func mode scan_en at 0 deselects every scan input, and the
+# equivalence check proves the function with scan_en at 0 and the scan
+# ports removed, so no setup check from scan_in holds. Hold stays timed.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
