@@ -203,6 +203,7 @@ module ssm_feeder
 
   logic        read_valid;
   logic [1:0]  read_op;
+  logic [LANES-1:0] read_round;
   logic        read_set;
   logic        read_first;
   logic        read_last;
@@ -234,6 +235,7 @@ module ssm_feeder
   always_ff @(posedge clk) begin
     if (step_valid) begin
       read_op     <= step_op;
+      read_round  <= {LANES{step_op == OP_PC}};
       read_set    <= step_set;
       read_first  <= step_first;
       read_last   <= step_last;
@@ -333,11 +335,19 @@ module ssm_feeder
       capture_row    <= read_row;
       capture_index  <= read_index;
       capture_odd    <= {CLUSTERS{read_index[0]}};
-      case (read_op)
-        OP_PC:   capture_data <= round_state(pc_read_data);
-        OP_PA:   capture_data[63:0] <= bbuf_read_data[read_set];
-        default: capture_data <= xbuf_read_data[read_set];
-      endcase
+      // The rounding takes its select from a copy for each lane, because
+      // it lies on the path from the state macros.
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (read_round[lane]) begin
+          capture_data[16*lane +: 16] <= round_bf16(pc_read_data[32*lane +: 32]);
+        end else if (read_op == OP_PA) begin
+          if (lane < 4) begin
+            capture_data[16*lane +: 16] <= bbuf_read_data[read_set][16*(lane % 4) +: 16];
+          end
+        end else begin
+          capture_data[16*lane +: 16] <= xbuf_read_data[read_set][16*lane +: 16];
+        end
+      end
       if (read_op == OP_P1) begin
         capture_bval <= {cbuf_read_data[read_set], bbuf_read_data[read_set]};
       end
@@ -431,6 +441,9 @@ module ssm_feeder
 
   one_cbuf_reader : assert property (@(posedge clk) disable iff (!rst_sync_n)
     !(main_p1 && load_read && load_words));
+
+  round_copy : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    read_valid |-> read_round == {LANES{read_op == OP_PC}});
 
   for (genvar cluster = 0; cluster < CLUSTERS; cluster++) begin : g_bound
 

@@ -138,6 +138,7 @@ module ssm_loader
   load_state_t load_state;
   logic        load_set;
   logic        load_pass_two;
+  logic        b_pass_two;
   logic [2:0]  load_chunk;
   logic        load_forward;
   logic        previous_pass_one;
@@ -291,6 +292,7 @@ module ssm_loader
   always_ff @(posedge clk) begin
     if (load_start) begin
       load_pass_two <= next_pass_two;
+      b_pass_two    <= next_pass_two;
       load_chunk    <= next_chunk;
       load_forward  <= next_pass_two & previous_pass_one;
     end
@@ -606,9 +608,12 @@ module ssm_loader
   assign b_ready_two = load_pass_two & b_full[0] & b_full[1];
   assign b_write     = (b_ready_one | b_ready_two) & ~temp_busy & load_granted;
 
+  // The B write data and address take the pass from a copy of their own,
+  // which is placed beside them, because the path ends at the macros of
+  // the small-buffer column.
   always_comb begin
     b_slice = b_head[128*b_step[1:0] +: 128];
-    if (load_pass_two) begin
+    if (b_pass_two) begin
       b_address = {b_step, b_beats[4:1]};
       b_bdata   = {b_entry[1][256 + 16*b_step +: 16], b_entry[1][16*b_step +: 16],
                    b_entry[0][256 + 16*b_step +: 16], b_entry[0][16*b_step +: 16]};

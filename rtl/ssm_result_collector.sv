@@ -116,6 +116,7 @@ module ssm_result_collector
   logic [TILES-1:0]        value_ovf;
   logic [3:0]              value_index;
   logic [3:0]              next_index;
+  logic [3:0]              index_ahead;
   logic                    output_mode;
   logic                    group_end;
   logic                    group_overflow;
@@ -135,6 +136,15 @@ module ssm_result_collector
   end
 
   assign next_index = value_valid ? value_index + 4'd1 : value_index;
+
+  // Copy of next_index from tile 0's own valid, for the row selects
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      index_ahead <= 4'd0;
+    end else if (tile_result_valid) begin
+      index_ahead <= index_ahead + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -223,11 +233,11 @@ module ssm_result_collector
   // first edge of a reset, which lasts two edges at least, and they move
   // only storage, so the reset net is kept off their far ends.
   always_ff @(posedge clk) begin
-    row_across      <= {8*TILES{(tile_result_valid && (next_output_mode ? next_index[0] : !next_index[3]))
+    row_across      <= {8*TILES{(tile_result_valid && (next_output_mode ? index_ahead[0] : !index_ahead[3]))
                                 || (drain_step && !next_output_mode)}};
-    row_up          <= {8*TILES{(tile_result_valid && !next_output_mode && next_index[3])
+    row_up          <= {8*TILES{(tile_result_valid && !next_output_mode && index_ahead[3])
                                 || (drain_step && next_output_mode)}};
-    row_pending     <= {TILES{tile_result_valid && next_output_mode && !next_index[0]}};
+    row_pending     <= {TILES{tile_result_valid && next_output_mode && !index_ahead[0]}};
     row_output_mode <= {TILES{next_output_mode}};
   end
 
@@ -289,7 +299,7 @@ module ssm_result_collector
     if (!rst_sync_n) begin
       local_write_valid <= 1'b0;
     end else begin
-      local_write_valid <= (tile_result_valid && !next_output_mode && next_index[3])
+      local_write_valid <= (tile_result_valid && !next_output_mode && index_ahead[3])
                            || (next_drain_active && !drain_step && !next_output_mode);
     end
   end
@@ -383,6 +393,9 @@ module ssm_result_collector
 
   write_request : assert property (@(posedge clk) disable iff (!rst_sync_n)
     local_write_valid == ((value_valid && !output_mode && value_index[3]) || (drain_request && !output_mode)));
+
+  index_copy : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    index_ahead == next_index);
 
   tiles_in_lockstep : assert property (@(posedge clk) disable iff (!rst_sync_n)
     result_valid == '0 || result_valid == '1);

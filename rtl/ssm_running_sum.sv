@@ -74,13 +74,16 @@ module ssm_running_sum
   logic [31:0] add_b;
   logic [31:0] add_sum;
   logic [31:0] exp_value;
+  logic [31:0] exp_input;
   logic [31:0] exp_result;
   logic [1:0]  add_tag [FP32_ADD_LATENCY];
   logic [1:0]  exp_tag [EXP_LATENCY];
   logic [1:0]  add_start_tag;
   logic [1:0]  exp_start_tag;
+  logic [1:0]  exp_input_tag;
   logic [1:0]  add_done_tag;
   logic [1:0]  exp_done_tag;
+  logic        take_result;
 
   ssm_fp32_add u_add (
     .clk (clk),
@@ -91,7 +94,7 @@ module ssm_running_sum
 
   ssm_exp u_exp (
     .clk    (clk),
-    .value  (exp_value),
+    .value  (exp_input),
     .result (exp_result)
   );
 
@@ -106,12 +109,16 @@ module ssm_running_sum
       for (int stage = 0; stage < EXP_LATENCY; stage++) begin
         exp_tag[stage] <= TAG_NONE;
       end
+      take_result   <= 1'b0;
+      exp_input_tag <= TAG_NONE;
     end else begin
+      take_result   <= add_tag[FP32_ADD_LATENCY-2] == TAG_SUM;
       add_tag[0] <= add_start_tag;
       for (int stage = 1; stage < FP32_ADD_LATENCY; stage++) begin
         add_tag[stage] <= add_tag[stage-1];
       end
-      exp_tag[0] <= exp_start_tag;
+      exp_input_tag <= exp_start_tag;
+      exp_tag[0]    <= exp_input_tag;
       for (int stage = 1; stage < EXP_LATENCY; stage++) begin
         exp_tag[stage] <= exp_tag[stage-1];
       end
@@ -131,11 +138,16 @@ module ssm_running_sum
   logic        raw_tail;
   logic [1:0]  raw_count;
   logic        raw_pop;
+  logic        raw_landed;
 
   // Sum state
   logic [6:0]  token;
   logic [31:0] sum_previous;
   logic        sum_fresh;
+  logic        phase_sum;
+  logic        raw_head_next;
+  logic        token_low_next;
+  logic [31:0] add_operand;
   logic [31:0] pair_low;
 
   // Word waiting for bbuf or the derived region
@@ -147,32 +159,50 @@ module ssm_running_sum
   // Decay phase
   logic [5:0]  temp_count;
   logic        temp_wait;
+  logic        temp_held;
   logic        sub_low;
   logic        sub_high;
   logic [63:0] temp_data;
   logic        decay_ready;
 
   // Decay port choice on the odd cycle
+  logic        raw_behind;
+  logic        raw_room;
+  logic        raw_write_ready;
   logic        raw_read_start;
   logic        raw_write_start;
   logic        derived_write;
   logic        word_to_temp;
 
+  // The raw counters move only on odd cycles, so their compares are
+  // registered in the even cycle before. The write data and address take
+  // their selects from the raw write alone, which holds the same values
+  // in every cycle that writes.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n || start) begin
+      raw_behind <= 1'b0;
+      raw_room   <= 1'b1;
+    end else begin
+      raw_behind <= (raw_read != 6'd32) & (raw_read < raw_written);
+      raw_room   <= raw_written != 6'd32;
+    end
+  end
+
   always_comb begin
-    word_to_temp    = ~pass_two_q & (phase == PHASE_SUM);
-    raw_read_start  = decay_phase_odd & (phase == PHASE_SUM) & (raw_read != 6'd32)
-                    & (raw_read < raw_written) & (raw_count != 2'd2) & ~raw_wait;
-    raw_write_start = decay_phase_odd & ~raw_read_start & (phase != PHASE_IDLE)
-                    & decay_valid & (raw_written != 6'd32);
-    derived_write   = decay_phase_odd & ~raw_read_start & ~raw_write_start
+    word_to_temp    = ~pass_two_q & phase_sum;
+    raw_write_ready = (phase != PHASE_IDLE) & decay_valid & raw_room;
+    raw_read_start  = decay_phase_odd & phase_sum & raw_behind & (raw_count != 2'd2)
+                    & ~(raw_landed & (raw_count == 2'd1)) & ~raw_wait;
+    raw_write_start = decay_phase_odd & ~raw_read_start & raw_write_ready;
+    derived_write   = decay_phase_odd & ~raw_read_start & ~raw_write_ready
                     & word_valid & ~word_to_temp;
     decay_pop       = raw_write_start & (raw_written[2:0] == 3'd7);
 
     decay_enable  = raw_read_start | raw_write_start | derived_write;
     decay_write   = raw_write_start | derived_write;
-    decay_address = derived_write ? {set_q, 1'b1, word_index} :
-                    (raw_read_start ? {set_q, raw_read} : {set_q, raw_written});
-    decay_wdata   = derived_write ? word_data : decay_data[64*raw_written[2:0] +: 64];
+    decay_address = raw_read_start ? {set_q, raw_read} :
+                    (raw_write_ready ? {set_q, raw_written} : {set_q, 1'b1, word_index});
+    decay_wdata   = raw_write_ready ? decay_data[64*raw_written[2:0] +: 64] : word_data;
 
     temp_write    = word_valid & word_to_temp;
     temp_wdata    = word_data;
@@ -189,7 +219,11 @@ module ssm_running_sum
   // ------------------------------------------------------------------
   // The next add starts in the cycle its predecessor's result appears,
   // taking that result straight from the adder, so one step is exactly
-  // the adder latency.
+  // the adder latency. The adder's second operand is registered a cycle
+  // ahead to keep its selects off the adder's first stage, so a landed raw
+  // word counts one cycle after it is written, and each subtraction waits
+  // a cycle after its spare word is read. The exponential takes its input
+  // from a register too.
   logic        result_now;
   logic [31:0] sum_value;
   logic        sum_have;
@@ -198,7 +232,6 @@ module ssm_running_sum
   logic        distribute_ok;
   logic        distribute;
   logic        sum_start;
-  logic [31:0] raw_value;
   logic        sum_finished;
 
   always_comb begin
@@ -209,11 +242,12 @@ module ssm_running_sum
     row_needed    = forward_q & ~sum_index[5];
     distribute_ok = (~sum_index[0] | ~word_valid) & (~row_needed | ~row_valid);
     distribute    = sum_have & distribute_ok;
-    raw_value     = raw_word[raw_head][32*token[0] +: 32];
     sum_start     = (phase == PHASE_SUM) & ~token[6] & (raw_count != 2'd0)
                   & ((add_tag[0] == TAG_NONE & add_tag[1] == TAG_NONE) | result_now)
                   & (~sum_have | distribute_ok);
     raw_pop       = sum_start & token[0];
+    raw_head_next  = raw_head ^ raw_pop;
+    token_low_next = token[0] ^ sum_start;
     sum_finished  = (phase == PHASE_SUM) & token[6] & ~sum_have & ~word_valid
                   & (add_tag[0] == TAG_NONE) & (add_tag[1] == TAG_NONE);
   end
@@ -223,8 +257,12 @@ module ssm_running_sum
   // ------------------------------------------------------------------
   // One spare word is read every second cycle and gives two subtractions
   // and two exponentials, which matches one derived write per odd cycle.
+  // The chunk decay's exponential starts in the first cycle of the phase,
+  // a cycle after the sum finishes, to keep the sum's control off the
+  // exponential's input.
   logic        temp_start;
   logic        a_start;
+  logic        a_issue;
   logic        a_done;
   logic [5:0]  decay_index;
 
@@ -235,18 +273,17 @@ module ssm_running_sum
     a_start     = sum_finished & ~pass_two_q;
     decay_ready = a_done & (derived_written == 6'd32);
 
+    add_a = take_result ? add_sum : sum_previous;
+    add_b = add_operand;
+
     if (phase == PHASE_SUM) begin
-      add_a         = sum_value;
-      add_b         = raw_value;
       add_start_tag = sum_start ? TAG_SUM : TAG_NONE;
     end else begin
-      add_a         = sum_previous;
-      add_b         = sub_low ? {~temp_data[31], temp_data[30:0]} : {~temp_data[63], temp_data[62:32]};
       add_start_tag = sub_low ? TAG_LOW : (sub_high ? TAG_HIGH : TAG_NONE);
     end
 
-    exp_value     = a_start ? sum_previous : add_sum;
-    exp_start_tag = a_start ? TAG_A : ((phase == PHASE_DECAY) ? add_done_tag : TAG_NONE);
+    exp_value     = a_issue ? sum_previous : add_sum;
+    exp_start_tag = a_issue ? TAG_A : ((phase == PHASE_DECAY) ? add_done_tag : TAG_NONE);
   end
 
   // ------------------------------------------------------------------
@@ -255,6 +292,9 @@ module ssm_running_sum
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       phase           <= PHASE_IDLE;
+      phase_sum       <= 1'b0;
+      a_issue         <= 1'b0;
+      raw_landed      <= 1'b0;
       raw_written     <= 6'd0;
       raw_read        <= 6'd0;
       raw_wait        <= 1'b0;
@@ -268,12 +308,16 @@ module ssm_running_sum
       row_valid       <= 1'b0;
       temp_count      <= 6'd0;
       temp_wait       <= 1'b0;
+      temp_held       <= 1'b0;
       sub_low         <= 1'b0;
       sub_high        <= 1'b0;
       a_done          <= 1'b0;
       decay_index     <= 6'd0;
     end else if (start) begin
       phase           <= PHASE_RAW;
+      phase_sum       <= 1'b0;
+      a_issue         <= 1'b0;
+      raw_landed      <= 1'b0;
       raw_written     <= 6'd0;
       raw_read        <= 6'd0;
       raw_head        <= 1'b0;
@@ -300,7 +344,8 @@ module ssm_running_sum
       if (raw_pop) begin
         raw_head <= ~raw_head;
       end
-      raw_count <= raw_count + 2'(raw_wait) - 2'(raw_pop);
+      raw_landed <= raw_wait;
+      raw_count  <= raw_count + 2'(raw_landed) - 2'(raw_pop);
 
       // serial sum
       if (sum_start) begin
@@ -331,11 +376,13 @@ module ssm_running_sum
 
       // decay reads and subtractions
       temp_wait <= temp_start;
-      sub_low   <= temp_wait;
+      temp_held <= temp_wait;
+      sub_low   <= temp_held;
       sub_high  <= sub_low;
       if (temp_start) begin
         temp_count <= temp_count + 6'd1;
       end
+      a_issue <= a_start;
       if (phase != PHASE_SUM && exp_done_tag == TAG_A) begin
         a_done <= 1'b1;
       end
@@ -344,12 +391,14 @@ module ssm_running_sum
       case (phase)
         PHASE_RAW: begin
           if (granted) begin
-            phase <= PHASE_SUM;
+            phase     <= PHASE_SUM;
+            phase_sum <= 1'b1;
           end
         end
         PHASE_SUM: begin
           if (sum_finished) begin
-            phase <= pass_two_q ? PHASE_DRAIN : PHASE_DECAY;
+            phase     <= pass_two_q ? PHASE_DRAIN : PHASE_DECAY;
+            phase_sum <= 1'b0;
           end
         end
         PHASE_DECAY: begin
@@ -399,6 +448,16 @@ module ssm_running_sum
       temp_data <= temp_read_data;
     end
 
+    if (temp_held) begin
+      add_operand <= {~temp_data[31], temp_data[30:0]};
+    end else if (sub_low) begin
+      add_operand <= {~temp_data[63], temp_data[62:32]};
+    end else begin
+      add_operand <= raw_word[raw_head_next][32*token_low_next +: 32];
+    end
+
+    exp_input <= exp_value;
+
     if (phase == PHASE_DECAY) begin
       if (exp_done_tag == TAG_LOW) begin
         pair_low <= exp_result;
@@ -415,5 +474,30 @@ module ssm_running_sum
   end
 
   assign done = phase == PHASE_IDLE;
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+  phase_copy : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    phase_sum == (phase == PHASE_SUM));
+
+  result_in_sum : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    take_result |-> phase == PHASE_SUM && result_now);
+
+  raw_compares : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    decay_phase_odd |-> raw_behind == ((raw_read != 6'd32) && (raw_read < raw_written))
+                        && raw_room == (raw_written != 6'd32));
+
+  a_issue_alone : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    a_issue |-> phase == PHASE_DECAY && add_done_tag == TAG_NONE);
+
+  operand_ahead : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    sum_start |-> add_operand == raw_word[raw_head][32*token[0] +: 32]);
+
+  low_operand_ahead : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    sub_low |-> add_operand == {~temp_data[31], temp_data[30:0]});
+
+  high_operand_ahead : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    sub_high |-> add_operand == {~$past(temp_data[63]), $past(temp_data[62:32])});
 
 endmodule

@@ -52,10 +52,10 @@ module ssm_scan_unit
   localparam logic [3:0]  PASSES       = 4'd12;
   localparam logic [31:0] FP32_ONE     = 32'h3F80_0000;
   localparam logic [39:0] BEAT_STRIDE  = 40'd64;
-  localparam int          PIPE_DEPTH   = FP32_MUL_LATENCY + FP32_ADD_LATENCY + 1;
-  localparam int          TARGET_STAGE = FP32_MUL_LATENCY - 1;
-  localparam int          PRODUCT_STAGE = FP32_MUL_LATENCY;
-  localparam int          SUM_STAGE    = FP32_MUL_LATENCY + FP32_ADD_LATENCY;
+  localparam int          PRODUCT_STAGE = FP32_MUL_LATENCY + 1;
+  localparam int          TARGET_STAGE  = PRODUCT_STAGE - 1;
+  localparam int          SUM_STAGE     = PRODUCT_STAGE + FP32_ADD_LATENCY + 1;
+  localparam int          PIPE_DEPTH    = SUM_STAGE + 1;
 
   // Pass order: fold, 0-1, 2-3, 1-2, 1-3, 4-5, 3-4, 6-7, 5-7, 3-5, 3-7, 5-6.
   // The fold reads the carry from slot 7 and writes slot 0.
@@ -358,6 +358,10 @@ module ssm_scan_unit
   logic [31:0]  operand;
   logic [31:0]  source_value;
   logic [31:0]  target_value;
+  logic [31:0]  multiply_a;
+  logic [31:0]  multiply_b;
+  logic [31:0]  add_a;
+  logic [31:0]  add_b;
 
   assign source_value = zero_source ? 32'd0 : source_buffer[issue_buffer][32 * issue_element +: 32];
 
@@ -383,21 +387,31 @@ module ssm_scan_unit
     stage_element <= {stage_element[PIPE_DEPTH-2:0], issue_element};
   end
 
+  // Each unit takes its operands from registers of its own, which are
+  // placed beside it, because the operand and target selects lie far from
+  // the multiplier and the adder.
+  always_ff @(posedge clk) begin
+    multiply_a <= multiplier;
+    multiply_b <= operand;
+  end
+
   ssm_fp32_mul u_multiply (
     .clk     (clk),
-    .a       (multiplier),
-    .b       (operand),
+    .a       (multiply_a),
+    .b       (multiply_b),
     .product (product)
   );
 
   always_ff @(posedge clk) begin
     target_value <= target_buffer[stage_buffer[TARGET_STAGE]][32 * stage_element[TARGET_STAGE] +: 32];
+    add_a        <= product;
+    add_b        <= target_value;
   end
 
   ssm_fp32_add u_add (
     .clk (clk),
-    .a   (product),
-    .b   (target_value),
+    .a   (add_a),
+    .b   (add_b),
     .sum (sum)
   );
 

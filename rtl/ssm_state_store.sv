@@ -244,20 +244,31 @@ module ssm_state_store
   // Read data
   // ----------------------------------------------------------------------
 
-  logic         read_pair;
-  logic         read_zero;
+  logic [15:0]  read_low;
+  logic [15:0]  read_high;
   logic [1:0]   scan_data_macro;
-  logic [511:0] pair_read_data;
+  logic [511:0] low_pair_data;
+  logic [511:0] high_pair_data;
 
+  // The pair selects are one-hot, with one copy for each 32-bit value,
+  // because they sit on the path from the macros through the rounding to
+  // the feeder's capture. A zero read selects neither pair.
   always_ff @(posedge clk) begin
-    read_pair       <= pc_read_slot[2];
-    read_zero       <= pc_zero;
+    read_low        <= {16{!pc_read_slot[2] && !pc_zero}};
+    read_high       <= {16{pc_read_slot[2] && !pc_zero}};
     scan_data_macro <= scan_read_macro;
   end
 
-  assign pair_read_data = read_pair ? {macro_read_data[3], macro_read_data[2]}
-                                    : {macro_read_data[1], macro_read_data[0]};
-  assign pc_read_data   = read_zero ? 512'd0 : pair_read_data;
+  assign low_pair_data  = {macro_read_data[1], macro_read_data[0]};
+  assign high_pair_data = {macro_read_data[3], macro_read_data[2]};
+
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      pc_read_data[32*value +: 32] = ({32{read_low[value]}} & low_pair_data[32*value +: 32])
+                                   | ({32{read_high[value]}} & high_pair_data[32*value +: 32]);
+    end
+  end
+
   assign scan_read_data = macro_read_data[scan_data_macro];
 
   // ----------------------------------------------------------------------

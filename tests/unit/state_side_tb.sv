@@ -465,11 +465,26 @@ module state_side_tb;
     return local_words[index];
   endfunction
 
+  // Tile results as the tiles give them; the top's result register
+  // delays them one cycle, and the collector sees tile 0's valid early
+  logic              early_valid;
+  logic [7:0][31:0]  early_data;
+  logic [7:0]        early_ovf;
+  logic              tile_result_valid;
+
+  assign tile_result_valid = early_valid;
+
+  always_ff @(posedge clk) begin
+    result_valid <= {8{early_valid}};
+    result_data  <= early_data;
+    result_ovf   <= early_ovf;
+  end
+
   initial begin
     job_t  job;
     beat_t beat;
-    result_valid = '0;
-    result_ovf   = '0;
+    early_valid = 1'b0;
+    early_ovf   = '0;
     forever begin
       @(negedge clk);
       if (job_queue.size() != 0 && cycle >= job_queue[0].start) begin
@@ -489,15 +504,15 @@ module state_side_tb;
           end
         end
         for (int j = 0; j < 16; j++) begin
-          result_valid = '1;
+          early_valid = 1'b1;
           for (int tile = 0; tile < 8; tile++) begin
-            result_data[tile] = result_value(job, tile, j);
-            result_ovf[tile]  = tile == job.ovf_tile && j == job.ovf_value;
+            early_data[tile] = result_value(job, tile, j);
+            early_ovf[tile]  = tile == job.ovf_tile && j == job.ovf_value;
           end
           @(negedge clk);
         end
-        result_valid = '0;
-        result_ovf   = '0;
+        early_valid = 1'b0;
+        early_ovf   = '0;
       end
     end
   end
