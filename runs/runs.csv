@@ -8,3 +8,4 @@ tile-route-1,2026-12-20,ee2c2da,ssm_tile,final (GDS),21.5,0,8.2,0,0,51813,8856,s
 top-synth-2,2026-12-20,36ce86b,ssm_engine,synthesis,-,-,-,-,-,77895,30796.8,after buffer cuts and read-ahead; 18944 registers
 top-place-16,2026-12-20,97dd823,ssm_engine,placement,-264.7,-15714,28.9,2884,-,102369,-,routed tile views; scan-in port paths worst; running sum -196.9 ps
 tile-signoff-1,2026-12-20,7580b23,ssm_tile,sign-off,27.8,0,8.3,0,0,51813,8856.1,SIGNOFF PASS; IR and power from the workload; figures recorded in runs/signoff.csv
+top-place-2-8,2026-12-20,ea20d7a,ssm_engine,placement,-158.4,-5390,-,1702,-,78137,30850,scan-in exception; running sum and selects registered; scan multiplier stage 1 worst

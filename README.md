@@ -28,7 +28,7 @@ latest measurement, with the run (records in `runs/`, table in
 | Accumulate loops, 128 lanes, SS | >= 0 ps | 42.2 ps worst, placed | tile-place-2, 3cf6887 |
 | Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-1, 7580b23 |
 | Tile DRC and LVS | no error | pass | tile-signoff-1, 7580b23 |
-| Top setup at SS, placed | >= -50 ps (trial) | -264.7 ps (open) | top-place-16, 97dd823 |
+| Top setup at SS, placed | >= -50 ps (trial) | -158.4 ps (open) | top-place-2-8, ea20d7a |
 | Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, fbcbcef |
 | Cycles a chunk, latency 160 | <= 3,650 | 3,593 | bench latency, fbcbcef |
 | Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, fbcbcef |
@@ -54,7 +54,7 @@ Closed:
   (`runs/tile-signoff-1.rst`, figures in `runs/signoff.csv`).
 
 Open, each with its figure in `signoff/pending`:
-- The top's placed setup slack is -264.7 ps, and the top is not routed,
+- The top's placed setup slack is -158.4 ps, and the top is not routed,
   so it has had no whole sign-off run, no flat timing and no scan flush.
 - The top's own logic is 77,895 cells, above the 51,000 that the size
   check allows for its planned 17,000.
