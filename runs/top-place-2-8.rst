@@ -31,7 +31,7 @@ Run    Change                                       WNS (ps)  TNS (ns) Overflow
 1      selects, scan stages, running sum step 1     -185.6    -13.66   \-
 3      running sum step 2                           -112.6    -4.98    \-
 6      loader copy                                  -184.6    -10.87   2,126
-8      final RTL (commit ea20d7a)                        -158.4    -5.39    1,702
+8      final RTL (commit ea20d7a)                   -158.4    -5.39    1,702
 ====== ============================================ ========= ======== =========
 
 Sizing at the floorplan, moving the feeder's valids into the fences and
