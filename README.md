@@ -77,8 +77,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, `signoff run --only lock,design,bench,mutants`
 at both levels, the tile's flow through global placement with its checks,
 the equivalence of that netlist with the RTL, `signoff run --early` at
-both levels and the floorplan check. It takes about 35 minutes, over the
-20 that CI aims at, because the mutants take about 9 minutes a level.
+both levels and the floorplan check. It took 22 minutes in a clean clone
+with an empty HOME, a little over the 20 that CI aims at, of which the
+mutants check took about 10.
 
 `make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
 builds the tile to GDS and runs its whole sign-off, then places the top
