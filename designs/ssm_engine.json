@@ -7,6 +7,7 @@
     "rtl/ssm_lane.sv",
     "rtl/ssm_exp_table.sv",
     "rtl/ssm_fp32_mul.sv",
+    "rtl/ssm_fp32_mul4.sv",
     "rtl/ssm_fp32_add.sv",
     "rtl/ssm_exp.sv",
     "rtl/ssm_mul_bf16.sv",

@@ -541,8 +541,10 @@ mode ``shift``. The port moves 64 bytes a cycle without a crossing.
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer behind a wrapper. Control state (valid bits, state
 machines, counters, sticky flags, handshake registers) is reset
-synchronously from the synchronized reset. Storage and datapath
-registers are not reset. Every clock-gate enable is forced on while
+synchronously from the synchronized reset. Each tile takes the
+synchronized reset through a register of its own at the top and
+registers it again inside, so a tile enters and leaves reset two cycles
+after the top's units. Storage and datapath registers are not reset. Every clock-gate enable is forced on while
 reset is asserted. Each handshake output is ANDed after its pin register
 with the synchronizer's output, which falls with ``rst_n``, so no
 transfer completes in the first cycle of reset. The interface

@@ -684,6 +684,15 @@ module ssm_engine
   // Each pair of a tile's chains is in series on one top chain.
   logic [TILES-1:0][5:0] tile_scan_in;
   logic [TILES-1:0][5:0] tile_scan_out;
+  logic [TILES-1:0]      tile_reset_n;
+
+  // Each tile takes its reset from a register of its own, placed near it.
+  // One net from the synchronizer to all eight tiles missed placed timing
+  // by 145 ps. The tiles leave reset a cycle after the top's units, long
+  // before a command can reach them.
+  always_ff @(posedge clk) begin
+    tile_reset_n <= {TILES{rst_sync_n}};
+  end
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     localparam int CLUSTER = tile / 4;
@@ -695,7 +704,7 @@ module ssm_engine
 
     ssm_tile u_tile (
       .clk             (clk),
-      .rst_n           (rst_sync_n),
+      .rst_n           (tile_reset_n[tile]),
       .scan_en         (scan_en),
       .test_mode       (test_mode),
       .scan_in         (tile_scan_in[tile]),

@@ -83,7 +83,6 @@ module ssm_running_sum
   logic [1:0]  exp_input_tag;
   logic [1:0]  add_done_tag;
   logic [1:0]  exp_done_tag;
-  logic        take_result;
 
   ssm_fp32_add u_add (
     .clk (clk),
@@ -109,10 +108,8 @@ module ssm_running_sum
       for (int stage = 0; stage < EXP_LATENCY; stage++) begin
         exp_tag[stage] <= TAG_NONE;
       end
-      take_result   <= 1'b0;
       exp_input_tag <= TAG_NONE;
     end else begin
-      take_result   <= add_tag[FP32_ADD_LATENCY-2] == TAG_SUM;
       add_tag[0] <= add_start_tag;
       for (int stage = 1; stage < FP32_ADD_LATENCY; stage++) begin
         add_tag[stage] <= add_tag[stage-1];
@@ -217,13 +214,15 @@ module ssm_running_sum
   // ------------------------------------------------------------------
   // Serial sum
   // ------------------------------------------------------------------
-  // The next add starts in the cycle its predecessor's result appears,
-  // taking that result straight from the adder, so one step is exactly
-  // the adder latency. The adder's second operand is registered a cycle
-  // ahead to keep its selects off the adder's first stage, so a landed raw
-  // word counts one cycle after it is written, and each subtraction waits
-  // a cycle after its spare word is read. The exponential takes its input
-  // from a register too.
+  // The next add starts in the cycle after its predecessor's result
+  // appears, with that result taken from the running sum's register, so
+  // one step is the adder latency and a cycle. Taken straight from the
+  // adder, the result's select and the adder's first stage missed placed
+  // timing by 106 ps (run top-place-2-8). The adder's second operand is
+  // registered a cycle ahead to keep its selects off the adder's first
+  // stage, so a landed raw word counts one cycle after it is written, and
+  // each subtraction waits a cycle after its spare word is read. The
+  // exponential takes its input from a register too.
   logic        result_now;
   logic [31:0] sum_value;
   logic        sum_have;
@@ -243,7 +242,7 @@ module ssm_running_sum
     distribute_ok = (~sum_index[0] | ~word_valid) & (~row_needed | ~row_valid);
     distribute    = sum_have & distribute_ok;
     sum_start     = (phase == PHASE_SUM) & ~token[6] & (raw_count != 2'd0)
-                  & ((add_tag[0] == TAG_NONE & add_tag[1] == TAG_NONE) | result_now)
+                  & (add_tag[0] == TAG_NONE) & (add_tag[1] == TAG_NONE) & ~result_now
                   & (~sum_have | distribute_ok);
     raw_pop       = sum_start & token[0];
     raw_head_next  = raw_head ^ raw_pop;
@@ -273,7 +272,7 @@ module ssm_running_sum
     a_start     = sum_finished & ~pass_two_q;
     decay_ready = a_done & (derived_written == 6'd32);
 
-    add_a = take_result ? add_sum : sum_previous;
+    add_a = sum_previous;
     add_b = add_operand;
 
     if (phase == PHASE_SUM) begin
@@ -481,8 +480,10 @@ module ssm_running_sum
   phase_copy : assert property (@(posedge clk) disable iff (!rst_sync_n)
     phase_sum == (phase == PHASE_SUM));
 
-  result_in_sum : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    take_result |-> phase == PHASE_SUM && result_now);
+  // An add starts only with the adder empty, so the running sum's
+  // register already holds its predecessor's result
+  sum_after_result : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    sum_start |-> add_tag[0] == TAG_NONE && add_tag[1] == TAG_NONE && add_tag[2] == TAG_NONE);
 
   raw_compares : assert property (@(posedge clk) disable iff (!rst_sync_n)
     decay_phase_odd |-> raw_behind == ((raw_read != 6'd32) && (raw_read < raw_written))

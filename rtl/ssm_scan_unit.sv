@@ -52,7 +52,8 @@ module ssm_scan_unit
   localparam logic [3:0]  PASSES       = 4'd12;
   localparam logic [31:0] FP32_ONE     = 32'h3F80_0000;
   localparam logic [39:0] BEAT_STRIDE  = 40'd64;
-  localparam int          PRODUCT_STAGE = FP32_MUL_LATENCY + 1;
+  localparam int          MUL_LATENCY   = 4;
+  localparam int          PRODUCT_STAGE = MUL_LATENCY + 1;
   localparam int          TARGET_STAGE  = PRODUCT_STAGE - 1;
   localparam int          SUM_STAGE     = PRODUCT_STAGE + FP32_ADD_LATENCY + 1;
   localparam int          PIPE_DEPTH    = SUM_STAGE + 1;
@@ -395,7 +396,7 @@ module ssm_scan_unit
     multiply_b <= operand;
   end
 
-  ssm_fp32_mul u_multiply (
+  ssm_fp32_mul4 u_multiply (
     .clk     (clk),
     .a       (multiply_a),
     .b       (multiply_b),

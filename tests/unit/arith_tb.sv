@@ -1,6 +1,6 @@
 // ======================================================================
 // arith_tb.sv
-// Testbench of the five arithmetic units
+// Testbench of the six arithmetic units
 // ======================================================================
 
 module arith_tb;
@@ -10,6 +10,7 @@ module arith_tb;
   localparam int DEPTH = 16384;
   localparam int MAX_LATENCY = 8;
   localparam int REPORTED = 5;
+  localparam int MUL4_LATENCY = 4;
 
   logic clk = 1'b0;
 
@@ -76,6 +77,7 @@ module arith_tb;
 
   logic [31:0] add_result;
   logic [31:0] mul_result;
+  logic [31:0] mul4_result;
   logic [15:0] scale_result;
   logic [15:0] bf16_result;
   logic [31:0] exp_result;
@@ -92,6 +94,14 @@ module arith_tb;
     .a       (mul_vector[95:64]),
     .b       (mul_vector[63:32]),
     .product (mul_result)
+  );
+
+  // The scan lane's four-stage multiplier takes the same vectors
+  ssm_fp32_mul4 u_mul4 (
+    .clk     (clk),
+    .a       (mul_vector[95:64]),
+    .b       (mul_vector[63:32]),
+    .product (mul4_result)
   );
 
   ssm_scale_bf16 u_scale (
@@ -125,11 +135,13 @@ module arith_tb;
   // ====================================================================
   int add_errors = 0;
   int mul_errors = 0;
+  int mul4_errors = 0;
   int scale_errors = 0;
   int bf16_errors = 0;
   int exp_errors = 0;
   int add_checked = 0;
   int mul_checked = 0;
+  int mul4_checked = 0;
   int scale_checked = 0;
   int bf16_checked = 0;
   int exp_checked = 0;
@@ -154,6 +166,8 @@ module arith_tb;
               add_cases[1 + step - FP32_ADD_LATENCY][31:0], add_result, add_checked, add_errors);
       compare("fp32_mul", step - FP32_MUL_LATENCY, mul_count, {32'd0, mul_cases[1 + step - FP32_MUL_LATENCY][95:32]},
               mul_cases[1 + step - FP32_MUL_LATENCY][31:0], mul_result, mul_checked, mul_errors);
+      compare("fp32_mul4", step - MUL4_LATENCY, mul_count, {32'd0, mul_cases[1 + step - MUL4_LATENCY][95:32]},
+              mul_cases[1 + step - MUL4_LATENCY][31:0], mul4_result, mul4_checked, mul4_errors);
       compare("scale_bf16", step - SCALE_BF16_LATENCY, scale_count,
               {48'd0, scale_cases[1 + step - SCALE_BF16_LATENCY][63:16]},
               {16'd0, scale_cases[1 + step - SCALE_BF16_LATENCY][15:0]}, {16'd0, scale_result},
@@ -184,12 +198,14 @@ module arith_tb;
 
     $display("fp32_add   %6d checked %6d errors", add_checked, add_errors);
     $display("fp32_mul   %6d checked %6d errors", mul_checked, mul_errors);
+    $display("fp32_mul4  %6d checked %6d errors", mul4_checked, mul4_errors);
     $display("scale_bf16 %6d checked %6d errors", scale_checked, scale_errors);
     $display("mul_bf16   %6d checked %6d errors", bf16_checked, bf16_errors);
     $display("exp        %6d checked %6d errors", exp_checked, exp_errors);
-    errors = add_errors + mul_errors + scale_errors + bf16_errors + exp_errors;
+    errors = add_errors + mul_errors + mul4_errors + scale_errors + bf16_errors + exp_errors;
     complete = (add_count > 0) && (add_checked == add_count);
     complete &= (mul_count > 0) && (mul_checked == mul_count);
+    complete &= mul4_checked == mul_count;
     complete &= (scale_count > 0) && (scale_checked == scale_count);
     complete &= (bf16_count > 0) && (bf16_checked == bf16_count);
     complete &= (exp_count > 0) && (exp_checked == exp_count);
