@@ -43,6 +43,15 @@ SLOW_LIBS    := $(call corner_libs,SS)
 FAST_LIBS    := $(call corner_libs,FF)
 TYPICAL_LIBS := $(call corner_libs,TT)
 
+# Views that a level's timing reads at each corner: the cells, and at
+# the top the SRAMs (typical views, which serve every corner) and the
+# routed tile's view of that corner
+export TILE_VIEWS ?= $(BUILD)/ssm_tile/final
+ssm_tile_slow_LIBS      = $(SLOW_LIBS)
+ssm_tile_fast_LIBS      = $(FAST_LIBS)
+ssm_engine_slow_LIBS    = $(SLOW_LIBS) $(ssm_engine_MACRO_LIBS) $(TILE_VIEWS)/ssm_tile_slow.lib
+ssm_engine_fast_LIBS    = $(FAST_LIBS) $(ssm_engine_MACRO_LIBS) $(TILE_VIEWS)/ssm_tile_fast.lib
+
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # RTL of a level, in the order of its design file
@@ -132,7 +141,7 @@ place-$(1): $(BUILD)/$(1)/place/$(1).def
 
 .PHONY: timing-place-$(1)
 timing-place-$(1): $(BUILD)/$(1)/place/$(1).def
-	MODE=func SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=constraints/$(1).sdc \
+	MODE=func SLOW_LIBS="$($(1)_slow_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=constraints/$(1).sdc \
 	LAYOUT_DB=$(call orfs_results,$(1))/3_place.odb \
 	  $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl > $(BUILD)/$(1)/place_timing.rpt 2>&1
 	grep -h "^tns\|^wns\|^worst\|Accumulate" $(BUILD)/$(1)/place_timing.rpt
@@ -165,10 +174,11 @@ $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(3)/$(1).def
 $(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
 endef
 
-$(eval $(call stage_rules,ssm_tile,cts,place,do-cts,4_cts.odb))
-$(eval $(call stage_rules,ssm_tile,grt,cts,do-grt,5_1_grt.odb))
-$(eval $(call stage_rules,ssm_tile,route,grt,do-5_2_route,5_2_route.odb))
-$(eval $(call stage_rules,ssm_tile,fill,route,do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
+$(foreach level,$(LEVELS), \
+  $(eval $(call stage_rules,$(level),cts,place,do-cts,4_cts.odb)) \
+  $(eval $(call stage_rules,$(level),grt,cts,do-grt,5_1_grt.odb)) \
+  $(eval $(call stage_rules,$(level),route,grt,do-5_2_route,5_2_route.odb)) \
+  $(eval $(call stage_rules,$(level),fill,route,do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)))
 
 # The final report writes the DEF and netlist before extraction, whose
 # SPEF is kept for the timing reports and views. The GDS is streamed
@@ -191,7 +201,7 @@ $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/fill/$(1).de
 final-$(1): $(BUILD)/$(1)/final/$(1).def
 endef
 
-$(eval $(call final_rules,ssm_tile))
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
 # Timing of a stage in both sign-off modes at the slow and fast corners
 slow_LIBS    = $(SLOW_LIBS)
@@ -207,14 +217,14 @@ define stage_timing_rules
 .PHONY: timing-$(2)-$(1)
 timing-$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
-	  MODE=$(mode) CORNER_LIBS="$($(corner)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MODE=$(mode) CORNER_LIBS="$($(1)_$(corner)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LEVEL_SDC=constraints/$(1).sdc LAYER_RC=flow/scripts/$(1)_layer_rc.tcl $(call $(2)_TIMING,$(1)) \
 	    $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl \
 	    > $(BUILD)/$(1)/$(2)/timing_$(mode)_$(corner).rpt 2>&1;))
 	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst" timing_*.rpt
 endef
 
-$(foreach stage,cts grt route final,$(eval $(call stage_timing_rules,ssm_tile,$(stage))))
+$(foreach level,$(LEVELS),$(foreach stage,cts grt route final,$(eval $(call stage_timing_rules,$(level),$(stage)))))
 
 # ----------------------------------------------------------------------
 # Views and picture
@@ -245,9 +255,18 @@ $(BUILD)/$(1)/final/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/fina
 .PHONY: views-$(1)
 views-$(1): $(BUILD)/$(1)/final/$(1).lef
 
+endef
+
+$(eval $(call view_rules,ssm_tile))
+
 # OpenROAD draws the routed DEF; the router's own database stays unread
+ssm_tile_PICTURE_LEFS   :=
+ssm_engine_PICTURE_LEFS  = $(foreach sram,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(sram).lef) \
+                           $(TILE_VIEWS)/ssm_tile.lef
+
+define picture_rules
 $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/scripts/save_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $$($(1)_PICTURE_LEFS)" \
 	LAYOUT_DEF=$(BUILD)/$(1)/final/$(1).def PICTURE=$(BUILD)/$(1)/final/$(1) \
 	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
 
@@ -255,7 +274,7 @@ $(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/scripts/save_pic
 picture-$(1): $(BUILD)/$(1)/final/$(1).png
 endef
 
-$(eval $(call view_rules,ssm_tile))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 # ----------------------------------------------------------------------
 # Equivalence
@@ -297,6 +316,31 @@ check-floorplan-ssm_tile: $(BUILD)/ssm_tile/place/ssm_tile.def
 	  --config flow/ssm_tile/config.mk \
 	  --synth-cells $(BUILD)/ssm_tile/synth/cells.txt \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+# Scan flush and four-state run on the final netlists. The top's chains
+# are traced through the tile's netlist, once for each instance.
+TOP_NETLIST  ?= $(BUILD)/ssm_engine/final/ssm_engine.v
+TILE_NETLIST ?= $(TILE_VIEWS)/ssm_tile.v
+SRAM_MODELS  := $(wildcard sim/models/fakeram*.sv)
+
+.PHONY: scan-flush-ssm_tile scan-flush-ssm_engine
+scan-flush-ssm_tile:
+	$(PYTHON) scripts/scan_flush.py --netlist $(TILE_NETLIST) --top ssm_tile \
+	  --chains $(BUILD)/ssm_tile/place.log --work build/checks/scan/ssm_tile
+
+scan-flush-ssm_engine:
+	$(PYTHON) scripts/scan_flush.py --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
+	  $(addprefix --model ,$(SRAM_MODELS)) --top ssm_engine \
+	  --chains $(BUILD)/ssm_engine/place.log --work build/checks/scan/ssm_engine
+
+.PHONY: fourstate-ssm_tile fourstate-ssm_engine
+fourstate-ssm_tile:
+	SIM_EXE=$(SIM_EXE) tools/fourstate_netlist.sh build/checks/fourstate_netlist/ssm_tile fourstate_netlist_tb \
+	  $(TILE_NETLIST) tests/fourstate_netlist_tb.sv
+
+fourstate-ssm_engine:
+	SIM_EXE=$(SIM_EXE) tools/fourstate_netlist.sh build/checks/fourstate_netlist/ssm_engine fourstate_tb \
+	  $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/fourstate_tb.sv
 
 .PHONY: model-tests
 model-tests:

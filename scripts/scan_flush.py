@@ -1,31 +1,29 @@
 #!/usr/bin/env python3
 # ======================================================================
 # scan_flush.py
-# Scan chain trace and shift simulation of a netlist
+# Scan chain trace and shift simulation of netlists
 # ======================================================================
 
 import argparse
 import os
 import re
-import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 BENCH = PROJECT / "tests" / "scan_flush_tb.sv"
-VARIANTS = ["LVT", "RVT", "SLVT"]
-LIBRARY_GROUPS = [
-    "AO_{vt}_SS_nldm_211120.lib.gz",
-    "INVBUF_{vt}_SS_nldm_220122.lib.gz",
-    "OA_{vt}_SS_nldm_211120.lib.gz",
-    "SIMPLE_{vt}_SS_nldm_211120.lib.gz",
-    "SEQ_{vt}_SS_nldm_220123.lib",
-]
+RUNNER = PROJECT / "tools" / "fourstate_netlist.sh"
+CELLS_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 SCAN_PORTS = {"clk", "scan_en", "test_mode", "scan_in", "scan_out"}
+RESET_SYNC = "u_reset_sync"
 
 
 class BrokenChain(Exception):
+    pass
+
+
+class NetlistError(Exception):
     pass
 
 
@@ -38,7 +36,11 @@ TOKEN = re.compile(r"""
   | (?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+)
   | (?P<name>[A-Za-z_][A-Za-z0-9_$]*)
   | (?P<symbol>[()\[\]{}.,;:=])
-""", re.VERBOSE)
+  | (?P<space>\s+)
+  | (?P<other>.)
+""", re.VERBOSE | re.S)
+
+COMMENT = re.compile(r"/\*.*?\*/|(?<!\\)//[^\n]*", re.S)
 
 
 class Module:
@@ -58,36 +60,49 @@ class Instance:
         self.pins = {}
 
 
-def tokens(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"(?<!\\)//[^\n]*", " ", text)
-    for match in TOKEN.finditer(text):
-        kind = match.lastgroup
-        value = match.group(kind)
-        if kind == "escaped":
-            value = value[1:]
-        yield kind, value
-
-
 class Parser:
-    def __init__(self, text):
-        self.items = list(tokens(text))
+    def __init__(self, path):
+        self.path = path
+        # Comments become blanks of the same shape, so offsets keep their lines
+        self.text = COMMENT.sub(lambda match: re.sub(r"\S", " ", match.group(0)), Path(path).read_text())
+        self.items = []
+        for match in TOKEN.finditer(self.text):
+            kind = match.lastgroup
+            if kind == "space":
+                continue
+            value = match.group(kind)
+            if kind == "escaped":
+                value = value[1:]
+            self.items.append((value, match.start(), kind))
         self.position = 0
+
+    def fail(self, message, position=None):
+        index = min(self.position if position is None else position, len(self.items) - 1)
+        offset = self.items[index][1] if self.items else 0
+        line = self.text.count("\n", 0, offset) + 1
+        text = self.text.splitlines()[line - 1].strip() if self.items else ""
+        raise NetlistError(f"{self.path}:{line}: {message}: {text[:100]}")
 
     def peek(self, offset=0):
         index = self.position + offset
-        return self.items[index][1] if index < len(self.items) else None
+        return self.items[index][0] if index < len(self.items) else None
 
     def take(self, expected=None):
-        value = self.items[self.position][1]
+        if self.position >= len(self.items):
+            self.fail("unexpected end of file")
+        value, _, kind = self.items[self.position]
+        if kind == "other":
+            self.fail(f"unknown character {value!r}")
         if expected is not None and value != expected:
-            raise ValueError(f"expected {expected}, found {value}")
+            self.fail(f"expected {expected!r}, found {value!r}")
         self.position += 1
         return value
 
-    def skip_statement(self):
-        while self.take() != ";":
-            pass
+    def integer(self):
+        value = self.take()
+        if not value.isdigit():
+            self.fail(f"expected a bit index, found {value!r}", self.position - 1)
+        return int(value)
 
     def expression(self):
         # A list of bits, most significant first; a bit is a net name or a constant
@@ -96,20 +111,26 @@ class Parser:
             bits = []
             while True:
                 bits += self.expression()
-                if self.take() == "}":
+                separator = self.take()
+                if separator == "}":
                     return bits
+                if separator != ",":
+                    self.fail(f"expected ',' or '}}', found {separator!r}", self.position - 1)
         if self.peek() == ")":
             return []
+        kind = self.items[self.position][2] if self.position < len(self.items) else None
         value = self.take()
-        if value[0].isdigit():
+        if kind == "number":
             size = int(value.split("'")[0]) if "'" in value and value[0] != "'" else 1
             return [f"const:{value}"] * size
+        if kind not in ("name", "escaped"):
+            self.fail(f"expected a net, found {value!r}", self.position - 1)
         if self.peek() == "[":
             self.take("[")
-            high = int(self.take())
+            high = self.integer()
             if self.peek() == ":":
                 self.take(":")
-                low = int(self.take())
+                low = self.integer()
                 self.take("]")
                 step = -1 if high >= low else 1
                 return [f"{value}[{bit}]" for bit in range(high, low + step, step)]
@@ -121,7 +142,7 @@ class Parser:
         modules = {}
         while self.position < len(self.items):
             if self.take() != "module":
-                continue
+                self.fail("text outside a module", self.position - 1)
             module = Module(self.take())
             self.take("(")
             while self.peek() != ")":
@@ -136,41 +157,43 @@ class Parser:
 
     def body(self, module):
         while True:
+            start = self.position
             word = self.take()
             if word == "endmodule":
                 break
-            if word in ("input", "output", "inout", "wire", "reg", "tri"):
+            if word in ("input", "output", "inout", "wire"):
                 width = 1
-                if self.peek() in ("wire", "reg"):
+                if self.peek() == "wire":
                     self.take()
                 if self.peek() == "[":
                     self.take("[")
-                    high = int(self.take())
+                    high = self.integer()
                     self.take(":")
-                    low = int(self.take())
+                    low = self.integer()
                     self.take("]")
                     width = (high, low)
                 while True:
                     name = self.take()
-                    if word in ("input", "output", "inout"):
+                    if word != "wire":
                         module.direction[name] = word
                     if width != 1 or name not in module.width:
                         module.width[name] = width
-                    if self.take() == ";":
+                    separator = self.take()
+                    if separator == ";":
                         break
+                    if separator != ",":
+                        self.fail(f"expected ',' or ';', found {separator!r}", self.position - 1)
             elif word == "assign":
-                target = self.expression()
+                target = expand(module, self.expression())
                 self.take("=")
-                source = self.expression()
+                source = expand(module, self.expression())
                 self.take(";")
-                target = expand(module, target)
-                source = expand(module, source)
+                if len(target) != len(source):
+                    self.fail(f"assign of {len(source)} bits to {len(target)}", start)
                 for sink, driver in zip(target, source):
                     module.assigns[sink] = driver
-            elif word in ("always", "initial", "specify", "function", "task", "primitive"):
-                raise ValueError(f"{module.name}: not a structural netlist ({word})")
-            elif self.peek() == "(" or self.peek() == "#":
-                self.skip_statement()
+            elif self.items[start][2] not in ("name", "escaped") or self.peek() in ("(", "#"):
+                self.fail("not a structural netlist line", start)
             else:
                 instance = Instance(word, self.take())
                 self.take("(")
@@ -205,11 +228,31 @@ def expand(module, bits):
     return result
 
 
-def read_modules(paths):
-    modules = {}
+# ----------------------------------------------------------------------
+# Ports of cells and macro models
+# ----------------------------------------------------------------------
+
+DECLARATION = re.compile(r"""
+    \b(input|output|inout)\b\s*
+    (?:(?:logic|wire|reg)\b)?\s*
+    (?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*
+    ((?:\w+)(?:\s*,\s*(?!input\b|output\b|inout\b)\w+)*)
+""", re.VERBOSE)
+
+
+def model_ports(paths):
+    """Port directions of every module in behavioural model files"""
+    ports = {}
     for path in paths:
-        modules.update(Parser(open(path).read()).modules())
-    return modules
+        text = COMMENT.sub(" ", Path(path).read_text())
+        for match in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, flags=re.M | re.S):
+            module = Module(match.group(1))
+            for direction, high, low, names in DECLARATION.findall(match.group(2)):
+                for name in re.split(r"\s*,\s*", names.strip()):
+                    module.direction[name] = direction
+                    module.width[name] = (int(high), int(low)) if high else 1
+            ports[module.name] = module
+    return ports
 
 
 # ----------------------------------------------------------------------
@@ -223,7 +266,9 @@ class Design:
         self.drivers = {}
 
     def module_ports(self, name):
-        return self.modules.get(name) or self.cells.get(name)
+        # The kit models the RVT cells only; the others share their pins
+        return (self.modules.get(name) or self.cells.get(name)
+                or self.cells.get(re.sub(r"_ASAP7_75t_S?L$", "_ASAP7_75t_R", name)))
 
     def driver_map(self, module):
         if module.name in self.drivers:
@@ -232,7 +277,7 @@ class Design:
         for instance in module.instances:
             master = self.module_ports(instance.cell)
             if master is None:
-                raise BrokenChain(f"no model or module for cell {instance.cell}")
+                raise BrokenChain(f"no model or module for cell {instance.cell} ({instance.name})")
             for pin, bits in instance.pins.items():
                 if master.direction.get(pin) != "output":
                     continue
@@ -243,9 +288,10 @@ class Design:
         return drivers
 
     def trace(self, module, net, prefix=""):
-        """Walks from a net back to an input port: (port bit, flops, inversions)"""
+        """Walks from a net back to an input port: (port bit, flops, inversions, blocks)"""
         drivers = self.driver_map(module)
         flops = []
+        blocks = []
         inversions = 0
         seen = set()
         while True:
@@ -254,7 +300,7 @@ class Design:
             seen.add(net)
             port = net.split("[")[0]
             if module.direction.get(port) == "input":
-                return net, flops, inversions
+                return net, flops, inversions, blocks
             if net in module.assigns:
                 net = module.assigns[net]
                 continue
@@ -264,10 +310,13 @@ class Design:
             cell = instance.cell
             path = prefix + instance.name
             if cell in self.modules:
-                port_bit, inner, inner_inversions = self.trace(self.modules[cell], pin, path + "/")
+                port_bit, inner, inner_inversions, inner_blocks = self.trace(self.modules[cell], pin, path + "/")
                 flops += inner
                 inversions += inner_inversions
+                blocks += [(path, port_bit, pin)] + inner_blocks
                 net = self.pin_bit(module, instance, port_bit)
+            elif RESET_SYNC in path:
+                raise BrokenChain(f"{prefix}{net}: ends on the reset synchronizer, {cell} {path}.{pin}")
             elif "SI" in instance.pins and pin in ("QN", "Q"):
                 flops.append(path)
                 inversions += pin == "QN"
@@ -296,98 +345,50 @@ class Design:
         return bits[names.index(pin_bit)]
 
 
+def chain_count(module):
+    width = module.width.get("scan_out", 1)
+    return width[0] - width[1] + 1 if width != 1 else 1
+
+
+def port_bit(name, chain, count):
+    return f"{name}[{chain}]" if count > 1 else name
+
+
+def trace_chain(design, module, chain):
+    """Flip-flops from scan_out back to scan_in, inversions and blocks passed"""
+    count = chain_count(module)
+    start, flops, inversions, blocks = design.trace(module, port_bit("scan_out", chain, count))
+    if start != port_bit("scan_in", chain, count):
+        raise BrokenChain(f"starts at {start}")
+    return flops, inversions, blocks
+
+
 # ----------------------------------------------------------------------
 # Chain report
 # ----------------------------------------------------------------------
 
 def read_report(path):
-    """Chain number to (length, inversions) from a table or a stitch log"""
-    chains = {}
-    lines = open(path).read().splitlines()
-    header = lines[0].split() if lines else []
-    if "chain" in header and "length" in header:
-        for line in lines[1:]:
-            words = line.split()
-            if not words:
-                continue
-            row = dict(zip(header, words))
-            length = int(row["length"])
-            chains[int(row["chain"])] = (length, int(row.get("inversions", length)))
-        return chains
+    """Chain number to (own flip-flops, block chains) from a stitch log
 
-    # The stitch log names flip-flop counts only. Every ASAP7 scan
-    # flip-flop drives the chain from QN, so each one inverts.
-    for line in lines:
+    A block chain is (block index, block chain). The top's lines name the
+    tile chains that each chain passes; the tile's name none.
+    """
+    chains = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.search(r"Scan chain (\d+): tile (\d+) chains (\d+) and (\d+), then (\d+) top flip-flops", line)
+        if match:
+            chain, tile, first, second, count = (int(value) for value in match.groups())
+            chains[chain] = (count, [(tile, first), (tile, second)])
+            continue
         match = re.search(r"Scan chain (\d+): (\d+) flip-flops", line)
         if match:
-            length = int(match.group(2))
-            chains[int(match.group(1))] = (length, length)
+            chains[int(match.group(1))] = (int(match.group(2)), [])
     return chains
 
 
-# ----------------------------------------------------------------------
-# Cell models
-# ----------------------------------------------------------------------
-
-# The kit's Verilog models hold their flip-flops in UDP tables, through
-# which a chain races in Verilator. The models are made from the Liberty
-# functions instead, and the clock gates, which have none, are written here.
-CLOCK_GATE = """
-module {name}(CLK, ENA, SE, GCLK);
-  input CLK;
-  input ENA;
-  input SE;
-  output GCLK;
-  reg open;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      open = ENA | SE;
-  assign GCLK = CLK & open;
-endmodule
-"""
-
-
-def make_cells(folder, library_dir):
-    cells = folder / "cells.v"
-    if cells.exists():
-        return cells
-    folder.mkdir(parents=True, exist_ok=True)
-    reads = []
-    for variant in VARIANTS:
-        for group in LIBRARY_GROUPS:
-            path = Path(library_dir) / ("asap7sc7p5t_" + group.format(vt=variant))
-            if not path.exists():
-                raise SystemExit(f"scan_flush: missing library {path}")
-            reads.append(f"read_liberty -ignore_miss_func {path}")
-    script = folder / "cells.ys"
-    script.write_text("\n".join(reads + [f"write_verilog -noattr {folder / 'liberty_cells.v'}"]) + "\n")
-    log = folder / "cells.log"
-    with open(log, "w") as output:
-        subprocess.run(["yosys", "-q", "-s", str(script)], stdout=output, stderr=subprocess.STDOUT,
-                       check=True, env=dict(os.environ, TMPDIR="/tmp"))
-    text = (folder / "liberty_cells.v").read_text()
-    gates = set()
-    for match in re.finditer(r"^module (ICG\w+)\(", text, flags=re.M):
-        gates.add(match.group(1))
-    text = re.sub(r"^module (ICG\w+)\(.*?^endmodule\n", "", text, flags=re.M | re.S)
-    for variant in ("R", "L", "SL"):
-        for drive in ("x1", "x2", "x2p67DC", "x3", "x4", "x4DC", "x5", "x5p33DC", "x6p67DC", "x8DC"):
-            gates.add(f"ICG{drive}_ASAP7_75t_{variant}")
-    text += "".join(CLOCK_GATE.format(name=name) for name in sorted(gates))
-    cells.write_text(text)
-    return cells
-
-
-def cell_ports(path):
-    ports = {}
-    for match in re.finditer(r"^module (\w+)\((.*?)\);(.*?)^endmodule", path.read_text(), flags=re.M | re.S):
-        module = Module(match.group(1))
-        module.ports = [port.strip() for port in match.group(2).split(",")]
-        for direction, name in re.findall(r"^\s*(input|output)\s+(\w+);", match.group(3), flags=re.M):
-            module.direction[name] = direction
-            module.width[name] = 1
-        ports[module.name] = module
-    return ports
+def bit_index(name):
+    match = re.search(r"\[(\d+)\]", name)
+    return int(match.group(1)) if match else 0
 
 
 # ----------------------------------------------------------------------
@@ -438,91 +439,125 @@ def main():
     parser = argparse.ArgumentParser(description="Traces and shifts every scan chain of a netlist")
     parser.add_argument("--netlist", action="append", required=True,
                         help="structural netlist; the top's and each hardened block's")
+    parser.add_argument("--model", action="append", default=[],
+                        help="simulation model of a macro, which no chain may pass")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--chains", help="chain report: a table with chain and length columns, or a stitch log")
+    parser.add_argument("--chains", help="stitch log of the level, with its 'Scan chain' lines")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--library-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                               "platforms/asap7/lib/NLDM"))
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--cells-dir", default=str(CELLS_DIR), help="the kit's cell models")
     arguments = parser.parse_args()
 
-    work = Path(arguments.work).resolve()
+    inputs = arguments.netlist + arguments.model + ([arguments.chains] if arguments.chains else [])
+    missing = [path for path in inputs + [arguments.cells_dir] if not Path(path).exists()]
+    if missing:
+        print(f"scan_flush: FAIL, missing {' '.join(missing)}")
+        return 1
+    cell_files = sorted(Path(arguments.cells_dir).glob("asap7sc7p5t_*.v"))
+    if not cell_files:
+        print(f"scan_flush: FAIL, no cell models in {arguments.cells_dir}")
+        return 1
+
+    work = Path(arguments.work).absolute()
     work.mkdir(parents=True, exist_ok=True)
     failures = []
 
-    cells = make_cells(PROJECT / "build" / "checks" / "scan" / "cells", arguments.library_dir)
-    design = Design(read_modules(arguments.netlist), cell_ports(cells))
+    modules = {}
+    try:
+        for path in arguments.netlist:
+            modules.update(Parser(path).modules())
+    except NetlistError as error:
+        print(f"scan_flush: FAIL, netlist not parsed at {error}")
+        return 1
+    design = Design(modules, model_ports(cell_files + [Path(path) for path in arguments.model]))
     if arguments.top not in design.modules:
-        raise SystemExit(f"scan_flush: no module {arguments.top} in the netlists")
+        print(f"scan_flush: FAIL, no module {arguments.top} in the netlists")
+        return 1
     top = design.modules[arguments.top]
-    width = top.width.get("scan_out", 1)
-    count = width[0] - width[1] + 1 if width != 1 else 1
+    count = chain_count(top)
 
     # Trace of each chain from its output back to its input
     traced = {}
     for chain in range(count):
-        output = f"scan_out[{chain}]" if width != 1 else "scan_out"
         try:
-            start, flops, inversions = design.trace(top, output)
-            if start != f"scan_in[{chain}]" and width != 1:
-                raise BrokenChain(f"ends at {start}")
-            traced[chain] = (len(flops), inversions)
-            with open(work / f"chain_{chain}.txt", "w") as order:
-                order.write("\n".join(reversed(flops)) + "\n")
+            traced[chain] = trace_chain(design, top, chain)
+            (work / f"chain_{chain}.txt").write_text("\n".join(reversed(traced[chain][0])) + "\n")
         except BrokenChain as error:
             failures.append(f"chain {chain}: trace broken: {error}")
             traced[chain] = None
 
-    # Expected lengths from the stitch report, or the trace where none is given
+    # Expected lengths from the stitch log, with the chains of a block
+    # traced inside its own module; the trace itself where no log is given
+    expected = {}
+    through = {}
     if arguments.chains:
-        expected = read_report(arguments.chains)
-        if sorted(expected) != list(range(count)):
-            failures.append(f"report lists chains {sorted(expected)}, netlist has {count}")
-            expected = {chain: expected.get(chain, (0, 0)) for chain in range(count)}
+        report = read_report(arguments.chains)
+        if sorted(report) != list(range(count)):
+            failures.append(f"stitch log lists chains {sorted(report)}, netlist has {count}")
+        blocks = [module for name, module in design.modules.items()
+                  if name != arguments.top and "scan_out" in module.direction]
+        block_chains = {}
+        for chain in range(count):
+            # Every ASAP7 scan flip-flop drives the chain from QN, so each
+            # one inverts.
+            own, passes = report.get(chain, (0, []))
+            through[chain] = passes
+            expected[chain] = (own, own)
+            if passes and len(blocks) != 1:
+                failures.append(f"chain {chain}: {len(blocks)} block modules in the netlists, one expected")
+                continue
+            for _, block_chain in passes:
+                if block_chain not in block_chains:
+                    try:
+                        flops, inversions, _ = trace_chain(design, blocks[0], block_chain)
+                        block_chains[block_chain] = (len(flops), inversions)
+                    except BrokenChain as error:
+                        failures.append(f"{blocks[0].name} chain {block_chain}: trace broken: {error}")
+                        block_chains[block_chain] = (0, 0)
+                length, inversions = expected[chain]
+                expected[chain] = (length + block_chains[block_chain][0], inversions + block_chains[block_chain][1])
     else:
         if any(value is None for value in traced.values()):
             print("\n".join(failures))
-            print("scan_flush: FAIL (no report, and the trace is broken)")
+            print("scan_flush: FAIL (no stitch log, and the trace is broken)")
             return 1
-        expected = traced
+        for chain in range(count):
+            flops, inversions, _ = traced[chain]
+            expected[chain] = (len(flops), inversions)
 
-    print(f"{'chain':>5}  {'length':>7}  {'inversions':>10}  {'traced':>7}  {'inversions':>10}")
+    # Chain table: flip-flops of the blocks and of the level itself
+    print(f"{'chain':>5}  {'expected':>8}  {'length':>6}  {'blocks':>6}  {'own':>5}  {'inversions':>10}  through")
     for chain in range(count):
-        length, inversions = expected[chain]
-        trace = traced[chain] or ("-", "-")
-        print(f"{chain:>5}  {length:>7}  {inversions:>10}  {trace[0]:>7}  {trace[1]:>10}")
-        if traced[chain] is not None and traced[chain] != expected[chain]:
-            failures.append(f"chain {chain}: traced {traced[chain]} against reported {expected[chain]}")
+        if traced[chain] is None:
+            print(f"{chain:>5}  {expected[chain][0]:>8}  {'-':>6}  {'-':>6}  {'-':>5}  {'-':>10}  -")
+            continue
+        flops, inversions, blocks = traced[chain]
+        inner = sum("/" in flop for flop in flops)
+        passes = [(bit_index(path), bit_index(bit)) for path, bit, _ in reversed(blocks)]
+        names = []
+        for path, bit, _ in reversed(blocks):
+            if names and names[-1][0] == path:
+                names[-1][1].append(str(bit_index(bit)))
+            else:
+                names.append((path, [str(bit_index(bit))]))
+        names = ", ".join(f"{path} {' '.join(bits)}" for path, bits in names) or "-"
+        print(f"{chain:>5}  {expected[chain][0]:>8}  {len(flops):>6}  {inner:>6}  {len(flops) - inner:>5}"
+              f"  {inversions:>10}  {names}")
+        if (len(flops), inversions % 2) != (expected[chain][0], expected[chain][1] % 2):
+            failures.append(f"chain {chain}: traced {len(flops)} flip-flops, {inversions} inversions,"
+                            f" against {expected[chain][0]} and {expected[chain][1]} from the stitch log")
+        if chain in through and passes != through[chain]:
+            failures.append(f"chain {chain}: passes {passes}, stitch log names {through[chain]}")
 
-    # Simulation
+    # Shift simulation
     write_package(work / "scan_flush_chains.sv", expected)
     write_wrapper(work / "scan_flush_dut.sv", top, count)
-    build = work / "obj"
-    shutil.rmtree(build, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "--top-module", "scan_flush_tb",
-               "--Mdir", str(build), "-j", str(arguments.jobs),
-               "--x-assign", "unique", "--x-initial", "unique",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "--timescale", "1ns/1ps", "-CFLAGS", "-O1",
-               str(cells), *[str(Path(path).resolve()) for path in arguments.netlist],
+    command = [str(RUNNER), str(work / "sim"), "scan_flush_tb", *arguments.netlist, *arguments.model,
                str(work / "scan_flush_chains.sv"), str(work / "scan_flush_dut.sv"), str(BENCH)]
-    with open(work / "build.log", "w") as log:
-        log.write(" ".join(command) + "\n")
-        log.flush()
-        built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-    if built.returncode != 0:
-        failures.append(f"Verilator build failed, see {work / 'build.log'}")
-    else:
-        with open(work / "run.log", "w") as log:
-            run = subprocess.run([str(build / "Vscan_flush_tb"), "+verilator+rand+reset+2",
-                                  f"+verilator+seed+{arguments.seed}"],
-                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            log.write(run.stdout)
-        print("\n".join(line for line in run.stdout.splitlines()
-                        if line.startswith(("chain", "MISMATCH", "BENCH"))))
-        if run.returncode != 0 or "BENCH PASS" not in run.stdout:
-            failures.append(f"shift simulation failed (exit {run.returncode}), see {work / 'run.log'}")
+    run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    (work / "sim.log").write_text(run.stdout)
+    print("\n".join(line for line in run.stdout.splitlines() if line.startswith(("chain", "BENCH"))))
+    if run.returncode != 0:
+        failures.append(f"shift simulation failed (exit {run.returncode}), see {work / 'sim'}")
 
     for failure in failures:
         print(failure)

@@ -6,7 +6,7 @@
 module scan_flush_tb;
   import scan_flush_chains::*;
 
-  localparam int PATTERN = 48;
+  localparam int PATTERN = 64;
 
   // ------------------------------------------------------------------
   // Shift clock and level
@@ -31,14 +31,15 @@ module scan_flush_tb;
   // Patterns
   // ------------------------------------------------------------------
 
-  // 0011 repeated, then a walking one in 16 zeros. Each chain gets its
-  // own phase and position, so that two shorted chains differ.
+  // 0011 repeated, then a walking one in 32 zeros. Each of up to 32
+  // chains gets its own phase and position, so that two shorted chains
+  // differ.
   function automatic logic stream(input int chain, input int index);
     if (index < 32) begin
       return ((index + chain) % 4) >= 2;
     end
     if (index < PATTERN) begin
-      return (index - 32) == (chain % 16);
+      return (index - 32) == (chain % 32);
     end
     return 1'b0;
   endfunction
