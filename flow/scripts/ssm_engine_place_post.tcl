@@ -23,4 +23,4 @@ if {[$reset isDoNotTouch]} {
 }
 puts "Held nets freed for repair: $freed"
 
-source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] ssm_engine_scan_stitch.tcl]

@@ -76,16 +76,27 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/ssm_engine_pdn.tcl
 export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/ssm_engine_tile_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_post.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_repair.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 
+# Clock wires are priced on M5, where the tree runs
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/ssm_engine_layer_rc.tcl
+
+# The tree builder balances the tiles' own insertion delay, from their
+# views, against the top's registers. The bound on skew keeps the port
+# registers within sign-off's window of the mean arrival.
+export CTS_MAX_SKEW = 20
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
+
+# Hold is repaired at both corners with 10 ps in hand
+export HOLD_SLACK_MARGIN = 10
 
 # ----------------------------------------------------------------------
 # Routing
