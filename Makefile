@@ -125,7 +125,7 @@ orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 define layout_rules
 $(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
 	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk $$(filter-out $(LATE_SCRIPTS),$$(call level_scripts,$(1))) \
-	  constraints/$(1).sdc tools/tools.mk,)
+	  constraints/$(1).sdc tools/tools.mk $(wildcard tools/$(1)_*.tcl),)
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place.sha $(BUILD)/$(1)/synth/$(1).v
 	rm -rf $(BUILD)/$(1)/orfs $$(@D)
@@ -161,7 +161,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3)/$(1).def FORCE
 	$$(call stamp,$(BUILD)/$(1)/$(3)/$(1).def flow/$(1)/config.mk $$(filter-out $(REPORT_SCRIPTS),$$(call level_scripts,$(1))) \
-	  constraints/$(1).sdc tools/tools.mk,)
+	  constraints/$(1).sdc tools/tools.mk $(wildcard tools/$(1)_*.tcl),)
 
 $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(3)/$(1).def
 	rm -rf $$(@D)
@@ -309,6 +309,8 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 # Checks
 # ----------------------------------------------------------------------
 
+# Floorplan, scan and threshold checks: the tile's placement in CI, and
+# each level's final layout in the sign-off target
 .PHONY: check-floorplan-ssm_tile
 check-floorplan-ssm_tile: $(BUILD)/ssm_tile/place/ssm_tile.def
 	$(PYTHON) scripts/check_floorplan.py --level ssm_tile \
@@ -316,6 +318,38 @@ check-floorplan-ssm_tile: $(BUILD)/ssm_tile/place/ssm_tile.def
 	  --config flow/ssm_tile/config.mk \
 	  --synth-cells $(BUILD)/ssm_tile/synth/cells.txt \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+.PHONY: check-final-ssm_tile check-final-ssm_engine
+check-final-ssm_tile:
+	$(PYTHON) scripts/check_floorplan.py --level ssm_tile \
+	  --def $(BUILD)/ssm_tile/final/ssm_tile.def \
+	  --config flow/ssm_tile/config.mk \
+	  --synth-cells $(BUILD)/ssm_tile/synth/cells.txt \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+check-final-ssm_engine:
+	$(PYTHON) scripts/check_floorplan.py --level ssm_engine \
+	  --def $(BUILD)/ssm_engine/final/ssm_engine.def \
+	  --config flow/ssm_engine/config.mk \
+	  $(foreach lef,$(CELL_LEFS) $(ssm_engine_PICTURE_LEFS),--lef $(lef))
+
+# Flat timing of the routed engine, from each level's sign-off
+# parasitics, with the loop report of all 128 lanes
+SIGNOFF_OUT_ssm_tile   = build/signoff_ssm_tile
+SIGNOFF_OUT_ssm_engine = build/signoff_ssm_engine
+
+.PHONY: flat-timing
+flat-timing:
+	TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TOP_SPEF_SS=$(SIGNOFF_OUT_ssm_engine)/parasitics/SS.spef TOP_SPEF_FF=$(SIGNOFF_OUT_ssm_engine)/parasitics/FF.spef \
+	TILE_SPEF_SS=$(SIGNOFF_OUT_ssm_tile)/parasitics/SS.spef TILE_SPEF_FF=$(SIGNOFF_OUT_ssm_tile)/parasitics/FF.spef \
+	PNR_EXE=$(PNR_EXE) tools/flat_timing.sh
+
+# The project's own checks of the final layouts; make -k runs them all
+.PHONY: own-checks
+own-checks: check-final-ssm_tile check-final-ssm_engine \
+            scan-flush-ssm_tile scan-flush-ssm_engine \
+            fourstate-ssm_tile fourstate-ssm_engine flat-timing
 
 # Scan flush and four-state run on the final netlists. The top's chains
 # are traced through the tile's netlist, once for each instance.
@@ -357,7 +391,7 @@ signoff-design-$(1): tests/cases/workload/memory.hex
 
 .PHONY: signoff-$(1)
 signoff-$(1):
-	signoff run signoff/$(1).toml
+	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT_$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
@@ -382,15 +416,15 @@ test: model-tests \
       place-ssm_tile equiv-ssm_tile check-floorplan-ssm_tile \
       signoff-early-ssm_tile signoff-early-ssm_engine
 
-# The tile first: the top reads its views
+# The tile first: the top reads its views. Each level's sign-off runs
+# alone, as one can take most of the machine's memory, and the own
+# checks follow on the final layouts.
 .PHONY: signoff
-# The top has no layout stages after placement yet, so its run fails on
-# the missing final database until they exist
 signoff:
 	$(MAKE) views-ssm_tile picture-ssm_tile
 	$(MAKE) signoff-ssm_tile
-	$(MAKE) place-ssm_engine
-	$(MAKE) signoff-ssm_engine
+	$(MAKE) final-ssm_engine picture-ssm_engine
+	status=0; $(MAKE) signoff-ssm_engine || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
 .PHONY: clean
 clean:

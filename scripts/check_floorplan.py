@@ -36,6 +36,8 @@ LEVELS = {
     },
 }
 
+SLVT_LIMIT = 0.25
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -276,6 +278,20 @@ def main():
             report.check("utilization", abs(share - target["utilization"]) <= target["utilization_tolerance"],
                          "%.1f%% of a %.0f um2 core (synthesized cells %.0f um2, target %.0f%%)"
                          % (100 * share, core_area, synth_area, 100 * target["utilization"]))
+
+    # Share of SLVT cells among the standard cells
+    flavours = {"L": 0, "R": 0, "SL": 0}
+    for master, _ in layout["components"].values():
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+        if match:
+            flavours[match.group(1)] += 1
+    cells = sum(flavours.values())
+    if not cells:
+        report.check("SLVT share", False, "no standard cells found")
+    else:
+        share = flavours["SL"] / cells
+        report.check("SLVT share", share <= SLVT_LIMIT,
+                     "%.1f%% of %d cells (limit %.0f%%)" % (100 * share, cells, 100 * SLVT_LIMIT))
 
     # Placement inside the core and outside keep-outs
     outside, blocked, unplaced, missing = [], [], [], set()

@@ -426,4 +426,15 @@ for {set cluster 0} {$cluster < 2} {incr cluster} {
   }
   puts [format "Trunk fence %d: %d cells in %s x %s um at (%s, %s)" $cluster [dict size $members] \
     [microns $width] [microns $height] [microns $x0] [microns $y0]]
+
+  # The band beside the fence is kept for wires. Filled with the
+  # collector's rows and the feeder's registers, which the placer drew
+  # towards the tiles, it overflowed global routing at the fence's edges.
+  # A partial blockage would put the taps under it, so the blockage is
+  # soft, and only repair and hold buffers are legalized into the band.
+  set band_west [lindex $columns_x 0]
+  set band_east [expr {[lindex $columns_x 1] + $tile_edge}]
+  foreach {low high} [list $band_west $x0 [expr {$x0 + $width}] $band_east] {
+    create_blockage -soft -region [lmap value [list $low $band_bottom $high $band_top] {microns $value}]
+  }
 }

@@ -77,6 +77,7 @@ export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/ssm_engine_tile_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_repair.tcl
+export REPAIR_SETTINGS       = $(PROJECT_DIR)/tools/ssm_engine_repair.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -106,6 +107,12 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# Global routing leaves an overflow at the west edge of the south-east
+# trunk fence, where the feeder's bus and the bottom-left tile's bus meet
+# in the band (about 2,300 tracks on 0.3% of the die). It is handed to
+# the detailed router rather than stopping the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # ----------------------------------------------------------------------
 # Final report
