@@ -48,6 +48,7 @@ name = "ssm_tile"
 lef  = "build/flow/ssm_tile/final/ssm_tile.lef"
 gds  = "build/flow/ssm_tile/final/ssm_tile.gds"
 lib  = { slow = "build/flow/ssm_tile/final/ssm_tile_slow.lib", typical = "build/flow/ssm_tile/final/ssm_tile_typical.lib", fast = "build/flow/ssm_tile/final/ssm_tile_fast.lib" }
+report = "build/signoff_ssm_tile/report.json"
 
 # ----------------------------------------------------------------------
 # Scan and reset
