@@ -226,6 +226,14 @@ endef
 
 $(foreach level,$(LEVELS),$(foreach stage,cts grt route final,$(eval $(call stage_timing_rules,$(level),$(stage)))))
 
+# Clock arrivals at the top's registers, SRAMs and tiles after the tree
+.PHONY: clock-arrivals-ssm_engine
+clock-arrivals-ssm_engine: $(BUILD)/ssm_engine/cts/ssm_engine.def
+	LIBS="$(ssm_engine_slow_LIBS)" LEVEL_SDC=constraints/ssm_engine.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl LAYOUT_DB=$(call orfs_results,ssm_engine)/4_cts.odb \
+	  $(PNR_CMD) scripts/clock_arrivals.tcl > $(BUILD)/ssm_engine/cts/clock_arrivals.rpt 2>&1
+	grep -h "^top flops\|/clk " $(BUILD)/ssm_engine/cts/clock_arrivals.rpt
+
 # ----------------------------------------------------------------------
 # Views and picture
 # ----------------------------------------------------------------------

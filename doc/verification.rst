@@ -73,9 +73,9 @@ of both in the tile. The six branches left in the engine hold a
 handshake that the schedule seldom or never produces, so no exclusion is
 listed.
 
-The mutants check of the engine (run mutants-engine-1, commit 7580b23)
+The mutants check of the engine (run mutants-engine-2, commit 12118c6)
 caught 28 of 30 drawn mutants and 16 of 20 in control logic, against the
-bars of 26 and 14. The tile's draw caught 30 of 30 and 20 of 20. The
+bars of 26 and 14, as the run before it at commit 7580b23 did. The tile's draw caught 30 of 30 and 20 of 20. The
 survivors of the engine's draw are listed below with the reason no short
 test reaches them.
 
@@ -84,7 +84,7 @@ Survivor    Reason
 =========== ===================================================================
 16          a bit of the infinity test of the exponential's input, which a NaN
             or infinite decay gives the same result either way
-20          the scan unit's final-read slot forced to the done state, which
+21          the scan unit's final-read slot forced to the done state, which
             only the order of a final read against the next group would show
 91          the reset of the exponential's tags in the running sum, which the
             pipeline empties by itself during any reset

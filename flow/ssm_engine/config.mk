@@ -113,6 +113,7 @@ export MAX_ROUTING_LAYER     = M7
 # in the band (about 2,300 tracks on 0.3% of the die). It is handed to
 # the detailed router rather than stopping the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/ssm_engine_route.tcl
 
 # ----------------------------------------------------------------------
 # Final report

@@ -38,7 +38,7 @@ latest measurement, with the run (records in `runs/`, table in
 | Tile utilization | 58% | 57.9% | tile-place-2, 3cf6887 |
 | Channels between tiles | <= 12 um | 11.6 um | top-place-16, 97dd823 |
 | Line and branch coverage | >= 90% | 99.9% and 99.4% (engine) | bench, fbcbcef |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (engine) | mutants-engine-1, 7580b23 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (engine) | mutants-engine-2, 12118c6 |
 
 ## Status
 
