@@ -384,7 +384,7 @@ Edge   Register
 ====== =============================================
 0      SRAM address and enable captured
 1      feeder capture of the SRAM read data
-2      trunk register of the tile column
+2      trunk register at the tile cluster
 3      tile input register
 4, 5   P1 decay multiply and BF16 rounding; other ops
        read the store and are delayed to match
@@ -398,7 +398,7 @@ of every operand path in every bench run.
 ---------------------
 
 Every tile port is registered on both sides of the tile edge. The feed
-buses come from the trunk register of the tile's column, and each result port
+buses come from the trunk register of the cluster, and each result port
 goes to one register at the top. Of the 970 ps that a cycle leaves after
 30 ps of setup uncertainty, each crossing gives 600 ps to the top (clock
 to output and the wire across the cluster) and 370 ps to the tile (pin to
@@ -506,7 +506,7 @@ finding S3).
 
 The feeders read the current set and the state slots on the schedule of
 section 3, round states to BF16 for phase C, and drive the feed buses
-through one trunk register for each column of a tile cluster. They load block 1's C
+through one trunk register at each tile cluster. They load block 1's C
 words and row values from ``cbuf`` and the decay macro into the tiles
 during block 0's phases B and C.
 
@@ -604,11 +604,8 @@ it, and its top row takes the bus over the bottom row on M7 into the
 channel between the rows. The east-west bus to the south-east cluster
 runs in its band along the die's south edge, never in a 12 um channel,
 and routing plugs at both ends of each row channel enforce it. The trunk
-register of each column and the result registers of its two tiles are
-fenced in the cluster's band, below the middle of the column's bottom
-tile, so that each feed bit runs to both tiles of a column as one wire.
-With one trunk for the whole cluster, about 1,200 nets crossed the band
-beside it, against about 1,050 tracks.
+register of each cluster and the result registers of its tiles are
+fenced in the cluster's band.
 
 The south-west quadrant holds the eleven macros in four columns whose pin
 edges face a logic spine. The table below lists them from west to east.

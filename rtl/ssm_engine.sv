@@ -262,21 +262,21 @@ module ssm_engine
   logic                cmd_end_ready;
   logic [1:0]          cmd_end_id;
 
-  // Tile feed, one trunk per column of a cluster
-  logic [3:0]          feed_valid;
-  logic [3:0][1:0]     feed_op;
-  logic [3:0]          feed_first;
-  logic [3:0]          feed_last;
-  logic [3:0][9:0]     feed_window;
-  logic [3:0][1:0]     feed_row;
-  logic [3:0][7:0]     feed_index;
-  logic [3:0][255:0]   feed_data;
-  logic [3:0][31:0]    feed_scale;
+  // Tile feed
+  logic [1:0]          feed_valid;
+  logic [1:0][1:0]     feed_op;
+  logic [1:0]          feed_first;
+  logic [1:0]          feed_last;
+  logic [1:0][9:0]     feed_window;
+  logic [1:0][1:0]     feed_row;
+  logic [1:0][7:0]     feed_index;
+  logic [1:0][255:0]   feed_data;
+  logic [1:0][31:0]    feed_scale;
   logic [7:0][15:0]    feed_bval;
   logic [7:0]          feed_load_valid;
-  logic [3:0][1:0]     feed_load_kind;
-  logic [3:0][3:0]     feed_load_index;
-  logic [3:0][63:0]    feed_load_data;
+  logic [1:0][1:0]     feed_load_kind;
+  logic [1:0][3:0]     feed_load_index;
+  logic [1:0][63:0]    feed_load_data;
 
   // Tile results
   logic [TILES-1:0]       tile_result_valid;
@@ -695,7 +695,7 @@ module ssm_engine
   end
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
-    localparam int TRUNK = 2 * (tile / 4) + tile % 2;
+    localparam int CLUSTER = tile / 4;
 
     for (genvar pair = 0; pair < 3; pair++) begin : g_chain
       assign tile_scan_in[tile][2*pair]     = scan_in[3*tile + pair];
@@ -709,20 +709,20 @@ module ssm_engine
       .test_mode       (test_mode),
       .scan_in         (tile_scan_in[tile]),
       .scan_out        (tile_scan_out[tile]),
-      .feed_valid      (feed_valid[TRUNK]),
-      .feed_op         (feed_op[TRUNK]),
-      .feed_first      (feed_first[TRUNK]),
-      .feed_last       (feed_last[TRUNK]),
-      .feed_window     (feed_window[TRUNK]),
-      .feed_row        (feed_row[TRUNK]),
-      .feed_index      (feed_index[TRUNK]),
-      .feed_data       (feed_data[TRUNK]),
+      .feed_valid      (feed_valid[CLUSTER]),
+      .feed_op         (feed_op[CLUSTER]),
+      .feed_first      (feed_first[CLUSTER]),
+      .feed_last       (feed_last[CLUSTER]),
+      .feed_window     (feed_window[CLUSTER]),
+      .feed_row        (feed_row[CLUSTER]),
+      .feed_index      (feed_index[CLUSTER]),
+      .feed_data       (feed_data[CLUSTER]),
       .feed_bval       (feed_bval[tile]),
-      .feed_scale      (feed_scale[TRUNK]),
+      .feed_scale      (feed_scale[CLUSTER]),
       .feed_load_valid (feed_load_valid[tile]),
-      .feed_load_kind  (feed_load_kind[TRUNK]),
-      .feed_load_index (feed_load_index[TRUNK]),
-      .feed_load_data  (feed_load_data[TRUNK]),
+      .feed_load_kind  (feed_load_kind[CLUSTER]),
+      .feed_load_index (feed_load_index[CLUSTER]),
+      .feed_load_data  (feed_load_data[CLUSTER]),
       .result_valid    (tile_result_valid[tile]),
       .result_data     (tile_result_data[tile]),
       .result_ovf      (tile_result_ovf[tile])

@@ -58,26 +58,25 @@ module ssm_feeder
   input  logic [3:0]              fwd_index,
   input  logic [63:0]             fwd_data,
 
-  // Tile feed, one trunk per column of a cluster
-  output logic [3:0]              feed_valid,
-  output logic [3:0][1:0]         feed_op,
-  output logic [3:0]              feed_first,
-  output logic [3:0]              feed_last,
-  output logic [3:0][9:0]         feed_window,
-  output logic [3:0][1:0]         feed_row,
-  output logic [3:0][7:0]         feed_index,
-  output logic [3:0][255:0]       feed_data,
-  output logic [3:0][31:0]        feed_scale,
+  // Tile feed, one trunk per cluster
+  output logic [1:0]              feed_valid,
+  output logic [1:0][1:0]         feed_op,
+  output logic [1:0]              feed_first,
+  output logic [1:0]              feed_last,
+  output logic [1:0][9:0]         feed_window,
+  output logic [1:0][1:0]         feed_row,
+  output logic [1:0][7:0]         feed_index,
+  output logic [1:0][255:0]       feed_data,
+  output logic [1:0][31:0]        feed_scale,
   output logic [7:0][15:0]        feed_bval,
   output logic [7:0]              feed_load_valid,
-  output logic [3:0][1:0]         feed_load_kind,
-  output logic [3:0][3:0]         feed_load_index,
-  output logic [3:0][63:0]        feed_load_data
+  output logic [1:0][1:0]         feed_load_kind,
+  output logic [1:0][3:0]         feed_load_index,
+  output logic [1:0][63:0]        feed_load_data
 );
 
-  // Trunk t serves column t mod 2 of cluster t / 2, that is tiles
-  // 4(t / 2) + t mod 2 and the tile two above it
-  localparam int TRUNKS = 4;
+  localparam int CLUSTERS     = 2;
+  localparam int CLUSTER_SIZE = TILES / CLUSTERS;
 
   // ----------------------------------------------------------------------
   // Tile load sequence
@@ -298,32 +297,32 @@ module ssm_feeder
   // Capture at edge 1
   // ----------------------------------------------------------------------
 
-  logic [TRUNKS-1:0]   capture_valid;
+  logic [CLUSTERS-1:0] capture_valid;
   logic [1:0]          capture_op;
   logic                capture_first;
   logic                capture_last;
   logic [9:0]          capture_window;
   logic [1:0]          capture_row;
   logic [7:0]          capture_index;
-  logic [TRUNKS-1:0]   capture_odd;
+  logic [CLUSTERS-1:0] capture_odd;
   logic [255:0]        capture_data;
   logic [127:0]        capture_bval;
   logic [63:0]         capture_scale;
-  logic [TRUNKS-1:0]   capture_load_valid;
+  logic [CLUSTERS-1:0] capture_load_valid;
   logic [2:0]          capture_load_tile;
   logic [1:0]          capture_load_kind;
   logic [3:0]          capture_load_index;
   logic [63:0]         capture_load_data;
 
-  // One valid of each kind for each trunk, so that each enables only the
-  // trunk registers in its own fence.
+  // One valid of each kind for each cluster, so that each enables only
+  // the trunk registers in its own fence.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       capture_valid      <= '0;
       capture_load_valid <= '0;
     end else begin
-      capture_valid      <= {TRUNKS{read_valid}};
-      capture_load_valid <= {TRUNKS{read_load_valid}};
+      capture_valid      <= {CLUSTERS{read_valid}};
+      capture_load_valid <= {CLUSTERS{read_load_valid}};
     end
   end
 
@@ -335,7 +334,7 @@ module ssm_feeder
       capture_window <= read_window;
       capture_row    <= read_row;
       capture_index  <= read_index;
-      capture_odd    <= {TRUNKS{read_index[0]}};
+      capture_odd    <= {CLUSTERS{read_index[0]}};
       // The rounding takes its select from a copy for each lane, because
       // it lies on the path from the state macros.
       for (int lane = 0; lane < LANES; lane++) begin
@@ -382,51 +381,48 @@ module ssm_feeder
   // Trunk registers at edge 2
   // ----------------------------------------------------------------------
 
-  for (genvar trunk = 0; trunk < TRUNKS; trunk++) begin : g_trunk
-    localparam int FIRST_TILE = 4 * (trunk / 2) + trunk % 2;
+  for (genvar cluster = 0; cluster < CLUSTERS; cluster++) begin : g_trunk
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        feed_valid[trunk] <= 1'b0;
+        feed_valid[cluster] <= 1'b0;
       end else begin
-        feed_valid[trunk] <= capture_valid[trunk];
+        feed_valid[cluster] <= capture_valid[cluster];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (capture_valid[trunk]) begin
-        feed_op[trunk]     <= capture_op;
-        feed_first[trunk]  <= capture_first;
-        feed_last[trunk]   <= capture_last;
-        feed_window[trunk] <= capture_window;
-        feed_row[trunk]    <= capture_row;
-        feed_index[trunk]  <= capture_index;
-        feed_data[trunk]   <= capture_data;
-        feed_scale[trunk]  <= capture_odd[trunk] ? capture_scale[63:32] : capture_scale[31:0];
-        for (int row = 0; row < 2; row++) begin
-          feed_bval[FIRST_TILE + 2*row] <= capture_bval[16*(FIRST_TILE + 2*row) +: 16];
+      if (capture_valid[cluster]) begin
+        feed_op[cluster]     <= capture_op;
+        feed_first[cluster]  <= capture_first;
+        feed_last[cluster]   <= capture_last;
+        feed_window[cluster] <= capture_window;
+        feed_row[cluster]    <= capture_row;
+        feed_index[cluster]  <= capture_index;
+        feed_data[cluster]   <= capture_data;
+        feed_scale[cluster]  <= capture_odd[cluster] ? capture_scale[63:32] : capture_scale[31:0];
+        for (int tile = 0; tile < CLUSTER_SIZE; tile++) begin
+          feed_bval[CLUSTER_SIZE*cluster + tile] <= capture_bval[64*cluster + 16*tile +: 16];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
-        for (int row = 0; row < 2; row++) begin
-          feed_load_valid[FIRST_TILE + 2*row] <= 1'b0;
-        end
+        feed_load_valid[CLUSTER_SIZE*cluster +: CLUSTER_SIZE] <= '0;
       end else begin
-        for (int row = 0; row < 2; row++) begin
-          feed_load_valid[FIRST_TILE + 2*row] <= capture_load_valid[trunk]
-                                                 && capture_load_tile == 3'(FIRST_TILE + 2*row);
+        for (int tile = 0; tile < CLUSTER_SIZE; tile++) begin
+          feed_load_valid[CLUSTER_SIZE*cluster + tile] <= capture_load_valid[cluster]
+                                                          && capture_load_tile == 3'(CLUSTER_SIZE*cluster + tile);
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (capture_load_valid[trunk]) begin
-        feed_load_kind[trunk]  <= capture_load_kind;
-        feed_load_index[trunk] <= capture_load_index;
-        feed_load_data[trunk]  <= capture_load_data;
+      if (capture_load_valid[cluster]) begin
+        feed_load_kind[cluster]  <= capture_load_kind;
+        feed_load_index[cluster] <= capture_load_index;
+        feed_load_data[cluster]  <= capture_load_data;
       end
     end
 
@@ -449,69 +445,61 @@ module ssm_feeder
   round_copy : assert property (@(posedge clk) disable iff (!rst_sync_n)
     read_valid |-> read_round == {LANES{read_op == OP_PC}});
 
-  for (genvar trunk = 0; trunk < TRUNKS; trunk++) begin : g_bound
-    localparam int CLUSTER = trunk / 2;
-    localparam int COLUMN  = trunk % 2;
-    localparam int LOCAL   = COLUMN;
+  for (genvar cluster = 0; cluster < CLUSTERS; cluster++) begin : g_bound
 
     feed_depth : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] == $past(step_valid, 3)
-      && (!feed_valid[trunk] || feed_op[trunk] == $past(step_op, 3)));
+      feed_valid[cluster] == $past(step_valid, 3)
+      && (!feed_valid[cluster] || feed_op[cluster] == $past(step_op, 3)));
 
     x_operand : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] && (feed_op[trunk] == OP_P1 || feed_op[trunk] == OP_PB)
+      feed_valid[cluster] && (feed_op[cluster] == OP_P1 || feed_op[cluster] == OP_PB)
       |-> $past(xbuf_read_enable, 3) == ($past(step_set, 3) ? 2'b10 : 2'b01)
-          && feed_data[trunk] == ($past(step_set, 3) ? $past(xbuf_read_data[1], 2) : $past(xbuf_read_data[0], 2)));
+          && feed_data[cluster] == ($past(step_set, 3) ? $past(xbuf_read_data[1], 2) : $past(xbuf_read_data[0], 2)));
 
-    // B values of P1 come from bbuf for cluster 0 and from cbuf for cluster 1
     b_operand : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] && feed_op[trunk] == OP_P1
-      |-> {feed_bval[4*CLUSTER + LOCAL + 2], feed_bval[4*CLUSTER + LOCAL]}
-          == {16'((CLUSTER == 0 ? ($past(step_set, 3) ? $past(bbuf_read_data[1], 2) : $past(bbuf_read_data[0], 2))
-                                : ($past(step_set, 3) ? $past(cbuf_read_data[1], 2) : $past(cbuf_read_data[0], 2)))
-                  >> (16*(LOCAL + 2))),
-              16'((CLUSTER == 0 ? ($past(step_set, 3) ? $past(bbuf_read_data[1], 2) : $past(bbuf_read_data[0], 2))
-                                : ($past(step_set, 3) ? $past(cbuf_read_data[1], 2) : $past(cbuf_read_data[0], 2)))
-                  >> (16*LOCAL))});
+      feed_valid[cluster] && feed_op[cluster] == OP_P1
+      |-> feed_bval[CLUSTER_SIZE*cluster +: CLUSTER_SIZE]
+          == (cluster == 0 ? ($past(step_set, 3) ? $past(bbuf_read_data[1], 2) : $past(bbuf_read_data[0], 2))
+                           : ($past(step_set, 3) ? $past(cbuf_read_data[1], 2) : $past(cbuf_read_data[0], 2))));
 
     e_operand_even : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] && feed_op[trunk] == OP_P1 && !feed_index[trunk][0]
-      |-> $past(decay_read_enable, 3) && feed_scale[trunk] == $past(decay_read_data[31:0], 2));
+      feed_valid[cluster] && feed_op[cluster] == OP_P1 && !feed_index[cluster][0]
+      |-> $past(decay_read_enable, 3) && feed_scale[cluster] == $past(decay_read_data[31:0], 2));
 
     e_operand_odd : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] && feed_op[trunk] == OP_P1 && feed_index[trunk][0]
-      |-> $past(decay_read_enable, 4) && feed_scale[trunk] == $past(decay_read_data[63:32], 3));
+      feed_valid[cluster] && feed_op[cluster] == OP_P1 && feed_index[cluster][0]
+      |-> $past(decay_read_enable, 4) && feed_scale[cluster] == $past(decay_read_data[63:32], 3));
 
     pa_operand : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] && feed_op[trunk] == OP_PA
+      feed_valid[cluster] && feed_op[cluster] == OP_PA
       |-> $past(bbuf_read_enable, 3) == ($past(step_set, 3) ? 2'b10 : 2'b01)
-          && feed_data[trunk][63:0] == ($past(step_set, 3) ? $past(bbuf_read_data[1], 2) : $past(bbuf_read_data[0], 2)));
+          && feed_data[cluster][63:0] == ($past(step_set, 3) ? $past(bbuf_read_data[1], 2) : $past(bbuf_read_data[0], 2)));
 
     s_operand_even : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] && feed_op[trunk] == OP_PA && feed_index[trunk][3:0] inside {4'd0, 4'd2}
-      |-> $past(decay_read_enable, 3) && feed_scale[trunk] == $past(decay_read_data[31:0], 2));
+      feed_valid[cluster] && feed_op[cluster] == OP_PA && feed_index[cluster][3:0] inside {4'd0, 4'd2}
+      |-> $past(decay_read_enable, 3) && feed_scale[cluster] == $past(decay_read_data[31:0], 2));
 
     s_operand_odd : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] && feed_op[trunk] == OP_PA && feed_index[trunk][3:0] inside {4'd1, 4'd3}
-      |-> $past(decay_read_enable, 4) && feed_scale[trunk] == $past(decay_read_data[63:32], 3));
+      feed_valid[cluster] && feed_op[cluster] == OP_PA && feed_index[cluster][3:0] inside {4'd1, 4'd3}
+      |-> $past(decay_read_enable, 4) && feed_scale[cluster] == $past(decay_read_data[63:32], 3));
 
     h_operand : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      feed_valid[trunk] && feed_op[trunk] == OP_PC
-      |-> $past(pc_read_en, 3) && feed_data[trunk] == round_state($past(pc_read_data, 2)));
+      feed_valid[cluster] && feed_op[cluster] == OP_PC
+      |-> $past(pc_read_en, 3) && feed_data[cluster] == round_state($past(pc_read_data, 2)));
 
     forward_load : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      $past(fwd_valid && fwd_ready, 3) && $past(fwd_tile[2], 3) == 1'(CLUSTER) && $past(fwd_tile[0], 3) == 1'(COLUMN)
-      |-> feed_load_valid[$past(fwd_tile, 3)] && feed_load_data[trunk] == $past(fwd_data, 3));
+      $past(fwd_valid && fwd_ready, 3) && $past(fwd_tile, 3) / 3'(CLUSTER_SIZE) == 3'(cluster)
+      |-> feed_load_valid[$past(fwd_tile, 3)] && feed_load_data[cluster] == $past(fwd_data, 3));
 
     word_load : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      $past(load_read && load_words, 3) && $past(load_tile[2], 3) == 1'(CLUSTER) && $past(load_tile[0], 3) == 1'(COLUMN)
-      |-> feed_load_valid[$past(load_tile, 3)] && feed_load_kind[trunk] == LOAD_C_WORD
-          && feed_load_data[trunk] == ($past(load_active_set, 3) ? $past(cbuf_read_data[1], 2) : $past(cbuf_read_data[0], 2)));
+      $past(load_read && load_words, 3) && $past(load_tile, 3) / 3'(CLUSTER_SIZE) == 3'(cluster)
+      |-> feed_load_valid[$past(load_tile, 3)] && feed_load_kind[cluster] == LOAD_C_WORD
+          && feed_load_data[cluster] == ($past(load_active_set, 3) ? $past(cbuf_read_data[1], 2) : $past(cbuf_read_data[0], 2)));
 
     row_load : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      $past(load_read && !load_words, 3) && $past(load_tile[2], 3) == 1'(CLUSTER) && $past(load_tile[0], 3) == 1'(COLUMN)
-      |-> feed_load_valid[$past(load_tile, 3)] && feed_load_kind[trunk] == LOAD_ROW
-          && feed_load_data[trunk][31:0] == (feed_load_index[trunk][0] ? $past(decay_read_data[63:32], 2) : $past(decay_read_data[31:0], 2)));
+      $past(load_read && !load_words, 3) && $past(load_tile, 3) / 3'(CLUSTER_SIZE) == 3'(cluster)
+      |-> feed_load_valid[$past(load_tile, 3)] && feed_load_kind[cluster] == LOAD_ROW
+          && feed_load_data[cluster][31:0] == (feed_load_index[cluster][0] ? $past(decay_read_data[63:32], 2) : $past(decay_read_data[31:0], 2)));
 
   end
 
