@@ -110,10 +110,15 @@ module ssm_engine_tb;
 
   // Reset falls a quarter period after an edge and rises half a period
   // after one, so both sides of the asynchronous assertion are seen.
+  // The design's assertions wait for the first reset to reach every
+  // register. The tiles register their reset twice, so their checks would
+  // otherwise compare the random start values of the first cycles.
   task automatic run_reset();
+    $assertoff;
     #(0.25 * period_ns * 1ns);
     rst_n = 1'b0;
     repeat (16) @(posedge clk);
+    $asserton;
     #(0.5 * period_ns * 1ns);
     rst_n = 1'b1;
     forever begin
