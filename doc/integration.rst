@@ -11,8 +11,8 @@ Integration of the Engine
 ========
 
 The engine (``ssm_engine``) is one hardened block for each HBM3E
-channel. Its bounding box is 535.68 um square in the latest placement
-(540 um by the derivation of the engine specification, section 8.2), and
+channel. Its bounding box is 557.28 um square (the derivation of the
+engine specification, section 8.2, with the tile's measured edge), and
 the block owns the L of its south-west, north-west and south-east
 quadrants. The north-east quadrant is free for the shared scratchpad
 controller: the engine has no cells, wires, power or pins in it or on

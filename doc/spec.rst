@@ -578,15 +578,20 @@ its bounding box from the tile.
 Term                                Size (um)
 =================================== ===========
 Core margin (eight rows)            2.16
-Bus band under a cluster, minimum   30.00
+Bus band under a cluster            40.00
 Two tile edges                      224.10
 Channel between tiles, minimum      12.00
-Sum                                 268.26
-Quadrant, rounded up to 2.16 um     270.00
+Sum                                 278.26
+Quadrant, rounded up to 2.16 um     278.64
 =================================== ===========
 
-The bounding box is therefore 540 by 540 um, of which the engine owns the
-three quadrants of the L (0.2187 mm2). The die is kept rectangular and
+The band holds the feeder's bus into the cluster's trunk register and
+the bus from the trunk to the tiles on the feeder's side, about 1,200
+nets beside the trunk. M2, M4 and M6 give about 35 tracks a micron
+after the router's reserve, so the band needs 34 um. It is 40 um, above
+the plan's 30 um minimum, at which the first routed top overflowed
+beside the trunk. The bounding box is therefore 557.28 by 557.28 um, of
+which the engine owns the three quadrants of the L (0.2329 mm2). The die is kept rectangular and
 the north-east quadrant is blocked in full, because rows, tap insertion,
 the power grid generator and the pin placer all work on a rectangular
 core. That quadrant is left to the shared scratchpad controller, with no
@@ -599,7 +604,7 @@ edges.
 The north-west quadrant holds tiles 0 to 3 and the south-east quadrant
 tiles 4 to 7, each as a 2 × 2 cluster with 12 um channels. Tile k sits in
 row (k mod 4) / 2 from the south and column k mod 2 of its cluster. Each
-cluster's bottom row takes its bus from a band of at least 30 um below
+cluster's bottom row takes its bus from a band of 40 um below
 it, and its top row takes the bus over the bottom row on M7 into the
 channel between the rows. The east-west bus to the south-east cluster
 runs in its band along the die's south edge, never in a 12 um channel,

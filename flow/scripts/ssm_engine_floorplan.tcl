@@ -226,6 +226,11 @@ set columns [list \
   [list MY $xbuf_x       [$core yMin] {xbuf0 xbuf1}] \
   [list R0 $small_x      $small_y     {bbuf0 cbuf0 decay cbuf1 bbuf1}]]
 
+# Stacked SRAMs keep a seam of two grid steps. Abutted, the router put
+# M4 wires on the seam at their pin edges, against both macros'
+# obstructions, and left spacing markers and a short at every seam.
+set seam [expr {2 * $sram_grid}]
+
 set srams {}
 foreach column $columns {
   lassign $column orient x y roles
@@ -233,7 +238,7 @@ foreach column $columns {
     set inst [sram_by_role $role]
     place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orient
     lappend srams $inst
-    set y [expr {$y + [[$inst getMaster] getHeight]}]
+    set y [expr {$y + [[$inst getMaster] getHeight] + $seam}]
   }
 }
 

@@ -57,9 +57,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Tile channels and the bus band under each cluster, in um
+# Tile channels and the bus band under each cluster, in um. The band
+# carries about 1,200 nets beside each trunk fence (specification,
+# section 8.2), more than the 30 um minimum holds.
 export TILE_CHANNEL = 12
-export BUS_BAND     = 30
+export BUS_BAND     = 40
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/ssm_engine_die.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -108,10 +110,9 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# Global routing leaves an overflow at the west edge of the south-east
-# trunk fence, where the feeder's bus and the bottom-left tile's bus meet
-# in the band (about 2,300 tracks on 0.3% of the die). It is handed to
-# the detailed router rather than stopping the run.
+# Global routing is allowed to end with overflow, so that a run shows
+# where it lies; the detailed router's markers then tell whether it was
+# real.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/ssm_engine_route.tcl
 
