@@ -113,6 +113,7 @@ level_scripts = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/s
 # Scripts that report or draw, and those of the steps after placement
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/write_views.tcl flow/scripts/save_picture.tcl
 LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl
+ECO_SCRIPTS    := flow/scripts/ssm_engine_eco.tcl tools/ssm_engine_eco.tcl
 
 # The stock flow, run on the synthesized netlist. Its synthesis step is
 # skipped by handing it the netlist and SDC as its own results.
@@ -124,8 +125,8 @@ orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 define layout_rules
 $(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk $$(filter-out $(LATE_SCRIPTS),$$(call level_scripts,$(1))) \
-	  constraints/$(1).sdc tools/tools.mk $(wildcard tools/$(1)_*.tcl),)
+	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk $$(filter-out $(LATE_SCRIPTS) $(ECO_SCRIPTS),$$(call level_scripts,$(1))) \
+	  constraints/$(1).sdc tools/tools.mk $(filter-out $(ECO_SCRIPTS),$(wildcard tools/$(1)_*.tcl)),)
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place.sha $(BUILD)/$(1)/synth/$(1).v
 	rm -rf $(BUILD)/$(1)/orfs $$(@D)
@@ -160,8 +161,8 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 #   $(1) level, $(2) stage, $(3) stage before, $(4) steps, $(5) database
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3)/$(1).def FORCE
-	$$(call stamp,$(BUILD)/$(1)/$(3)/$(1).def flow/$(1)/config.mk $$(filter-out $(REPORT_SCRIPTS),$$(call level_scripts,$(1))) \
-	  constraints/$(1).sdc tools/tools.mk $(wildcard tools/$(1)_*.tcl),)
+	$$(call stamp,$(BUILD)/$(1)/$(3)/$(1).def flow/$(1)/config.mk $$(filter-out $(REPORT_SCRIPTS) $(ECO_SCRIPTS),$$(call level_scripts,$(1))) \
+	  constraints/$(1).sdc tools/tools.mk $(filter-out $(ECO_SCRIPTS),$(wildcard tools/$(1)_*.tcl)),)
 
 $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(3)/$(1).def
 	rm -rf $$(@D)
@@ -174,11 +175,40 @@ $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(3)/$(1).def
 $(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
 endef
 
+# The top's routed database gets a timing ECO before fill; the tile
+# closed without one.
+fill_after_ssm_tile   := route
+fill_after_ssm_engine := eco
+
 $(foreach level,$(LEVELS), \
   $(eval $(call stage_rules,$(level),cts,place,do-cts,4_cts.odb)) \
   $(eval $(call stage_rules,$(level),grt,cts,do-grt,5_1_grt.odb)) \
   $(eval $(call stage_rules,$(level),route,grt,do-5_2_route,5_2_route.odb)) \
-  $(eval $(call stage_rules,$(level),fill,route,do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)))
+  $(eval $(call stage_rules,$(level),fill,$(fill_after_$(level)),do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)))
+
+# Timing ECO: repair rounds on extracted wires in mode func, with both
+# corners, each routed again. It replaces the route stage's database,
+# whose first form stays in the stage's folder.
+$(BUILD)/ssm_engine/eco.sha: $(BUILD)/ssm_engine/route/ssm_engine.def FORCE
+	$(call stamp,$(BUILD)/ssm_engine/route/ssm_engine.def flow/ssm_engine/config.mk $(ECO_SCRIPTS) \
+	  flow/scripts/ssm_engine_layer_rc.tcl constraints/ssm_engine.sdc tools/tools.mk,)
+
+$(BUILD)/ssm_engine/eco/ssm_engine.def: $(BUILD)/ssm_engine/eco.sha $(BUILD)/ssm_engine/route/ssm_engine.def
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(call orfs_results,ssm_engine)/5_2_route.odb $(@D)/5_2_route_before_eco.odb
+	MODE=func SLOW_LIBS="$(ssm_engine_slow_LIBS)" FAST_LIBS="$(ssm_engine_fast_LIBS)" \
+	LAYOUT_DB=$(@D)/5_2_route_before_eco.odb LAYOUT_OUT=$(call orfs_results,ssm_engine)/5_2_route.odb \
+	LEVEL_SDC=constraints/ssm_engine.sdc LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_SETTINGS=tools/ssm_engine_eco.tcl HOLD_SLACK_MARGIN=10 \
+	  $(PNR_CMD) -threads $(THREADS) flow/scripts/ssm_engine_eco.tcl > $(BUILD)/ssm_engine/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/ssm_engine/eco.log; exit 1; }
+	grep -h "RCX-091[012]" $(BUILD)/ssm_engine/eco.log
+	LAYOUT_DB=$(call orfs_results,ssm_engine)/5_2_route.odb LAYOUT_OUT=$(@D)/ssm_engine \
+	  $(PNR_CMD) flow/scripts/export_layout.tcl > $(@D)/export.log 2>&1
+
+.PHONY: eco-ssm_engine
+eco-ssm_engine: $(BUILD)/ssm_engine/eco/ssm_engine.def
 
 # The final report writes the DEF and netlist before extraction, whose
 # SPEF is kept for the timing reports and views. The GDS is streamed
