@@ -118,7 +118,7 @@ def read_def(path):
     section = re.search(r"^BLOCKAGES.*?^END BLOCKAGES", text, re.S | re.M)
     if section:
         for entry in re.split(r";", section.group(0)):
-            if "PLACEMENT" in entry:
+            if "PLACEMENT" in entry and "SOFT" not in entry and "PARTIAL" not in entry:
                 for x0, y0, x1, y1 in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
                     blockages.append(tuple(float(value) / units for value in (x0, y0, x1, y1)))
 
@@ -179,30 +179,41 @@ def edge_of(point, die, tolerance=0.5):
 # ----------------------------------------------------------------------
 
 def trace_chains(layout):
-    """Follows each scan_in pin through SI and QN pins to a scan_out pin."""
+    """Follows each scan_in pin through SI and QN pins to a scan_out pin.
+
+    Buffers and inverters on the way (port buffers, hold buffers) are
+    passed through. A chain that enters a hardened block at its scan_in[k]
+    pin leaves it at the block's scan_out[k] pin; the block's own flops
+    are not counted.
+    """
     net_of_pin = {}
+    loads = {}
     for net, pins in layout["nets"].items():
         for inst, pin in pins:
             net_of_pin[(inst, pin)] = net
-    si_on_net = {}
-    for net, pins in layout["nets"].items():
-        for inst, pin in pins:
-            if pin == "SI":
-                si_on_net.setdefault(net, []).append(inst)
+            loads.setdefault(net, []).append((inst, pin))
+    blocks = {name for name, (master, _) in layout["components"].items() if master == "ssm_tile"}
+    repeater = re.compile(r"(BUF|HB|INV)")
 
-    # Each chain may start and end at a port buffer, which the last
-    # flip-flop's QN drives beside its functional loads
-    def through_buffer(net, toward):
-        for inst, pin in layout["nets"].get(net, []):
-            master = layout["components"].get(inst, ("", None))[0]
-            if pin != "A" or not master.startswith("BUF"):
+    def next_stops(net):
+        """SI pins, block scan inputs and scan_out ports that a net reaches."""
+        stops, frontier, seen = [], [net], set()
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in seen or len(seen) > 64:
                 continue
-            output = net_of_pin.get((inst, "Y"))
-            if toward == "SI" and output in si_on_net:
-                return output
-            if toward == "PIN" and any(i == "PIN" and p.startswith("scan_out") for i, p in layout["nets"].get(output, [])):
-                return output
-        return net
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                master = layout["components"].get(inst, ("", None))[0]
+                if pin == "SI":
+                    stops.append(("SI", inst))
+                elif inst in blocks and re.match(r"scan_in\[\d+\]$", pin):
+                    stops.append(("BLOCK", (inst, pin)))
+                elif inst == "PIN" and pin.startswith("scan_out"):
+                    stops.append(("PORT", pin))
+                elif pin == "A" and repeater.match(master):
+                    frontier.append(net_of_pin.get((inst, "Y")))
+        return stops
 
     chains = {}
     for name in layout["pins"]:
@@ -210,15 +221,26 @@ def trace_chains(layout):
         if not match:
             continue
         chain = int(match.group(1))
-        net = through_buffer(net_of_pin.get(("PIN", name)), "SI")
-        length, seen = 0, set()
-        while net in si_on_net and len(si_on_net[net]) == 1 and si_on_net[net][0] not in seen:
-            inst = si_on_net[net][0]
-            seen.add(inst)
+        net = net_of_pin.get(("PIN", name))
+        length, seen, ends = 0, set(), []
+        while True:
+            stops = next_stops(net)
+            if len(stops) != 1:
+                ends = [stop[1] for stop in stops if stop[0] == "PORT"]
+                break
+            kind, where = stops[0]
+            if kind == "PORT":
+                ends = [where]
+                break
+            if kind == "BLOCK":
+                inst, pin = where
+                net = net_of_pin.get((inst, pin.replace("scan_in", "scan_out")))
+                continue
+            if where in seen:
+                break
+            seen.add(where)
             length += 1
-            net = net_of_pin.get((inst, "QN"))
-        net = through_buffer(net, "PIN")
-        ends = [pin for inst, pin in layout["nets"].get(net, []) if inst == "PIN" and pin.startswith("scan_out")]
+            net = net_of_pin.get((where, "QN"))
         chains[chain] = (length, ends, seen)
     return chains
 
@@ -305,7 +327,9 @@ def main():
             continue
         box = cell_box(location, sizes[master])
         placed_area += (box[2] - box[0]) * (box[3] - box[1])
-        if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
+        # Rows under macros are removed, so macros are held to the die
+        limit = die if master == "ssm_tile" or master.startswith("fakeram") else core
+        if box[0] < limit[0] - 1e-3 or box[1] < limit[1] - 1e-3 or box[2] > limit[2] + 1e-3 or box[3] > limit[3] + 1e-3:
             outside.append(name)
         if any(overlaps(box, blockage) for blockage in layout["blockages"]):
             blocked.append(name)
@@ -341,17 +365,24 @@ def main():
     report.check("macro orientation", not bad_orient,
                  "%d macros, %d not %s" % (len(macros), len(bad_orient), "/".join(sorted(target["macro_orients"]))))
     if target["channel_um"] is not None:
-        narrow = []
+        # Neighbouring tiles of a cluster, side by side or one above the
+        # other, stand at most the channel width apart
+        wide, widest = [], 0.0
         boxes = [(name, cell_box(location, sizes[master])) for name, (master, location) in macros.items()
-                 if location and master in sizes]
+                 if location and master in sizes and master == "ssm_tile"]
         for index, (first, a) in enumerate(boxes):
             for second, b in boxes[index + 1:]:
                 gap_x = max(b[0] - a[2], a[0] - b[2])
                 gap_y = max(b[1] - a[3], a[1] - b[3])
-                if max(gap_x, gap_y) < target["channel_um"] - 1e-3:
-                    narrow.append("%s/%s %.1f um" % (first, second, max(gap_x, gap_y)))
-        report.check("channels", not narrow,
-                     "%d macro pairs under %.0f um%s" % (len(narrow), target["channel_um"], (": " + narrow[0]) if narrow else ""))
+                gap = gap_x if gap_y < 0 else gap_y if gap_x < 0 else None
+                if gap is None or gap > 50:
+                    continue
+                widest = max(widest, gap)
+                if gap > target["channel_um"] + 1e-3:
+                    wide.append("%s/%s %.2f um" % (first, second, gap))
+        report.check("channels", bool(boxes) and not wide,
+                     "widest %.2f um between neighbouring tiles, at most %.0f%s"
+                     % (widest, target["channel_um"], (": " + wide[0]) if wide else ""))
 
     # Scan chains
     chains = trace_chains(layout)
