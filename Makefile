@@ -425,7 +425,7 @@ tests/cases/workload/memory.hex:
 define signoff_rules
 .PHONY: signoff-design-$(1)
 signoff-design-$(1): tests/cases/workload/memory.hex
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out build/signoff_$(1)_design
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff_$(1)_design
 
 .PHONY: signoff-$(1)
 signoff-$(1):

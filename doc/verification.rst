@@ -68,10 +68,13 @@ Six runs in sign-off            27 s
 =======================
 
 Line and branch coverage of all runs together, measured by the sign-off
-command, is 99.9% of lines and 99.4% of branches in the engine and 100%
-of both in the tile. The six branches left in the engine hold a
-handshake that the schedule seldom or never produces, so no exclusion is
-listed.
+command, is 99.8% of lines (2,331 of 2,335) and 99.3% of branches (979 of
+986) in the engine, at commit bfb6653, and 100% of both in the tile. The
+lines left in the engine are the overflow branch of the scan lane's
+multiplier, whose decays and states never reach it in the six runs, and
+two of the collector's, and the branches hold a handshake that the
+schedule seldom or never produces, so no exclusion is listed. Coverage
+runs in CI with the bench.
 
 The mutants check of the engine (run mutants-engine-2, commit 12118c6)
 caught 28 of 30 drawn mutants and 16 of 20 in control logic, against the
@@ -108,19 +111,33 @@ was seen to fail once on a bad input, as the table below records.
 ======================== ============================= ============================
 Check                    Runs on                       Seen to fail on
 ======================== ============================= ============================
-Four-state run after     RTL of the engine             a copy with one valid
-reset                                                  register's reset removed
-Scan flush               stitched netlist of a level   a copy with one scan input
-                                                       cut
+Four-state run after     RTL of the engine, final      a netlist copy with one
+reset                    netlists of both levels       valid register's reset
+                                                       removed, at each level
+Scan flush               final netlist of each level,  a copy with one scan input
+                         the top's chains through the  cut, and one whose chain
+                         tile's netlist                ends on the reset
+                                                       synchronizer
 Loop report              placed or routed tile, flat   a clock of 900 ps, and a
                          engine                        missing loop
-Floorplan check          placed DEF of a level         a DEF with one pin moved
-                                                       to the north edge
-Loop list                tile timing report            a report without lane 7
+Floorplan check          placed or final DEF of a      a DEF with one pin moved
+                         level                         to the north edge, one
+                                                       chain cut, one tile moved
+                                                       20 um, and RVT cells made
+                                                       SLVT
+Loop list                tile timing report, flat      a report without lane 7
+                         timing report
+Arithmetic bench         the FP32, BF16 and            a four-stage multiplier
+                         exponential units             without its round-to-even
+                                                       term
 ======================== ============================= ============================
 
-The four-state run holds every input idle, so it checks only the
-outputs that reset itself must settle. The scan flush has run on the
-tile's placed netlist (six chains of 2,363 and 2,364 flip-flops) and not
-yet on the top. Flat timing has run only on placed levels with estimated
-wires, because the top is not routed yet.
+The four-state runs hold every input idle, so they check only the
+outputs that reset itself must settle. On the final netlists (runs
+tile-route-1 and top-route-2) the scan flush passes with six tile chains
+of 2,363 and 2,364 flip-flops and 24 top chains of 5,532 to 5,534, of
+which 805 or 806 are the top's own, and no control output of either
+level is unknown after reset. The design's assertions are turned off
+until the bench's first reset has been held for 16 cycles, because the
+tiles register their reset twice and compare random start values
+before it arrives.
