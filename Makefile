@@ -168,6 +168,7 @@ $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(3)/$(1).def
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	$(call orfs_make,$(1)) $(4) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	cp $(call orfs_results,$(1))/$(5) $$(@D)/$(5)
 	LAYOUT_DB=$(call orfs_results,$(1))/$(5) LAYOUT_OUT=$$(@D)/$(1) \
 	  $$(PNR_CMD) flow/scripts/export_layout.tcl > $$(@D)/export.log 2>&1
 
@@ -187,8 +188,9 @@ $(foreach level,$(LEVELS), \
   $(eval $(call stage_rules,$(level),fill,$(fill_after_$(level)),do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)))
 
 # Timing ECO: repair rounds on extracted wires in mode func, with both
-# corners, each routed again. It replaces the route stage's database,
-# whose first form stays in the stage's folder.
+# corners, each routed again. It starts from the copy of the routed
+# database that the route stage keeps in its folder, and replaces the
+# flow's, so the next stages go on from the repaired one.
 $(BUILD)/ssm_engine/eco.sha: $(BUILD)/ssm_engine/route/ssm_engine.def FORCE
 	$(call stamp,$(BUILD)/ssm_engine/route/ssm_engine.def flow/ssm_engine/config.mk $(ECO_SCRIPTS) \
 	  flow/scripts/ssm_engine_layer_rc.tcl constraints/ssm_engine.sdc tools/tools.mk,)
@@ -196,9 +198,8 @@ $(BUILD)/ssm_engine/eco.sha: $(BUILD)/ssm_engine/route/ssm_engine.def FORCE
 $(BUILD)/ssm_engine/eco/ssm_engine.def: $(BUILD)/ssm_engine/eco.sha $(BUILD)/ssm_engine/route/ssm_engine.def
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp $(call orfs_results,ssm_engine)/5_2_route.odb $(@D)/5_2_route_before_eco.odb
 	MODE=func SLOW_LIBS="$(ssm_engine_slow_LIBS)" FAST_LIBS="$(ssm_engine_fast_LIBS)" \
-	LAYOUT_DB=$(@D)/5_2_route_before_eco.odb LAYOUT_OUT=$(call orfs_results,ssm_engine)/5_2_route.odb \
+	LAYOUT_DB=$(BUILD)/ssm_engine/route/5_2_route.odb LAYOUT_OUT=$(call orfs_results,ssm_engine)/5_2_route.odb \
 	LEVEL_SDC=constraints/ssm_engine.sdc LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	ECO_SETTINGS=tools/ssm_engine_eco.tcl HOLD_SLACK_MARGIN=10 \
 	  $(PNR_CMD) -threads $(THREADS) flow/scripts/ssm_engine_eco.tcl > $(BUILD)/ssm_engine/eco.log 2>&1 \
