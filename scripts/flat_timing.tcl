@@ -122,20 +122,16 @@ read_verilog $::env(TILE_NETLIST)
 read_verilog $top_netlist
 link_design {*}$link_options ssm_engine
 
-set ::env(MODE) func
-read_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/ssm_engine.sdc"}]
-
-# Routed levels carry their clock trees, placed ones are timed ideal
-if {!$estimated && [info exists spef(TOP)] && [info exists spef(TILE)]} {
-  set_propagated_clock [all_clocks]
-}
-
 set tiles {}
 foreach cell [get_cells -quiet {g_tile_*__u_tile}] {
   lappend tiles [get_full_name $cell]
 }
 puts "Tile instances: [llength $tiles]"
 
+# Routed levels carry their clock trees, placed ones are timed ideal. On
+# routed levels the parasitics come first, because the port budgets count
+# from the mean arrival of the propagated tree when the SDC is read.
+set routed [expr {!$estimated && [info exists spef(TOP)] && [info exists spef(TILE)]}]
 if {[info exists spef(TOP)]} {
   read_spef $spef(TOP)
 }
@@ -143,6 +139,13 @@ if {[info exists spef(TILE)]} {
   foreach tile $tiles {
     read_spef -path $tile $spef(TILE)
   }
+}
+
+set ::env(MODE) func
+set ::clock_tree_built $routed
+read_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/ssm_engine.sdc"}]
+if {$routed} {
+  set_propagated_clock [all_clocks]
 }
 report_parasitic_annotation
 
@@ -163,6 +166,13 @@ if {$corner eq "SS"} {
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
   set setup [worst_slack -max]
   puts [format "Setup at %s: worst slack %.1f ps" $corner $setup]
+
+  # Port budgets count from the mean clock arrival of every register,
+  # here the tiles' too, so paths between registers are given apart
+  set inner [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 1]
+  if {[llength $inner]} {
+    puts [format "Setup at %s between registers: worst slack %.1f ps" $corner [get_property [lindex $inner 0] slack]]
+  }
   if {$setup < 0} {
     set failed 1
   }
