@@ -9,3 +9,7 @@ top-synth-2,2026-12-20,36ce86b,ssm_engine,synthesis,-,-,-,-,-,77895,30796.8,afte
 top-place-16,2026-12-20,97dd823,ssm_engine,placement,-264.7,-15714,28.9,2884,-,102369,-,routed tile views; scan-in port paths worst; running sum -196.9 ps
 tile-signoff-1,2026-12-20,7580b23,ssm_tile,sign-off,27.8,0,8.3,0,0,51813,8856.1,SIGNOFF PASS; IR and power from the workload; figures recorded in runs/signoff.csv
 top-place-2-8,2026-12-20,ea20d7a,ssm_engine,placement,-158.4,-5390,-,1702,-,78137,30850,scan-in exception; running sum and selects registered; scan multiplier stage 1 worst
+top-place-3,2026-12-20,45638fa,ssm_engine,placement,18.5,0,25.9,-,-,-,-,run r3; band kept for wires; repair of every reachable end; after the tree +16.0 / +12.6 ps
+top-route-1,2026-12-20,d5d40d9,ssm_engine,final (GDS),-,-,-,2301,662,130420,-,same placement as top-place-3; router markers left at the south-east trunk fence; extraction refused 145 shorts
+top-route-2,2026-12-21,15d53a6,ssm_engine,final (GDS),30.0,0,10.0,47,0,137460,-,run r8; 40 um band and SRAM seams; ECO of two rounds with 30 ps in hand (figures on the ECO's own extraction); placed -5.6 ps
+flat-1,2026-12-21,ab1a8fe,ssm_engine,flat timing,-49.5,-,8.2,-,-,-,-,output ports against the mean arrival of all registers; between registers +1.6 ps; hold SS +18.0; loops +74.2 ps worst
