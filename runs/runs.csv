@@ -11,5 +11,6 @@ tile-signoff-1,2026-12-20,7580b23,ssm_tile,sign-off,27.8,0,8.3,0,0,51813,8856.1,
 top-place-2-8,2026-12-20,ea20d7a,ssm_engine,placement,-158.4,-5390,-,1702,-,78137,30850,scan-in exception; running sum and selects registered; scan multiplier stage 1 worst
 top-place-3,2026-12-20,45638fa,ssm_engine,placement,18.5,0,25.9,-,-,-,-,run r3; band kept for wires; repair of every reachable end; after the tree +16.0 / +12.6 ps
 top-route-1,2026-12-20,d5d40d9,ssm_engine,final (GDS),-,-,-,2301,662,130420,-,same placement as top-place-3; router markers left at the south-east trunk fence; extraction refused 145 shorts
-top-route-2,2026-12-21,15d53a6,ssm_engine,final (GDS),30.0,0,10.0,47,0,137460,-,run r8; 40 um band and SRAM seams; ECO of two rounds with 30 ps in hand (figures on the ECO's own extraction); placed -5.6 ps
+top-route-2,2026-12-21,15d53a6,ssm_engine,final (GDS),2.0,0,9.2,47,0,137564,-,sign-off slack (setup SS, hold FF); run r8; 40 um band and SRAM seams; ECO of two rounds with 30 ps in hand; placed -5.6 ps
 flat-1,2026-12-21,ab1a8fe,ssm_engine,flat timing,-49.5,-,8.2,-,-,-,-,output ports against the mean arrival of all registers; between registers +1.6 ps; hold SS +18.0; loops +74.2 ps worst
+top-signoff-1,2026-12-21,15d53a6,ssm_engine,sign-off,2.0,0,9.2,-,47318,137564,-,stopped in DRC after 24 of 628 windows; 20 checks pass; size open; audit clocks levels goals record not reached

@@ -61,8 +61,18 @@ write-response inputs. The ECO stage between routing and fill (commit
   Routed: setup slack -35.975, total -294.153, hold slack -12.788, pins at or over limits 5.
   Round 1 kept: setup slack 1.829, total 0.000, hold slack 10.114, pins at or over limits 0.
 
-Its 1,185 hold buffers routed without a marker. The final top holds
-137,460 cells besides 303,070 fill and tap cells, at 45% of the core.
+Its 1,185 hold buffers routed without a marker. Sign-off's extraction
+read one path 31.7 ps slower than the ECO's (-29.9 ps, from a tile
+result register to the collector's rows), so the ECO now repairs setup
+with 30 ps in hand (commit 7a4d1bf). Run again from the routed database,
+it kept two rounds::
+
+  Round 1 kept: setup slack 3.295, total 0.000, hold slack 5.009, pins at or over limits 1.
+  Round 2 kept: setup slack 29.974, total 0.000, hold slack 9.977, pins at or over limits 0.
+
+On that layout the sign-off run top-signoff-1 read +2.0 ps of setup at
+SS and +9.2 ps of hold at FF. The final top holds 137,564 cells besides
+304,014 fill and tap cells, at 45% of the core.
 
 4. Own checks on the final layout
 =================================

@@ -9,36 +9,58 @@ in eight identical hardened tiles (`ssm_tile`), with an FP32 scan lane, a
 macros in an L-shaped top level (`ssm_engine`).
 
 ![Routed tile](doc/pictures/ssm_tile.png)
+![Routed top](doc/pictures/ssm_engine.png)
 
-The routed tile, 111.5 um square, from run tile-route-1.
+The routed tile, 111.5 um square, from run tile-route-1, and the routed
+top, 557.28 um square with its north-east quadrant empty, from run
+top-route-1.
 
 ## Targets and results
 
 **The engine is not signed off.** The tile is signed off: its whole
 sign-off run gave SIGNOFF PASS (run tile-signoff-1, commit 7580b23). The
-top has been placed but not routed, so it has had no whole sign-off run. The table below gives each target against its
-latest measurement, with the run (records in `runs/`, table in
-`runs/runs.csv`) and the commit of its inputs.
+top has been taken through every stage to GDS with the tile as a
+hardened block (run top-route-2, commit 15d53a6). Its first whole
+sign-off run (`runs/top-signoff-1.rst`) passed 20 checks, timing, LVS,
+IR drop, equivalence and gate-level simulation among them, and was
+stopped in its DRC, which found markers in the windows it had checked;
+its open items are listed under Status. The table below gives each target
+against its latest measurement, with the run (records in `runs/`, table
+in `runs/runs.csv`) and the commit of its inputs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-1, 7580b23 |
 | Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | tile-signoff-1, 7580b23 |
 | Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-1, 7580b23 |
-| Accumulate loops, 128 lanes, SS | >= 0 ps | 42.2 ps worst, placed | tile-place-2, 3cf6887 |
 | Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-1, 7580b23 |
 | Tile DRC and LVS | no error | pass | tile-signoff-1, 7580b23 |
-| Top setup at SS, placed | >= -50 ps (trial) | -158.4 ps (open) | top-place-2-8, ea20d7a |
-| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, fbcbcef |
-| Cycles a chunk, latency 160 | <= 3,650 | 3,593 | bench latency, fbcbcef |
-| Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, fbcbcef |
+| Top sign-off | SIGNOFF PASS | not signed off: 20 checks pass, DRC open (open) | top-signoff-1, 15d53a6 |
+| Top setup at SS, placed | >= -50 ps (trial) | -5.6 ps | top-route-2 (r8), 15d53a6 |
+| Top setup and hold at SS, routed | >= 0 ps | +2.0 ps, hold +9.2 ps (FF) | top-signoff-1, 15d53a6 |
+| Top detailed routing | no violation | 0 markers | top-route-2 (r8), 15d53a6 |
+| Flat timing, registers, SS / hold SS, FF | >= 0 ps | +1.6 ps / +18.0, +8.2 ps | flat-1, ab1a8fe |
+| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | flat-1, ab1a8fe |
+| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, bfb6653 |
+| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, bfb6653 |
+| Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, bfb6653 |
 | Tile cells, synthesis (planned 26,000) | <= 78,000 | 40,565 | tile-place-2, 3cf6887 |
-| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 77,895 (open) | top-synth-2, 36ce86b |
-| SLVT share | <= 25% | 0.4% at synthesis | top-synth-2, 36ce86b |
-| Tile utilization | 58% | 57.9% | tile-place-2, 3cf6887 |
-| Channels between tiles | <= 12 um | 11.6 um | top-place-16, 97dd823 |
-| Line and branch coverage | >= 90% | 99.9% and 99.4% (engine) | bench, fbcbcef |
+| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | top-signoff-1, 15d53a6 |
+| SLVT share, final | <= 25% | 3.9% tile, 10.6% top | tile-route-1, top-route-2 |
+| Tile outline and utilization | 58% | 111.51 um square, 57.9% | tile-place-2, 3cf6887 |
+| Top bounding box | derived | 557.28 um square | top-route-2, 15d53a6 |
+| Channels between tiles | <= 12 um | 11.88 um widest | top-route-2, 15d53a6 |
+| Line and branch coverage | >= 90% | 99.8% and 99.3% (engine) | coverage, bfb6653 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (engine) | mutants-engine-2, 12118c6 |
+
+## RTL freeze
+
+The RTL is frozen at commit 89fbe1c, after the first full pass
+of both levels: the tile is 111.51 um square at 57.9% utilization of its
+core by the synthesized cells, and the top's bounding box is 557.28 um
+square, of which the engine owns the L of three quadrants. From here an
+RTL change needs a reason from a report, a review or a failing test, and
+coverage runs in CI with the bench.
 
 ## Status
 
@@ -52,14 +74,37 @@ Closed:
   (`doc/verification.rst`), coverage and the mutant bars.
 - The tile from synthesis to GDS and views, signed off with SIGNOFF PASS
   (`runs/tile-signoff-1.rst`, figures in `runs/signoff.csv`).
+- The top from synthesis through scan stitching, the clock tree,
+  routing, a timing ECO and fill to GDS with the tiles' GDS inside
+  (`runs/top-place-3.rst`, `runs/top-route.rst`). The tree balances the
+  tiles' insertion delay from their views against the top's registers,
+  and the SRAMs hang on the register tree.
+- Scan flush and four-state runs on both levels' final netlists, and the
+  floorplan check on both final layouts.
 
 Open, each with its figure in `signoff/pending`:
-- The top's placed setup slack is -158.4 ps, and the top is not routed,
-  so it has had no whole sign-off run, no flat timing and no scan flush.
-- The top's own logic is 77,895 cells, above the 51,000 that the size
+- The top's DRC: the windows checked before the run was stopped (24 of
+  628, 55 minutes) hold 47,318 markers, most at vias between straps
+  (V5.M6.AUX.2 27,920) and on M4 and M5, and a few hundred in the cells'
+  front-end layers. The cause is not yet found; the router reported no
+  violation and the tile passes the same deck. At two windows at a time
+  the whole top takes about a day.
+- The top's constraint audit (sdc, constrained, exceptions), clocks,
+  levels, goals and record checks were not reached, so runs/signoff.csv
+  has no row for the top.
+- Flat timing fails at the top's output ports by up to 49.5 ps, because
+  a flat run counts their budgets from the mean clock arrival of all
+  registers, the tiles' included (`runs/flat-1.rst`); between registers
+  it passes (+1.6 ps), as do hold (+8.2 ps at FF) and every lane's loop.
+- `make signoff` has not been run from a clean checkout: its pieces ran
+  one by one, and the top's sign-off in a copy of the tree.
+- The top's own logic is 78,187 cells, above the 51,000 that the size
   check allows for its planned 17,000.
 - The column count stays 4, although 3 would come nearer the planned tile
   size (`runs/tile-synth-1.rst`).
+- The placed slack of the top moves with the placement by up to 200 ps
+  in the exponential of the shared arithmetic, whose RTL is that of the
+  signed-off tile (runs r3 and r4 in `runs/top-place-3.rst`).
 
 ## Building and testing
 
@@ -74,16 +119,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants`
-at both levels, the tile's flow through global placement with its checks,
-the equivalence of that netlist with the RTL, `signoff run --early` at
-both levels and the floorplan check. It took 22 minutes in a clean clone
-with an empty HOME, a little over the 20 that CI aims at, of which the
+It runs the model's tests, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the tile's flow
+through global placement with its checks, the equivalence of that
+netlist with the RTL, `signoff run --early` at both levels and the
+floorplan check. It took 23 minutes in a clean clone with an empty HOME
+(commit 7c3a7ff), a little over the 20 that CI aims at, of which the
 mutants check took about 10.
 
 `make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
-builds the tile to GDS and runs its whole sign-off, then places the top
-and runs the top's sign-off, which fails on the missing routed database
-until the top's layout stages exist. The project's own checks
-(`doc/verification.rst`) are not yet part of it. `build/` holds every
+builds the tile to GDS and runs its whole sign-off, then builds the top
+to its final database and runs the top's sign-off, and then the
+project's own checks (`make own-checks`: floorplan, threshold share and
+channels of both final layouts, scan flush, four-state runs, and flat
+timing with the loop report of all 128 lanes). A level's sign-off is
+best run with its own copy of the tree, as a whole run reads the files
+for most of an hour. `build/` holds every
 result and is not committed.
