@@ -62,9 +62,10 @@ on M4 and M5, and some in the cells' front-end layers::
   V6.M7.AUX.2  2,963   M4.S.5      2,730   V2.M3.AUX.2 1,838
   M5.S.5       1,064   LIG.S.4-5     966   GATE.S.1      272
 
-The first marker of window 0, V5.M6.AUX.2 at (213.94, 88.26), lies in
-the feeder spine beside the seam between the x buffers. The cause is not
-yet found. The router reported no violation, and the tile's own run
+The 24 windows lie in the logic spines between the SRAM columns, the
+scan spine (x 99 to 140 um) and the feeder spine (x 208 to 220 um), at
+y 59 to 190 um, with 1,130 to 2,939 markers each. The cause is not yet
+found. The router reported no violation, and the tile's own run
 passed the same deck. The constraint audit (sdc, constrained and
 exceptions) had run 65 minutes in each mode on the routed top, and the
 clocks, levels, goals and record checks were not reached. Each is a row
