@@ -13,7 +13,7 @@ macros in an L-shaped top level (`ssm_engine`).
 
 The routed tile, 111.5 um square, from run tile-route-1, and the routed
 top, 557.28 um square with its north-east quadrant empty, from run
-top-route-1.
+top-route-2.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-1, 7580b23 |
 | Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-1, 7580b23 |
 | Tile DRC and LVS | no error | pass | tile-signoff-1, 7580b23 |
-| Top sign-off | SIGNOFF PASS | not signed off: 20 checks pass, DRC open (open) | top-signoff-1, 15d53a6 |
+| Top sign-off | SIGNOFF PASS | not signed off: 20 checks pass, DRC open | top-signoff-1, 15d53a6 |
 | Top setup at SS, placed | >= -50 ps (trial) | -5.6 ps | top-route-2 (r8), 15d53a6 |
 | Top setup and hold at SS, routed | >= 0 ps | +2.0 ps, hold +9.2 ps (FF) | top-signoff-1, 15d53a6 |
 | Top detailed routing | no violation | 0 markers | top-route-2 (r8), 15d53a6 |
@@ -55,9 +55,9 @@ in `runs/runs.csv`) and the commit of its inputs.
 
 ## RTL freeze
 
-The RTL is frozen at commit 89fbe1c, after the first full pass
-of both levels: the tile is 111.51 um square at 57.9% utilization of its
-core by the synthesized cells, and the top's bounding box is 557.28 um
+The RTL is frozen at commit 89fbe1c, after the first full pass of both
+levels: the tile is 111.51 um square at 57.9% utilization of its core by
+the synthesized cells, and the top's bounding box is 557.28 um
 square, of which the engine owns the L of three quadrants. From here an
 RTL change needs a reason from a report, a review or a failing test, and
 coverage runs in CI with the bench.
