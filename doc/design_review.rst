@@ -111,10 +111,13 @@ were found while the specification was written.
      - A 400 um outline leaves no band for the south-east bus of about
        620 nets.
      - blocks routing
-     - Each quadrant is two tile edges plus a 12 um channel plus a band
-       of at least 30 um, fixed after the first tile synthesis.
-     - Floorplan check script, and global-route overflow of the first
-       top placement.
+     - Each quadrant is two tile edges plus a 12 um channel plus a band,
+       fixed after the first tile synthesis. The band is 40 um, because
+       about 1,200 nets cross it beside the trunk fence and 30 um left
+       662 router markers (run top-route-1).
+     - Floorplan check script on the final layout, and the routed top of
+       run top-route-2 (47 tracks of global-route overflow, no router
+       marker).
    * - R11
      - Pass one's exponential has no stage inside the 6-cycle bound.
      - blocks the operand bound
@@ -127,7 +130,9 @@ were found while the specification was written.
        chains.
      - minor
      - 6 chains a tile and 24 at the top.
-     - Scan shift simulation through every chain (after scan insertion).
+     - Scan flush of both levels' final netlists: six tile chains of
+       2,363 and 2,364 flops, and 24 top chains of 5,532 to 5,534 flops
+       through the tiles (run top-route-2).
    * - S1
      - A queued command reads memory before an earlier command has
        written it. The second command's x reads start near cycle 512,
