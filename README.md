@@ -123,9 +123,9 @@ It runs the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile's flow
 through global placement with its checks, the equivalence of that
 netlist with the RTL, `signoff run --early` at both levels and the
-floorplan check. It took 23 minutes in a clean clone with an empty HOME
-(commit 7c3a7ff), a little over the 20 that CI aims at, of which the
-mutants check took about 10.
+floorplan check. It passed in 22 minutes in a clean clone with an empty
+HOME (commit 0898d6d), a little over the 20 that CI aims at, of which
+the mutants check took about 10.
 
 `make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
 builds the tile to GDS and runs its whole sign-off, then builds the top
