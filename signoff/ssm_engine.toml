@@ -6,6 +6,13 @@
 include = "signoff/ssm_engine.limits.toml"
 design  = "designs/ssm_engine.json"
 
+# The constraint audit searches from each of the top's 1,325 port bits in
+# each mode, and its two sessions ran past the command's one-hour bound
+# (run top-signoff-1 stopped them after 65 minutes, about a fifth through
+# their second pass). Every time-out of this level is five times the
+# command's own.
+patience = 5
+
 [files]
 synth = "build/flow/ssm_engine/synth/ssm_engine.v"
 def   = "build/flow/ssm_engine/final/ssm_engine.def"
