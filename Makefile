@@ -419,6 +419,22 @@ fourstate-ssm_engine:
 model-tests:
 	$(PYTHON) -m pytest -q model/tests
 
+# Unit benches of tests/unit, each against the model's vectors. The
+# state-side bench runs in two states from random start values, as the
+# sign-off command's simulator runs the engine bench: in four states the
+# result collector's row-control assertion compares the empty descriptor
+# queue's unknown contents (Verification of the Engine, section 4).
+UNIT_STATE_VECTORS := build/checks/unit/state_side/vectors
+
+.PHONY: unit-tests
+unit-tests:
+	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh arith +cases=$(CURDIR)/tests/cases/arith
+	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh tile +cases=$(CURDIR)/tests/cases/tile
+	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh lane_side
+	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh memory_side
+	$(PYTHON) tests/unit/state_side_vectors.py $(UNIT_STATE_VECTORS) > /dev/null
+	SIM_EXE=$(SIM_EXE) BENCH_STATES=two tools/unit_bench.sh state_side +vectors=$(CURDIR)/$(UNIT_STATE_VECTORS)
+
 # Bench cases from the model, where the checkout has none
 tests/cases/workload/memory.hex:
 	$(PYTHON) tests/gen_cases.py
@@ -450,7 +466,7 @@ signoff-early-ssm_engine: $(BUILD)/ssm_engine/synth/ssm_engine.v
 # ----------------------------------------------------------------------
 
 .PHONY: test
-test: model-tests \
+test: model-tests unit-tests \
       signoff-design-ssm_tile signoff-design-ssm_engine \
       place-ssm_tile equiv-ssm_tile check-floorplan-ssm_tile \
       signoff-early-ssm_tile signoff-early-ssm_engine

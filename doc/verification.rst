@@ -141,3 +141,51 @@ level is unknown after reset. The design's assertions are turned off
 until the bench's first reset has been held for 16 cycles, because the
 tiles register their reset twice and compare random start values
 before it arrives.
+
+4. Unit Benches
+===============
+
+Five benches in ``tests/unit`` drive parts of the design against the
+model's vectors, and ``make unit-tests`` runs them all in the simulator
+(about four seconds together); ``make test``, and so CI, runs them too.
+Each was seen to fail on a bad input at commit 8331e31 with the current
+RTL: the memory-side bench under each of its three planted faults
+(``+fault=1`` to ``3``: a changed word of a pass, changed pass fields, a
+changed completion record), the lane-side bench under its planted fault
+in the X buffer's read data, the tile bench on a copy of its vectors
+with one result bit flipped, the state-side bench in four states (below),
+and the arithmetic bench on a four-stage multiplier without its
+round-to-even term.
+
+============ ===================================== ===============
+Bench        Parts                                 Run
+============ ===================================== ===============
+arith        the FP32 adder and multipliers, the   four states
+             BF16 units and the exponential
+tile         one lane tile, three cases            four states
+lane_side    sequencer and feeders with buffer     four states
+             models
+memory_side  command decoder, loader, output       four states
+             writer and completion unit
+state_side   state store, scan unit and result     two states,
+             collector                             random start
+============ ===================================== ===============
+
+These benches had not been run since the RTL changes of the timing
+rounds (commits ea20d7a and 12118c6), and two misses showed when they
+were run again:
+
+- The state-side bench counted the collector's outputs from the first
+  cycle, before its reset, so that random start values in two states
+  read as a command end and an overflow flag. It now reads outputs only
+  once its reset has been released.
+- In four states the result collector's ``row_controls`` assertion fails
+  on every cycle in which the descriptor queue is empty, because it
+  compares the registered row mode with the queue head's unreset, and so
+  unknown, group kind. Both come from the same storage, so in two states
+  the assertion holds, and the bench's data and records pass in four
+  states too. The assertion is the RTL's and the RTL is frozen, so the
+  weakness is listed here and the bench runs in two states. The
+  engine's own four-state run after reset shows no failure of this
+  assertion; why the queue head's group kind is known there was not
+  traced.

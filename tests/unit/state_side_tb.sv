@@ -586,10 +586,13 @@ module state_side_tb;
     pc_pending_chunk   <= p2_chunk;
   end
 
-  // Output beats
+  // Output beats. The outputs are only read once the first reset has
+  // been released: before it, registers hold their start values.
+  bit checking = 1'b0;
+
   always @(posedge clk) begin
     beat_t beat;
-    if (out_valid && out_ready) begin
+    if (checking && out_valid && out_ready) begin
       if (beat_queue.size() == 0) begin
         fail("output beat without a result group");
       end else begin
@@ -610,7 +613,7 @@ module state_side_tb;
   always @(posedge clk) begin
     int           c;
     logic [511:0] expected;
-    if (fstate_valid && fstate_ready) begin
+    if (checking && fstate_valid && fstate_ready) begin
       if (final_order.size() == 0) begin
         fail("final-state beat without a command");
       end else begin
@@ -645,7 +648,7 @@ module state_side_tb;
   int next_end;
 
   always @(posedge clk) begin
-    if (cmd_end_valid && cmd_end_ready) begin
+    if (checking && cmd_end_valid && cmd_end_ready) begin
       if (next_end >= COMMANDS || cmd_end_id !== 2'(next_end % 4)) begin
         fail($sformatf("command end of id %0d, expected command %0d", cmd_end_id, next_end));
       end else begin
@@ -664,7 +667,7 @@ module state_side_tb;
 
   // Overflow flags
   always @(posedge clk) begin
-    if (ovf_set_valid) begin
+    if (checking && ovf_set_valid) begin
       ovf_seen[ovf_set_id] = ovf_seen[ovf_set_id] + 1;
     end
   end
@@ -797,6 +800,7 @@ module state_side_tb;
     rst_sync_n = 1'b0;
     wait_cycles(5);
     rst_sync_n = 1'b1;
+    checking = 1'b1;
     wait_cycles(2);
     if (slot_free_p1 !== 8'hFF || !slot7_free) begin
       fail($sformatf("after reset slot_free_p1 %b, slot7_free %b", slot_free_p1, slot7_free));
