@@ -376,6 +376,9 @@ check-final-ssm_engine:
 # parasitics, with the loop report of all 128 lanes
 SIGNOFF_OUT_ssm_tile   = build/signoff_ssm_tile
 SIGNOFF_OUT_ssm_engine = build/signoff_ssm_engine
+# More options of the sign-off command, such as --record after a change
+# that moves a level's main figures (never in CI)
+SIGNOFF_ARGS ?=
 
 .PHONY: flat-timing
 flat-timing:
@@ -446,7 +449,7 @@ signoff-design-$(1): tests/cases/workload/memory.hex
 
 .PHONY: signoff-$(1)
 signoff-$(1):
-	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT_$(1))
+	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT_$(1)) $(SIGNOFF_ARGS)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
