@@ -53,26 +53,52 @@ with the 16.69 mW of its own run.
 3. Open
 =======
 
-The run was stopped in its DRC and its constraint audit. The DRC had
-checked 24 of its 628 windows, two at a time, in 55 minutes, and found
-47,318 markers there, most of them at vias between the top's straps and
-on M4 and M5, and some in the cells' front-end layers::
-
-  V5.M6.AUX.2 27,920   V7.M8.AUX.2 3,696   V4.M5.AUX.2 3,676
-  V6.M7.AUX.2  2,963   M4.S.5      2,730   V2.M3.AUX.2 1,838
-  M5.S.5       1,064   LIG.S.4-5     966   GATE.S.1      272
-
-The 24 windows lie in the logic spines between the SRAM columns, the
-scan spine (x 99 to 140 um) and the feeder spine (x 208 to 220 um), at
-y 59 to 190 um, with 1,130 to 2,939 markers each. The cause is not yet
-found. The router reported no violation, and the tile's own run
-passed the same deck. The constraint audit (sdc, constrained and
-exceptions) had run 65 minutes in each mode on the routed top, and the
-clocks, levels, goals and record checks were not reached. Each is a row
-of signoff/pending. The size check stays open: the top's own logic is
+The run was stopped in its DRC and its constraint audit. On the four
+cores it was given, the DRC had checked 26 of its 628 windows, two at a
+time, in 45 minutes. Its report was never written, so the markers were
+read from the deck's own result files afterwards (next section). The
+constraint audit (sdc, constrained and exceptions) had run 43 minutes in
+each mode on the routed top, and had finished its first pass over the
+1,325 port bits and a fifth of its second; the command's bound for one
+tool is an hour, so it would have stopped there. The clocks, levels,
+goals and record checks were not reached. Each is a row of
+signoff/pending. The size check stays open: the top's own logic is
 78,187 cells against 51,000.
 
 The checks that the report marks as not verified are the reset and
 scan-input crossings, which are taken on their listed reasons. The
 equivalence of 292 of 63,976 compare points rests on 20,000 random
 cycles, not on a proof, and the LVS traced the tiles to their pins.
+
+4. The DRC markers, read again
+==============================
+
+The deck's result files of the 26 windows hold 47,318 markers, most of
+them at vias between straps and signal layers and on M4 and M5, and some
+in the cells' front-end layers::
+
+  V5.M6.AUX.2 27,920   V7.M8.AUX.2 3,696   V4.M5.AUX.2 3,676
+  V6.M7.AUX.2  2,963   M4.S.5      2,730   V2.M3.AUX.2 1,838
+  M5.S.5       1,064   LIG.S.4-5     966   GATE.S.1      272
+
+A first reading took these for faults. Read against the command's
+rules for the kit (``signoff help decks``, section ASAP7), they are not:
+the command judges only a rule that stock blocks do not break, and
+counts a marker only where it touches its window, not in the 0.6 um of
+shapes around it that each window's file holds whole. Of the markers,
+38,135 touch their windows, and every one of them lies in a rule that
+stock blocks break too (via arrays under wide straps, wire rules that
+the technology LEF does not give the router, and the cells' own
+abutment), which the command counts as stock markers and does not
+judge; the tile's passing run counted 15,991 such markers. The other
+markers, of nine rules the command would judge (M4.S.2 112, GCUT.AUX.1
+84, M4.W.5 44 and a few of M2, M3, M5 and M7), all lie in the windows'
+margins: a cut gate layer whose gate lies outside the margin, and wire
+ends beside SRAM pins. So the 26 windows that ran hold no marker that
+counts, and the run said nothing about the other 602.
+
+The reading was made from the window files with KLayout, windows taken
+from the command's own grid of the die into 56 by 56 squares; it is an
+aid to reading, not a check, and the DRC stays open until a run of the
+command ends.
+

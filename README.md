@@ -23,8 +23,8 @@ top has been taken through every stage to GDS with the tile as a
 hardened block (run top-route-2, commit 15d53a6). Its first whole
 sign-off run (`runs/top-signoff-1.rst`) passed 20 checks, timing, LVS,
 IR drop, equivalence and gate-level simulation among them, and was
-stopped in its DRC, which found markers in the windows it had checked;
-its open items are listed under Status. The table below gives each target
+stopped in its DRC and constraint audit; its open items are listed
+under Status. The table below gives each target
 against its latest measurement, with the run (records in `runs/`, table
 in `runs/runs.csv`) and the commit of its inputs.
 
@@ -83,12 +83,11 @@ Closed:
   floorplan check on both final layouts.
 
 Open, each with its figure in `signoff/pending`:
-- The top's DRC: the windows checked before the run was stopped (24 of
-  628, 55 minutes) hold 47,318 markers, most at vias between straps
-  (V5.M6.AUX.2 27,920) and on M4 and M5, and a few hundred in the cells'
-  front-end layers. The cause is not yet found; the router reported no
-  violation and the tile passes the same deck. At two windows at a time
-  the whole top takes about a day.
+- The top's DRC: the first whole run ran on four cores and was stopped
+  after 26 of its 628 windows. Read again against the command's rules
+  (`runs/top-signoff-1.rst`, section 4), every marker that falls inside
+  those windows lies in a rule that stock blocks break too, which the
+  command does not judge; the rest of the die was not checked.
 - The top's constraint audit (sdc, constrained, exceptions), clocks,
   levels, goals and record checks were not reached, so runs/signoff.csv
   has no row for the top.
