@@ -13,4 +13,5 @@ top-place-3,2026-12-20,45638fa,ssm_engine,placement,18.5,0,25.9,-,-,-,-,run r3; 
 top-route-1,2026-12-20,d5d40d9,ssm_engine,final (GDS),-,-,-,2301,662,130420,-,same placement as top-place-3; router markers left at the south-east trunk fence; extraction refused 145 shorts
 top-route-2,2026-12-21,15d53a6,ssm_engine,final (GDS),2.0,0,9.2,47,0,137564,-,sign-off slack (setup SS, hold FF); run r8; 40 um band and SRAM seams; ECO of two rounds with 30 ps in hand; placed -5.6 ps
 flat-1,2026-12-21,ab1a8fe,ssm_engine,flat timing,-49.5,-,8.2,-,-,-,-,output ports against the mean arrival of all registers; between registers +1.6 ps; hold SS +18.0; loops +74.2 ps worst
-top-signoff-1,2026-12-21,15d53a6,ssm_engine,sign-off,2.0,0,9.2,-,47318,137564,-,stopped in DRC after 24 of 628 windows; 20 checks pass; size open; audit clocks levels goals record not reached
+top-signoff-1,2026-12-21,15d53a6,ssm_engine,sign-off,2.0,0,9.2,-,-,137564,-,stopped on 4 cores after 26 of 628 DRC windows (no judged marker in them) and in the constraint audit; 20 checks pass; size open
+top-signoff-2,2026-12-21,8331e31,ssm_engine,sign-off,2.0,0,9.2,-,0,137545,19188.8,whole run of the top-route-2 layout in 2 h 10 min; every design check passes but size (open) and levels (tile run predates RTL changes); 7 stale pending rows failed; IR 1.47%
