@@ -20,10 +20,10 @@ ssm_engine,synth_cells,78375
 ssm_engine,timed_endpoints,89098
 ssm_engine,wire_length_um,1.93915e+06
 ssm_tile,bench_chunk_cycles,3588
-ssm_tile,bench_cycles,86933
-ssm_tile,bench_latency_chunk_cycles,3593
-ssm_tile,bench_steady_from_ns,29366.5
-ssm_tile,bench_steady_to_ns,86774.5
+ssm_tile,bench_cycles,86843
+ssm_tile,bench_latency_chunk_cycles,3592
+ssm_tile,bench_steady_from_ns,29282.5
+ssm_tile,bench_steady_to_ns,86684.5
 ssm_tile,bench_tile_columns,4
 ssm_tile,cell_area_um2,8856.11
 ssm_tile,core_area_um2,11957.4
@@ -32,7 +32,7 @@ ssm_tile,excepted_endpoints,0
 ssm_tile,exceptions,4
 ssm_tile,hold_slack_ns,0.008273
 ssm_tile,period_ns,1
-ssm_tile,power_mw,16.6918
+ssm_tile,power_mw,16.6983
 ssm_tile,setup_slack_ns,0.027804
 ssm_tile,synth_cells,40565
 ssm_tile,timed_endpoints,57012
