@@ -18,26 +18,33 @@ top-route-2.
 ## Targets and results
 
 **The engine is not signed off.** The tile is signed off: its whole
-sign-off run gave SIGNOFF PASS (run tile-signoff-1, commit 7580b23). The
-top has been taken through every stage to GDS with the tile as a
-hardened block (run top-route-2, commit 15d53a6). Its first whole
-sign-off run (`runs/top-signoff-1.rst`) passed 20 checks, timing, LVS,
-IR drop, equivalence and gate-level simulation among them, and was
-stopped in its DRC and constraint audit; its open items are listed
-under Status. The table below gives each target
+sign-off run on the frozen RTL gave SIGNOFF PASS (run tile-signoff-2,
+commit 3340716). The top has been taken through every stage to GDS with
+the tile as a hardened block (run top-route-2, commit 15d53a6), and its
+whole sign-off run (run top-signoff-2) passed
+every check of the design but one: size stays open, since the top's own
+logic is 78,187 cells against the 51,000 allowed. That run's verdict was
+SIGNOFF FAIL, on pending rows of checks that had not been reached before
+and now passed, and on the tile's earlier run, made before the RTL
+around the tile changed; both were mended after it (commits 3340716 and
+e6b5ace). A clean clone rebuilds both levels, identical to the signed-off
+layouts, in 32 minutes (Status). The table below gives each target
 against its latest measurement, with the run (records in `runs/`, table
 in `runs/runs.csv`) and the commit of its inputs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-1, 7580b23 |
-| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | tile-signoff-1, 7580b23 |
-| Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-1, 7580b23 |
-| Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-1, 7580b23 |
-| Tile DRC and LVS | no error | pass | tile-signoff-1, 7580b23 |
-| Top sign-off | SIGNOFF PASS | not signed off: 20 checks pass, DRC open | top-signoff-1, 15d53a6 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-2, 3340716 |
+| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | tile-signoff-2, 3340716 |
+| Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-2, 3340716 |
+| Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-2, 3340716 |
+| Tile DRC and LVS | no error | pass | tile-signoff-2, 3340716 |
+| Top sign-off | SIGNOFF PASS | not signed off: size open; verdict FAIL on 7 stale pending rows and the tile's older run | top-signoff-2, 8331e31 |
 | Top setup at SS, placed | >= -50 ps (trial) | -5.6 ps | top-route-2 (r8), 15d53a6 |
-| Top setup and hold at SS, routed | >= 0 ps | +2.0 ps, hold +9.2 ps (FF) | top-signoff-1, 15d53a6 |
+| Top setup at SS and hold at FF, routed | >= 0 ps | +2.0 ps, hold +9.2 ps | top-signoff-2, 8331e31 |
+| Top DRC, 628 of 3,136 windows | no violation | 0 | top-signoff-2, 8331e31 |
+| Top IR drop, static | <= 1.5% | 1.47% | top-signoff-2, 8331e31 |
+| Top port-register skew, SS | <= 50 ps | 42.8 ps | top-signoff-2, 8331e31 |
 | Top detailed routing | no violation | 0 markers | top-route-2 (r8), 15d53a6 |
 | Flat timing, registers, SS / hold SS, FF | >= 0 ps | +1.6 ps / +18.0, +8.2 ps | flat-1, ab1a8fe |
 | Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | flat-1, ab1a8fe |
@@ -45,7 +52,7 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, bfb6653 |
 | Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, bfb6653 |
 | Tile cells, synthesis (planned 26,000) | <= 78,000 | 40,565 | tile-place-2, 3cf6887 |
-| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | top-signoff-1, 15d53a6 |
+| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | top-signoff-2, 8331e31 |
 | SLVT share, final | <= 25% | 3.9% tile, 10.6% top | tile-route-1, top-route-2 |
 | Tile outline and utilization | 58% | 111.51 um square, 57.9% | tile-place-2, 3cf6887 |
 | Top bounding box | derived | 557.28 um square | top-route-2, 15d53a6 |
@@ -73,37 +80,54 @@ Closed:
 - The testbench, written from the specification, with six runs that pass
   (`doc/verification.rst`), coverage and the mutant bars.
 - The tile from synthesis to GDS and views, signed off with SIGNOFF PASS
-  (`runs/tile-signoff-1.rst`, figures in `runs/signoff.csv`).
+  on the frozen RTL (run tile-signoff-2, figures in `runs/signoff.csv`).
 - The top from synthesis through scan stitching, the clock tree,
   routing, a timing ECO and fill to GDS with the tiles' GDS inside
   (`runs/top-place-3.rst`, `runs/top-route.rst`). The tree balances the
   tiles' insertion delay from their views against the top's registers,
   and the SRAMs hang on the register tree.
-- Scan flush and four-state runs on both levels' final netlists, and the
-  floorplan check on both final layouts.
+- The top's whole sign-off run (run top-signoff-2, figures in
+  `runs/signoff.csv`): timing, DRC, LVS, IR drop, clocks, the constraint
+  audit, equivalence and gate-level simulation pass.
+- A clean clone at commit 3340716 rebuilt both levels from an empty
+  build folder (`make views-ssm_tile picture-ssm_tile`, then `make
+  final-ssm_engine picture-ssm_engine`) in 32 minutes on 8 threads, and
+  every DEF, netlist, LEF and Liberty view came out byte for byte as in
+  the signed-off runs; the GDS files differ only in their time stamps.
+- Scan flush and four-state runs on both levels' final netlists, the
+  floorplan check on both final layouts, and the five unit benches
+  (`make unit-tests`; Verification of the Engine, section 4).
 
 Open, each with its figure in `signoff/pending`:
-- The top's DRC: the first whole run ran on four cores and was stopped
-  after 26 of its 628 windows. Read again against the command's rules
-  (`runs/top-signoff-1.rst`, section 4), every marker that falls inside
-  those windows lies in a rule that stock blocks break too, which the
-  command does not judge; the rest of the die was not checked.
-- The top's constraint audit (sdc, constrained, exceptions), clocks,
-  levels, goals and record checks were not reached, so runs/signoff.csv
-  has no row for the top.
+- The top's own logic is 78,187 cells, above the 51,000 that the size
+  check allows (one and a half times the specification's 34,000, itself
+  twice the planned 17,000).
 - Flat timing fails at the top's output ports by up to 49.5 ps, because
   a flat run counts their budgets from the mean clock arrival of all
   registers, the tiles' included (`runs/flat-1.rst`); between registers
   it passes (+1.6 ps), as do hold (+8.2 ps at FF) and every lane's loop.
-- `make signoff` has not been run from a clean checkout: its pieces ran
-  one by one, and the top's sign-off in a copy of the tree.
-- The top's own logic is 78,187 cells, above the 51,000 that the size
-  check allows for its planned 17,000.
+- `make signoff` from a clean checkout: in the clean clone above, after
+  its builds, `make signoff` was started (run clean-signoff-1); no
+  result of it is recorded yet.
 - The column count stays 4, although 3 would come nearer the planned tile
   size (`runs/tile-synth-1.rst`).
+
+Weaknesses, listed and not mended:
 - The placed slack of the top moves with the placement by up to 200 ps
   in the exponential of the shared arithmetic, whose RTL is that of the
   signed-off tile (runs r3 and r4 in `runs/top-place-3.rst`).
+- The top's DRC covers the 628 windows that the command draws, a fifth
+  of the die, as the command does for every die of its size.
+- The IR drop of the top, 1.47%, is static, from ideal supplies on the
+  M9 pins, and 0.03 points under its limit.
+- The result collector's row-control assertion fails in four-state
+  simulation while its descriptor queue is empty, so the state-side unit
+  bench runs in two states (Verification of the Engine, section 4).
+- A second mutant draw of the tile (seed 2) catches 23 of 30, under the
+  bar of 26: its survivors are single-ulp changes in the decay unit that
+  the BF16 rounding hides (Verification of the Engine, section 2).
+- ssm_fp32_mul, ssm_fp32_mul4 and ssm_mul_bf16 repeat their rounding
+  code.
 
 ## Building and testing
 
@@ -118,20 +142,25 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the model's tests, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the tile's flow
+It runs the model's tests, the five unit benches (about four seconds),
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow
 through global placement with its checks, the equivalence of that
 netlist with the RTL, `signoff run --early` at both levels and the
 floorplan check. It passed in 22 minutes in a clean clone with an empty
-HOME (commit 0898d6d), a little over the 20 that CI aims at, of which
-the mutants check took about 10.
+HOME (commit 0898d6d, before the unit benches joined it), a little over
+the 20 that CI aims at, of which the mutants check took about 10.
 
 `make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
 builds the tile to GDS and runs its whole sign-off, then builds the top
 to its final database and runs the top's sign-off, and then the
 project's own checks (`make own-checks`: floorplan, threshold share and
 channels of both final layouts, scan flush, four-state runs, and flat
-timing with the loop report of all 128 lanes). A level's sign-off is
-best run with its own copy of the tree, as a whole run reads the files
-for most of an hour. `build/` holds every
-result and is not committed.
+timing with the loop report of all 128 lanes). `make signoff
+SIGNOFF_ARGS=--record` records both levels' figures after a change that
+moves them. On 15 cores the builds take about 16 minutes a level, the
+tile's sign-off about 35 and the top's about 2 hours 10 minutes, most of
+it the DRC of 628 windows and the constraint audit, which searches from
+each of the top's 1,325 port bits (the top's configuration gives its
+tools five times the command's time-outs for it). A level's sign-off
+reads the files for the whole of its run, so nothing in the tree should
+be edited meanwhile. `build/` holds every result and is not committed.
