@@ -51,6 +51,8 @@ ssm_tile_slow_LIBS      = $(SLOW_LIBS)
 ssm_tile_fast_LIBS      = $(FAST_LIBS)
 ssm_engine_slow_LIBS    = $(SLOW_LIBS) $(ssm_engine_MACRO_LIBS) $(TILE_VIEWS)/ssm_tile_slow.lib
 ssm_engine_fast_LIBS    = $(FAST_LIBS) $(ssm_engine_MACRO_LIBS) $(TILE_VIEWS)/ssm_tile_fast.lib
+ssm_tile_typical_LIBS   = $(TYPICAL_LIBS)
+ssm_engine_typical_LIBS = $(TYPICAL_LIBS) $(ssm_engine_MACRO_LIBS) $(TILE_VIEWS)/ssm_tile_typical.lib
 
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -283,7 +285,7 @@ $(BUILD)/$(1)/final/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/fina
 	grep -v '^[[:space:]]*set_driving_cell' constraints/$(1).sdc > $(BUILD)/$(1)/final/views.sdc
 	if grep -q set_driving_cell $(BUILD)/$(1)/final/views.sdc; then echo "views.sdc still sets a driving cell"; exit 1; fi
 	$(foreach corner,$(VIEW_CORNERS), \
-	  MODE=merged VIEW_LIBS="$($(corner)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MODE=merged VIEW_LIBS="$($(1)_$(corner)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYOUT_DB=$(call orfs_results,$(1))/6_final.odb LAYOUT_SPEF=$(BUILD)/$(1)/final/$(1).spef \
 	  VIEW_SDC=$(BUILD)/$(1)/final/views.sdc LAYER_RC=flow/scripts/$(1)_layer_rc.tcl \
 	  VIEW_NAME=$(1)_$(corner) VIEW_CELL=$(1) VIEW_LIB=$(BUILD)/$(1)/final/$(1)_$(corner).lib \
@@ -296,7 +298,7 @@ views-$(1): $(BUILD)/$(1)/final/$(1).lef
 
 endef
 
-$(eval $(call view_rules,ssm_tile))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # OpenROAD draws the routed DEF; the router's own database stays unread
 ssm_tile_PICTURE_LEFS   :=

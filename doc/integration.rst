@@ -52,15 +52,24 @@ each rail's straps and none over the north-east quadrant. M8 and M9 carry
 only power, and signals stay on M1 to M7. The static IR drop budget is
 1.5% a rail in the engine's own grid and 0.5% in each tile. The SRAMs
 were analysed at 5 mW for each 256 x 256, 2 mW for each 256 x 64 and
-1.5 mW for the 128 x 64 macro; these figures are estimates.
+1.5 mW for the 128 x 64 macro; these figures are estimates. With the
+workload's activity and ideal supplies on the 14 M9 pin shapes of each
+rail, run top-signoff-2 read a static drop of 1.47% in the engine's own
+grid, 0.03 points under its budget; bumps that feed the straps at fewer
+points would read more.
 
 4. Views
 ========
 
 ``make views-ssm_tile`` writes the tile's LEF and its Liberty at SS, FF
 and TT, each from a session with one corner loaded and from an SDC
-without a driving cell. The engine's views are not written yet, because
-the engine is not routed.
+without a driving cell. ``make views-ssm_engine`` writes the engine's
+the same way from its routed layout and extracted wires, with the
+SRAMs' typical views and the tile's view of the same corner. Written
+from the layout of run top-route-2, the engine's views hold 620 setup
+and 1,416 clock-to-output arcs at its ports, and the LEF is 557.28 um
+square with 1,382 pins. The views time the engine as the sign-off run
+does: the tiles by their own views, the SRAMs by typical views only.
 
 5. Software
 ===========
