@@ -83,7 +83,7 @@ Closed:
   on the frozen RTL (run tile-signoff-2, figures in `runs/signoff.csv`).
 - The top from synthesis through scan stitching, the clock tree,
   routing, a timing ECO and fill to GDS with the tiles' GDS inside
-  (`runs/top-place-3.rst`, `runs/top-route.rst`). The tree balances the
+  (runs top-place-3 and top-route-2). The tree balances the
   tiles' insertion delay from their views against the top's registers,
   and the SRAMs hang on the register tree.
 - The top's whole sign-off run (run top-signoff-2, figures in
@@ -104,18 +104,18 @@ Open, each with its figure in `signoff/pending`:
   twice the planned 17,000).
 - Flat timing fails at the top's output ports by up to 49.5 ps, because
   a flat run counts their budgets from the mean clock arrival of all
-  registers, the tiles' included (`runs/flat-1.rst`); between registers
+  registers, the tiles' included (run flat-1); between registers
   it passes (+1.6 ps), as do hold (+8.2 ps at FF) and every lane's loop.
 - `make signoff` from a clean checkout: in the clean clone above, after
   its builds, `make signoff` was started (run clean-signoff-1); no
   result of it is recorded yet.
 - The column count stays 4, although 3 would come nearer the planned tile
-  size (`runs/tile-synth-1.rst`).
+  size (run tile-synth-1).
 
 Weaknesses, listed and not mended:
 - The placed slack of the top moves with the placement by up to 200 ps
   in the exponential of the shared arithmetic, whose RTL is that of the
-  signed-off tile (runs r3 and r4 in `runs/top-place-3.rst`).
+  signed-off tile (runs r3 and r4 of the record top-place-3).
 - The top's DRC covers the 628 windows that the command draws, a fifth
   of the die, as the command does for every die of its size.
 - The IR drop of the top, 1.47%, is static, from ideal supplies on the
