@@ -16,3 +16,4 @@ flat-1,2026-12-21,ab1a8fe,ssm_engine,flat timing,-49.5,-,8.2,-,-,-,-,output port
 top-signoff-1,2026-12-21,15d53a6,ssm_engine,sign-off,2.0,0,9.2,-,-,137564,-,stopped on 4 cores after 26 of 628 DRC windows (no judged marker in them) and in the constraint audit; 20 checks pass; size open
 top-signoff-2,2026-12-21,8331e31,ssm_engine,sign-off,2.0,0,9.2,-,0,137545,19188.8,whole run of the top-route-2 layout in 2 h 10 min; every design check passes but size (open) and levels (tile run predates RTL changes); 7 stale pending rows failed; IR 1.47%
 tile-signoff-2,2026-12-21,3340716,ssm_tile,sign-off,27.8,0,8.3,0,0,51813,8856.1,SIGNOFF PASS again on the frozen RTL; same GDS as tile-signoff-1; power 16.698 mW
+clean-signoff-1,2026-12-21,e6b5ace,both,make signoff,2.0,0,9.2,-,0,137545,-,clean clone: builds byte for byte as signed off (32 min); tile SIGNOFF PASS; top SIGNOFF OPEN (size); own checks pass but flat timing at SS (-49.5 ps at ports)

@@ -26,9 +26,11 @@ every check of the design but one: size stays open, since the top's own
 logic is 78,187 cells against the 51,000 allowed. That run's verdict was
 SIGNOFF FAIL, on pending rows of checks that had not been reached before
 and now passed, and on the tile's earlier run, made before the RTL
-around the tile changed; both were mended after it (commits 3340716 and
-e6b5ace). A clean clone rebuilds both levels, identical to the signed-off
-layouts, in 32 minutes (Status). The table below gives each target
+around the tile changed; both were mended after it. In a clean clone,
+whose builds came out byte for byte as the signed-off layouts, `make
+signoff` then gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the
+top, with size its only open item (run clean-signoff-1, commit e6b5ace).
+The table below gives each target
 against its latest measurement, with the run (records in `runs/`, table
 in `runs/runs.csv`) and the commit of its inputs.
 
@@ -39,7 +41,7 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-2, 3340716 |
 | Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-2, 3340716 |
 | Tile DRC and LVS | no error | pass | tile-signoff-2, 3340716 |
-| Top sign-off | SIGNOFF PASS | not signed off: size open; verdict FAIL on 7 stale pending rows and the tile's older run | top-signoff-2, 8331e31 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: size open, 29 checks pass | clean-signoff-1, e6b5ace |
 | Top setup at SS, placed | >= -50 ps (trial) | -5.6 ps | top-route-2 (r8), 15d53a6 |
 | Top setup at SS and hold at FF, routed | >= 0 ps | +2.0 ps, hold +9.2 ps | top-signoff-2, 8331e31 |
 | Top DRC, 628 of 3,136 windows | no violation | 0 | top-signoff-2, 8331e31 |
@@ -53,7 +55,7 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, bfb6653 |
 | Tile cells, synthesis (planned 26,000) | <= 78,000 | 40,565 | tile-place-2, 3cf6887 |
 | Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | top-signoff-2, 8331e31 |
-| SLVT share, final | <= 25% | 3.9% tile, 10.6% top | tile-route-1, top-route-2 |
+| SLVT share, final | <= 25% | 4.9% tile, 10.7% top | clean-signoff-1, e6b5ace |
 | Tile outline and utilization | 58% | 111.51 um square, 57.9% | tile-place-2, 3cf6887 |
 | Top bounding box | derived | 557.28 um square | top-route-2, 15d53a6 |
 | Channels between tiles | <= 12 um | 11.88 um widest | top-route-2, 15d53a6 |
@@ -106,9 +108,11 @@ Open, each with its figure in `signoff/pending`:
   a flat run counts their budgets from the mean clock arrival of all
   registers, the tiles' included (run flat-1); between registers
   it passes (+1.6 ps), as do hold (+8.2 ps at FF) and every lane's loop.
-- `make signoff` from a clean checkout: in the clean clone above, after
-  its builds, `make signoff` was started (run clean-signoff-1); no
-  result of it is recorded yet.
+- `make signoff` has not run in one call from an empty build folder:
+  in the clean clone above it ran after the clone's builds, found them
+  current, and gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the
+  top (size), and its own checks passed but the flat timing at SS (run
+  clean-signoff-1, 137 minutes).
 - The column count stays 4, although 3 would come nearer the planned tile
   size (run tile-synth-1).
 
