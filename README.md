@@ -27,8 +27,8 @@ logic is 78,187 cells against the 51,000 allowed. That run's verdict was
 SIGNOFF FAIL, on pending rows of checks that had not been reached before
 and now passed, and on the tile's earlier run, made before the RTL
 around the tile changed; both were mended after it. In a clean clone,
-whose builds came out byte for byte as the signed-off layouts, `make
-signoff` then gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the
+whose builds matched the signed-off layouts (every DEF and netlist byte
+for byte), `make signoff` then gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the
 top, with size its only open item (run clean-signoff-1, commit e6b5ace).
 The table below gives each target
 against its latest measurement, with the run (records in `runs/`, table
