@@ -69,6 +69,7 @@
       "+test=packets",
       "+test=backpressure +stall=25 +jitter=64 +seed=5 +wstall_at=96 +wstall_length=400",
       "+test=special",
+      "+test=decay_edges",
       "+test=reset",
       "+test=latency +latency=160"
     ],

@@ -41,6 +41,9 @@ backpressure commands of 3, 9 and 1 chunks with initial and final states,
 special      subnormal inputs, NaN and infinities, a sum that overflows the
              window, a product above the window, a score halfway between two
              BF16 values, arithmetic underflow and overflow
+decay_edges  pass-one decay factors on exact BF16 ties, NaN end-decay factors
+             against zero B, and decayed C within one FP32 step of a rounding
+             boundary at the steps of the exponential's slope term
 reset        reset with no traffic, in mid-packet, with reads and writes in
              flight, during a final-state burst, with a record waiting, and
              an access in the first cycle after each reset
@@ -63,6 +66,10 @@ Figure                          Value
 Tile columns                    4
 Six runs in sign-off            27 s
 =============================== ===========
+
+With decay_edges added after these figures, the seven runs took 34 s in
+the tile's bench build and 32.5 s in the engine's, on a machine with a
+load of about 15, under the sign-off command's 40 s.
 
 2. Coverage and Mutants
 =======================
@@ -97,10 +104,60 @@ Survivor    Reason
             reads of an initial state are issued
 =========== ===================================================================
 
-A second draw of the tile (``--seed 2``) caught 23 of 30, mostly errors
-of one unit in the last place inside the decay unit that the rounding to
-BF16 hides. That is a known weakness of the bench: the decay factors are
-checked only through rounded outputs.
+A second draw of the tile (``--seed 2``) caught 24 of 30 and 16 of 20
+with the six runs above, mostly errors of one unit in the last place
+inside the decay unit that the rounding to BF16 hides. The run
+decay_edges was added for them, with inputs chosen so that such an error
+reaches an output and with every expected value from the model. Its
+first command gives pass-one decay factors whose products with B lie
+exactly on a BF16 tie. The second has a log decay of minus infinity, so
+the end-decay factors are NaN where B is zero. The third holds running
+sums at which the slope term of the exponential lies just below a step
+of its floor, with C values that put each decayed C within one FP32
+step of a BF16 rounding boundary. Mutants 2, 5, 19 and 30 each fail the
+new run (the backpressure run already caught 30), which adds about one
+second to the bench. With it the second draw
+(``signoff run signoff/ssm_tile.toml --only mutants --seed 2 -j 4``)
+catches 27 of 30 and 16 of 20, and the default draw still catches 30 of
+30 and 20 of 20.
+
+The table below gives the reason why each remaining survivor of the
+second draw cannot change an output of the engine.
+
+=========== ===================================================================
+Survivor    Reason
+=========== ===================================================================
+9           the sticky bit of z = v × log2(e) forced on for the upper product
+            half. The significand of log2(e) is odd, so no normal v gives
+            the exact tie that would then round differently.
+22          the converter's lower bound raised by one for even bases
+            (windows -174 to -112). A sum whose leading one lies at 2^-127
+            leaves the tile as a subnormal pattern instead of a zero, which
+            the scan adder and the output rounding both read as a zero of the
+            same sign. A trial run with windows of -150 on such sums passed
+            with the mutant.
+23          the overflow compare of the decay multiplier. Its second operand
+            is a decay factor, never above 1.0, so an overflow always comes
+            with an exponent of 255 and a zero fraction, which is already the
+            pattern of infinity.
+90          a clock-gate enable of the phase-A scale capture, on in every
+            capture of its bank. Column 3 is captured last in each group, so
+            the extra loads are overwritten before the launch reads them, and
+            only power changes.
+95          the reset of the converter's score tags. A reset of two cycles or
+            more at ``rst_n`` holds a tile in reset for four cycles, which
+            shifts zeros through all three tags. A one-cycle reset would leave
+            a tag set, but during a pass it trips the feeders' ``feed_depth``
+            or the collector's ``row_controls`` assertion in the unmutated
+            engine. Built without assertions, the unmutated engine wrote
+            correct outputs after such a reset at each of 12 points tried.
+98          a score word's clock-gate enable no longer forced on in reset.
+            Every score word is written in phase A before phase B reads it,
+            so only power changes.
+99          the decay unit's collect register loaded in every cycle. The
+            three values under a word are always written in the three cycles
+            before the word, so the extra loads are never read.
+=========== ===================================================================
 
 3. Own Checks
 =============

@@ -16,6 +16,7 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model import exp_table             # noqa: E402
 from model import fp                    # noqa: E402
 from model import ssm_model as model    # noqa: E402
 
@@ -168,7 +169,7 @@ class Case:
 
     # commands
     def command(self, chunks, has_init=False, has_final=False, x_base=None, inputs=None,
-                read_errors=(), write_errors=(), outcome="complete", send=True):
+                initial=None, read_errors=(), write_errors=(), outcome="complete", send=True):
         """Place a command's operands, send its packet and run it in the model.
 
         read_errors and write_errors name byte offsets into the regions, as
@@ -195,7 +196,9 @@ class Case:
         self.load_tensor(command.c_base, c, "<u2")
         self.load_tensor(command.a_base, a, "<u4")
         if has_init:
-            self.load_tensor(command.init_base, initial_state(self.random), "<u4")
+            if initial is None:
+                initial = initial_state(self.random)
+            self.load_tensor(command.init_base, initial, "<u4")
 
         bases = dict(x=command.x_base, b=command.b_base, c=command.c_base, a=command.a_base,
                      y=command.y_base, init=command.init_base, final=command.final_base)
@@ -502,8 +505,122 @@ def reset():
     return case
 
 
+# ----------------------------------------------------------------------
+# Decay edges
+# ----------------------------------------------------------------------
+
+BF16_SIGNIFICANDS = np.arange(0x3F80, 0x4000, dtype=np.uint64)
+
+
+def unit_binade():
+    """Every FP32 value in (-2, -1], in blocks."""
+    for start in range(0, 1 << 23, 1 << 21):
+        yield np.uint64(0xBF80_0000) + np.arange(start, start + (1 << 21), dtype=np.uint64)
+
+
+def sums_to_decays(sums):
+    """Log decays whose running sums are exactly the given values."""
+    sums = np.asarray(sums, dtype=np.uint64)
+    decays = np.concatenate([sums[:1], fp.fp32_sub(sums[1:], sums[:-1])])
+    if not np.array_equal(model.running_sum(decays), sums):
+        raise ValueError("the running sums cannot be reached exactly")
+    return decays
+
+
+def scaling_ties():
+    """Pairs (v, fraction of B) for which B times E(v) lies exactly halfway between two
+    BF16 values, of which the lower is even."""
+    pairs = []
+    for values in unit_binade():
+        factors = fp.exp_decay(values)
+        for place in np.nonzero((factors & np.uint64(0x3FFF)) == 0)[0]:
+            significand = (int(factors[place]) & 0x7FFFFF) | (1 << 23)
+            for fraction in range(128):
+                product = (0x80 | fraction) * significand
+                guard = 23 if product >> 31 else 22
+                if product & ((4 << guard) - 1) == 1 << guard:
+                    pairs.append((int(values[place]), fraction))
+    return pairs
+
+
+def slope_edges():
+    """Log decays v in (-2, -1] whose slope term C1 * d in E(v) lies less than 2^9 below a
+    multiple of 2^18, each with the BF16 significands C for which C times E(v) rounds
+    differently once E(v) moves by one FP32 step down or up."""
+    slope = np.array(exp_table.tables()[1], dtype=np.int64)
+    scale = fp.bf16_to_fp32(BF16_SIGNIFICANDS)[None, :]
+    edges = []
+    for values in unit_binade():
+        z = fp.fp32_mul(values, np.uint64(fp.LOG2E))
+        exponent = ((z >> np.uint64(23)) & np.uint64(0xFF)).astype(np.int64)
+        significand = ((z & np.uint64(0x7FFFFF)) | np.uint64(1 << 23)).astype(np.int64)
+
+        # W = floor(-z * 2^24), with |z| of 1 or more here
+        fraction = (significand << (exponent - 126)) & ((1 << 24) - 1)
+        remainder = (slope[fraction >> 18] * (fraction & 0x3FFFF)) & 0x3FFFF
+        near = values[remainder >= (1 << 18) - (1 << 9)]
+
+        factors = fp.exp_decay(near)[:, None]
+        exact = fp.mul_bf16(scale, factors)
+        below = exact != fp.mul_bf16(scale, factors - np.uint64(1))
+        above = exact != fp.mul_bf16(scale, factors + np.uint64(1))
+        for row in np.nonzero((below | above).any(axis=1))[0]:
+            lists = [list(BF16_SIGNIFICANDS[below[row]]), list(BF16_SIGNIFICANDS[above[row]])]
+            order = [value for pair in zip(*lists) for value in pair]
+            order += lists[0][len(order) // 2:] + lists[1][len(order) // 2:]
+            edges.append((int(near[row]), [int(value) for value in order]))
+    return edges
+
+
+def decay_edges():
+    case = Case("decay_edges", 109, base=0x5C_0000_0000)
+    case.config(-40, -40, -40)
+    random = case.random
+    unit = int(to_bf16(1.0))
+
+    # Pass-one scaling on exact BF16 ties, which must round to even. Below token 63 each
+    # e[t] is an E(v) with a short significand, since S[63] is +0, and x is the identity,
+    # so the final state holds every scaled B.
+    pairs = scaling_ties()
+    values = sorted({value for value, fraction in pairs})
+    chosen = [values[place] for place in sorted(random.choice(len(values), 63, replace=False))]
+    x, b, c, a = operands(random, 1)
+    for t, value in enumerate(chosen):
+        fractions = np.array([fraction for other, fraction in pairs if other == value], dtype=np.uint64)
+        signs = random.integers(0, 2, 16).astype(np.uint64) << np.uint64(15)
+        exponents = random.integers(126, 129, 16).astype(np.uint64) << np.uint64(7)
+        b[t] = signs | exponents | fractions[random.integers(0, len(fractions), 16)]
+    sums = [value ^ 0x8000_0000 for value in chosen] + [0]
+    x[:] = 0
+    x[np.arange(64), np.arange(64)] = unit | (random.integers(0, 2, 64) << 15)
+    case.command(1, inputs=(x, b, c, sums_to_decays(sums)), has_final=True)
+
+    # NaN end-decay factors. A log decay of -infinity at token 32 gives e[t] = NaN from
+    # there on while A stays +0. B is zero there in the even rows, whose sums must still
+    # overflow.
+    x, b, c, a = operands(random, 1)
+    a[32] = 0xFF80_0000
+    b[32:, 0::2] = random.integers(0, 2, (32, 8)) << 15
+    case.command(1, inputs=(x, b, c, a), has_final=True)
+
+    # Decayed C within one FP32 step of E of a BF16 rounding boundary, at running sums
+    # where the slope term of E is close to a step of its floor. B is zero, so the outputs
+    # hold Cd alone, and the initial state repeats the identity in every p group.
+    edges = slope_edges()
+    chosen = [edges[place] for place in sorted(random.choice(len(edges), 64, replace=False))]
+    x, b, c, a = operands(random, 1)
+    b[:] = 0
+    for t, (value, significands) in enumerate(chosen):
+        signs = random.integers(0, 2, 16).astype(np.uint64) << np.uint64(15)
+        c[t] = signs | np.array([significands[n % len(significands)] for n in range(16)], dtype=np.uint64)
+    initial = np.where(np.arange(64)[None, :] % 16 == np.arange(16)[:, None], fp.FP32_ONE, 0)
+    case.command(1, inputs=(x, b, c, sums_to_decays([value for value, significands in chosen])),
+                 has_init=True, initial=initial.astype(np.uint64))
+    return case
+
+
 RUNS = dict(workload=workload, packets=packets, backpressure=backpressure, special=special,
-            reset=reset, latency=latency)
+            reset=reset, latency=latency, decay_edges=decay_edges)
 
 
 def main(names):
