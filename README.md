@@ -127,9 +127,17 @@ Weaknesses, listed and not mended:
 - The result collector's row-control assertion fails in four-state
   simulation while its descriptor queue is empty, so the state-side unit
   bench runs in two states (Verification of the Engine, section 4).
-- A second mutant draw of the tile (seed 2) catches 23 of 30, under the
-  bar of 26: its survivors are single-ulp changes in the decay unit that
-  the BF16 rounding hides (Verification of the Engine, section 2).
+- A second mutant draw of the tile (seed 2) caught 24 of 30, under the
+  bar of 26, with single-ulp changes in the decay unit that the BF16
+  rounding hid. The bench run decay_edges raised it to 27 of 30, and the
+  seven survivors left are listed with the reason no output shows them
+  (Verification of the Engine, section 2).
+- A reset of one cycle at `rst_n` during a pass trips the feeders'
+  `feed_depth` or the collector's `row_controls` assertion. Built without
+  assertions, the engine wrote correct outputs after such a reset at each
+  of 12 points tried. The bench's resets are longer, the interface
+  specification gives no least reset length, and the assertions are the
+  frozen RTL's, so this stays listed.
 - ssm_fp32_mul, ssm_fp32_mul4 and ssm_mul_bf16 repeat their rounding
   code.
 
@@ -151,8 +159,9 @@ It runs the model's tests, the five unit benches (about four seconds),
 through global placement with its checks, the equivalence of that
 netlist with the RTL, `signoff run --early` at both levels and the
 floorplan check. It passed in 22 minutes in a clean clone with an empty
-HOME (commit 0898d6d, before the unit benches joined it), a little over
-the 20 that CI aims at, of which the mutants check took about 10.
+HOME (commit 0898d6d), of which the mutants check took about 10, and CI
+passed it in 18 minutes (1,087 s) at commit 75b2321, with the unit
+benches.
 
 `make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
 builds the tile to GDS and runs its whole sign-off, then builds the top
