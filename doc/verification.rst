@@ -42,8 +42,9 @@ special      subnormal inputs, NaN and infinities, a sum that overflows the
              window, a product above the window, a score halfway between two
              BF16 values, arithmetic underflow and overflow
 decay_edges  pass-one decay factors on exact BF16 ties, NaN end-decay factors
-             against zero B, and decayed C within one FP32 step of a rounding
-             boundary at the steps of the exponential's slope term
+             against zero B, decayed C within one FP32 step of a rounding
+             boundary at the steps of the exponential's slope term, and log
+             decays of both signs with one tile's outputs overflowing
 reset        reset with no traffic, in mid-packet, with reads and writes in
              flight, during a final-state burst, with a record waiting, and
              an access in the first cycle after each reset
@@ -67,8 +68,8 @@ Tile columns                    4
 Six runs in sign-off            27 s
 =============================== ===========
 
-With decay_edges added after these figures, the seven runs took 34 s in
-the tile's bench build and 32.5 s in the engine's, on a machine with a
+With decay_edges added after these figures, the seven runs took 32.4 s
+in the tile's bench build and 32.9 s in the engine's, on a machine with a
 load of about 15, under the sign-off command's 40 s.
 
 2. Coverage and Mutants
@@ -85,23 +86,49 @@ runs in CI with the bench.
 
 The mutants check of the engine (run mutants-engine-2, commit 12118c6)
 caught 28 of 30 drawn mutants and 16 of 20 in control logic, against the
-bars of 26 and 14, as the run before it at commit 7580b23 did. The tile's draw caught 30 of 30 and 20 of 20. The
-survivors of the engine's draw are listed below with the reason no short
-test reaches them.
+bars of 26 and 14, as the run before it at commit 7580b23 did. The tile's
+draw caught 30 of 30 and 20 of 20. The table below gives the reason why no
+legal stimulus lets a survivor of the engine's draw change an output. The
+margins quoted were measured in the bench runs with a probe build of the
+testbench that reads the engine's internal signals and is not committed.
 
 =========== ===================================================================
 Survivor    Reason
 =========== ===================================================================
-16          a bit of the infinity test of the exponential's input, which a NaN
-            or infinite decay gives the same result either way
-21          the scan unit's final-read slot forced to the done state, which
-            only the order of a final read against the next group would show
-91          the reset of the exponential's tags in the running sum, which the
-            pipeline empties by itself during any reset
-94          the collector's command-end queue, where a command's final state
-            always goes out before its last outputs
-97, 107     the loader's initial-state timer, which only changes when the
-            reads of an initial state are issued
+16          a bit of the infinity test of the input multiplier of a tile's
+            exponential. An infinite input then passes as a finite value with
+            exponent 255, whose product with log2(e) overflows to the same
+            infinity, and a NaN input is caught by the NaN test, so the
+            mutant is equivalent.
+21          the scan unit's final-read slot loaded in every cycle, so it
+            takes the next group's length once that group starts. After a
+            last group of one chunk the next pass one waits for the final
+            read, which frees slot 0. After a longer group the whole pass two
+            of its last chunk lies between the two, and the final read ends
+            at most one scan pass into it. Write back-pressure cannot close
+            the gap, because the lanes pause once the writer's buffer is full
+            and the buffer drains only in write-data order, final state
+            included. The shortest gap in the bench runs was 1,141 cycles.
+91          the reset of the exponential's tags in the running sum. Tags
+            left from before a reset leave the pipeline within eight cycles
+            after it, before a command can be received. In the idle phase
+            they only load the chunk decay and its done flag, which the next
+            chunk's start reloads or recomputes before use.
+94          the collector's command-end queue, whose head takes bit 0 of the
+            current group's command in every cycle. The head is read only
+            while a command's end waits for its final state, and the final
+            state leaves the scan at least one scan pass before the last
+            chunk's pass two ends, for the reasons given under mutant 21. No
+            command end waited in any bench run.
+97          the loader's initial-state timer started at 1 instead of 0. The
+            times of the other streams are multiples of 8 and the timer's are
+            multiples of 16, so every comparison comes out the same and the
+            mutant is equivalent.
+107         bit 5 of the same timer inverted in every cycle. It moves the
+            initial-state bursts among the operand reads, whose order the
+            interface specification leaves free. The latency run then ends
+            4 cycles later, with the same data and the same steady-state
+            cycles a chunk.
 =========== ===================================================================
 
 A second draw of the tile (``--seed 2``) caught 24 of 30 and 16 of 20
@@ -157,6 +184,53 @@ Survivor    Reason
 99          the decay unit's collect register loaded in every cycle. The
             three values under a word are always written in the three cycles
             before the word, so the extra loads are never read.
+=========== ===================================================================
+
+A second draw of the engine (``signoff run signoff/ssm_engine.toml --only
+mutants --seed 2``) caught 27 of 30 and 18 of 20 with the seven runs
+above. Two of its survivors can change an output. Mutant 21 of that draw
+holds the overflow flag of tile 4's results at 0 in the top's result
+register, and mutant 19 holds the sign of z = v × log2(e) negative in the
+loader's exponential, which then gives a positive v a factor below 1.0
+instead of exactly 1.0. The run decay_edges therefore got a fourth
+command, again with every expected value from the model. Its log decays
+have both signs around a first one of 1.0, so S[63] is 1.30 and 40 of the
+63 differences S[63] - S[t] are positive. An infinite C on token 16 alone
+makes only the output sums of tile 4's first row overflow. Mutant 19 fails
+the run on the final state and mutant 21 on the completion record:
+
+.. code-block:: text
+
+   ERROR: cycle 13674: write data mismatch at address 0x5c00034440
+          (command 0x0104 final state n 0 p 0..7)
+   ERROR: cycle 15300: completion: record 3 mismatch, expected 0x01040011
+          (tag 0x0104 overflow done), got 0x01040001 (tag 0x0104 done)
+
+Rerun with the new command, the second draw catches 29 of 30 and 18 of
+20, with mutants 19 and 21 failing decay_edges. The command adds 3,400
+cycles to the run, about 0.4 s, and the seven runs took 32.9 s in the
+engine's bench build and 32.4 s in the tile's. The default draws and the
+coverage of both levels are unchanged. The table below gives the reason
+why each remaining survivor of the second draw cannot change an output.
+
+=========== ===================================================================
+Survivor    Reason
+=========== ===================================================================
+2           bit 0 of the loader's pass-two B word count set at each step of
+            two. Pass two addresses the buffer with bits 4 to 1 and ends the
+            set on bit 5, which the step leaves unchanged, and the count
+            restarts at zero before every set, so the mutant is equivalent.
+90          bit 1 of the loader's x timer inverted at each read of another
+            stream. The x stream then loses ties that it would have won, but
+            it loses every tie against the other operand streams anyway, so
+            only the order of x reads against initial-state reads changes,
+            which the interface specification leaves free.
+99          the writer's ready input forced on in the collector's output
+            mode. The sequencer starts an output group only with room
+            reserved for its eight beats in the writer's buffer, so the
+            writer is ready for every beat. The probe build found no beat
+            offered while the writer was full in the backpressure, workload
+            and reset runs, the first with 400 cycles of write stall.
 =========== ===================================================================
 
 3. Own Checks

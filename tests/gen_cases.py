@@ -616,6 +616,15 @@ def decay_edges():
     initial = np.where(np.arange(64)[None, :] % 16 == np.arange(16)[:, None], fp.FP32_ONE, 0)
     case.command(1, inputs=(x, b, c, sums_to_decays([value for value, significands in chosen])),
                  has_init=True, initial=initial.astype(np.uint64))
+
+    # Log decays of both signs around a first one of 1.0, so that S[63] and many
+    # differences S[63] - S[t] are positive and their factors must be exactly 1.0. An
+    # infinite C on token 16 alone makes only the output sums of tile 4's first row
+    # overflow, which must still set the record's overflow flag.
+    x, b, c, a = operands(random, 1)
+    a = to_fp32(np.concatenate([[1.0], random.normal(0.0, 0.05, 63)]))
+    c[16, 0] = 0x7F80
+    case.command(1, inputs=(x, b, c, a), has_init=True, has_final=True)
     return case
 
 
