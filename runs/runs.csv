@@ -17,3 +17,6 @@ top-signoff-1,2026-12-21,15d53a6,ssm_engine,sign-off,2.0,0,9.2,-,-,137564,-,stop
 top-signoff-2,2026-12-21,8331e31,ssm_engine,sign-off,2.0,0,9.2,-,0,137545,19188.8,whole run of the top-route-2 layout in 2 h 10 min; every design check passes but size (open) and levels (tile run predates RTL changes); 7 stale pending rows failed; IR 1.47%
 tile-signoff-2,2026-12-21,3340716,ssm_tile,sign-off,27.8,0,8.3,0,0,51813,8856.1,SIGNOFF PASS again on the frozen RTL; same GDS as tile-signoff-1; power 16.698 mW
 clean-signoff-1,2026-12-21,e6b5ace,both,make signoff,2.0,0,9.2,-,0,137545,-,clean clone: builds byte for byte as signed off (32 min); tile SIGNOFF PASS; top SIGNOFF OPEN (size); own checks pass but flat timing at SS (-49.5 ps at ports)
+clean-signoff-2,2026-12-21,75b2321,both,make signoff,2.0,0,9.2,-,0,137545,-,one call from an empty build folder in a clean clone (163 min); builds byte for byte as signed off; tile SIGNOFF PASS; top SIGNOFF OPEN (size); own checks pass but flat timing at SS (-49.5 ps at ports)
+mutants-seed2-1,2026-12-21,6b91246,ssm_tile,mutants,-,-,-,-,-,-,-,second draw (--seed 2) of the tile: 27 of 30 and 16 of 20 with the bench run decay_edges (24 of 30 before it); default draw 30 of 30 and 20 of 20
+mutants-seed2-2,2026-12-21,8ab08d4,ssm_engine,mutants,-,-,-,-,-,-,-,second draw (--seed 2) of the engine: 29 of 30 and 18 of 20 with the fourth command of decay_edges (27 of 30 before it); default draw 28 of 30 and 16 of 20

@@ -26,10 +26,11 @@ every check of the design but one: size stays open, since the top's own
 logic is 78,187 cells against the 51,000 allowed. That run's verdict was
 SIGNOFF FAIL, on pending rows of checks that had not been reached before
 and now passed, and on the tile's earlier run, made before the RTL
-around the tile changed; both were mended after it. In a clean clone,
-whose builds matched the signed-off layouts (every DEF and netlist byte
-for byte), `make signoff` then gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the
-top, with size its only open item (run clean-signoff-1, commit e6b5ace).
+around the tile changed; both were mended after it. In a clean clone
+with an empty build folder, one call of `make signoff` then built both
+levels, whose every DEF and netlist matched the signed-off layouts byte
+for byte, and gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the
+top, with size its only open item (run clean-signoff-2, commit 75b2321).
 The table below gives each target
 against its latest measurement, with the run (records in `runs/`, table
 in `runs/runs.csv`) and the commit of its inputs.
@@ -41,7 +42,7 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-2, 3340716 |
 | Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-2, 3340716 |
 | Tile DRC and LVS | no error | pass | tile-signoff-2, 3340716 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: size open, 29 checks pass | clean-signoff-1, e6b5ace |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: size open, 29 checks pass | clean-signoff-2, 75b2321 |
 | Top setup at SS, placed | >= -50 ps (trial) | -5.6 ps | top-route-2 (r8), 15d53a6 |
 | Top setup at SS and hold at FF, routed | >= 0 ps | +2.0 ps, hold +9.2 ps | top-signoff-2, 8331e31 |
 | Top DRC, 628 of 3,136 windows | no violation | 0 | top-signoff-2, 8331e31 |
@@ -55,12 +56,13 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, bfb6653 |
 | Tile cells, synthesis (planned 26,000) | <= 78,000 | 40,565 | tile-place-2, 3cf6887 |
 | Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | top-signoff-2, 8331e31 |
-| SLVT share, final | <= 25% | 4.9% tile, 10.7% top | clean-signoff-1, e6b5ace |
+| SLVT share, final | <= 25% | 4.9% tile, 10.7% top | clean-signoff-2, 75b2321 |
 | Tile outline and utilization | 58% | 111.51 um square, 57.9% | tile-place-2, 3cf6887 |
 | Top bounding box | derived | 557.28 um square | top-route-2, 15d53a6 |
 | Channels between tiles | <= 12 um | 11.88 um widest | top-route-2, 15d53a6 |
 | Line and branch coverage | >= 90% | 99.8% and 99.3% (engine) | coverage, bfb6653 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (engine) | mutants-engine-2, 12118c6 |
+| Mutants caught, second draw (seed 2) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (tile); 29 of 30, 18 of 20 (engine) | mutants-seed2-1, 6b91246; mutants-seed2-2, 8ab08d4 |
 
 ## RTL freeze
 
@@ -91,11 +93,12 @@ Closed:
 - The top's whole sign-off run (run top-signoff-2, figures in
   `runs/signoff.csv`): timing, DRC, LVS, IR drop, clocks, the constraint
   audit, equivalence and gate-level simulation pass.
-- A clean clone at commit 3340716 rebuilt both levels from an empty
-  build folder (`make views-ssm_tile picture-ssm_tile`, then `make
-  final-ssm_engine picture-ssm_engine`) in 32 minutes on 8 threads, and
-  every DEF, netlist, LEF and Liberty view came out byte for byte as in
-  the signed-off runs; the GDS files differ only in their time stamps.
+- `make signoff` in one call, in a clean clone of commit 75b2321 with
+  an empty build folder (run clean-signoff-2, 163 minutes): it built
+  both levels, whose DEFs, netlists, LEF and Liberty views came out byte
+  for byte as in the signed-off runs, ran both sign-offs (tile SIGNOFF
+  PASS, top SIGNOFF OPEN on size) and the own checks, all of which
+  passed but the flat timing at SS listed below.
 - Scan flush and four-state runs on both levels' final netlists, the
   floorplan check on both final layouts, and the five unit benches
   (`make unit-tests`; Verification of the Engine, section 4).
@@ -108,11 +111,6 @@ Open, each with its figure in `signoff/pending`:
   a flat run counts their budgets from the mean clock arrival of all
   registers, the tiles' included (run flat-1); between registers
   it passes (+1.6 ps), as do hold (+8.2 ps at FF) and every lane's loop.
-- `make signoff` has not run in one call from an empty build folder:
-  in the clean clone above it ran after the clone's builds, found them
-  current, and gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the
-  top (size), and its own checks passed but the flat timing at SS (run
-  clean-signoff-1, 137 minutes).
 - The column count stays 4, although 3 would come nearer the planned tile
   size (run tile-synth-1).
 
@@ -170,9 +168,10 @@ project's own checks (`make own-checks`: floorplan, threshold share and
 channels of both final layouts, scan flush, four-state runs, and flat
 timing with the loop report of all 128 lanes). `make signoff
 SIGNOFF_ARGS=--record` records both levels' figures after a change that
-moves them. On 15 cores the builds take about 16 minutes a level, the
-tile's sign-off about 35 and the top's about 2 hours 10 minutes, most of
-it the DRC of 628 windows and the constraint audit, which searches from
+moves them. On 15 cores, from an empty build folder, the tile's build
+took 4 minutes, its sign-off 28, the top's build 14 and its sign-off
+116 minutes, 163 in all (run clean-signoff-2), most of it the DRC of 628
+windows and the constraint audit, which searches from
 each of the top's 1,325 port bits (the top's configuration gives its
 tools five times the command's time-outs for it). A level's sign-off
 reads the files for the whole of its run, so nothing in the tree should
