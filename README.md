@@ -130,6 +130,10 @@ Weaknesses, listed and not mended:
   rounding hid. The bench run decay_edges raised it to 27 of 30, and the
   seven survivors left are listed with the reason no output shows them
   (Verification of the Engine, section 2).
+- The reasons given for the engine's survivors 21 and 94, and for 99 of
+  its second draw, rest on the RTL and on margins measured in the bench
+  runs with a probe build, not on a proof (Verification of the Engine,
+  section 2).
 - A reset of one cycle at `rst_n` during a pass trips the feeders'
   `feed_depth` or the collector's `row_controls` assertion. Built without
   assertions, the engine wrote correct outputs after such a reset at each
