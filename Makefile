@@ -382,12 +382,20 @@ SIGNOFF_OUT_ssm_engine = build/signoff_ssm_engine
 # that moves a level's main figures (never in CI)
 SIGNOFF_ARGS ?=
 
+# The register that the top's sign-off took as its port reference, read
+# from the constraints that its SS timing ran with. The flat run shows
+# the ports against it too, without judging them.
+TOP_PORT_REFERENCE_SDC = $(SIGNOFF_OUT_ssm_engine)/timing/func/SS/effective.sdc
+
 .PHONY: flat-timing
 flat-timing:
+	reference=$$(grep -m1 -o 'set_output_delay .*-reference_pin \[get_pins {[^}]*}\]' $(TOP_PORT_REFERENCE_SDC) \
+	  | sed 's/.*-reference_pin \[get_pins {\([^}]*\)}\]/\1/'); \
+	if [ -z "$$reference" ]; then echo "no port reference read from $(TOP_PORT_REFERENCE_SDC)"; exit 1; fi; \
 	TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TOP_SPEF_SS=$(SIGNOFF_OUT_ssm_engine)/parasitics/SS.spef TOP_SPEF_FF=$(SIGNOFF_OUT_ssm_engine)/parasitics/FF.spef \
 	TILE_SPEF_SS=$(SIGNOFF_OUT_ssm_tile)/parasitics/SS.spef TILE_SPEF_FF=$(SIGNOFF_OUT_ssm_tile)/parasitics/FF.spef \
-	PNR_EXE=$(PNR_EXE) tools/flat_timing.sh
+	TOP_PORT_REFERENCE="$$reference" PNR_EXE=$(PNR_EXE) tools/flat_timing.sh
 
 # The project's own checks of the final layouts; make -k runs them all
 .PHONY: own-checks

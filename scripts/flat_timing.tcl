@@ -141,6 +141,30 @@ if {[info exists spef(TILE)]} {
   }
 }
 
+# The port budgets count from one reference register, the one whose
+# clock arrival lies nearest the mean of all registers; flat, it may lie
+# in a tile. PORT_REFERENCE names another register's clock pin, such as
+# the reference of the top's own sign-off, for a session that shows how
+# the budgets move with that choice. The sign-off's SDC helper is then
+# given that pin, through the one source command of the SDC that loads it.
+if {[info exists ::env(PORT_REFERENCE)]} {
+  rename source ::flat_source
+  proc source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[string match */signoff/sdc.tcl [lindex $args end]]} {
+      proc ::at_mean_arrival {clock} {
+        set pin [get_pins -quiet $::env(PORT_REFERENCE)]
+        if {![llength $pin]} {
+          error "PORT_REFERENCE $::env(PORT_REFERENCE) is no pin of the design"
+        }
+        return [list -clock $clock -reference_pin $pin]
+      }
+      set ::flat_reference_given 1
+    }
+    return $result
+  }
+}
+
 set ::env(MODE) func
 set ::clock_tree_built $routed
 read_sdc [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "constraints/ssm_engine.sdc"}]
@@ -149,11 +173,30 @@ if {$routed} {
 }
 report_parasitic_annotation
 
+set reference_failed 0
+if {[info exists ::env(PORT_REFERENCE)] && ![info exists ::flat_reference_given]} {
+  puts "Error: the SDC loaded no helper whose reference could be replaced"
+  set reference_failed 1
+}
+if {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0} {
+  set reference [lindex $::outside $at+1]
+  with_output_to_variable text [list report_arrival -digits 1 $reference]
+  if {[regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    puts [format "Port reference: %s, clock arrival %s to %s ps" [get_full_name $reference] $early $late]
+  } else {
+    puts "Error: no rising clock arrival read at the port reference [get_full_name $reference]"
+    set reference_failed 1
+  }
+} elseif {$routed} {
+  puts "Error: no port reference register was found after the SDC"
+  set reference_failed 1
+}
+
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
 
-set failed 0
+set failed $reference_failed
 if {[llength $tiles] != 8} {
   puts "Tiles: [llength $tiles] of 8 found"
   set failed 1
@@ -164,8 +207,11 @@ if {$corner eq "SS"} {
   report_wns
   report_checks -path_delay max -group_path_count 10 -format end
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  report_checks -path_delay max -to [all_outputs] -format full_clock_expanded -digits 1
   set setup [worst_slack -max]
   puts [format "Setup at %s: worst slack %.1f ps" $corner $setup]
+  set missed [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  puts [format "Setup at %s: %d endpoints below zero" $corner [llength $missed]]
 
   # Port budgets count from the mean clock arrival of every register,
   # here the tiles' too, so paths between registers are given apart
