@@ -30,10 +30,29 @@ for corner in SS FF; do
     timeout 600 "$PNR_EXE" -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
   result=$?
 
-  grep -h "^Setup at\|^Hold at\|^Worst loop\|^Loops:\|^Loop report\|^Tiles:\|^Flat timing\|ERROR" "$log"
+  grep -h "^Port reference\|^Setup at\|^Hold at\|^Worst loop\|^Loops:\|^Loop report\|^Tiles:\|^Flat timing\|^Error\|ERROR" "$log"
   if [ "$result" -ne 0 ]; then
     echo "flat timing at $corner: exit $result, log in $log"
     status=1
   fi
 done
+
+# The SS session again, with the port budgets counted from the register
+# that the top's own sign-off takes as reference (TOP_PORT_REFERENCE).
+# Its slack is shown and not judged; a session that ends without its
+# verdict line fails.
+if [ -n "${TOP_PORT_REFERENCE:-}" ]; then
+  mkdir -p "$work/reference"
+  log=$work/reference/flat_SS.log
+  env FLAT_CORNER=SS FLAT_WORK="$work/reference" PORT_REFERENCE="$TOP_PORT_REFERENCE" \
+    ${TOP_SPEF_SS:+TOP_SPEF=$TOP_SPEF_SS} ${TILE_SPEF_SS:+TILE_SPEF=$TILE_SPEF_SS} \
+    timeout 600 "$PNR_EXE" -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
+  result=$?
+  if [ "$result" -le 1 ] && grep -q "^Flat timing at SS: \(PASS\|FAIL\)" "$log"; then
+    grep -h "^Port reference\|^Setup at" "$log" | sed "s/^/With the top's port reference: /"
+  else
+    echo "flat timing with the top's port reference: exit $result, log in $log"
+    status=1
+  fi
+fi
 exit $status
