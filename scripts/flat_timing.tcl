@@ -192,6 +192,27 @@ if {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0
   set reference_failed 1
 }
 
+# Mean clock arrival, midway between early and late, at the top's own
+# registers and at the tiles', to compare with the port reference
+if {$routed} {
+  foreach group {top tiles} { set arrival_sum($group) 0.0; set arrival_count($group) 0 }
+  foreach pin [all_registers -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} continue
+    set group [expr {[string match g_tile_* [get_full_name $pin]] ? "tiles" : "top"}]
+    set arrival_sum($group) [expr {$arrival_sum($group) + ($early + $late) / 2.0}]
+    incr arrival_count($group)
+  }
+  if {$arrival_count(top) && $arrival_count(tiles)} {
+    puts [format "Mean clock arrival: %.1f ps at the top's %d registers, %.1f ps at the tiles' %d" \
+      [expr {$arrival_sum(top) / $arrival_count(top)}] $arrival_count(top) [expr {$arrival_sum(tiles) / $arrival_count(tiles)}] $arrival_count(tiles)]
+  } else {
+    puts "Error: no clock arrival read at the top's or the tiles' registers"
+    set reference_failed 1
+  }
+}
+
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
@@ -211,7 +232,13 @@ if {$corner eq "SS"} {
   set setup [worst_slack -max]
   puts [format "Setup at %s: worst slack %.1f ps" $corner $setup]
   set missed [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
-  puts [format "Setup at %s: %d endpoints below zero" $corner [llength $missed]]
+  set missed_ports 0
+  foreach path $missed {
+    if {[llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]]} {
+      incr missed_ports
+    }
+  }
+  puts [format "Setup at %s: %d endpoints below zero, %d of them ports" $corner [llength $missed] $missed_ports]
 
   # Port budgets count from the mean clock arrival of every register,
   # here the tiles' too, so paths between registers are given apart
