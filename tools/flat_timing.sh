@@ -30,7 +30,7 @@ for corner in SS FF; do
     timeout 600 "$PNR_EXE" -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
   result=$?
 
-  grep -h "^Port reference\|^Setup at\|^Hold at\|^Worst loop\|^Loops:\|^Loop report\|^Tiles:\|^Flat timing\|^Error\|ERROR" "$log"
+  grep -h "^Port reference\|^Mean clock\|^Setup at\|^Hold at\|^Worst loop\|^Loops:\|^Loop report\|^Tiles:\|^Flat timing\|^Error\|ERROR" "$log"
   if [ "$result" -ne 0 ]; then
     echo "flat timing at $corner: exit $result, log in $log"
     status=1
