@@ -474,6 +474,26 @@ signoff-early-ssm_tile: $(BUILD)/ssm_tile/place/ssm_tile.def
 signoff-early-ssm_engine: $(BUILD)/ssm_engine/synth/ssm_engine.v
 	signoff run signoff/ssm_engine.toml --early $(BUILD)/ssm_engine/synth/ssm_engine.v
 
+# Further DRC draws of a level's final GDS. The sign-off command checks a
+# large die on a drawn share of its windows, and --seed draws others:
+# each seed runs in a folder of its own, and the windows that the whole
+# run's draw and these cover together are counted (needs the whole run's
+# folder, and a Python with the klayout module).
+DRC_SEEDS    ?= 2 3 4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_DIE_ssm_tile    = 111.51
+DRC_GRID_ssm_tile   = 12
+DRC_DIE_ssm_engine  = 557.28
+DRC_GRID_ssm_engine = 56
+
+.PHONY: drc-draws-ssm_tile drc-draws-ssm_engine
+drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$*.toml --only drc --seed $$seed --out build/drc_$*_seed$$seed || exit 1; \
+	done
+	$(KLAYOUT_PYTHON) scripts/drc_window_cover.py --die $(DRC_DIE_$*) --grid $(DRC_GRID_$*) \
+	  $(SIGNOFF_OUT_$*) $(foreach seed,$(DRC_SEEDS),build/drc_$*_seed$(seed))
+
 # ----------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------
