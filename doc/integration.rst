@@ -37,6 +37,18 @@ Pins                  Edge                         Input and output delay
 scan pins
 ===================== ============================ ==========================
 
+The engine's timing counts these budgets from one of its own registers,
+the one whose clock arrival lies nearest the mean, and the capture side
+of an output path takes that register's clock path. Where the output
+register and that reference share part of the engine's clock tree, the
+path earns the clock reconvergence credit of the shared part: on the
+worst output path, ``scan_out[13]``, the top's sign-off reference gives
+71.6 ps and leaves +11.4 ps, while a reference in a tile, which a flat
+run of the whole engine picks, gives 15.0 ps and leaves -49.5 ps (run
+flat-2). A register outside the engine shares none of that tree, so the
+chip's own timing of these paths should count no such credit, and the
+engine's output ports do not meet their budgets without it.
+
 Every port is registered inside the engine, and each handshake output is
 also gated by the engine's reset, so a partner never sees a handshake in
 the cycle in which ``rst_n`` falls. ``clk`` is the HBM3E controller's

@@ -38,6 +38,13 @@ runs/loop_slack.rst. The setup misses lie at output ports::
   scan_out[13] (output)                1065.30 1114.84  -49.54 (VIOLATED)
   m_axi_wdata[64] (output)             1115.30 1151.32  -36.02 (VIOLATED)
 
+Correction: the cause given in the rest of this paragraph was wrong.
+The means of the top's and the tiles' registers lie 4 ps apart; the
+misses come from the reference register that the flat run takes for the
+port budgets, which lies in a tile and gives the output paths less clock
+reconvergence credit (run flat-2, section 3). The paragraph stands as
+first written:
+
 The constraints count port budgets from the mean clock arrival of the
 registers. Flat, that mean takes in the tiles' 113,000 registers, whose
 clock comes through the tiles' own trees, and lies about 30 ps after the

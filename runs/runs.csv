@@ -20,3 +20,4 @@ clean-signoff-1,2026-12-21,e6b5ace,both,make signoff,2.0,0,9.2,-,0,137545,-,clea
 clean-signoff-2,2026-12-21,75b2321,both,make signoff,2.0,0,9.2,-,0,137545,-,one call from an empty build folder in a clean clone (163 min); builds byte for byte as signed off; tile SIGNOFF PASS; top SIGNOFF OPEN (size); own checks pass but flat timing at SS (-49.5 ps at ports)
 mutants-seed2-1,2026-12-21,6b91246,ssm_tile,mutants,-,-,-,-,-,-,-,second draw (--seed 2) of the tile: 27 of 30 and 16 of 20 with the bench run decay_edges (24 of 30 before it); default draw 30 of 30 and 20 of 20
 mutants-seed2-2,2026-12-21,8ab08d4,ssm_engine,mutants,-,-,-,-,-,-,-,second draw (--seed 2) of the engine: 29 of 30 and 18 of 20 with the fourth command of decay_edges (27 of 30 before it); default draw 28 of 30 and 16 of 20
+flat-2,2026-12-21,855df5c,ssm_engine,flat timing,-49.5,-7553,8.2,-,-,-,-,451 output ports miss against a port reference in tile 4 (15.0 ps reconvergence credit); with the top's sign-off reference they pass (+1.6 ps worst overall); means of top and tile registers 4 ps apart; loops +74.2 ps worst
