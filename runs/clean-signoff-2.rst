@@ -84,6 +84,8 @@ signoff/pending and in run flat-1. Every other own check passed.
 ===========
 
 The run was made at commit 75b2321, before the bench run decay_edges was
-added. The bench change touches no design file or layout, and the tile's
-whole sign-off and the top's function checks were run on the same builds
-at the later commit (runs tile-signoff-3 and top-function-3).
+added. The bench change touches no design file or layout. The tile's
+whole sign-off and the top's function checks were started on the same
+builds at the later commit, but the machine stopped before they ended,
+so they have no record and no result. Run clean-signoff-3 made the whole
+call again at commit 1a3db73, which holds that bench change.
