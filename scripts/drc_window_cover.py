@@ -7,54 +7,59 @@
 
 The sign-off command runs the DRC deck on a drawn share of a large die's
 windows, and --seed draws others. Each run folder keeps one GDS a window
-(drc/window*.gds), cut from the layout: wires end at the window's edge
-in one direction or both, while cells and the rails along their rows
-may reach further. The window's place is the middle of the box that the
-metal and via layers M1 to M6 share, on a grid of n x n windows over
-the die. The script prints each folder's count and the union, and fails
-on a folder without windows, or a window whose shared box is empty or
-wider than one and a half windows.
+(drc/window*.gds), which holds whole every wire of the top cell and every
+instance that touches the window. A window's middle is therefore taken
+halfway between the rightmost left edge and the leftmost right edge of
+those shapes and instances, and likewise upright, and placed on a grid
+of n x n windows over the die. The script prints each folder's count
+and the union, and fails on a folder without windows, on a window whose
+shapes reach further than two and a half windows past its middle or do
+not overlap, and on two windows of one run on one grid place.
 
     drc_window_cover.py --die 111.51 --grid 12 RUN_FOLDER [RUN_FOLDER ...]
 """
 
 import argparse
 import glob
+import multiprocessing
 import os
 import sys
 
 import klayout.db as db
 
-# GDS layers of ASAP7's M1 to M6 and the vias between them
-METAL_LAYERS = (19, 20, 21, 25, 30, 35, 40, 45, 50, 55, 60)
+# GDS layer of the die's outline, which every window holds
+OUTLINE_LAYER = 235
 
 
-def window_place(path, pitch):
+def window_place(job):
     """Grid column and row of one window's GDS."""
+    path, pitch = job
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    box = None
+    boxes = []
     for index in layout.layer_indexes():
-        if layout.get_info(index).layer not in METAL_LAYERS:
+        if layout.get_info(index).layer == OUTLINE_LAYER:
             continue
-        shapes = top.dbbox_per_layer(index)
-        if shapes.empty():
-            continue
-        box = shapes if box is None else box & shapes
-    if box is None or box.empty():
-        raise ValueError(f"{path}: its metal layers share no box")
-    if max(box.width(), box.height()) > 1.5 * pitch:
-        raise ValueError(f"{path}: its metal layers share a box of {box.width():.1f} x {box.height():.1f} um")
-    x = (box.left + box.right) / 2
-    y = (box.bottom + box.top) / 2
-    return int(x // pitch), int(y // pitch)
+        boxes.extend(shape.dbbox() for shape in top.shapes(index).each())
+    boxes.extend(instance.dbbox() for instance in top.each_inst())
+    if not boxes:
+        raise ValueError(f"{path}: no shape or instance")
+    places = []
+    for low, high in ((max(box.left for box in boxes), min(box.right for box in boxes)),
+                      (max(box.bottom for box in boxes), min(box.top for box in boxes))):
+        span = low - high
+        if span < 0 or span > 2.5 * pitch:
+            raise ValueError(f"{path}: its shapes span {span:.1f} um past one another")
+        places.append(int(((low + high) / 2) // pitch))
+    return tuple(places)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--die", type=float, required=True, help="die edge in um")
     parser.add_argument("--grid", type=int, required=True, help="windows along an edge")
+    parser.add_argument("--threads", type=int, default=4, help="windows read at once")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
     pitch = args.die / args.grid
@@ -68,7 +73,8 @@ def main():
             status = 1
             continue
         try:
-            places = {window_place(path, pitch) for path in paths}
+            with multiprocessing.Pool(args.threads) as pool:
+                places = set(pool.map(window_place, [(path, pitch) for path in paths]))
         except ValueError as error:
             print(error)
             status = 1
