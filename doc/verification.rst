@@ -261,6 +261,14 @@ Loop list                tile timing report, flat      a report without lane 7
 Arithmetic bench         the FP32, BF16 and            a four-stage multiplier
                          exponential units             without its round-to-even
                                                        term
+Flat timing, port        final netlists of both        a port reference that
+reference                levels, flat                  names no pin, and a
+                                                       session stopped by a
+                                                       script error before its
+                                                       verdict line
+DRC window count         window files of the sign-off  an empty run folder, and a
+                         command's DRC runs            window whose only shape
+                                                       is a die-wide wire
 ======================== ============================= ============================
 
 The four-state runs hold every input idle, so they check only the

@@ -30,38 +30,43 @@ around the tile changed; both were mended after it. In a clean clone
 with an empty build folder, one call of `make signoff` then built both
 levels, whose every DEF and netlist matched the signed-off layouts byte
 for byte, and gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the
-top, with size its only open item (run clean-signoff-2, commit 75b2321).
+top, with size its only open item (run clean-signoff-2, commit 75b2321). The
+same call at commit 1a3db73, with the present bench, gave the same
+verdicts and figures (run clean-signoff-3).
 The table below gives each target
 against its latest measurement, with the run (records in `runs/`, table
 in `runs/runs.csv`) and the commit of its inputs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | tile-signoff-2, 3340716 |
-| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | tile-signoff-2, 3340716 |
-| Tile hold, routed, all corners | >= 0 ps | +8.3 ps | tile-signoff-2, 3340716 |
-| Tile IR drop, workload activity | <= 0.5% | 0.30% | tile-signoff-2, 3340716 |
-| Tile DRC and LVS | no error | pass | tile-signoff-2, 3340716 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: size open, 29 checks pass | clean-signoff-2, 75b2321 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | clean-signoff-3, 1a3db73 |
+| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | clean-signoff-3, 1a3db73 |
+| Tile hold, routed, all corners | >= 0 ps | +8.3 ps | clean-signoff-3, 1a3db73 |
+| Tile IR drop, workload activity | <= 0.5% | 0.30% | clean-signoff-3, 1a3db73 |
+| Tile DRC, 36 of 144 windows, and LVS | no error | pass | clean-signoff-3, 1a3db73 |
+| Tile DRC, four draws, 105 of 144 windows | no violation | 0 | clean-signoff-3 and drc-draws-1, 1a3db73 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: size open, 29 checks pass | clean-signoff-3, 1a3db73 |
 | Top setup at SS, placed | >= -50 ps (trial) | -5.6 ps | top-route-2 (r8), 15d53a6 |
-| Top setup at SS and hold at FF, routed | >= 0 ps | +2.0 ps, hold +9.2 ps | top-signoff-2, 8331e31 |
-| Top DRC, 628 of 3,136 windows | no violation | 0 | top-signoff-2, 8331e31 |
-| Top IR drop, static | <= 1.5% | 1.47% | top-signoff-2, 8331e31 |
-| Top port-register skew, SS | <= 50 ps | 42.8 ps | top-signoff-2, 8331e31 |
+| Top setup at SS and hold at FF, routed | >= 0 ps | +2.0 ps, hold +9.2 ps | clean-signoff-3, 1a3db73 |
+| Top DRC, 628 of 3,136 windows | no violation | 0 | clean-signoff-3, 1a3db73 |
+| Top DRC, second draw (seed 2), 628 windows | no violation | 0 | drc-draws-1, 1a3db73 |
+| Top IR drop, static | <= 1.5% | 1.47% | clean-signoff-3, 1a3db73 |
+| Top port-register skew, SS | <= 50 ps | 42.8 ps | clean-signoff-3, 1a3db73 |
 | Top detailed routing | no violation | 0 markers | top-route-2 (r8), 15d53a6 |
-| Flat timing, registers, SS / hold SS, FF | >= 0 ps | +1.6 ps / +18.0, +8.2 ps | flat-1, ab1a8fe |
-| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | flat-1, ab1a8fe |
-| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, bfb6653 |
-| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, bfb6653 |
+| Flat timing, registers, SS / hold SS, FF | >= 0 ps | +1.6 ps / +18.0, +8.2 ps | flat-2, 855df5c |
+| Flat timing, output ports, SS | >= 0 ps | -49.5 ps (open); +11.4 ps with the top's port reference | flat-2, 855df5c |
+| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | flat-2, 855df5c |
+| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, clean-signoff-3, 1a3db73 |
+| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, clean-signoff-3, 1a3db73 |
 | Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, bfb6653 |
 | Tile cells, synthesis (planned 26,000) | <= 78,000 | 40,565 | tile-place-2, 3cf6887 |
-| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | top-signoff-2, 8331e31 |
-| SLVT share, final | <= 25% | 4.9% tile, 10.7% top | clean-signoff-2, 75b2321 |
+| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | clean-signoff-3, 1a3db73 |
+| SLVT share, final | <= 25% | 4.9% tile, 10.7% top | clean-signoff-3, 1a3db73 |
 | Tile outline and utilization | 58% | 111.51 um square, 57.9% | tile-place-2, 3cf6887 |
 | Top bounding box | derived | 557.28 um square | top-route-2, 15d53a6 |
-| Channels between tiles | <= 12 um | 11.88 um widest | top-route-2, 15d53a6 |
-| Line and branch coverage | >= 90% | 99.8% and 99.3% (engine) | coverage, bfb6653 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (engine) | mutants-engine-2, 12118c6 |
+| Channels between tiles | <= 12 um | 11.88 um widest | clean-signoff-3, 1a3db73 |
+| Line and branch coverage | >= 90% | 99.8% and 99.3% (engine) | clean-signoff-3, 1a3db73 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (tile); 28 of 30, 16 of 20 (engine) | clean-signoff-3, 1a3db73 |
 | Mutants caught, second draw (seed 2) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (tile); 29 of 30, 18 of 20 (engine) | mutants-seed2-1, 6b91246; mutants-seed2-2, 8ab08d4 |
 
 ## RTL freeze
@@ -98,7 +103,10 @@ Closed:
   both levels, whose DEFs, netlists, LEF and Liberty views came out byte
   for byte as in the signed-off runs, ran both sign-offs (tile SIGNOFF
   PASS, top SIGNOFF OPEN on size) and the own checks, all of which
-  passed but the flat timing at SS listed below.
+  passed but the flat timing at SS listed below. The same call at
+  commit 1a3db73, with the present bench, from an empty build folder
+  (run clean-signoff-3, 167 minutes), gave the same verdicts, and both
+  sign-off reports' record checks passed.
 - Scan flush and four-state runs on both levels' final netlists, the
   floorplan check on both final layouts, and the five unit benches
   (`make unit-tests`; Verification of the Engine, section 4).
@@ -107,10 +115,15 @@ Open, each with its figure in `signoff/pending`:
 - The top's own logic is 78,187 cells, above the 51,000 that the size
   check allows (one and a half times the specification's 34,000, itself
   twice the planned 17,000).
-- Flat timing fails at the top's output ports by up to 49.5 ps, because
-  a flat run counts their budgets from the mean clock arrival of all
-  registers, the tiles' included (run flat-1); between registers
-  it passes (+1.6 ps), as do hold (+8.2 ps at FF) and every lane's loop.
+- Flat timing fails at 451 of the top's output ports by up to 49.5 ps
+  (run flat-2). The port budgets count from one reference register near
+  the mean clock arrival; flat, that register lies in a tile, and its
+  clock path gives the output paths 15.0 ps of clock reconvergence
+  credit, where the top's own sign-off reference gives 71.6 ps and the
+  ports pass (+11.4 ps on the worst, in the same flat run). Between
+  registers it passes (+1.6 ps), as do hold (+8.2 ps at FF) and every
+  lane's loop. An earlier record (run flat-1) gave the mean arrival as
+  the cause, which was wrong; the two means lie 4 ps apart.
 - The column count stays 4, although 3 would come nearer the planned tile
   size (run tile-synth-1).
 
@@ -118,8 +131,21 @@ Weaknesses, listed and not mended:
 - The placed slack of the top moves with the placement by up to 200 ps
   in the exponential of the shared arithmetic, whose RTL is that of the
   signed-off tile (runs r3 and r4 of the record top-place-3).
-- The top's DRC covers the 628 windows that the command draws, a fifth
-  of the die, as the command does for every die of its size.
+- The DRC runs on the windows that the command draws: 36 of the tile's
+  144 and 628 of the top's 3,136 a run. Further draws (`make
+  drc-draws-ssm_tile`, `make drc-draws-ssm_engine`) found no violation:
+  the tile's seeds 2 to 4 and the top's seed 2 (run drc-draws-1).
+  Together with the whole run's draw they cover 105 of the tile's 144
+  windows; on the top the window count fails, as its window files hold
+  shapes too far apart to place, so its cover is known only to be at
+  most 1,256 of 3,136. The rest of each die has not been checked.
+- The top's output ports meet their budgets against the top's own
+  reference register with 71.6 ps of clock reconvergence credit on the
+  worst path (the flat run with that reference), from the tree that the
+  output registers share with that register inside the engine. A
+  register outside the engine gets none of it, and the ports do not
+  meet their budgets without it (run flat-2; Integration of the Engine,
+  section 2).
 - The IR drop of the top, 1.47%, is static, from ideal supplies on the
   M9 pins, and 0.03 points under its limit.
 - The result collector's row-control assertion fails in four-state
@@ -172,9 +198,13 @@ project's own checks (`make own-checks`: floorplan, threshold share and
 channels of both final layouts, scan flush, four-state runs, and flat
 timing with the loop report of all 128 lanes). `make signoff
 SIGNOFF_ARGS=--record` records both levels' figures after a change that
-moves them. On 15 cores, from an empty build folder, the tile's build
+moves them. `make drc-draws-ssm_tile` (or `-ssm_engine`), after that level's whole
+sign-off, runs the DRC check on further draws of windows (`DRC_SEEDS`,
+2 to 4 by default) and counts the windows that all draws cover; the
+count works on the tile and fails on the top (run drc-draws-1). On 15 cores, from an empty build folder, the tile's build
 took 4 minutes, its sign-off 28, the top's build 14 and its sign-off
-116 minutes, 163 in all (run clean-signoff-2), most of it the DRC of 628
+116 minutes, 163 in all (run clean-signoff-2; 167 in run
+clean-signoff-3), most of it the DRC of 628
 windows and the constraint audit, which searches from
 each of the top's 1,325 port bits (the top's configuration gives its
 tools five times the command's time-outs for it). A level's sign-off
