@@ -145,7 +145,7 @@ if {[info exists spef(TILE)]} {
 # clock arrival lies nearest the mean of all registers; flat, it may lie
 # in a tile. PORT_REFERENCE names another register's clock pin, such as
 # the reference of the top's own sign-off, for a session that shows how
-# the budgets move with that choice. The sign-off's SDC helper is then
+# the budgets move with that choice. The sign-off's SDC procedure at_mean_arrival is then
 # given that pin, through the one source command of the SDC that loads it.
 if {[info exists ::env(PORT_REFERENCE)]} {
   rename source ::flat_source
@@ -175,7 +175,7 @@ report_parasitic_annotation
 
 set reference_failed 0
 if {[info exists ::env(PORT_REFERENCE)] && ![info exists ::flat_reference_given]} {
-  puts "Error: the SDC loaded no helper whose reference could be replaced"
+  puts "Error: the SDC loaded no at_mean_arrival whose reference could be replaced"
   set reference_failed 1
 }
 if {[info exists ::outside] && [set at [lsearch $::outside -reference_pin]] >= 0} {
