@@ -16,7 +16,7 @@ between them change no design, constraint or layout file). The top's
 final netlist and the tile's, in each of its eight instances, were timed
 flat with the SS and FF parasitics of the two levels' sign-off runs of
 that call, one corner a session, in mode func with propagated clocks.
-A third session at SS gave the SDC's port-budget helper the register
+A third session at SS gave the SDC's port-budget procedure the register
 that the top's own sign-off took as its port reference (read from the
 constraints of that run's SS timing), and is shown, not judged. The
 three sessions took under two minutes on 4 threads each.
@@ -56,7 +56,7 @@ listed in signoff/pending as flat_timing.
 
 Run flat-1 put the misses down to a mean clock arrival about 30 ps later
 when the tiles' registers are counted. That was wrong. Midway between
-early and late arrival, as the SDC's helper counts it, the mean at SS is
+early and late arrival, as the SDC's port-budget procedure counts it, the mean at SS is
 639.7 ps over the top's own registers and 635.5 ps over the tiles', 4 ps
 apart (the summary above).
 
