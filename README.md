@@ -189,7 +189,8 @@ netlist with the RTL, `signoff run --early` at both levels and the
 floorplan check. It passed in 22 minutes in a clean clone with an empty
 HOME (commit 0898d6d), of which the mutants check took about 10, and CI
 passed it in 18 minutes (1,087 s) at commit 75b2321, with the unit
-benches.
+benches. `.ci/run` passed again with an empty HOME in a clean clone at
+commit b55db9b, in 17 minutes.
 
 `make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
 builds the tile to GDS and runs its whole sign-off, then builds the top
