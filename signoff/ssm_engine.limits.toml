@@ -5,7 +5,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 34000                       # twice the estimated 17,000 cells of the top's own logic
+cells = 156000                      # twice the 78,000 cells of the top's own logic at RTL freeze;
+                                    # the first plan's 17,000 left out its stream buffers
 
 [limits]
 ir_drop_pct = 1.5                   # the top's share of the 2% per rail; the tile holds 0.5%
@@ -75,3 +76,8 @@ load_ff = 4.0
 figure = "chunk_lane_cycles"        # cycles per chunk times tile columns: 3,650 at four columns
 value = "bench_chunk_cycles * bench_tile_columns"
 max = 14600
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 557.28 um square bounding box
+min = 310560
+max = 310562
