@@ -61,6 +61,50 @@ document are derived for four columns, because a 256-bit x word and a
 state-pair read each give exactly 16 values of p. Any other count needs
 new layouts and a new review of this document before the RTL changes.
 
+The count is 4. At 3 columns a tile has 12 lanes, and no lane mapping
+reaches the compute bound, because 64 (the values of p, of s and the
+tokens of a chunk) does not divide by 3. The best arrangement is a round
+of 4 tokens by 3 values of p a tile, which needs 22 rounds for the 64
+values of p instead of 21.3. The table below gives the cycles a chunk of
+that arrangement against the compute bound of four columns.
+
+=========================== ================ ================
+Phase                       4 columns        3 columns
+=========================== ================ ================
+Pass one                    512              704
+Pass two, phase A           512              704
+Pass two, phases B and C    2,560            3,520
+Chunk                       3,584            4,928
+Chunk × columns             14,336           14,784
+=========================== ================ ================
+
+At 3 columns the product is above the bound of 14,600 of section 1.1,
+and the present mapping at 12 lanes would give 5,312 cycles a chunk
+(Design Review of the Engine, finding R4). Five columns leave 4 of 20
+lanes without an operand and lie farther from the planned size below.
+
+1.3 Size
+--------
+
+The planned sizes are those measured by synthesis at RTL freeze, with
+the registers of the RTL kept by name: about 40,600 cells a tile and
+78,000 cells of the top's own logic. The first plan's 17,000 for the
+top left out the output writer's and the loader's stream buffers. The
+size limits of the sign-off are twice the planned figures (52,000 a tile
+from an earlier plan of 26,000, and 156,000 for the top), and the
+outlines are frozen at 111.51 um square for the tile and a bounding box
+of 557.28 um square for the top (section 8).
+
+The table below gives the measured cells by level, buffers and ties
+aside.
+
+=========================== ============ ==================================
+Level                       Cells        Run
+=========================== ============ ==================================
+Tile, ``ssm_tile``          40,565       clean-signoff-3
+Top's own logic             78,187       clean-signoff-3
+=========================== ============ ==================================
+
 2. Number Formats and Arithmetic
 ================================
 
