@@ -305,11 +305,17 @@ ssm_tile_PICTURE_LEFS   :=
 ssm_engine_PICTURE_LEFS  = $(foreach sram,fakeram7_256x256 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(sram).lef) \
                            $(TILE_VIEWS)/ssm_tile.lef
 
+# The units picture draws the placement alone, coloured by unit, with
+# the regions and the bus bands framed.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 define picture_rules
-$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/scripts/save_picture.tcl
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/scripts/save_picture.tcl scripts/layout_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $$($(1)_PICTURE_LEFS)" \
 	LAYOUT_DEF=$(BUILD)/$(1)/final/$(1).def PICTURE=$(BUILD)/$(1)/final/$(1) \
 	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(BUILD)/$(1)/final/$(1)_units.png 1000 $(BUILD)/$(1)/final/$(1).def \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $$($(1)_PICTURE_LEFS) > $(BUILD)/$(1)/final/units.log 2>&1
 
 .PHONY: picture-$(1)
 picture-$(1): $(BUILD)/$(1)/final/$(1).png
