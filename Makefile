@@ -495,6 +495,21 @@ drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
 	  $(SIGNOFF_OUT_$*) $(foreach seed,$(DRC_SEEDS),build/drc_$*_seed$(seed))
 
 # ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# Committed copies of the views, which the sign-off compares with the
+# views just built. The final DEFs are taken as made (make -o), so no
+# layout stage runs.
+.PHONY: commit-views
+commit-views:
+	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/ssm_engine/final/ssm_engine.def \
+	  views-ssm_tile views-ssm_engine
+	mkdir -p views
+	$(foreach level,$(LEVELS),$(foreach file,$(level).lef $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib), \
+	  cp $(BUILD)/$(level)/final/$(file) views/$(file);))
+
+# ----------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------
 
@@ -511,7 +526,7 @@ test: model-tests unit-tests \
 signoff:
 	$(MAKE) views-ssm_tile picture-ssm_tile
 	$(MAKE) signoff-ssm_tile
-	$(MAKE) final-ssm_engine picture-ssm_engine
+	$(MAKE) final-ssm_engine views-ssm_engine picture-ssm_engine
 	status=0; $(MAKE) signoff-ssm_engine || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
 .PHONY: clean

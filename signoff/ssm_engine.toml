@@ -115,3 +115,15 @@ reason = "a completion record is one word with its done bit set and bits 15:5 re
 what   = "unread_input"
 names  = ["m_axi_bid[1]", "m_axi_bid[2]", "m_axi_bid[3]", "m_axi_rid[3]"]
 reason = "the engine issues read IDs 0 to 4 and write IDs 0 and 1, so these ID bits return as 0 (interface specification, sections 3.1 and 3.2)"
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/ssm_engine.lef"
+built     = "build/flow/ssm_engine/final/ssm_engine.lef"
+
+[[rebuilt]]
+committed = "views/ssm_engine_*.lib"
+built     = "build/flow/ssm_engine/final/ssm_engine_*.lib"

@@ -57,3 +57,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/ssm_tile.lef"
+built     = "build/flow/ssm_tile/final/ssm_tile.lef"
+
+[[rebuilt]]
+committed = "views/ssm_tile_*.lib"
+built     = "build/flow/ssm_tile/final/ssm_tile_*.lib"
