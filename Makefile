@@ -397,6 +397,41 @@ flat-timing:
 	TILE_SPEF_SS=$(SIGNOFF_OUT_ssm_tile)/parasitics/SS.spef TILE_SPEF_FF=$(SIGNOFF_OUT_ssm_tile)/parasitics/FF.spef \
 	TOP_PORT_REFERENCE="$$reference" PNR_EXE=$(PNR_EXE) tools/flat_timing.sh
 
+# Timing views against the flat engine of flat-timing: the engine's view
+# alone at its ports, and the tiles' views inside the engine at the
+# tiles' pins, each at SS and FF. The flat run's copy of the top's SPEF
+# serves both corners, as the sign-off extracts one set for all three.
+# The margins bound the difference of every port group's worst slack
+# (Integration of the Engine, section 7).
+VIEWS_CHECK   ?= build/views_check
+FLAT_CHECKS    = build/checks/flat
+ENGINE_VIEW_MARGIN ?= 40
+TILE_VIEW_MARGIN   ?= 120
+VIEW_THREADS  ?= 2
+ENGINE_VIEW_SS ?= $(BUILD)/ssm_engine/final/ssm_engine_slow.lib
+ENGINE_VIEW_FF ?= $(BUILD)/ssm_engine/final/ssm_engine_fast.lib
+TILE_VIEW_SS   ?= $(TILE_VIEWS)/ssm_tile_slow.lib
+TILE_VIEW_FF   ?= $(TILE_VIEWS)/ssm_tile_fast.lib
+
+view_session = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(1) VIEW_SESSION=$(2) TOP_SDC=constraints/ssm_engine.sdc \
+               VIEW_TABLE=$(VIEWS_CHECK)/$(2)_$(1).txt $(3) \
+               $(PNR_CMD) -threads $(VIEW_THREADS) scripts/view_timing.tcl > $(VIEWS_CHECK)/$(2)_$(1).log 2>&1 \
+               || { tail -20 $(VIEWS_CHECK)/$(2)_$(1).log; exit 1; }
+
+.PHONY: check-views
+check-views:
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	$(foreach corner,SS FF, \
+	  $(call view_session,$(corner),flat,TOP_NETLIST=$(FLAT_CHECKS)/ssm_engine_flat.v TOP_SPEF=$(FLAT_CHECKS)/ssm_engine_flat.spef \
+	    TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(SIGNOFF_OUT_ssm_tile)/parasitics/$(corner).spef); \
+	  $(call view_session,$(corner),tiles,TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(SIGNOFF_OUT_ssm_engine)/parasitics/$(corner).spef \
+	    TILE_VIEW=$(TILE_VIEW_$(corner)) TILE_LEF=$(TILE_VIEWS)/ssm_tile.lef); \
+	  $(call view_session,$(corner),engine,TOP_NETLIST=$(TOP_NETLIST) \
+	    ENGINE_VIEW=$(ENGINE_VIEW_$(corner)) ENGINE_LEF=$(BUILD)/ssm_engine/final/ssm_engine.lef);)
+	$(PYTHON) scripts/compare_views.py --work $(VIEWS_CHECK) \
+	  --engine-margin $(ENGINE_VIEW_MARGIN) --tile-margin $(TILE_VIEW_MARGIN)
+
 # The project's own checks of the final layouts; make -k runs them all
 .PHONY: own-checks
 own-checks: check-final-ssm_tile check-final-ssm_engine \
