@@ -533,6 +533,25 @@ drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
 # Hand-off
 # ----------------------------------------------------------------------
 
+# The package for the chip: both levels' GDS, netlists, LEF, Liberty at
+# every corner, SPEF and the SDC of every mode as their sign-off read
+# them, and the flat run's loop report, with a manifest of sums. It is
+# made from the signed-off build of HANDOFF_RUN and nothing else: the
+# final DEFs are taken as made (make -o), so no layout stage runs, the
+# views are written from the final databases if they are not yet, and
+# every DEF, GDS and netlist that a sign-off read must equal the one on
+# disk.
+HANDOFF      = build/handoff
+HANDOFF_RUN ?= clean-signoff-3
+
+.PHONY: handoff
+handoff:
+	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/ssm_engine/final/ssm_engine.def \
+	  views-ssm_tile views-ssm_engine
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --run $(HANDOFF_RUN) --flow $(BUILD) \
+	  --signoff ssm_tile $(SIGNOFF_OUT_ssm_tile) --signoff ssm_engine $(SIGNOFF_OUT_ssm_engine) \
+	  --flat-log $(FLAT_CHECKS)/flat_SS.log --notch 278.64
+
 # Committed copies of the views, which the sign-off compares with the
 # views just built. The final DEFs are taken as made (make -o), so no
 # layout stage runs.

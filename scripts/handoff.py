@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+# ======================================================================
+# handoff.py
+# Hand-off package of the signed-off engine
+# ======================================================================
+
+import argparse
+import datetime
+import hashlib
+import json
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+LEVELS = ("ssm_tile", "ssm_engine")
+CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
+ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*args):
+    return subprocess.run(["git", *args], capture_output=True, text=True, check=True).stdout.strip()
+
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+def run_record(run):
+    """Sums that a run's record keeps, by the path under the project."""
+    sums = {}
+    for line in Path(f"runs/{run}.sha256").read_text().splitlines():
+        if line and not line.startswith("#"):
+            digest, path = line.split()
+            sums[path] = digest
+    return sums
+
+
+def run_commit(run):
+    for line in Path("runs/runs.csv").read_text().splitlines():
+        fields = line.split(",")
+        if fields[0] == run:
+            return fields[2]
+    return "-"
+
+
+def check_signed_off(signoff_dirs, record, errors):
+    """The databases that each sign-off report read must be those on disk.
+    Views are written afresh from them, so they are not compared here."""
+    for level, folder in signoff_dirs.items():
+        report = json.loads((Path(folder) / "report.json").read_text())
+        for path, digest in report["inputs"].items():
+            if not path.startswith("build/flow/") or Path(path).suffix not in (".def", ".gds", ".v"):
+                continue
+            if not Path(path).exists():
+                errors.append(f"{path}: read by the {level} sign-off, missing")
+            elif sha256(path) != digest:
+                errors.append(f"{path}: differs from the file that the {level} sign-off read")
+            if path in record and record[path] != digest:
+                errors.append(f"{path}: the {level} sign-off read another file than the run record lists")
+        if report["verdict"] not in ("PASS", "OPEN"):
+            errors.append(f"{level}: sign-off verdict {report['verdict']}")
+
+
+# ----------------------------------------------------------------------
+# Abstracts
+# ----------------------------------------------------------------------
+
+def def_pins(def_path):
+    """Signal pin shapes of a DEF, in DEF units, until END PINS."""
+    pins = {}
+    name = layer = box = None
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("END PINS"):
+                break
+            match = re.match(r"\s*- (\S+) \+ NET", line)
+            if match:
+                name = match.group(1)
+                continue
+            match = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and name:
+                layer = match.group(1)
+                box = [int(value) for value in match.groups()[1:]]
+                continue
+            match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+            if match and name and box:
+                x, y, orient = int(match.group(1)), int(match.group(2)), match.group(3)
+                if orient != "N":
+                    raise ValueError(f"{def_path}: pin {name} placed {orient}, only N is read")
+                pins[name] = (layer, (x + box[0], y + box[1], x + box[2], y + box[3]))
+                name = box = None
+    return pins
+
+
+def lef_macro(lef_path):
+    """Pin shapes and obstructions of a LEF macro, in nanometres."""
+    pins, obstructions = {}, {}
+    size = None
+    section = pin = layer = None
+    for line in Path(lef_path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+        elif words[0] == "PIN":
+            section, pin = "pin", words[1]
+            pins[pin] = []
+        elif words[0] == "OBS":
+            section = "obs"
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            box = tuple(round(float(value) * 1000) for value in words[1:5])
+            if section == "pin":
+                pins[pin].append((layer, box))
+            elif section == "obs":
+                obstructions.setdefault(layer, []).append(box)
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            section = None
+    return size, pins, obstructions
+
+
+def check_abstract(level, lef_path, def_path, notch, errors):
+    size, lef_pins, obstructions = lef_macro(lef_path)
+    placed = def_pins(def_path)
+    signal = {name: shapes for name, shapes in lef_pins.items() if name not in ("VDD", "VSS")}
+    moved = 0
+    for name, (layer, box) in placed.items():
+        if name in ("VDD", "VSS"):
+            continue
+        if (layer, box) not in signal.get(name, []):
+            moved += 1
+            if moved <= 5:
+                errors.append(f"{lef_path}: pin {name} is not where the DEF places it ({layer} {box})")
+    missing = set(signal) - set(placed)
+    if missing:
+        errors.append(f"{lef_path}: {len(missing)} pins that the DEF does not hold, such as {sorted(missing)[0]}")
+    print(f"{level}: LEF {size[0] / 1000:.2f} by {size[1] / 1000:.2f} um, "
+          f"{len(signal)} signal pins, {len(signal) - moved - len(missing)} where the DEF places them")
+
+    if notch is None:
+        return
+    for layer in ROUTING_LAYERS:
+        covered = any(box[0] <= notch[0] and box[1] <= notch[1] and box[2] >= notch[2] and box[3] >= notch[3]
+                      for box in obstructions.get(layer, []))
+        if not covered:
+            errors.append(f"{lef_path}: the notch is not obstructed on {layer}")
+    inside = [name for name, shapes in signal.items()
+              for layer, box in shapes if box[2] > notch[0] and box[3] > notch[1]]
+    if inside:
+        errors.append(f"{lef_path}: {len(inside)} pins in the notch or on its edges, such as {inside[0]}")
+    print(f"{level}: notch {notch[0] / 1000:.2f} to {notch[2] / 1000:.2f} um obstructed on "
+          f"{ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]}, {len(inside)} pins in it")
+
+
+def check_tiles_in_gds(gds_path, tiles, errors):
+    """The engine's GDS defines the tile once and places it `tiles` times.
+    Names are looked up as GDS records: STRNAME and SNAME of ssm_tile."""
+    name = b"ssm_tile"
+    length = (4 + len(name)).to_bytes(2, "big")
+    data = Path(gds_path).read_bytes()
+    defined = data.count(length + b"\x06\x06" + name)
+    placed = data.count(length + b"\x12\x06" + name)
+    print(f"ssm_engine: GDS holds {defined} ssm_tile structure, placed {placed} times")
+    if defined != 1 or placed != tiles:
+        errors.append(f"{gds_path}: ssm_tile defined {defined} times and placed {placed}, not once and {tiles}")
+
+
+# ----------------------------------------------------------------------
+# Package
+# ----------------------------------------------------------------------
+
+def loop_report(log_path, target):
+    lines = Path(log_path).read_text().splitlines()
+    start = next(index for index, line in enumerate(lines) if re.match(r"lane\s+slack_ps", line))
+    end = next(index for index in range(start, len(lines)) if lines[index].startswith("Loop report:"))
+    target.write_text("\n".join(lines[start:end + 1]) + "\n")
+    return lines[end]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--run", required=True, help="run whose build and sign-off are packed")
+    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--signoff", nargs=2, action="append", metavar=("LEVEL", "FOLDER"), required=True)
+    parser.add_argument("--flat-log", required=True)
+    parser.add_argument("--notch", type=float, required=True, help="south-west corner of the notch, um")
+    args = parser.parse_args()
+
+    signoff_dirs = dict(args.signoff)
+    record = run_record(args.run)
+    errors = []
+    check_signed_off(signoff_dirs, record, errors)
+
+    flow = Path(args.flow)
+    die = {}
+    for level in LEVELS:
+        size, _, _ = lef_macro(flow / level / "final" / f"{level}.lef")
+        die[level] = size
+    notch_corner = round(args.notch * 1000)
+    notch = (notch_corner, notch_corner, *die["ssm_engine"])
+    for level in LEVELS:
+        check_abstract(level, flow / level / "final" / f"{level}.lef", flow / level / "final" / f"{level}.def",
+                       notch if level == "ssm_engine" else None, errors)
+
+    check_tiles_in_gds(flow / "ssm_engine" / "final" / "ssm_engine.gds", 8, errors)
+
+    out = Path(args.out)
+    if out.exists():
+        shutil.rmtree(out)
+    entries = []
+
+    def pack(source, target, level, corner, run):
+        source = Path(source)
+        if not source.exists():
+            errors.append(f"{source}: missing")
+            return
+        destination = out / target
+        destination.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, destination)
+        entries.append((destination, level, corner, run, str(source)))
+
+    signoff_run = f"{args.run} sign-off"
+    for level in LEVELS:
+        final = flow / level / "final"
+        for suffix in ("gds", "v", "lef"):
+            path = final / f"{level}.{suffix}"
+            pack(path, f"{level}/{level}.{suffix}", level, "-", None)
+        for view, corner in CORNERS.items():
+            pack(final / f"{level}_{view}.lib", f"{level}/{level}_{view}.lib", level, corner, None)
+        for corner in ("SS", "FF"):
+            pack(Path(signoff_dirs[level]) / "parasitics" / f"{corner}.spef",
+                 f"{level}/{level}_{corner}.spef", level, corner, signoff_run)
+        for mode in ("func", "shift"):
+            for corner in ("SS", "FF", "TT"):
+                pack(Path(signoff_dirs[level]) / "timing" / mode / corner / "effective.sdc",
+                     f"{level}/{level}_{mode}_{corner}.sdc", level, corner, signoff_run)
+
+    loops = out / "ssm_engine" / "loop_report.txt"
+    loops.parent.mkdir(parents=True, exist_ok=True)
+    verdict = loop_report(args.flat_log, loops)
+    entries.append((loops, "ssm_engine", "SS", f"{args.run} flat timing", args.flat_log))
+    if verdict != "Loop report: PASS":
+        errors.append(f"{args.flat_log}: {verdict}")
+
+    if errors:
+        for error in errors:
+            print(f"Error: {error}")
+        print(f"Hand-off: FAIL, {len(errors)} errors")
+        sys.exit(1)
+
+    # A file that the run record lists is that run's; the others were
+    # written by this call from the run's final databases.
+    commit = git("rev-parse", "HEAD")
+    described = git("describe", "--always", "--dirty")
+    dirty = "dirty" if described.endswith("-dirty") else "clean"
+    made = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    by_sum = {digest: path for path, digest in record.items()}
+    rows = []
+    for path, level, corner, run, source in entries:
+        digest = sha256(path)
+        if run is None:
+            run = args.run if digest in by_sum else f"make handoff from {args.run}'s final database"
+        rows.append((digest, str(path.relative_to(out)), level, corner, run))
+
+    width = max(len(row[1]) for row in rows)
+    with open(out / "MANIFEST", "w") as manifest:
+        manifest.write(f"# Hand-off package of ssm_engine with ssm_tile\n")
+        manifest.write(f"# commit   {commit} ({described}), working tree {dirty}\n")
+        manifest.write(f"# run      {args.run}, at commit {run_commit(args.run)}\n")
+        manifest.write(f"# written  {made} by make handoff (scripts/handoff.py)\n")
+        manifest.write(f"# {'sha256':<64}  {'file':<{width}}  {'level':<10}  {'corner':<6}  run\n")
+        for digest, name, level, corner, run in rows:
+            manifest.write(f"{digest}  {name:<{width}}  {level:<10}  {corner:<6}  {run}\n")
+    print(f"Hand-off: {len(rows)} files in {out}, commit {described}")
+
+
+if __name__ == "__main__":
+    main()
