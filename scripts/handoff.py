@@ -189,6 +189,13 @@ def loop_report(log_path, target):
     return lines[end]
 
 
+def fail(errors):
+    for error in errors:
+        print(f"Error: {error}")
+    print(f"Hand-off: FAIL, {len(errors)} errors")
+    sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -220,6 +227,8 @@ def main():
     out = Path(args.out)
     if out.exists():
         shutil.rmtree(out)
+    if errors:
+        fail(errors)
     entries = []
 
     def pack(source, target, level, corner, run):
@@ -256,10 +265,7 @@ def main():
         errors.append(f"{args.flat_log}: {verdict}")
 
     if errors:
-        for error in errors:
-            print(f"Error: {error}")
-        print(f"Hand-off: FAIL, {len(errors)} errors")
-        sys.exit(1)
+        fail(errors)
 
     # A file that the run record lists is that run's; the others were
     # written by this call from the run's final databases.
