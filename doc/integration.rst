@@ -7,83 +7,334 @@
 Integration of the Engine
 ===============================
 
-1. Block
-========
-
 The engine (``ssm_engine``) is one hardened block for each HBM3E
-channel. Its bounding box is 557.28 um square (the derivation of the
-engine specification, section 8.2, with the tile's measured edge), and
-the block owns the L of its south-west, north-west and south-east
-quadrants. The north-east quadrant is free for the shared scratchpad
-controller: the engine has no cells, wires, power or pins in it or on
-its two edges. The tile (``ssm_tile``) is hardened once and placed eight
-times R0 inside the engine, so the chip sees only the engine.
+channel. It holds eight hardened tiles (``ssm_tile``), each placed R0,
+and eleven SRAM macros, and the chip sees only the engine. Its timing
+views, layout and constraints are delivered as one package, which
+``make handoff`` builds in ``build/handoff`` from the signed-off build
+of run clean-signoff-3 (section 7). Figures below come from that run's
+sign-off reports and from the flat timing of the same layouts (run
+flat-2), and each names its run.
 
-2. Pins and Timing
-==================
+1. Outline and Keep-outs
+========================
 
-The table below gives the pin groups, their edges and their budgets, all
-counted from the mean clock arrival at the engine's port registers.
+The engine's bounding box is 557.28 um square, and the engine owns the
+L of its south-west, north-west and south-east quadrants (0.2329 mm2).
+The north-east quadrant, from (278.64, 278.64) to (557.28, 557.28) um,
+is the notch left for the shared scratchpad controller. The engine has
+no cells, wires, power or pins in the notch or on its two outer edges.
+The tile is 111.51 um square and sits in the north-west quadrant
+(tiles 0 to 3) and the south-east quadrant (tiles 4 to 7).
 
-===================== ============================ ==========================
-Pins                  Edge                         Input and output delay
-===================== ============================ ==========================
-``m_axi_*``           west edge of the south-west  450 ps
-                      quadrant, W, AW, B, AR, R
-                      from the south
-``s_axis_cmd_*``      south edge                   400 ps
-``m_axis_cpl_*``      south edge                   500 ps
-``clk``, ``rst_n``,   south edge                   500 ps (4,000 ps in shift)
-scan pins
-===================== ============================ ==========================
+The table below gives what the engine's LEF and layout keep from the
+chip.
 
-The engine's timing counts these budgets from one of its own registers,
-the one whose clock arrival lies nearest the mean, and the capture side
-of an output path takes that register's clock path. Where the output
-register and that reference share part of the engine's clock tree, the
-path earns the clock reconvergence credit of the shared part: on the
-worst output path, ``scan_out[13]``, the top's sign-off reference gives
-71.6 ps and leaves +11.4 ps, while a reference in a tile, which a flat
-run of the whole engine picks, gives 15.0 ps and leaves -49.5 ps (run
-flat-2). A register outside the engine shares none of that tree, so the
-chip's own timing of these paths should count no such credit, and the
-engine's output ports do not meet their budgets without it.
+=========================== ================ ======================================
+Area                        Layers           Rule
+=========================== ================ ======================================
+Whole bounding box          M1 to M9, Pad    obstructed in the LEF; no chip wire
+                                             crosses the engine
+Notch                       M1 to M9         placement blockage and obstruction in
+                                             the layout; obstructed in the LEF
+M8, M9 over the L           M8, M9           the engine's power straps only
+=========================== ================ ======================================
 
-Every port is registered inside the engine, and each handshake output is
-also gated by the engine's reset, so a partner never sees a handshake in
-the cycle in which ``rst_n`` falls. ``clk`` is the HBM3E controller's
-1.0 GHz user clock, and there is no other clock. ``rst_n`` must also
-reset the memory controller's user port (it is the channel's ARESETn),
-the command sender and the completion receiver.
+The LEF obstructs the notch as the layout does, so a chip that places
+the scratchpad controller there must give its tools the L outline of
+the engine (section 9).
 
-3. Power
+2. Pins
+=======
+
+Every signal pin is a shape 0.5 um deep at the edge of the bounding
+box, 0.024 um wide on M4 and M5 and 0.032 um on M6. The AXI pins stand
+on the west edge of the south-west quadrant, alternately on M4 and M6,
+in the groups W, AW, B, AR and R from the south, so read data lies
+nearest the loader. The stream, scan, clock and reset pins stand on the
+south edge on M5. The table below gives each group's edge, layer and
+span along its edge.
+
+=================== ===== ======= ========= ===================
+Pins                Count Edge    Layer     Span (um)
+=================== ===== ======= ========= ===================
+``m_axi_w*``        579   west    M4, M6    2.27 to 128.84
+``m_axi_aw*``       59    west    M4, M6    131.09 to 143.76
+``m_axi_b*``        8     west    M4, M6    145.98 to 147.54
+``m_axi_ar*``       59    west    M4, M6    149.72 to 162.44
+``m_axi_r*``        521   west    M4, M6    164.69 to 278.54
+``s_axis_cmd_*``    67    south   M5        2.46 to 40.62
+``m_axis_cpl_*``    35    south   M5        41.20 to 60.88
+``scan_in``         24    south   M5        97.55 to 275.34
+``scan_out``        24    south   M5        99.76 to 277.55
+``rst_n``           1     south   M5        218.56
+``clk``             1     south   M5        220.72
+``scan_en``         1     south   M5        222.92
+``test_mode``       1     south   M5        225.08
+``VDD``, ``VSS``    2     face    M9        14 straps a rail
+=================== ===== ======= ========= ===================
+
+The LEF holds 1,382 pins: 1,380 signal pins, each where the final DEF
+places it, and the two supplies.
+
+3. Port Timing
+==============
+
+3.1 Budgets
+-----------
+
+Every port is registered inside the engine, and each handshake output
+is also gated by the engine's reset. The table below gives the budgets
+of ``constraints/ssm_engine.sdc``, which the sign-off read; each is the
+delay outside the engine, from the engine's mean clock arrival at its
+registers.
+
+=================================== =========== =========== =============
+Ports                               Max, func   Min         Max, shift
+=================================== =========== =========== =============
+``m_axi_*``                         450 ps      0 ps        4,000 ps
+``s_axis_cmd_*``                    400 ps      0 ps        4,000 ps
+``m_axis_cpl_*``                    500 ps      0 ps        4,000 ps
+``scan_en``, ``test_mode``,         500 ps      0 ps        4,000 ps
+``scan_in``, ``scan_out``
+=================================== =========== =========== =============
+
+Inputs are driven by a ``BUFx2_ASAP7_75t_L`` and outputs load 4 fF. In
+mode func, ``scan_en`` and ``test_mode`` are held at 0 and no setup is
+checked from ``scan_in``. ``rst_n`` is not timed against the clock: its
+wire is bounded to 500 ps, clock latency aside, and the two-stage
+synchronizer inside the engine releases the reset.
+
+The engine's timing counts the budgets from one of its own registers,
+the one whose clock arrival lies nearest the mean (at SS,
+``u_scan_unit.u_multiply.s1_part[112]``; the sign-off picks one at each
+corner). The capture side of an output path takes that register's
+clock path, and where it shares the engine's tree with the output
+register, the path earns the clock reconvergence credit of the shared
+part. On the worst output path, ``scan_out[13]``, that credit is
+71.6 ps and leaves +11.4 ps. A register outside the engine shares none
+of the engine's tree, so the chip's timing of these paths must count no
+such credit. With the 15.0 ps of credit that a reference register in a
+tile gives, 451 output ports (``m_axi_*``, ``m_axis_cpl_*``,
+``scan_out``) miss their budgets by up to 49.5 ps at SS (run flat-2),
+and with none they miss by more.
+
+3.2 Hold
+--------
+
+The budgets give every input a least delay of 0 ps, so a partner must
+hold its data unchanged until at least the engine's mean clock arrival
+at its registers: 639.7 ps after the edge at ``clk`` at SS and 373.0 ps
+at FF (run flat-2). The sign-off holds the outputs to the same least
+delay, so they change no earlier than that arrival, less the clock
+reconvergence credit of section 3.1.
+
+**Port hold figures, open.** The hold that each port group needs from a
+register outside the engine, at SS and FF, is given by a separate run
+and will be entered here. Until then the Liberty views of section 7
+give each input's hold constraint against ``clk``.
+
+3.3 Results
+-----------
+
+The table below gives the engine's timing at its ports and inside.
+
+=========================================== ================ ================
+Figure                                      Result           Run
+=========================================== ================ ================
+Setup slack at SS, sign-off                 +2.0 ps          clean-signoff-3
+Hold slack at FF, sign-off                  +9.2 ps          clean-signoff-3
+Port-register skew at SS                    42.8 ps          clean-signoff-3
+Setup at SS between registers, flat         +1.6 ps          flat-2
+Hold at SS and FF, flat                     +18.0, +8.2 ps   flat-2
+Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   flat-2
+Output ports at SS, flat, tile reference    -49.5 ps         flat-2
+=========================================== ================ ================
+
+4. Clock
 ========
 
-The engine takes VDD and VSS on M9 straps, with bumps every 40 um along
-each rail's straps and none over the north-east quadrant. M8 and M9 carry
-only power, and signals stay on M1 to M7. The static IR drop budget is
-1.5% a rail in the engine's own grid and 0.5% in each tile. The SRAMs
-were analysed at 5 mW for each 256 x 256, 2 mW for each 256 x 64 and
-1.5 mW for the 128 x 64 macro; these figures are estimates. With the
-workload's activity and ideal supplies on the 14 M9 pin shapes of each
-rail, run top-signoff-2 read a static drop of 1.47% in the engine's own
-grid, 0.03 points under its budget; bumps that feed the straps at fewer
-points would read more.
+``clk`` is the HBM3E controller's 1.0 GHz user clock, and the engine
+has no other clock. Scan shifts on the same pin at 10 ns (mode shift,
+``test_mode`` and ``scan_en`` at 1).
 
-4. Views
+The tree starts at one root buffer after the ``clk`` pin, and its
+wires run on M5. It balances the tiles' clock pins, by the insertion that the tile's own
+view gives, against the engine's registers, and the SRAMs hang on the
+register tree. A register of the engine sits about 16 stages from the
+pin; a tile's register sits 10 stages of the engine's tree and 7 of the
+tile's own, which starts at the tile's clock pin in the middle of its
+south edge. The sign-off read a latency of 639.7 ps and a skew of
+72.7 ps at the engine's registers, and 283.8 ps and 16.9 ps in the tile
+alone (run clean-signoff-3).
+
+The table below gives the insertion delay from ``clk`` to the
+registers, early and late, that the Liberty views hold, at an input
+transition of 20 ps at ``clk`` (the budgets' driver gives about 19 ps
+at SS).
+
+========= ======================== ========================
+Corner    Engine, early to late    Tile, early to late
+========= ======================== ========================
+SS        589.0 to 688.2 ps        247.3 to 282.1 ps
+TT        429.0 to 509.0 ps        176.2 to 203.5 ps
+FF        332.6 to 411.6 ps        134.0 to 159.1 ps
+========= ======================== ========================
+
+5. Reset
 ========
 
-``make views-ssm_tile`` writes the tile's LEF and its Liberty at SS, FF
-and TT, each from a session with one corner loaded and from an SDC
-without a driving cell. ``make views-ssm_engine`` writes the engine's
-the same way from its routed layout and extracted wires, with the
-SRAMs' typical views and the tile's view of the same corner. Written
-from the layout of run top-route-2, the engine's views hold 620 setup
-and 1,416 clock-to-output arcs at its ports, and the LEF is 557.28 um
-square with 1,382 pins. The views time the engine as the sign-off run
-does: the tiles by their own views, the SRAMs by typical views only.
+``rst_n`` is active low and asserted asynchronously, and the engine
+releases it through a two-stage synchronizer. It is also the channel's
+ARESETn, so it must reset the memory controller's user port, the
+command sender and the completion receiver together with the engine.
+The table below gives each port's state during and after a reset, as
+the interface specification, section 6, sets it.
 
-5. Software
+============================== ===========================================
+Port                           During and after reset
+============================== ===========================================
+``s_axis_cmd_tready``          0 from the cycle in which ``rst_n`` falls
+                               until 2 cycles after it rises
+``m_axis_cpl_tvalid``          0 as above; waiting records are lost
+``m_axi_arvalid``,             0 as above; bursts in flight are dropped
+``m_axi_awvalid``,
+``m_axi_wvalid``
+``m_axi_rready``,              0 as above
+``m_axi_bready``
+============================== ===========================================
+
+A partner never sees a handshake in the cycle in which ``rst_n`` falls,
+and the engine accepts a transfer in the first cycle after reset in
+which its handshake output is 1. The least length of a reset is the one
+that the interface specification, section 6, states.
+
+6. Power
+========
+
+The engine takes VDD and VSS on 14 M9 straps a rail, 1.6 um wide and
+40 um apart, with the VSS straps 20 um from the VDD straps. The straps
+run the height of the west half and stop at the notch in the east half.
+Bumps must feed them every 40 um along each rail's straps, with none
+over the notch. M8 and M9 carry only power, signals stay on M1 to M7,
+and M7 straps feed the tiles' M6 straps.
+
+The static IR drop budget is 2% a rail, split 1.5% to the engine's own
+grid and 0.5% to each tile, as the drops of the two levels add. With
+the workload's activity and ideal supplies on the 14 M9 straps of each
+rail, the sign-off read 1.47% (10.3 mV) in the engine's grid and 0.30%
+(2.1 mV) in the tile (run clean-signoff-3). Bumps that feed the straps
+at fewer points would read more. The SRAMs were taken at 5 mW for each
+256 x 256, 2 mW for each 256 x 64 and 1.5 mW for the 128 x 64 macro in
+that analysis; these figures, and the drop that rests on them, are
+estimates.
+
+The table below gives the power at the workload from the sign-off
+reports (run clean-signoff-3).
+
+=============================== ==========
+Part                            Power
+=============================== ==========
+Engine, total                   265.9 mW
+Clock tree                      12.9 mW
+Registers                       30.3 mW
+Logic                           18.1 mW
+Macros, tiles and SRAMs         204.6 mW
+SRAMs, of the macros (estimate) 31.5 mW
+Leakage, of the total           1.8 mW
+One tile alone                  16.7 mW
+=============================== ==========
+
+7. Views
+========
+
+7.1 Package
+-----------
+
+``make handoff`` checks that the DEF, GDS and netlists on disk are those
+that each level's sign-off read, that every LEF pin lies where the DEF
+places it, that the engine's LEF obstructs the notch and has no pin in
+it, and that the engine's GDS places the tile eight times. It then
+copies the files of the table below into ``build/handoff``, with a
+manifest of their SHA-256 sums, corners, commit and run.
+
+================================== ============== =====================
+File, for each level               Corners        Source
+================================== ============== =====================
+GDS (the engine's with the tiles)  \-             final layout
+Final netlist                      \-             final layout
+LEF abstract                       \-             final database
+Liberty                            SS, TT, FF     final database, its SPEF
+SPEF                               SS, FF         sign-off extraction
+SDC of modes func and shift        SS, TT, FF     as the sign-off read it
+Loop report, 128 lanes             SS             flat timing
+================================== ============== =====================
+
+The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF
+at 0.77 V and 0 C. The sign-off extracts one set of parasitics for
+every corner, so the SS and FF SPEF of a level are equal. The SDC of
+each corner names its own port reference register (section 3.1).
+
+7.2 Liberty and LEF
+-------------------
+
+Each Liberty view is written in a session with only its corner's
+libraries loaded, because with several loaded the fast view takes the
+slow clock-to-output and hides hold misses at the chip. The views are
+timed with propagated clocks, no source latency and no driving cell on
+the inputs, as a driving cell would enter every arc. The engine's view
+times the tiles by the tile's view of the same corner and the SRAMs by
+their typical views, derated 10% either way at every corner, as the
+sign-off does. It holds 620 setup, 619 hold and 1,416 clock-to-output
+arcs, and the tile's 409, 409 and 80. No port path of the engine starts
+or ends at an SRAM, so no port figure rests on the SRAMs' typical
+models. The LEF obstructs the whole bounding box on every layer that
+the layout uses.
+
+The views are committed in ``views/`` (``make commit-views``), and each
+sign-off compares them with the views that the flow has just built.
+
+7.3 Views against the layouts
+-----------------------------
+
+``make check-views`` times the engine's Liberty view alone, and the
+tiles' views inside the engine, under the port budgets at SS and FF, and
+compares the worst slack of each port group with the flat engine as
+the flat timing of run flat-2 reads it (the tiles by their netlist and
+SPEF). Both sides count the
+budgets from the clock edge at ``clk``, so that the comparison leaves
+out the choice of reference register. The check fails where a group's
+largest difference exceeds 40 ps at the engine's ports or 120 ps at the
+tiles' pins, or where a pin is timed on one side only. The table below
+gives the largest difference, view minus flat, of each group at either
+corner (run views-check-1).
+
+================= ========== ========== ==============================
+Group             Setup      Hold       Worst pin
+================= ========== ========== ==============================
+``m_axi`` AR      +12.2 ps   +8.0 ps    ``m_axi_arvalid``, ``arready``
+``m_axi`` R       -19.4 ps   +18.9 ps   ``m_axi_rdata[36]``
+``m_axi`` AW      +15.4 ps   -17.8 ps   ``m_axi_awvalid``
+``m_axi`` W       +16.5 ps   -11.6 ps   ``m_axi_wvalid``, ``wdata[182]``
+``m_axi`` B       -9.8 ps    +11.1 ps   ``m_axi_bresp[0]``
+``s_axis_cmd``    -13.5 ps   +12.7 ps   ``s_axis_cmd_tdata[9]``, ``[43]``
+``m_axis_cpl``    -13.1 ps   +12.7 ps   ``m_axis_cpl_tready``
+Scan              +11.5 ps   +32.3 ps   ``scan_out[10]``, ``scan_in[12]``
+Tile feed         -97.1 ps   +69.3 ps   ``feed_data[75]`` of tile 2
+Tile result       -57.1 ps   +48.3 ps   ``result_valid`` of tile 4
+Tile scan         -71.8 ps   +46.3 ps   ``scan_in[1]`` of tile 4
+================= ========== ========== ==============================
+
+The largest difference at the engine's ports is 32.3 ps, and the margin
+of 40 ps covers it. The tiles' differences, up to 97.1 ps under a margin
+of 120 ps, come from the flat run: it leaves the nets that reach a tile
+pin without their wires (447 drivers in part), so its data arrive at the
+tiles early. There the views give the lower setup slack and the higher
+hold slack, as does the engine's sign-off, which times the tiles by
+their views. A fast view of the engine written with the slow libraries
+also loaded fails the check by 522 ps.
+
+8. Software
 ===========
 
 Commands are executed in order, but a command's reads may pass any write
@@ -91,3 +342,33 @@ of an earlier command. A command that reads what an earlier one writes
 (outputs as the next layer's x, or a final state as the next initial
 state) must be sent after the earlier command's completion record. The
 interface specification, section 3.3, gives the rule.
+
+9. Known Weaknesses
+===================
+
+The engine is not signed off. Its sign-off is SIGNOFF OPEN, with size
+the one open item: its own logic is 78,187 cells against the 51,000
+allowed (run clean-signoff-3). The tile is signed off (SIGNOFF PASS).
+
+The list below gives what the chip must allow for.
+
+- The output ports meet their budgets only with the clock reconvergence
+  credit of the engine's own tree (section 3.1). A register outside the
+  engine gets none of it. With the 15.0 ps that a reference in a tile
+  gives, 451 outputs miss by up to 49.5 ps at SS (run flat-2).
+- The static IR drop of the engine's grid, 1.47%, is 0.03 points under
+  its budget, from ideal supplies on the M9 straps and estimated SRAM
+  power.
+- The DRC ran on drawn windows: 105 of the tile's 144, and at most 1,256
+  of the engine's 3,136. The rest of each die has not been checked.
+- The LEF gives the notch as obstructed and the outline as a square, so
+  the chip's tools need the L outline in another form before another
+  block is placed in the notch.
+- The SRAMs have typical views only, used at every corner with 10%
+  derates; their power and the IR drop that rests on it are estimates.
+- The flat timing leaves the nets at the tiles' edges without their
+  wires (section 7.3), so its figures at the tiles' pins are the less
+  exact ones.
+- A reset of one cycle at ``rst_n`` during a pass trips assertions of
+  the feeders and the result collector, and the interface specification
+  gives no least reset length.
