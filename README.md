@@ -128,6 +128,12 @@ Open, each with its figure in `signoff/pending`:
   size (run tile-synth-1).
 
 Weaknesses, listed and not mended:
+- The engine's LEF obstructs the notch on every layer, as its layout
+  does, and gives its outline as a square, so it does not tell the
+  chip's tools that the notch is free for another block.
+- The flat timing leaves the nets that reach a tile pin without their
+  wires (447 drivers in part), so at the tiles' pins it differs from
+  the views by up to 97.1 ps (run views-check-1).
 - The placed slack of the top moves with the placement by up to 200 ps
   in the exponential of the shared arithmetic, whose RTL is that of the
   signed-off tile (runs r3 and r4 of the record top-place-3).
@@ -194,7 +200,7 @@ commit b55db9b, in 17 minutes.
 
 `make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
 builds the tile to GDS and runs its whole sign-off, then builds the top
-to its final database and runs the top's sign-off, and then the
+to its final database and views and runs the top's sign-off, and then the
 project's own checks (`make own-checks`: floorplan, threshold share and
 channels of both final layouts, scan flush, four-state runs, and flat
 timing with the loop report of all 128 lanes). `make signoff
@@ -211,3 +217,11 @@ each of the top's 1,325 port bits (the top's configuration gives its
 tools five times the command's time-outs for it). A level's sign-off
 reads the files for the whole of its run, so nothing in the tree should
 be edited meanwhile. `build/` holds every result and is not committed.
+
+The LEF and Liberty views of both levels are committed in `views/`,
+copied by `make commit-views`, and each level's sign-off compares them
+with the views just built. `make check-views` times both levels' views
+against the flat engine by port group (about 2 minutes), and `make
+handoff` packs the signed-off build for the chip into `build/handoff`
+with a manifest of sums (run views-check-1; Integration of the Engine,
+section 7). Neither runs a layout stage.
