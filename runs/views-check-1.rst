@@ -25,7 +25,11 @@ nothing rebuilt but the views:
   It took 1.5 minutes on 2 threads.
 - The same check with a fast view of the engine that was written with
   the slow cell libraries loaded after the fast ones
-  (``ENGINE_VIEW_FF=build/views_wrong/ssm_engine_fast.lib``).
+  (``ENGINE_VIEW_FF=build/views_wrong/ssm_engine_fast.lib``). That view
+  came from ``flow/scripts/write_views.tcl`` on the engine's final
+  database, as ``make views-ssm_engine`` runs it, but with
+  ``VIEW_LIBS`` holding the FF cells, the SRAMs, the tile's fast view
+  and then the SS cells.
 - ``make handoff`` at commit 01bab1c, and ``scripts/handoff.py`` once on
   a copy of the build whose engine LEF had one pin moved.
 
