@@ -23,4 +23,4 @@ mutants-seed2-2,2026-12-21,8ab08d4,ssm_engine,mutants,-,-,-,-,-,-,-,second draw 
 flat-2,2026-12-21,855df5c,ssm_engine,flat timing,-49.5,-7553,8.2,-,-,-,-,451 output ports miss against a port reference in tile 4 (15.0 ps reconvergence credit); with the top's sign-off reference they pass (+1.6 ps worst overall); means of top and tile registers 4 ps apart; loops +74.2 ps worst
 clean-signoff-3,2026-12-21,1a3db73,both,make signoff,2.0,0,9.2,-,0,137545,-,one call from an empty build folder with the decay_edges bench (167 min); tile SIGNOFF PASS; top SIGNOFF OPEN (size); record checks pass; own checks pass but flat timing at SS (-49.5 ps at ports)
 drc-draws-1,2026-12-21,1a3db73,both,drc draws,-,-,-,-,0,-,-,tile seeds 2-4 and top seed 2 pass; tile's four draws cover 105 of 144 windows; top's window count fails (shapes too far apart to place)
-views-check-1,2026-12-21,01bab1c,both,view check,-,-,-,-,-,-,-,views of both levels against the flat engine at SS and FF: largest difference 32.3 ps at the engine's ports (margin 40) and 97.1 ps at the tiles' pins (margin 120); a fast view written with the slow libraries loaded fails by 522 ps; make handoff packs 29 files
+views-check-1,2026-12-21,493c387,both,view check,-,-,-,-,-,-,-,views of both levels against the flat engine at SS and FF: largest difference 32.3 ps at the engine's ports (margin 40) and 97.1 ps at the tiles' pins (margin 120); a fast view written with the slow libraries loaded fails by 522 ps; make handoff packs 29 files

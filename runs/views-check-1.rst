@@ -17,7 +17,7 @@ nothing rebuilt but the views:
   and TT Liberty of both levels, one corner a session, and copied them
   into ``views/``. ``signoff run --only rebuilt`` at each level then
   compared the copies with the views just built.
-- ``make check-views`` at commit 01bab1c timed the engine's view alone,
+- ``make check-views`` at commit 493c387 timed the engine's view alone,
   and the tiles' views inside the engine, against the flat engine of the
   flat run (its netlist and SPEF in ``build/checks/flat``, the tiles by
   their netlist and sign-off SPEF), at SS and FF in mode func, with the
@@ -30,8 +30,9 @@ nothing rebuilt but the views:
   database, as ``make views-ssm_engine`` runs it, but with
   ``VIEW_LIBS`` holding the FF cells, the SRAMs, the tile's fast view
   and then the SS cells.
-- ``make handoff`` at commit 01bab1c, and ``scripts/handoff.py`` once on
-  a copy of the build whose engine LEF had one pin moved.
+- ``make handoff`` at commit c8dad0a, and ``scripts/handoff.py`` of
+  commit 01bab1c once on a copy of the build whose engine LEF had one
+  pin moved.
 
 The views written here equal those of clean-signoff-3 past their first
 line, which now names the make target and script in place of the
