@@ -403,6 +403,41 @@ flat-timing:
 	TILE_SPEF_SS=$(SIGNOFF_OUT_ssm_tile)/parasitics/SS.spef TILE_SPEF_FF=$(SIGNOFF_OUT_ssm_tile)/parasitics/FF.spef \
 	TOP_PORT_REFERENCE="$$reference" PNR_EXE=$(PNR_EXE) tools/flat_timing.sh
 
+# Timing views against the flat engine of flat-timing: the engine's view
+# alone at its ports, and the tiles' views inside the engine at the
+# tiles' pins, each at SS and FF. The flat run's copy of the top's SPEF
+# serves both corners, as the sign-off extracts one set for all three.
+# The margins bound the difference of every port group's worst slack
+# (Integration of the Engine, section 7).
+VIEWS_CHECK   ?= build/views_check
+FLAT_CHECKS    = build/checks/flat
+ENGINE_VIEW_MARGIN ?= 40
+TILE_VIEW_MARGIN   ?= 120
+VIEW_THREADS  ?= 2
+ENGINE_VIEW_SS ?= $(BUILD)/ssm_engine/final/ssm_engine_slow.lib
+ENGINE_VIEW_FF ?= $(BUILD)/ssm_engine/final/ssm_engine_fast.lib
+TILE_VIEW_SS   ?= $(TILE_VIEWS)/ssm_tile_slow.lib
+TILE_VIEW_FF   ?= $(TILE_VIEWS)/ssm_tile_fast.lib
+
+view_session = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$(1) VIEW_SESSION=$(2) TOP_SDC=constraints/ssm_engine.sdc \
+               VIEW_TABLE=$(VIEWS_CHECK)/$(2)_$(1).txt $(3) \
+               $(PNR_CMD) -threads $(VIEW_THREADS) scripts/view_timing.tcl > $(VIEWS_CHECK)/$(2)_$(1).log 2>&1 \
+               || { tail -20 $(VIEWS_CHECK)/$(2)_$(1).log; exit 1; }
+
+.PHONY: check-views
+check-views:
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	$(foreach corner,SS FF, \
+	  $(call view_session,$(corner),flat,TOP_NETLIST=$(FLAT_CHECKS)/ssm_engine_flat.v TOP_SPEF=$(FLAT_CHECKS)/ssm_engine_flat.spef \
+	    TILE_NETLIST=$(TILE_NETLIST) TILE_SPEF=$(SIGNOFF_OUT_ssm_tile)/parasitics/$(corner).spef); \
+	  $(call view_session,$(corner),tiles,TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(SIGNOFF_OUT_ssm_engine)/parasitics/$(corner).spef \
+	    TILE_VIEW=$(TILE_VIEW_$(corner)) TILE_LEF=$(TILE_VIEWS)/ssm_tile.lef); \
+	  $(call view_session,$(corner),engine,TOP_NETLIST=$(TOP_NETLIST) \
+	    ENGINE_VIEW=$(ENGINE_VIEW_$(corner)) ENGINE_LEF=$(BUILD)/ssm_engine/final/ssm_engine.lef);)
+	$(PYTHON) scripts/compare_views.py --work $(VIEWS_CHECK) \
+	  --engine-margin $(ENGINE_VIEW_MARGIN) --tile-margin $(TILE_VIEW_MARGIN)
+
 # The project's own checks of the final layouts; make -k runs them all
 .PHONY: own-checks
 own-checks: check-final-ssm_tile check-final-ssm_engine \
@@ -501,6 +536,40 @@ drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
 	  $(SIGNOFF_OUT_$*) $(foreach seed,$(DRC_SEEDS),build/drc_$*_seed$(seed))
 
 # ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# The package for the chip: both levels' GDS, netlists, LEF, Liberty at
+# every corner, SPEF and the SDC of every mode as their sign-off read
+# them, and the flat run's loop report, with a manifest of sums. It is
+# made from the signed-off build of HANDOFF_RUN and nothing else: the
+# final DEFs are taken as made (make -o), so no layout stage runs, the
+# views are written from the final databases if they are not yet, and
+# every DEF, GDS and netlist that a sign-off read must equal the one on
+# disk.
+HANDOFF      = build/handoff
+HANDOFF_RUN ?= clean-signoff-3
+
+.PHONY: handoff
+handoff:
+	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/ssm_engine/final/ssm_engine.def \
+	  views-ssm_tile views-ssm_engine
+	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --run $(HANDOFF_RUN) --flow $(BUILD) \
+	  --signoff ssm_tile $(SIGNOFF_OUT_ssm_tile) --signoff ssm_engine $(SIGNOFF_OUT_ssm_engine) \
+	  --flat-log $(FLAT_CHECKS)/flat_SS.log --notch 278.64
+
+# Committed copies of the views, which the sign-off compares with the
+# views just built. The final DEFs are taken as made (make -o), so no
+# layout stage runs.
+.PHONY: commit-views
+commit-views:
+	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/ssm_engine/final/ssm_engine.def \
+	  views-ssm_tile views-ssm_engine
+	mkdir -p views
+	$(foreach level,$(LEVELS),$(foreach file,$(level).lef $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib), \
+	  cp $(BUILD)/$(level)/final/$(file) views/$(file);))
+
+# ----------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------
 
@@ -517,7 +586,7 @@ test: model-tests unit-tests \
 signoff:
 	$(MAKE) views-ssm_tile picture-ssm_tile
 	$(MAKE) signoff-ssm_tile
-	$(MAKE) final-ssm_engine picture-ssm_engine
+	$(MAKE) final-ssm_engine views-ssm_engine picture-ssm_engine
 	status=0; $(MAKE) signoff-ssm_engine || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
 .PHONY: clean
