@@ -54,7 +54,8 @@ also gated by the engine's reset, so a partner never sees a handshake in
 the cycle in which ``rst_n`` falls. ``clk`` is the HBM3E controller's
 1.0 GHz user clock, and there is no other clock. ``rst_n`` must also
 reset the memory controller's user port (it is the channel's ARESETn),
-the command sender and the completion receiver.
+the command sender and the completion receiver, and must be held low for
+the least length that the interface specification, section 6, gives.
 
 3. Power
 ========

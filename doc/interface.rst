@@ -221,22 +221,35 @@ sender and completion receiver are reset with ``rst_n`` as well. After a
 reset the sender starts with the first word of a packet, and a packet
 that was cut by the reset is lost without a completion.
 
+``rst_n`` must be low over at least two rising edges of ``clk``. The
+tiles take the reset through two registers more than the rest of the
+engine, and a reset of two edges, which the two-stage synchronizer of the
+release extends to four, keeps the rest of the engine in reset until the
+tiles' cleared outputs have reached its registers that have no reset of
+their own.
+
 The table below gives the state of the ports during and after reset.
 
-============================ =============================================
-Port or state                Behaviour
-============================ =============================================
-``s_axis_cmd_tready``        0 from the cycle in which ``rst_n`` falls
-                             until 2 cycles after it rises
-``m_axis_cpl_tvalid``        0 as above, and records are lost
-``m_axi_arvalid``,
-``awvalid``, ``wvalid``      0 as above, and bursts in flight are dropped
-``m_axi_rready``, ``bready`` 0 as above
-windows                      -32
-commands, records, flags     cleared
-buffers and state slots      not cleared; a command never reads a slot or
-                             a buffer word that it has not written
-============================ =============================================
+============================ ========================= ==========================
+Port or state                During reset              After reset
+============================ ========================= ==========================
+``s_axis_cmd_tready``        0                         0 up to the second rising
+                                                       edge of ``clk`` after
+                                                       ``rst_n`` rises, 1 after it
+``m_axis_cpl_tvalid``        0, and records are lost   0 as above, then 1 for new
+                                                       records only
+``m_axi_arvalid``,           0, and bursts in flight   0 as above
+``awvalid``, ``wvalid``      are dropped
+``m_axi_rready``, ``bready`` 0                         0 as above
+windows                      -32                       -32 up to the next
+                                                       configuration packet
+commands, records, flags     cleared                   cleared
+buffers and state slots      not cleared               a command never reads a
+                                                       slot or a buffer word that
+                                                       it has not written
+============================ ========================= ==========================
 
 The engine accepts a transfer in the first cycle in which the handshake
-output is 1 after reset, with no further delay.
+output is 1 after reset, with no further delay. After the least reset,
+with ``rst_n`` low over edges 1 and 2, the first command word is taken at
+edge 5.
