@@ -17,6 +17,7 @@ module ssm_engine_tb;
   int     measure_from;
   int     measure_to;
   int     measure_limit;
+  int     first_expected;
 
   task automatic load_meta();
     string  path;
@@ -44,6 +45,7 @@ module ssm_engine_tb;
         "measure_from":   measure_from   = int'(value);
         "measure_to":     measure_to     = int'(value);
         "measure_limit":  measure_limit  = int'(value);
+        "first_accesses": first_expected = int'(value);
         default: begin
           $display("ERROR: %s: unknown key %s", path, key);
           bench_errors++;
@@ -63,6 +65,7 @@ module ssm_engine_tb;
   int     bench_errors;
   logic   reset_request;
   int     reset_length;
+  int     reset_override;
 
   // Options come first, because the clock and reset take their period.
   initial begin
@@ -74,6 +77,7 @@ module ssm_engine_tb;
     measure_from   = 0;
     measure_to     = 0;
     measure_limit  = 0;
+    first_expected = -1;
     rst_n          = 1'b1;
     clk            = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
@@ -83,6 +87,8 @@ module ssm_engine_tb;
     load_meta();
     if ($value$plusargs("watchdog=%d", watchdog))
       $display("bench: watchdog set to %0d cycles", watchdog);
+    if (!$value$plusargs("reset_cycles=%d", reset_override))
+      reset_override = -1;
     $display("bench: test %s, clock period %0.3f ns, watchdog %0d cycles", test_name, period_ns, watchdog);
     fork
       run_clock();
@@ -124,10 +130,12 @@ module ssm_engine_tb;
     forever begin
       @(posedge clk);
       if (reset_request) begin
+        int edges;
+        edges = reset_override >= 0 ? reset_override : reset_length;
         #(0.25 * period_ns * 1ns);
         rst_n = 1'b0;
-        $display("bench: cycle %0d: reset asserted for %0d cycles", cycle, reset_length);
-        repeat (reset_length) @(posedge clk);
+        $display("bench: cycle %0d: reset asserted for %0d cycles", cycle, edges);
+        repeat (edges) @(posedge clk);
         #(0.5 * period_ns * 1ns);
         rst_n = 1'b1;
       end
@@ -238,6 +246,7 @@ module ssm_engine_tb;
   int   driver_errors;
   int   monitor_errors;
   int   protocol_errors;
+  int   first_accesses;
 
   ssm_axi_memory memory (
     .clk                (clk),
@@ -355,6 +364,7 @@ module ssm_engine_tb;
     .cpl_tlast          (m_axis_cpl_tlast),
     .cpl_tvalid         (m_axis_cpl_tvalid),
     .cpl_tready         (m_axis_cpl_tready),
+    .first_accesses     (first_accesses),
     .errors             (protocol_errors)
   );
 
@@ -421,6 +431,14 @@ module ssm_engine_tb;
     monitor.final_check();
     if (measure_chunks > 0)
       measure();
+    if (first_expected >= 0) begin
+      $display("bench: %0d resets followed by a command word taken in the first ready cycle", first_accesses);
+      if (first_accesses != first_expected) begin
+        $display("ERROR: %0d resets followed by a command word taken in the first ready cycle, expected %0d",
+                 first_accesses, first_expected);
+        bench_errors++;
+      end
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("bench: %0d cycles, %0d errors (memory %0d, stream %0d, completion %0d, protocol %0d, bench %0d)",
              cycle, error_total(), memory_errors, driver_errors, monitor_errors, protocol_errors, bench_errors);

@@ -40,6 +40,7 @@ module ssm_protocol_checker (
   input  logic          cpl_tvalid,
   input  logic          cpl_tready,
 
+  output int            first_accesses,
   output int            errors
 );
 
@@ -62,16 +63,17 @@ module ssm_protocol_checker (
   initial begin
     if (!$value$plusargs("messages=%d", message_limit))
       message_limit = 8;
-    errors        = 0;
-    message_count = 0;
-    armed         = 1'b0;
-    edges_high    = 0;
-    edges_low     = 0;
-    reset_seen    = 1'b0;
-    ar_waiting    = 1'b0;
-    aw_waiting    = 1'b0;
-    w_waiting     = 1'b0;
-    cpl_waiting   = 1'b0;
+    errors         = 0;
+    first_accesses = 0;
+    message_count  = 0;
+    armed          = 1'b0;
+    edges_high     = 0;
+    edges_low      = 0;
+    reset_seen     = 1'b0;
+    ar_waiting     = 1'b0;
+    aw_waiting     = 1'b0;
+    w_waiting      = 1'b0;
+    cpl_waiting    = 1'b0;
   end
 
   function automatic void fail(string text);
@@ -112,6 +114,8 @@ module ssm_protocol_checker (
     // an empty engine takes a command word as soon as reset allows
     if (armed && rst_n && edges_high == 3 && !cmd_tready)
       fail("command TREADY low in the first cycle after reset");
+    if (armed && rst_n && edges_high == 3 && cmd_tready && cmd_tvalid)
+      first_accesses++;
 
     if (armed && rst_n && edges_high > 2) begin
       // held valid and stable payload
@@ -171,6 +175,7 @@ module ssm_protocol_checker (
 
   // A reset between two edges ends every wait.
   always @(negedge rst_n) begin
+    edges_high  = 0;
     ar_waiting  = 1'b0;
     aw_waiting  = 1'b0;
     w_waiting   = 1'b0;

@@ -41,6 +41,9 @@ READY_ALWAYS = 0
 READY_RANDOM = 1
 READY_HELD = 2
 
+# Least reset, in rising clock edges with rst_n low
+RESET_EDGES = 2
+
 
 # ----------------------------------------------------------------------
 # Operand values
@@ -145,6 +148,17 @@ class Case:
         self.stream.append(f"{OP_RESET:x} {when:x} {delay:x} {hold:x}")
         self.epoch += 1
         self.windows = dict(w_out=-32, w_score=-32, w_state=-32)
+
+    def first_accesses(self):
+        """Resets whose next stream operation, past changes of the completion ready, is a
+        command word, which the engine must take in its first ready cycle."""
+        kinds = [int(line.split()[0], 16) for line in self.stream]
+        count = 0
+        for place, kind in enumerate(kinds):
+            if kind == OP_RESET:
+                following = [other for other in kinds[place + 1:] if other != OP_READY]
+                count += bool(following) and following[0] == OP_WORD
+        return count
 
     def ready(self, mode, cycles=0):
         """Completion ready mode, back to always ready after cycles if not 0."""
@@ -471,9 +485,9 @@ def special():
 def reset():
     case = Case("reset", 107)
 
-    # reset with no traffic, then a window that the next reset undoes
+    # reset alone, on an idle engine, then a window that the next reset undoes
     case.idle(20)
-    case.reset(WHEN_NOW, 0, 3)
+    case.reset(WHEN_NOW, 0, RESET_EDGES)
     case.config(-40, -40, -40)
 
     # command stream cut mid-packet
@@ -485,23 +499,30 @@ def reset():
     case.command(2, has_init=True, outcome="cut")
     case.reset(WHEN_READ_BURST, 0, 6)
 
+    # The delays from each chunk's first read put these resets at pass-one results, at
+    # phase A of each block with the converter full of scores, and at two output groups.
+    for delay in (620, 1330, 1588, 2830, 3250):
+        case.command(1, outcome="cut")
+        case.reset(WHEN_READS, delay, RESET_EDGES)
+
     # final state burst in flight, and the next command's reads
     case.command(1, has_final=True, outcome="cut")
     case.command(1, has_init=True, outcome="cut")
-    case.reset(WHEN_STATE_WRITE, 3, 5)
+    case.reset(WHEN_STATE_WRITE, 3, RESET_EDGES)
 
     # completion record waiting
     case.ready(READY_HELD)
     case.command(1, has_init=True, has_final=True, outcome="written")
-    case.reset(WHEN_RECORD, 20, 3)
+    case.reset(WHEN_RECORD, 20, RESET_EDGES)
     case.ready(READY_ALWAYS)
 
     # output writes in flight, and the next command's reads
     case.command(1, has_final=True, outcome="cut")
     case.command(1, outcome="cut")
-    case.reset(WHEN_WRITES, 30, 2)
+    case.reset(WHEN_WRITES, 30, RESET_EDGES)
 
     case.command(1, has_init=True, has_final=True)
+    case.meta["first_accesses"] = case.first_accesses()
     return case
 
 
