@@ -45,9 +45,11 @@ decay_edges  pass-one decay factors on exact BF16 ties, NaN end-decay factors
              against zero B, decayed C within one FP32 step of a rounding
              boundary at the steps of the exponential's slope term, and log
              decays of both signs with one tile's outputs overflowing
-reset        reset with no traffic, in mid-packet, with reads and writes in
-             flight, during a final-state burst, with a record waiting, and
-             an access in the first cycle after each reset
+reset        eleven resets: on an idle engine, in mid-packet, with read data
+             in flight, at five points of a chunk's passes, during a
+             final-state burst, with a record waiting and with output writes
+             in flight, nine of them at the least length of two edges, each
+             followed by a command word taken in the first ready cycle
 latency      16 chunks at a read latency of 160, held to 3,650 cycles a chunk
 ============ ================================================================
 
@@ -55,6 +57,84 @@ The operand bound of six cycles is checked by assertions in the feeders
 (SRAM read to tile port, two cycles, data included) and in the tile
 (tile input register to lane operand register, three cycles, data
 included), evaluated in every run.
+
+The interface specification (section 6) requires ``rst_n`` low over at
+least two rising edges of ``clk``, and the reset run holds it for exactly
+two in nine of its resets and for 4 and 6 edges in the other two. Five
+resets cut a one-chunk command at 620, 1,330, 1,588, 2,830 and 3,250
+cycles after its first read. A probe build of the testbench, which reads
+the tiles' converter tags and the collector's row controls and is not
+committed, found these points at pass-one results, at phase A of each
+block with every converter holding scores, and at two output groups,
+and found every tag, valid and row control clear after each of the
+eleven resets. The protocol checker counts the resets after which a
+command word is taken in the first cycle in which ``s_axis_cmd_tready``
+is 1, and the run requires all eleven. ``+reset_cycles=N`` sets the
+length of every reset that a run requests.
+
+The same probe build cut a one-chunk command at 543 points, 7 cycles
+apart from 400 to 4,194 cycles after its first read, once with one edge
+and once with two. At the first reset edge of the tiles a converter held
+scores at 70 points and results at 121. The table below gives what each
+length left.
+
+============================================= ========= =========
+At the 543 points                             1 edge    2 edges
+============================================= ========= =========
+Row controls loaded with a tile's result      104       0
+valid from before the reset
+Points with a failed assertion                515       0
+Score tags left set if they had no reset of   69        0
+their own (mutant 95)
+Tile tags or valids left set                  0         0
+Wrong outputs or records                      0         0
+============================================= ========= =========
+
+With one edge the feeders' ``feed_depth`` assertion failed at 510 points
+and the collector's ``row_controls`` at the 104 points whose row
+controls held a stale valid. A shorter survey with no edge at all
+(``rst_n`` low for half a cycle) failed the tiles' operand-bound
+assertions at 18 of 20 points, and after a reset during an output group
+wrote output beats shifted by one BF16 value.
+
+The simulator evaluates a concurrent assertion at the edge that releases
+the synchronized reset, because its disable condition reads the value
+that this edge has just written, while Verilator still holds the
+assertion off there. The feeders' operand checks look three cycles back
+and the collector's ``row_controls`` one, so in the simulator they reach
+values from before a reset of two edges. Run there in two states from
+random start values, the reset run fails ``feed_depth`` at 7 of its 11
+resets, ``row_controls`` at 2 and a load check at 3, always at the
+releasing edge, with the same 19 failures that Verilator gives at one
+edge. With ``+reset_cycles=3`` it passes, and the probe build found the
+same clear state after every reset in both simulators. The assertions
+are the frozen RTL's, so this stays listed.
+
+The bench was seen to fail on three bad inputs, each in the reset run:
+
+- ``+reset_cycles=1``, one edge short of the least length, stops the
+  sign-off command's build at the first reset inside a pass:
+
+  .. code-block:: text
+
+     [835000] %Error: ssm_result_collector.sv:388: Assertion failed in
+              ssm_engine_tb.dut.u_result_collector.row_controls: 'assert' failed.
+
+- a copy of the RTL, built outside the repository, whose command decoder
+  resets its ready register to 0, so that ``s_axis_cmd_tready`` rises a
+  cycle late:
+
+  .. code-block:: text
+
+     ERROR: cycle 42: protocol: command TREADY low in the first cycle after reset
+     ERROR: 0 resets followed by a command word taken in the first ready cycle, expected 11
+
+- ``+stall=50 +seed=3``, with which the command sender holds back one
+  word after a reset, so only the count fails:
+
+  .. code-block:: text
+
+     ERROR: 10 resets followed by a command word taken in the first ready cycle, expected 11
 
 The table below gives the figures of the bench at commit fbcbcef, built
 with Verilator as the sign-off command builds it.
@@ -71,6 +151,12 @@ Six runs in sign-off            27 s
 With decay_edges added after these figures, the seven runs took 32.4 s
 in the tile's bench build and 32.9 s in the engine's, on a machine with a
 load of about 15, under the sign-off command's 40 s.
+
+With the reset run at the least reset length, that run takes 22,836
+cycles instead of 13,134 and the seven runs 262,936 instead of 253,234.
+They took 29.9 s and 31.1 s in two runs of the engine's bench build,
+against 30.8 s for the bench before on the same machine with a load of
+about 10, and 29.6 s in the tile's.
 
 2. Coverage and Mutants
 =======================
@@ -171,13 +257,12 @@ Survivor    Reason
             capture of its bank. Column 3 is captured last in each group, so
             the extra loads are overwritten before the launch reads them, and
             only power changes.
-95          the reset of the converter's score tags. A reset of two cycles or
-            more at ``rst_n`` holds a tile in reset for four cycles, which
-            shifts zeros through all three tags. A one-cycle reset would leave
-            a tag set, but during a pass it trips the feeders' ``feed_depth``
-            or the collector's ``row_controls`` assertion in the unmutated
-            engine. Built without assertions, the unmutated engine wrote
-            correct outputs after such a reset at each of 12 points tried.
+95          the reset of the converter's score tags. The least reset that
+            the interface specification allows, two edges at ``rst_n``,
+            holds a tile in reset for four edges, which shift zeros from the
+            converter's reset valid through all three tags. The probe survey
+            of section 1 found no tag left set with two edges, and 69 of 543
+            points with one edge, which lies outside the specification.
 98          a score word's clock-gate enable no longer forced on in reset.
             Every score word is written in phase A before phase B reads it,
             so only power changes.

@@ -110,6 +110,16 @@ Closed:
 - Scan flush and four-state runs on both levels' final netlists, the
   floorplan check on both final layouts, and the five unit benches
   (`make unit-tests`; Verification of the Engine, section 4).
+- The least reset: `rst_n` must be low over at least two rising edges
+  of `clk` (Interface of the Engine, section 6). This replaces the
+  weakness of a one-cycle reset, which was listed below, with a narrower
+  one on the simulator's assertions. The reset run resets at exactly two
+  edges on an idle engine, at five points of a chunk's passes and at
+  three port events, with every assertion on in the sign-off command's
+  build and a command word taken in the first ready cycle after each
+  reset. One edge fails the run on the collector's `row_controls`
+  assertion, and a probe survey of 543 points found nothing left set
+  with two edges (Verification of the Engine, section 1).
 
 Open, each with its figure in `signoff/pending`:
 - The top's own logic is 78,187 cells, above the 51,000 that the size
@@ -160,12 +170,13 @@ Weaknesses, listed and not mended:
   its second draw, rest on the RTL and on margins measured in the bench
   runs with a probe build, not on a proof (Verification of the Engine,
   section 2).
-- A reset of one cycle at `rst_n` during a pass trips the feeders'
-  `feed_depth` or the collector's `row_controls` assertion. Built without
-  assertions, the engine wrote correct outputs after such a reset at each
-  of 12 points tried. The bench's resets are longer, the interface
-  specification gives no least reset length, and the assertions are the
-  frozen RTL's, so this stays listed.
+- At the least reset of two edges the RTL's `feed_depth`, `row_controls`
+  and load assertions fail in the simulator, always at the edge that
+  releases the synchronized reset, since the simulator evaluates them
+  there and they look back across the reset. Verilator, which the
+  sign-off command runs, holds them off at that edge, and at three edges
+  they pass in both. The engine's state after two edges is clear in both
+  (Verification of the Engine, section 1).
 - ssm_fp32_mul, ssm_fp32_mul4 and ssm_mul_bf16 repeat their rounding
   code.
 
