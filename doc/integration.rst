@@ -206,8 +206,8 @@ Port                           During and after reset
 
 A partner never sees a handshake in the cycle in which ``rst_n`` falls,
 and the engine accepts a transfer in the first cycle after reset in
-which its handshake output is 1. The least length of a reset is the one
-that the interface specification, section 6, states.
+which its handshake output is 1. ``rst_n`` must be low over at least
+two rising edges of ``clk`` (interface specification, section 6).
 
 6. Power
 ========
@@ -369,6 +369,8 @@ The list below gives what the chip must allow for.
 - The flat timing leaves the nets at the tiles' edges without their
   wires (section 7.3), so its figures at the tiles' pins are the less
   exact ones.
-- A reset of one cycle at ``rst_n`` during a pass trips assertions of
-  the feeders and the result collector, and the interface specification
-  gives no least reset length.
+- The RTL's assertions of the feeders and the result collector hold at
+  the least reset of two edges in the sign-off's simulator, and fail in
+  the team's four-state simulator at that length (they pass at three),
+  because the two evaluate ``disable iff`` differently at the edge that
+  releases the synchronized reset (Verification of the Engine).
