@@ -1,13 +1,9 @@
 // ======================================================================
 // ssm_exp.sv
-// Decay exponential E(v), eight or eleven stages
+// Decay exponential E(v), eight stages
 // ======================================================================
 
-module ssm_exp #(
-  // Scale, partial products and curvature in two stages each, for
-  // EXP_SPLIT_LATENCY in all, with the same result bit for bit
-  parameter bit SPLIT_PRODUCTS = 1'b0
-) (
+module ssm_exp (
   input  logic        clk,
   input  logic [31:0] value,
   output logic [31:0] result
@@ -18,32 +14,14 @@ module ssm_exp #(
   // ====================================================================
   // Stages 1 to 3: z = v * log2(e)
   // ====================================================================
-  // The eight-stage form stays outside the generate blocks, so that the
-  // signed-off tile keeps its register names. Split, u_scale goes
-  // unread and synthesis removes it.
   logic [31:0] z;
-  logic [31:0] z_whole;
-  logic [31:0] z_split;
 
   ssm_fp32_mul u_scale (
     .clk     (clk),
     .a       (value),
     .b       (LOG2E),
-    .product (z_whole)
+    .product (z)
   );
-
-  if (SPLIT_PRODUCTS) begin : g_split_scale
-    ssm_fp32_mul4 u_scale4 (
-      .clk     (clk),
-      .a       (value),
-      .b       (LOG2E),
-      .product (z_split)
-    );
-  end else begin : g_whole_scale
-    assign z_split = 32'd0;
-  end
-
-  assign z = SPLIT_PRODUCTS ? z_split : z_whole;
 
   // ====================================================================
   // Stage 4: classify, W = floor(-z * 2^24) and table lookup
@@ -97,36 +75,6 @@ module ssm_exp #(
   // ====================================================================
   // Each 18 x 18 product is split at bit 9 of the offset, and the halves
   // are added in the next stage, to keep each stage within the clock.
-  // Split, each half comes from two quarters a stage earlier, cut at
-  // bits 5 and 14 of the offset.
-  logic [22:0] s5q_slope [4];
-  logic [22:0] s5q_square [4];
-  logic [24:0] s5q_c0;
-  logic [9:0]  s5q_c2;
-  logic [6:0]  s5q_power;
-  logic        s5q_nan;
-  logic        s5q_one;
-  logic        s5q_zero;
-
-  if (SPLIT_PRODUCTS) begin : g_split_quarters
-    always_ff @(posedge clk) begin
-      s5q_slope[0] <= 23'(s4_c1 * s4_offset[4:0]);
-      s5q_slope[1] <= 23'(s4_c1 * s4_offset[8:5]);
-      s5q_slope[2] <= 23'(s4_c1 * s4_offset[13:9]);
-      s5q_slope[3] <= 23'(s4_c1 * s4_offset[17:14]);
-      s5q_square[0] <= 23'(s4_offset * s4_offset[4:0]);
-      s5q_square[1] <= 23'(s4_offset * s4_offset[8:5]);
-      s5q_square[2] <= 23'(s4_offset * s4_offset[13:9]);
-      s5q_square[3] <= 23'(s4_offset * s4_offset[17:14]);
-      s5q_c0 <= s4_c0;
-      s5q_c2 <= s4_c2;
-      s5q_power <= s4_power;
-      s5q_nan <= s4_nan;
-      s5q_one <= s4_one;
-      s5q_zero <= s4_zero;
-    end
-  end
-
   logic [26:0] s5_slope_low;
   logic [26:0] s5_slope_high;
   logic [26:0] s5_square_low;
@@ -140,31 +88,17 @@ module ssm_exp #(
   logic        s5_zero;
 
   always_ff @(posedge clk) begin
-    if (SPLIT_PRODUCTS) begin
-      s5_slope_low <= {s5q_slope[1][21:0], 5'd0} + 27'(s5q_slope[0]);
-      s5_slope_high <= {s5q_slope[3][21:0], 5'd0} + 27'(s5q_slope[2]);
-      s5_square_low <= {s5q_square[1][21:0], 5'd0} + 27'(s5q_square[0]);
-      s5_square_high <= {s5q_square[3][21:0], 5'd0} + 27'(s5q_square[2]);
-      s5_c0 <= s5q_c0;
-      s5_c2 <= s5q_c2;
-      s5_whole_exponent <= 8'd127 - {1'b0, s5q_power};
-      s5_half_exponent <= 8'd126 - {1'b0, s5q_power};
-      s5_nan <= s5q_nan;
-      s5_one <= s5q_one;
-      s5_zero <= s5q_zero;
-    end else begin
-      s5_slope_low <= s4_c1 * s4_offset[8:0];
-      s5_slope_high <= s4_c1 * s4_offset[17:9];
-      s5_square_low <= s4_offset * s4_offset[8:0];
-      s5_square_high <= s4_offset * s4_offset[17:9];
-      s5_c0 <= s4_c0;
-      s5_c2 <= s4_c2;
-      s5_whole_exponent <= 8'd127 - {1'b0, s4_power};
-      s5_half_exponent <= 8'd126 - {1'b0, s4_power};
-      s5_nan <= s4_nan;
-      s5_one <= s4_one;
-      s5_zero <= s4_zero;
-    end
+    s5_slope_low <= s4_c1 * s4_offset[8:0];
+    s5_slope_high <= s4_c1 * s4_offset[17:9];
+    s5_square_low <= s4_offset * s4_offset[8:0];
+    s5_square_high <= s4_offset * s4_offset[17:9];
+    s5_c0 <= s4_c0;
+    s5_c2 <= s4_c2;
+    s5_whole_exponent <= 8'd127 - {1'b0, s4_power};
+    s5_half_exponent <= 8'd126 - {1'b0, s4_power};
+    s5_nan <= s4_nan;
+    s5_one <= s4_one;
+    s5_zero <= s4_zero;
   end
 
   // ====================================================================
@@ -205,30 +139,6 @@ module ssm_exp #(
   // ====================================================================
   // The linear part holds C0 - slope - 2^23 in units of 2^18, so that
   // Q - 2^23 is the upper part of one sum with the curvature product.
-  // Split, the curvature product comes from two halves a stage earlier,
-  // cut at bit 9 of the square term.
-  logic [18:0] s7h_curvature_low;
-  logic [18:0] s7h_curvature_high;
-  logic [42:0] s7h_linear;
-  logic [7:0]  s7h_whole_exponent;
-  logic [7:0]  s7h_half_exponent;
-  logic        s7h_nan;
-  logic        s7h_one;
-  logic        s7h_zero;
-
-  if (SPLIT_PRODUCTS) begin : g_split_curvature
-    always_ff @(posedge clk) begin
-      s7h_curvature_low <= s6_c2 * s6_square[8:0];
-      s7h_curvature_high <= s6_c2 * s6_square[17:9];
-      s7h_linear <= {s6_c0, 18'd0} - {7'd0, s6_slope, 18'd0} - {2'd1, 41'd0};
-      s7h_whole_exponent <= s6_whole_exponent;
-      s7h_half_exponent <= s6_half_exponent;
-      s7h_nan <= s6_nan;
-      s7h_one <= s6_one;
-      s7h_zero <= s6_zero;
-    end
-  end
-
   logic [27:0] s7_curvature;
   logic [42:0] s7_linear;
   logic [7:0]  s7_whole_exponent;
@@ -238,23 +148,13 @@ module ssm_exp #(
   logic        s7_zero;
 
   always_ff @(posedge clk) begin
-    if (SPLIT_PRODUCTS) begin
-      s7_curvature <= {s7h_curvature_high, 9'd0} + 28'(s7h_curvature_low);
-      s7_linear <= s7h_linear;
-      s7_whole_exponent <= s7h_whole_exponent;
-      s7_half_exponent <= s7h_half_exponent;
-      s7_nan <= s7h_nan;
-      s7_one <= s7h_one;
-      s7_zero <= s7h_zero;
-    end else begin
-      s7_curvature <= s6_c2 * s6_square;
-      s7_linear <= {s6_c0, 18'd0} - {7'd0, s6_slope, 18'd0} - {2'd1, 41'd0};
-      s7_whole_exponent <= s6_whole_exponent;
-      s7_half_exponent <= s6_half_exponent;
-      s7_nan <= s6_nan;
-      s7_one <= s6_one;
-      s7_zero <= s6_zero;
-    end
+    s7_curvature <= s6_c2 * s6_square;
+    s7_linear <= {s6_c0, 18'd0} - {7'd0, s6_slope, 18'd0} - {2'd1, 41'd0};
+    s7_whole_exponent <= s6_whole_exponent;
+    s7_half_exponent <= s6_half_exponent;
+    s7_nan <= s6_nan;
+    s7_one <= s6_one;
+    s7_zero <= s6_zero;
   end
 
   // ====================================================================

@@ -26,7 +26,6 @@ package ssm_pkg;
   localparam int SCALE_BF16_LATENCY = 2;
   localparam int MUL_BF16_LATENCY   = 3;
   localparam int EXP_LATENCY        = 8;
-  localparam int EXP_SPLIT_LATENCY  = 11;
 
   // Output writer buffer, in 32-byte beats, and the beats of one group
   localparam int OUTPUT_BEATS       = 16;

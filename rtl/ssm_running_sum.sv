@@ -55,13 +55,6 @@ module ssm_running_sum
     PHASE_DRAIN = 3'd4
   } phase_t;
 
-  // The exponential's products take two stages each here. In eight
-  // stages three of them kept under 15 ps after the tree at the top, and
-  // the placement alone moved them by up to 196 ps (run top-place-3).
-  // The tile's exponential keeps the eight stages that were signed off.
-  localparam bit EXP_SPLIT  = 1'b1;
-  localparam int EXP_STAGES = EXP_SPLIT ? EXP_SPLIT_LATENCY : EXP_LATENCY;
-
   // Adder and exponential operation tags
   localparam logic [1:0] TAG_NONE = 2'd0;
   localparam logic [1:0] TAG_SUM  = 2'd1;
@@ -84,7 +77,7 @@ module ssm_running_sum
   logic [31:0] exp_input;
   logic [31:0] exp_result;
   logic [1:0]  add_tag [FP32_ADD_LATENCY];
-  logic [1:0]  exp_tag [EXP_STAGES];
+  logic [1:0]  exp_tag [EXP_LATENCY];
   logic [1:0]  add_start_tag;
   logic [1:0]  exp_start_tag;
   logic [1:0]  exp_input_tag;
@@ -98,23 +91,21 @@ module ssm_running_sum
     .sum (add_sum)
   );
 
-  ssm_exp #(
-    .SPLIT_PRODUCTS (EXP_SPLIT)
-  ) u_exp (
+  ssm_exp u_exp (
     .clk    (clk),
     .value  (exp_input),
     .result (exp_result)
   );
 
   assign add_done_tag = add_tag[FP32_ADD_LATENCY-1];
-  assign exp_done_tag = exp_tag[EXP_STAGES-1];
+  assign exp_done_tag = exp_tag[EXP_LATENCY-1];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       for (int stage = 0; stage < FP32_ADD_LATENCY; stage++) begin
         add_tag[stage] <= TAG_NONE;
       end
-      for (int stage = 0; stage < EXP_STAGES; stage++) begin
+      for (int stage = 0; stage < EXP_LATENCY; stage++) begin
         exp_tag[stage] <= TAG_NONE;
       end
       exp_input_tag <= TAG_NONE;
@@ -125,7 +116,7 @@ module ssm_running_sum
       end
       exp_input_tag <= exp_start_tag;
       exp_tag[0]    <= exp_input_tag;
-      for (int stage = 1; stage < EXP_STAGES; stage++) begin
+      for (int stage = 1; stage < EXP_LATENCY; stage++) begin
         exp_tag[stage] <= exp_tag[stage-1];
       end
     end

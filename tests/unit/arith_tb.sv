@@ -8,7 +8,7 @@ module arith_tb;
   import ssm_pkg::*;
 
   localparam int DEPTH = 16384;
-  localparam int MAX_LATENCY = EXP_SPLIT_LATENCY;
+  localparam int MAX_LATENCY = 8;
   localparam int REPORTED = 5;
   localparam int MUL4_LATENCY = 4;
 
@@ -81,7 +81,6 @@ module arith_tb;
   logic [15:0] scale_result;
   logic [15:0] bf16_result;
   logic [31:0] exp_result;
-  logic [31:0] exp_split_result;
 
   ssm_fp32_add u_add (
     .clk (clk),
@@ -125,15 +124,6 @@ module arith_tb;
     .result (exp_result)
   );
 
-  // The running sum's form, with its products split over two stages
-  ssm_exp #(
-    .SPLIT_PRODUCTS (1'b1)
-  ) u_exp_split (
-    .clk    (clk),
-    .value  (exp_vector[63:32]),
-    .result (exp_split_result)
-  );
-
   always @(posedge clk) begin
     if (loaded) begin
       step <= step + 1;
@@ -149,14 +139,12 @@ module arith_tb;
   int scale_errors = 0;
   int bf16_errors = 0;
   int exp_errors = 0;
-  int exp_split_errors = 0;
   int add_checked = 0;
   int mul_checked = 0;
   int mul4_checked = 0;
   int scale_checked = 0;
   int bf16_checked = 0;
   int exp_checked = 0;
-  int exp_split_checked = 0;
 
   task automatic compare(string name, int index, int count, logic [95:0] operands, logic [31:0] expected,
                          logic [31:0] actual, ref int checked, ref int errors);
@@ -189,8 +177,6 @@ module arith_tb;
               bf16_checked, bf16_errors);
       compare("exp", step - EXP_LATENCY, exp_count, {64'd0, exp_cases[1 + step - EXP_LATENCY][63:32]},
               exp_cases[1 + step - EXP_LATENCY][31:0], exp_result, exp_checked, exp_errors);
-      compare("exp_split", step - EXP_SPLIT_LATENCY, exp_count, {64'd0, exp_cases[1 + step - EXP_SPLIT_LATENCY][63:32]},
-              exp_cases[1 + step - EXP_SPLIT_LATENCY][31:0], exp_split_result, exp_split_checked, exp_split_errors);
     end
   end
 
@@ -216,15 +202,13 @@ module arith_tb;
     $display("scale_bf16 %6d checked %6d errors", scale_checked, scale_errors);
     $display("mul_bf16   %6d checked %6d errors", bf16_checked, bf16_errors);
     $display("exp        %6d checked %6d errors", exp_checked, exp_errors);
-    $display("exp_split  %6d checked %6d errors", exp_split_checked, exp_split_errors);
-    errors = add_errors + mul_errors + mul4_errors + scale_errors + bf16_errors + exp_errors + exp_split_errors;
+    errors = add_errors + mul_errors + mul4_errors + scale_errors + bf16_errors + exp_errors;
     complete = (add_count > 0) && (add_checked == add_count);
     complete &= (mul_count > 0) && (mul_checked == mul_count);
     complete &= mul4_checked == mul_count;
     complete &= (scale_count > 0) && (scale_checked == scale_count);
     complete &= (bf16_count > 0) && (bf16_checked == bf16_count);
     complete &= (exp_count > 0) && (exp_checked == exp_count);
-    complete &= exp_split_checked == exp_count;
     if (!complete) begin
       $display("vector files missing, empty or not fully checked");
     end
