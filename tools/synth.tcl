@@ -69,6 +69,16 @@ if {[llength $clock_gates]} {
 set MODE func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# gatesyn builds each path to its own estimate and keeps no margin. The
+# running sum's exponential is built of full adders, which ASAP7 has in
+# one size only, so layout cannot size it up. Its stages left the top's
+# placement within a few ps of the clock, and the placement alone moved
+# them by up to 196 ps (run exp-stage-1); 200 ps covers that.
+set exponential [get_cells -quiet u_loader.u_running_sum.u_exp.*]
+if {[llength $exponential]} {
+  set_path_margin 200 -to $exponential
+}
+
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
