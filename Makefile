@@ -147,7 +147,7 @@ timing-place-$(1): $(BUILD)/$(1)/place/$(1).def
 	MODE=func SLOW_LIBS="$($(1)_slow_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=constraints/$(1).sdc \
 	LAYOUT_DB=$(call orfs_results,$(1))/3_place.odb \
 	  $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl > $(BUILD)/$(1)/place_timing.rpt 2>&1
-	grep -h "^tns\|^wns\|^worst\|Accumulate" $(BUILD)/$(1)/place_timing.rpt
+	grep -h "^tns\|^wns\|^worst\|Accumulate\|^Exponential" $(BUILD)/$(1)/place_timing.rpt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
@@ -254,7 +254,7 @@ timing-$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
 	  LEVEL_SDC=constraints/$(1).sdc LAYER_RC=flow/scripts/$(1)_layer_rc.tcl $(call $(2)_TIMING,$(1)) \
 	    $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl \
 	    > $(BUILD)/$(1)/$(2)/timing_$(mode)_$(corner).rpt 2>&1;))
-	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst" timing_*.rpt
+	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst\|^Exponential" timing_*.rpt
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,cts grt route final,$(eval $(call stage_timing_rules,$(level),$(stage)))))

@@ -55,3 +55,17 @@ while {[llength [get_cells -quiet "g_lane\\\[$lane\\\].u_lane.accumulator*"]]} {
   puts [format "Accumulate loop of lane %2d: slack %7.1f ps" $lane [get_property [lindex $paths 0] slack]]
   incr lane
 }
+
+# Worst path into and out of each exponential, whose margin moved with
+# the placement at the top
+foreach unit {u_loader.u_running_sum.u_exp u_decay.u_exp} {
+  set registers [get_cells -quiet -filter "is_sequential" "$unit.*"]
+  if {![llength $registers]} {
+    continue
+  }
+  foreach {direction label} {to into from "out of"} {
+    set path [lindex [find_timing_paths -path_delay max -$direction $registers] 0]
+    puts [format "Exponential %s, worst path %s it: slack %.1f ps, %s to %s" $unit $label [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
