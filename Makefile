@@ -114,7 +114,7 @@ level_scripts = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/s
 
 # Scripts that report or draw, and those of the steps after placement
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/write_views.tcl flow/scripts/save_picture.tcl
-LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl
+LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/ssm_engine_post_cts.tcl
 ECO_SCRIPTS    := flow/scripts/ssm_engine_eco.tcl tools/ssm_engine_eco.tcl
 
 # The stock flow, run on the synthesized netlist. Its synthesis step is

@@ -95,7 +95,7 @@ export CTS_MAX_SKEW = 20
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS)
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/ssm_engine_post_cts.tcl
 export TNS_END_PERCENT        = 100
 
 # Hold is repaired at both corners with 10 ps in hand
