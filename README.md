@@ -128,9 +128,14 @@ Open, each with its figure in `signoff/pending`:
   size (run tile-synth-1).
 
 Weaknesses, listed and not mended:
-- The placed slack of the top moves with the placement by up to 200 ps
-  in the exponential of the shared arithmetic, whose RTL is that of the
-  signed-off tile (runs r3 and r4 of the record top-place-3).
+- Synthesis and setup repair keep no margin of their own, so the top's
+  arithmetic leaves placement near the clock and its slack follows the
+  placement (by up to 200 ps in runs r3 and r4 of the record
+  top-place-3). The running sum's exponential now gets 200 ps in hand
+  in synthesis and 75 ps in repair, and kept +105.0 and +76.1 ps after
+  the tree in two placements. The scan lane's multiplier, which has no
+  such margin, was the worst path of the second placement, at -28.1 ps
+  after the tree (run exp-stage-1). Neither placement has been routed.
 - The DRC runs on the windows that the command draws: 36 of the tile's
   144 and 628 of the top's 3,136 a run. Further draws (`make
   drc-draws-ssm_tile`, `make drc-draws-ssm_engine`) found no violation:
