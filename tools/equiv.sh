@@ -36,8 +36,14 @@ done
 # Reference and netlist
 # ----------------------------------------------------------------------
 
+# Hardened blocks stay black boxes, compared at their pins
+box_args=()
+for module in ${EQUIV_BLACKBOXES:-}; do
+  box_args+=(--blackbox "$module")
+done
+
 # Scan outputs exist only as ties in the RTL, so both sides lose them
-"$SYNTH_EXE" ref --top "$EQUIV_TOP" "${lib_args[@]}" \
+"$SYNTH_EXE" ref --top "$EQUIV_TOP" "${lib_args[@]}" ${box_args[@]+"${box_args[@]}"} \
   --remove-port "$EQUIV_OUTPUTS_OFF" \
   --findings "$work/in/findings.txt" \
   -o "$work/in/ref.v" $EQUIV_SOURCES > "$work/ref.log" 2>&1
