@@ -331,6 +331,7 @@ $(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/equiv.sha $(BUILD)/$(1)/place/$(1).def
 	EQUIV_TOP=$(1) \
 	EQUIV_SOURCES="$$(call design_files,$(1))" \
 	EQUIV_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	EQUIV_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	EQUIV_NETLIST=$(BUILD)/$(1)/place/$(1).v \
 	EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
 	EQUIV_DIR=$(BUILD)/$(1)/equiv \
