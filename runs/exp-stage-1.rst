@@ -125,10 +125,12 @@ the arithmetic unit bench failed on 343 of 3,618 vectors with a wrong
 quarter cut, and passed without it.
 
 Synthesis proved its own netlist against the RTL (PROOF-001). The
-equivalence target of the placed top failed before it started, as the
-tile was not a black box. With the black box, eqcheck ended after 16
-minutes as INCONCLUSIVE (exit 2), 13,777 golden registers unrelated,
-which does not pass.
+equivalence target of the placed top (``make equiv-ssm_engine``) failed
+before it started, as the tile was not a black box. With the black box,
+eqcheck ended after 16 minutes as INCONCLUSIVE (exit 2), with 13,777
+golden registers unrelated. Run again with ``rst_n`` held low for four
+cycles as the reset, it used its whole budget of 30 minutes and ended
+INCONCLUSIVE too. Neither passes.
 
 5. Open
 =======
