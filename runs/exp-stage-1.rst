@@ -13,13 +13,14 @@ Run exp-stage-1
 The running sum's exponential (``u_loader.u_running_sum.u_exp``) held
 the worst paths of the top's last build: -5.6 ps placed and -33.1 ps
 after the tree, at SS in mode func. Three of its stages sat near the
-clock, each a product in one stage: the scale's 24 x 12 partial products,
-the 18 x 9 slope and square products and the 10 x 18 curvature
-product. The worst path after the tree runs from ``s6_c2[2]`` to
-``s7_curvature[27]`` through 968 ps of cells, most of them full adders
-at their only size (FAx1). Every net but one of fanout 18 loads its
-driver with 0.6 to 5.1 fF, so the wires are short. Paths from the decay SRAM into the running
-sum kept +633 ps, so the wire between them plays no part.
+clock after the tree, each a product in one stage: the scale's 24 x 12
+partial products (+12.8 ps), the 18 x 9 slope and square products
+(+12.9 ps) and the 10 x 18 curvature product (-33.1 ps). The worst path
+runs from ``s6_c2[2]`` to ``s7_curvature[27]`` through 968 ps of cells,
+most of them full adders at their only size (FAx1). Every net but one
+of fanout 18 loads its driver with 0.6 to 5.1 fF, so the wires are
+short. Paths from the decay SRAM into the running sum kept +633 ps, so
+the wire between them plays no part.
 
 The stages are built by synthesis and then by setup repair, and neither
 keeps a margin of its own. Synthesis builds each path to its estimate
