@@ -114,7 +114,7 @@ level_scripts = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/s
 
 # Scripts that report or draw, and those of the steps after placement
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/write_views.tcl flow/scripts/save_picture.tcl
-LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl
+LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/ssm_engine_post_cts.tcl
 ECO_SCRIPTS    := flow/scripts/ssm_engine_eco.tcl tools/ssm_engine_eco.tcl
 
 # The stock flow, run on the synthesized netlist. Its synthesis step is
@@ -147,7 +147,7 @@ timing-place-$(1): $(BUILD)/$(1)/place/$(1).def
 	MODE=func SLOW_LIBS="$($(1)_slow_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_SDC=constraints/$(1).sdc \
 	LAYOUT_DB=$(call orfs_results,$(1))/3_place.odb \
 	  $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl > $(BUILD)/$(1)/place_timing.rpt 2>&1
-	grep -h "^tns\|^wns\|^worst\|Accumulate" $(BUILD)/$(1)/place_timing.rpt
+	grep -h "^tns\|^wns\|^worst\|Accumulate\|^Exponential" $(BUILD)/$(1)/place_timing.rpt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
@@ -254,7 +254,7 @@ timing-$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
 	  LEVEL_SDC=constraints/$(1).sdc LAYER_RC=flow/scripts/$(1)_layer_rc.tcl $(call $(2)_TIMING,$(1)) \
 	    $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl \
 	    > $(BUILD)/$(1)/$(2)/timing_$(mode)_$(corner).rpt 2>&1;))
-	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst" timing_*.rpt
+	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst\|^Exponential" timing_*.rpt
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,cts grt route final,$(eval $(call stage_timing_rules,$(level),$(stage)))))
@@ -337,6 +337,7 @@ $(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/equiv.sha $(BUILD)/$(1)/place/$(1).def
 	EQUIV_TOP=$(1) \
 	EQUIV_SOURCES="$$(call design_files,$(1))" \
 	EQUIV_MACRO_LIBS="$$($(1)_MACRO_LIBS)" \
+	EQUIV_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	EQUIV_NETLIST=$(BUILD)/$(1)/place/$(1).v \
 	EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
 	EQUIV_DIR=$(BUILD)/$(1)/equiv \

@@ -25,3 +25,4 @@ clean-signoff-3,2026-12-21,1a3db73,both,make signoff,2.0,0,9.2,-,0,137545,-,one 
 drc-draws-1,2026-12-21,1a3db73,both,drc draws,-,-,-,-,0,-,-,tile seeds 2-4 and top seed 2 pass; tile's four draws cover 105 of 144 windows; top's window count fails (shapes too far apart to place)
 size-1,2026-12-21,1a3db73,ssm_engine,size,-,-,-,-,-,78187,-,size check alone under the limit of 156000 planned cells (234000 allowed): pass; pending row removed
 views-check-1,2026-12-21,493c387,both,view check,-,-,-,-,-,-,-,views of both levels against the flat engine at SS and FF: largest difference 32.3 ps at the engine's ports (margin 40) and 97.1 ps at the tiles' pins (margin 120); a fast view written with the slow libraries loaded fails by 522 ps; make handoff packs 29 files
+exp-stage-1,2026-12-21,6d179c8,ssm_engine,clock tree,2.0,0,10.0,-,-,78792,30952.9,exponential +105.0 ps after the tree (+76.1 at placement density 0.60; was -33.1); 200 ps in hand in synthesis and 75 ps in repair on it; eleven-stage form reverted; hold +18.5 SS; tile netlist unchanged
