@@ -432,11 +432,8 @@ fourstate-ssm_engine:
 model-tests:
 	$(PYTHON) -m pytest -q model/tests
 
-# Unit benches of tests/unit, each against the model's vectors. The
-# state-side bench runs in two states from random start values, as the
-# sign-off command's simulator runs the engine bench: in four states the
-# result collector's row-control assertion compares the empty descriptor
-# queue's unknown contents (Verification of the Engine, section 4).
+# Unit benches of tests/unit, each against the model's vectors, in four
+# states
 UNIT_STATE_VECTORS := build/checks/unit/state_side/vectors
 
 .PHONY: unit-tests
@@ -446,7 +443,7 @@ unit-tests:
 	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh lane_side
 	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh memory_side
 	$(PYTHON) tests/unit/state_side_vectors.py $(UNIT_STATE_VECTORS) > /dev/null
-	SIM_EXE=$(SIM_EXE) BENCH_STATES=two tools/unit_bench.sh state_side +vectors=$(CURDIR)/$(UNIT_STATE_VECTORS)
+	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh state_side +vectors=$(CURDIR)/$(UNIT_STATE_VECTORS)
 
 # Bench cases from the model, where the checkout has none
 tests/cases/workload/memory.hex:

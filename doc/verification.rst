@@ -285,30 +285,34 @@ before it arrives.
 ===============
 
 Five benches in ``tests/unit`` drive parts of the design against the
-model's vectors, and ``make unit-tests`` runs them all in the simulator
-(about four seconds together); ``make test``, and so CI, runs them too.
-Each was seen to fail on a bad input at commit 8331e31 with the current
-RTL: the memory-side bench under each of its three planted faults
-(``+fault=1`` to ``3``: a changed word of a pass, changed pass fields, a
-changed completion record), the lane-side bench under its planted fault
-in the X buffer's read data, the tile bench on a copy of its vectors
-with one result bit flipped, the state-side bench in four states (below),
-and the arithmetic bench on a four-stage multiplier without its
-round-to-even term.
+model's vectors, and ``make unit-tests`` runs them all in the simulator,
+in four states (about four seconds together); ``make test``, and so CI,
+runs them too. Each was seen to fail on a bad input at commit 8331e31
+with the current RTL: the memory-side bench under each of its three
+planted faults (``+fault=1`` to ``3``: a changed word of a pass, changed
+pass fields, a changed completion record), the lane-side bench under its
+planted fault in the X buffer's read data, the tile bench on a copy of
+its vectors with one result bit flipped, and the arithmetic bench on a
+four-stage multiplier without its round-to-even term. The state-side
+bench failed on a copy of the collector whose row-mode copy for tile 0
+was inverted on the fourth result of each group, with the
+``row_controls`` assertion and 1,312 data errors.
 
-============ ===================================== ===============
-Bench        Parts                                 Run
-============ ===================================== ===============
-arith        the FP32 adder and multipliers, the   four states
+The table below lists the benches.
+
+============ =====================================
+Bench        Parts
+============ =====================================
+arith        the FP32 adder and multipliers, the
              BF16 units and the exponential
-tile         one lane tile, three cases            four states
-lane_side    sequencer and feeders with buffer     four states
+tile         one lane tile, three cases
+lane_side    sequencer and feeders with buffer
              models
-memory_side  command decoder, loader, output       four states
+memory_side  command decoder, loader, output
              writer and completion unit
-state_side   state store, scan unit and result     two states,
-             collector                             random start
-============ ===================================== ===============
+state_side   state store, scan unit and result
+             collector
+============ =====================================
 
 These benches had not been run since the RTL changes of the timing
 rounds (commits ea20d7a and 12118c6), and two misses showed when they
@@ -318,13 +322,24 @@ were run again:
   cycle, before its reset, so that random start values in two states
   read as a command end and an overflow flag. It now reads outputs only
   once its reset has been released.
-- In four states the result collector's ``row_controls`` assertion fails
-  on every cycle in which the descriptor queue is empty, because it
-  compares the registered row mode with the queue head's unreset, and so
-  unknown, group kind. Both come from the same storage, so in two states
-  the assertion holds, and the bench's data and records pass in four
-  states too. The assertion is the RTL's and the RTL is frozen, so the
-  weakness is listed here and the bench runs in two states. The
-  engine's own four-state run after reset shows no failure of this
-  assertion; why the queue head's group kind is known there was not
-  traced.
+- In four states the result collector's ``row_controls`` assertion
+  failed in every cycle in which the descriptor queue was empty, 34,699
+  times in the state-side run. It compared the registered row mode with
+  the group kind of the queue head, which is unknown after reset and
+  again after every pop that empties the queue, because such a pop moves
+  the unwritten second entry into the head. The registered copy is
+  loaded from the same head, so it is unknown too. A probe of the run
+  found every failure in such a cycle, and no row enable, write request,
+  output valid, command end or queue pop unknown in any cycle after
+  reset, because each reads the group kind only together with a result
+  valid, a drain step or a pop. The assertion therefore read a
+  don't-care. It now compares the row mode only while the queue holds a
+  descriptor, the row enables still in every cycle, and the state-side
+  bench runs in four states.
+
+The engine's four-state run of the RTL (``tools/fourstate.sh``) showed
+the same failure in each of its 63 cycles after reset, and no longer
+does. That run still exits with an error, because 816 of the tiles'
+operand and decay assertions fail at the first clock edge, before the
+tiles' reset has arrived. The four-state checks of the sign-off target
+run on the final netlists, which carry no assertions.

@@ -385,11 +385,14 @@ module ssm_result_collector
   drained_before_group : assert property (@(posedge clk) disable iff (!rst_sync_n)
     value_valid |-> !drain_active && !drain_shift);
 
+  // An empty queue's head is stale, and unknown after reset, so its group
+  // kind is compared only while a descriptor is held. The row enables read
+  // it only under a valid, and stay compared in every cycle.
   row_controls : assert property (@(posedge clk) disable iff (!rst_sync_n)
     row_across == {8*TILES{(value_valid && (output_mode ? value_index[0] : !value_index[3])) || (drain_shift && !output_mode)}}
     && row_up == {8*TILES{(value_valid && !output_mode && value_index[3]) || (drain_shift && output_mode)}}
     && row_pending == {TILES{value_valid && output_mode && !value_index[0]}}
-    && row_output_mode == {TILES{output_mode}});
+    && (descriptor_count == 2'd0 || row_output_mode == {TILES{output_mode}}));
 
   write_request : assert property (@(posedge clk) disable iff (!rst_sync_n)
     local_write_valid == ((value_valid && !output_mode && value_index[3]) || (drain_request && !output_mode)));

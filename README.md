@@ -148,9 +148,13 @@ Weaknesses, listed and not mended:
   section 2).
 - The IR drop of the top, 1.47%, is static, from ideal supplies on the
   M9 pins, and 0.03 points under its limit.
-- The result collector's row-control assertion fails in four-state
-  simulation while its descriptor queue is empty, so the state-side unit
-  bench runs in two states (Verification of the Engine, section 4).
+- The engine's four-state run of the RTL ends in an error, because the
+  tiles' operand and decay assertions fail at the first clock edge,
+  before the tiles' reset has arrived (Verification of the Engine,
+  section 4). The result collector's row-control assertion, which also
+  failed there and in the state-side unit bench while the descriptor
+  queue was empty, read a don't-care and now passes, so every unit bench
+  runs in four states.
 - A second mutant draw of the tile (seed 2) caught 24 of 30, under the
   bar of 26, with single-ulp changes in the decay unit that the BF16
   rounding hid. The bench run decay_edges raised it to 27 of 30, and the
