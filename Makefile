@@ -104,6 +104,29 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
+# Each unit of the top synthesized alone as top, with the top's settings
+# and a clock of its own, for its cell count (results in units/)
+TOP_UNITS := ssm_cmd_decoder ssm_axi_manager ssm_loader ssm_beat_fifo ssm_output_writer \
+             ssm_completion ssm_sequencer ssm_feeder ssm_state_store ssm_scan_unit \
+             ssm_result_collector
+
+.PHONY: synth-units $(addprefix synth-unit-,$(TOP_UNITS))
+synth-units: $(addprefix synth-unit-,$(TOP_UNITS))
+	grep -H "^cells\|^registers" $(foreach unit,$(TOP_UNITS),$(BUILD)/units/$(unit)/results.txt)
+
+$(addprefix synth-unit-,$(TOP_UNITS)): synth-unit-%:
+	rm -rf $(BUILD)/units/$*
+	mkdir -p $(BUILD)/units/$*
+	SYNTH_TOP=$* \
+	SYNTH_SOURCES="$(call design_files,ssm_engine)" \
+	SYNTH_SDC=constraints/ssm_unit.sdc \
+	SYNTH_MACRO_LIBS="$(ssm_engine_MACRO_LIBS)" \
+	SYNTH_BLACKBOXES= \
+	SYNTH_OUT_DIR=$(BUILD)/units/$* \
+	SYNTH_THREADS=$(THREADS) \
+	MODE=func \
+	$(SYNTH_CMD) > $(BUILD)/units/$*.log 2>&1 || { tail -20 $(BUILD)/units/$*.log; exit 1; }
+
 # ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
@@ -342,6 +365,22 @@ $(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/equiv.sha $(BUILD)/$(1)/place/$(1).def
 
 .PHONY: equiv-$(1)
 equiv-$(1): $(BUILD)/$(1)/equiv/passed
+
+# The synthesized netlist against the RTL, before the chains are stitched,
+# to check an RTL change without a layout. At the top the tile is a black
+# box of its slow view, as in synthesis.
+.PHONY: equiv-synth-$(1)
+equiv-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+	EQUIV_TOP=$(1) \
+	EQUIV_SOURCES="$$(filter-out $$(addprefix rtl/,$$(addsuffix .sv,$$($(1)_BLACKBOXES))),$$(call design_files,$(1)))" \
+	EQUIV_MACRO_LIBS="$$($(1)_MACRO_LIBS) $$(foreach box,$$($(1)_BLACKBOXES),$$(TILE_VIEWS)/$$(box)_slow.lib)" \
+	EQUIV_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
+	EQUIV_DIR=$(BUILD)/$(1)/equiv_synth \
+	EQUIV_HOLD=scan_en \
+	EQUIV_OUTPUTS_OFF=scan_out \
+	EQUIV_THREADS=$(THREADS) \
+	$$(EQUIV_CMD)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))

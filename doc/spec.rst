@@ -550,10 +550,22 @@ with the synchronizer's output, which falls with ``rst_n``, so no
 transfer completes in the first cycle of reset. The interface
 specification gives what a reset does at each port.
 
+Storage loads through integrated clock gates (``ssm_clock_gate``)
+instead of a hold multiplexer at every flip-flop. The tile's operand
+store has a gate for each word, and at the top every group of 32
+register bits or more that loads under an enable has one for each entry
+or word. At the top these are the output
+writer's entries, the stream and beat buffers, the collector's corner
+turn and descriptors, the scan unit's operand buffers and decays, the
+feeders' capture and trunk registers, the tile result registers, and the
+command, pass and address registers of the decoder, loader, sequencer
+and AXI manager.
+
 The design has full scan with clock gates that have a test enable.
 Each tile has 6 chains and the top 24, in which the tile chains are in
 series with the top's own flip-flops. In mode ``shift``, ``scan_en`` and
-``test_mode`` are held at 1, and in ``func`` at 0.
+``test_mode`` are held at 1, which opens every clock gate, and in
+``func`` at 0.
 
 8. Floorplan
 ============

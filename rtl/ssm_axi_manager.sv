@@ -9,6 +9,7 @@ module ssm_axi_manager #(
 ) (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         test_mode,
 
   // Read address
   output logic [3:0]   m_axi_arid,
@@ -100,12 +101,19 @@ module ssm_axi_manager #(
   assign rd_request_ready = ~ar_valid_q & (reads_outstanding < 6'(OUTSTANDING_READS));
   assign ar_load          = rd_request_valid & rd_request_ready;
 
-  always_ff @(posedge clk) begin
-    if (ar_load) begin
-      ar_stream_q  <= rd_request_stream;
-      ar_address_q <= rd_request_address;
-      ar_length_q  <= rd_request_length;
-    end
+  logic ar_clk;
+
+  ssm_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_stream_q  <= rd_request_stream;
+    ar_address_q <= rd_request_address;
+    ar_length_q  <= rd_request_length;
   end
 
   always_ff @(posedge clk) begin
@@ -149,13 +157,32 @@ module ssm_axi_manager #(
   assign m_axi_rready = r_ready_q & rst_sync_n;
   assign r_accept     = m_axi_rvalid & m_axi_rready;
 
-  always_ff @(posedge clk) begin
-    if (r_accept) begin
-      beat_data[r_write_pointer]   <= m_axi_rdata;
-      beat_stream[r_write_pointer] <= m_axi_rid[2:0];
-      beat_error[r_write_pointer]  <= m_axi_rresp != 2'b00;
-      beat_last[r_write_pointer]   <= m_axi_rlast;
+  // Each beat entry loads through its own clock gate, held open in reset
+  for (genvar index = 0; index < 2; index++) begin : g_beat
+    logic         entry_clk;
+    logic [511:0] data;
+    logic [2:0]   stream;
+    logic         error;
+    logic         last;
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((r_accept & (r_write_pointer == 1'(index))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data   <= m_axi_rdata;
+      stream <= m_axi_rid[2:0];
+      error  <= m_axi_rresp != 2'b00;
+      last   <= m_axi_rlast;
     end
+
+    assign beat_data[index]   = data;
+    assign beat_stream[index] = stream;
+    assign beat_error[index]  = error;
+    assign beat_last[index]   = last;
   end
 
   assign rd_beat_stream = beat_stream[r_read_pointer];
@@ -198,12 +225,19 @@ module ssm_axi_manager #(
   assign wr_address_ready = ~aw_valid_q & (writes_outstanding < 6'(OUTSTANDING_WRITES));
   assign aw_load          = wr_address_valid & wr_address_ready;
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      aw_stream_q  <= wr_address_stream;
-      aw_address_q <= wr_address;
-      aw_length_q  <= wr_address_length;
-    end
+  logic aw_clk;
+
+  ssm_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_load | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_stream_q  <= wr_address_stream;
+    aw_address_q <= wr_address;
+    aw_length_q  <= wr_address_length;
   end
 
   always_ff @(posedge clk) begin
@@ -234,12 +268,19 @@ module ssm_axi_manager #(
 
   assign wr_data_ready = ~w_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (wr_data_valid & wr_data_ready) begin
-      m_axi_wdata <= wr_data;
-      m_axi_wstrb <= wr_strobe;
-      m_axi_wlast <= wr_data_last;
-    end
+  logic w_clk;
+
+  ssm_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      ((wr_data_valid & wr_data_ready) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    m_axi_wdata <= wr_data;
+    m_axi_wstrb <= wr_strobe;
+    m_axi_wlast <= wr_data_last;
   end
 
   always_ff @(posedge clk) begin

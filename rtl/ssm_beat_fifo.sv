@@ -9,6 +9,7 @@ module ssm_beat_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_sync_n,
+  input  logic             test_mode,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -29,10 +30,23 @@ module ssm_beat_fifo #(
     return (pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  // Each entry loads through its own clock gate, held open in reset
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push & (write_pointer == POINTER_BITS'(index))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= push_data;
     end
+
+    assign entry[index] = data;
   end
 
   always_ff @(posedge clk) begin

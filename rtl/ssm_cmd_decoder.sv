@@ -8,6 +8,7 @@ module ssm_cmd_decoder
 (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        test_mode,
 
   // Command stream
   input  logic [63:0] s_axis_cmd_tdata,
@@ -55,11 +56,26 @@ module ssm_cmd_decoder
   assign stall = cmd_valid | cpl_push_valid | ~cpl_id_free;
   assign pop   = (word_count != 2'd0) & ~stall;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      word_data[write_pointer] <= s_axis_cmd_tdata;
-      word_last[write_pointer] <= s_axis_cmd_tlast;
+  // Each word loads through its own clock gate, held open in reset
+  for (genvar index = 0; index < 2; index++) begin : g_word
+    logic        word_clk;
+    logic [63:0] data;
+    logic        last;
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((accept & (write_pointer == 1'(index))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data <= s_axis_cmd_tdata;
+      last <= s_axis_cmd_tlast;
     end
+
+    assign word_data[index] = data;
+    assign word_last[index] = last;
   end
 
   always_ff @(posedge clk) begin
@@ -163,34 +179,49 @@ module ssm_cmd_decoder
   // Command register
   // ------------------------------------------------------------------
   // Fields are filled in place as the words arrive, which is safe because
-  // no word is taken while cmd_valid is 1.
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (start_command) begin
-        cmd.chunks    <= head_data[47:32];
-        cmd.tag       <= head_data[31:16];
-        cmd.has_init  <= head_data[1];
-        cmd.has_final <= head_data[0];
-      end
-      if (mode == MODE_COMMAND) begin
-        case (position)
-          3'd1:    cmd.x_base     <= head_data[39:0];
-          3'd2:    cmd.b_base     <= head_data[39:0];
-          3'd3:    cmd.c_base     <= head_data[39:0];
-          3'd4:    cmd.a_base     <= head_data[39:0];
-          3'd5:    cmd.y_base     <= head_data[39:0];
-          3'd6:    cmd.init_base  <= head_data[39:0];
-          default: cmd.final_base <= head_data[39:0];
-        endcase
-      end
-      if (command_end) begin
-        cmd.w_state <= window_state;
-        cmd.w_score <= window_score;
-        cmd.w_out   <= window_out;
-        cmd_id      <= next_id;
-      end
+  // no word is taken while cmd_valid is 1. The header, each address and
+  // the windows with the id load through clock gates of their own, held
+  // open in reset.
+  logic [8:0]       field_load;
+  logic [8:0]       field_clk;
+  logic [33:0]      header_field;
+  logic [6:0][39:0] address_field;
+  logic [31:0]      end_field;
+
+  assign field_load[0] = pop & start_command;
+  assign field_load[7] = pop & (mode == MODE_COMMAND) & ((position == 3'd0) | (position == 3'd7));
+  assign field_load[8] = pop & command_end;
+
+  for (genvar index = 1; index < 7; index++) begin : g_address_load
+    assign field_load[index] = pop & (mode == MODE_COMMAND) & (position == 3'(index));
+  end
+
+  for (genvar index = 0; index < 9; index++) begin : g_field_gate
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (field_load[index] | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (field_clk[index])
+    );
+  end
+
+  always_ff @(posedge field_clk[0]) begin
+    header_field <= {head_data[47:16], head_data[1:0]};
+  end
+
+  for (genvar index = 0; index < 7; index++) begin : g_address_field
+    always_ff @(posedge field_clk[index + 1]) begin
+      address_field[index] <= head_data[39:0];
     end
   end
+
+  always_ff @(posedge field_clk[8]) begin
+    end_field <= {window_state, window_score, window_out, next_id};
+  end
+
+  assign {cmd.chunks, cmd.tag, cmd.has_init, cmd.has_final} = header_field;
+  assign {cmd.final_base, cmd.init_base, cmd.y_base, cmd.a_base, cmd.c_base, cmd.b_base, cmd.x_base} = address_field;
+  assign {cmd.w_state, cmd.w_score, cmd.w_out, cmd_id} = end_field;
 
   // ------------------------------------------------------------------
   // Handshakes and record pushes

@@ -8,6 +8,7 @@ module ssm_completion
 (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        test_mode,
 
   // Records from the decoder
   input  logic        cpl_push_valid,
@@ -61,12 +62,29 @@ module ssm_completion
   assign emit           = (queued != 3'd0) & ~valid_q & (head_malformed | done_flag[head_id]);
   assign held_next      = queued + 3'(valid_q) + 3'(cpl_push_valid) - 3'(handshake);
 
-  always_ff @(posedge clk) begin
-    if (cpl_push_valid) begin
-      record_tag[tail]       <= cpl_push[18:3];
-      record_malformed[tail] <= cpl_push[2];
-      record_id[tail]        <= cpl_push[1:0];
+  // Each record loads through its own clock gate, held open in reset
+  for (genvar index = 0; index < RECORDS; index++) begin : g_record
+    logic        record_clk;
+    logic [15:0] tag;
+    logic        malformed;
+    logic [1:0]  id;
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((cpl_push_valid & (tail == 2'(index))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      tag       <= cpl_push[18:3];
+      malformed <= cpl_push[2];
+      id        <= cpl_push[1:0];
     end
+
+    assign record_tag[index]       = tag;
+    assign record_malformed[index] = malformed;
+    assign record_id[index]        = id;
   end
 
   always_ff @(posedge clk) begin

@@ -293,6 +293,7 @@ module ssm_engine
   ssm_cmd_decoder u_cmd_decoder (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
+    .test_mode         (test_mode),
     .s_axis_cmd_tdata  (s_axis_cmd_tdata),
     .s_axis_cmd_tlast  (s_axis_cmd_tlast),
     .s_axis_cmd_tvalid (s_axis_cmd_tvalid),
@@ -309,6 +310,7 @@ module ssm_engine
   ssm_axi_manager u_axi_manager (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .test_mode          (test_mode),
     .m_axi_arid         (m_axi_arid),
     .m_axi_araddr       (m_axi_araddr),
     .m_axi_arlen        (m_axi_arlen),
@@ -367,6 +369,7 @@ module ssm_engine
   ssm_loader u_loader (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
+    .test_mode            (test_mode),
     .decay_phase_odd      (loader_phase_odd),
     .cmd_valid            (cmd_valid),
     .cmd_ready            (cmd_ready),
@@ -422,6 +425,7 @@ module ssm_engine
   ssm_output_writer u_output_writer (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .test_mode          (test_mode),
     .out_valid          (out_valid),
     .out_ready          (out_ready),
     .out_address        (out_address),
@@ -458,6 +462,7 @@ module ssm_engine
   ssm_completion u_completion (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
+    .test_mode         (test_mode),
     .cpl_push_valid    (cpl_push_valid),
     .cpl_push          (cpl_push),
     .cpl_id_free       (cpl_id_free),
@@ -587,6 +592,7 @@ module ssm_engine
   ssm_sequencer u_sequencer (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
+    .test_mode         (test_mode),
     .decay_phase_odd   (decay_phase_odd),
     .pass_valid        (pass_valid),
     .pass_ready        (pass_ready),
@@ -621,6 +627,7 @@ module ssm_engine
   ssm_feeder u_feeder (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .test_mode          (test_mode),
     .decay_phase_odd    (decay_phase_odd),
     .step_valid         (step_valid),
     .step_op            (step_op),
@@ -737,12 +744,25 @@ module ssm_engine
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (tile_result_valid[tile]) begin
-        result_data[tile] <= tile_result_data[tile];
-        result_ovf[tile]  <= tile_result_ovf[tile];
-      end
+    logic result_clk;
+
+    ssm_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (tile_result_valid[tile] | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (result_clk)
+    );
+
+    logic [31:0] data;
+    logic        ovf;
+
+    always_ff @(posedge result_clk) begin
+      data <= tile_result_data[tile];
+      ovf  <= tile_result_ovf[tile];
     end
+
+    assign result_data[tile] = data;
+    assign result_ovf[tile]  = ovf;
   end
 
   // ----------------------------------------------------------------------
@@ -797,6 +817,7 @@ module ssm_engine
   ssm_scan_unit u_scan_unit (
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
+    .test_mode            (test_mode),
     .pass_start_valid     (pass_start_valid),
     .pass_start           (pass_start),
     .local_done           (local_done),
@@ -829,6 +850,7 @@ module ssm_engine
   ssm_result_collector u_result_collector (
     .clk                   (clk),
     .rst_sync_n            (rst_sync_n),
+    .test_mode             (test_mode),
     .pass_start_valid      (pass_start_valid),
     .pass_start            (pass_start),
     .group_desc_valid      (group_desc_valid),

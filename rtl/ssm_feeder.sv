@@ -8,6 +8,7 @@ module ssm_feeder
 (
   input  logic                    clk,
   input  logic                    rst_sync_n,
+  input  logic                    test_mode,
   input  logic                    decay_phase_odd,
 
   // Schedule step from the sequencer
@@ -258,8 +259,20 @@ module ssm_feeder
       read_load_tile    <= fwd_tile;
       read_load_kind    <= fwd_kind;
       read_load_index   <= fwd_index;
-      read_forward_data <= fwd_data;
     end
+  end
+
+  logic forward_clk;
+
+  ssm_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      ((~load_read & fwd_take) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    read_forward_data <= fwd_data;
   end
 
   // ----------------------------------------------------------------------
@@ -326,54 +339,94 @@ module ssm_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      capture_op     <= read_op;
-      capture_first  <= read_first;
-      capture_last   <= read_last;
-      capture_window <= read_window;
-      capture_row    <= read_row;
-      capture_index  <= read_index;
-      capture_odd    <= {CLUSTERS{read_index[0]}};
-      // The rounding takes its select from a copy for each lane, because
-      // it lies on the path from the state macros.
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (read_round[lane]) begin
-          capture_data[16*lane +: 16] <= round_bf16(pc_read_data[32*lane +: 32]);
-        end else if (read_op == OP_PA) begin
-          if (lane < 4) begin
-            capture_data[16*lane +: 16] <= bbuf_read_data[read_set][16*(lane % 4) +: 16];
-          end
+  // Each word of four lanes loads through its own clock gate, held open in
+  // reset. Words 1 to 3 are left alone in phase A, unless rounded.
+  logic [3:0] capture_clk;
+
+  for (genvar word = 0; word < 4; word++) begin : g_capture_word
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((read_valid & ((word == 0) | read_round[4*word] | (read_op != OP_PA))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (capture_clk[word])
+    );
+
+    logic [63:0] value;
+
+    // The rounding takes its select from a copy for each lane, because
+    // it lies on the path from the state macros.
+    always_ff @(posedge capture_clk[word]) begin
+      for (int part = 0; part < 4; part++) begin
+        if (read_round[4*word + part]) begin
+          value[16*part +: 16] <= round_bf16(pc_read_data[32*(4*word + part) +: 32]);
+        end else if (word == 0 && read_op == OP_PA) begin
+          value[16*part +: 16] <= bbuf_read_data[read_set][16*part +: 16];
         end else begin
-          capture_data[16*lane +: 16] <= xbuf_read_data[read_set][16*lane +: 16];
+          value[16*part +: 16] <= xbuf_read_data[read_set][16*(4*word + part) +: 16];
         end
       end
-      if (read_op == OP_P1) begin
-        capture_bval <= {cbuf_read_data[read_set], bbuf_read_data[read_set]};
-      end
     end
+
+    assign capture_data[64*word +: 64] = value;
+  end
+
+  always_ff @(posedge capture_clk[0]) begin
+    capture_op     <= read_op;
+    capture_first  <= read_first;
+    capture_last   <= read_last;
+    capture_window <= read_window;
+    capture_row    <= read_row;
+    capture_index  <= read_index;
+    capture_odd    <= {CLUSTERS{read_index[0]}};
+  end
+
+  logic bval_clk;
+
+  ssm_clock_gate u_bval_gate (
+    .clk         (clk),
+    .enable      ((read_valid & (read_op == OP_P1)) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (bval_clk)
+  );
+
+  always_ff @(posedge bval_clk) begin
+    capture_bval <= {cbuf_read_data[read_set], bbuf_read_data[read_set]};
   end
 
   // The decay word holds two tokens. It is read on the even token and kept
   // for the odd one, because the odd cycle belongs to the loader.
-  always_ff @(posedge clk) begin
-    if (read_decay) begin
-      capture_scale <= decay_read_data;
-    end
+  logic scale_clk;
+
+  ssm_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (read_decay | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    capture_scale <= decay_read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_load_valid) begin
-      capture_load_tile  <= read_load_tile;
-      capture_load_kind  <= read_load_kind;
-      capture_load_index <= read_load_index;
-      if (read_load_forward) begin
-        capture_load_data <= read_forward_data;
-      end else if (read_load_kind == LOAD_ROW) begin
-        capture_load_data <= {26'd0, read_load_token, read_load_token[0] ? decay_read_data[63:32] : decay_read_data[31:0]};
-      end else begin
-        capture_load_data <= cbuf_read_data[read_load_set];
-      end
+  logic load_clk;
+
+  ssm_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (read_load_valid | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    capture_load_tile  <= read_load_tile;
+    capture_load_kind  <= read_load_kind;
+    capture_load_index <= read_load_index;
+    if (read_load_forward) begin
+      capture_load_data <= read_forward_data;
+    end else if (read_load_kind == LOAD_ROW) begin
+      capture_load_data <= {26'd0, read_load_token, read_load_token[0] ? decay_read_data[63:32] : decay_read_data[31:0]};
+    end else begin
+      capture_load_data <= cbuf_read_data[read_load_set];
     end
   end
 
@@ -391,19 +444,28 @@ module ssm_feeder
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (capture_valid[cluster]) begin
-        feed_op[cluster]     <= capture_op;
-        feed_first[cluster]  <= capture_first;
-        feed_last[cluster]   <= capture_last;
-        feed_window[cluster] <= capture_window;
-        feed_row[cluster]    <= capture_row;
-        feed_index[cluster]  <= capture_index;
-        feed_data[cluster]   <= capture_data;
-        feed_scale[cluster]  <= capture_odd[cluster] ? capture_scale[63:32] : capture_scale[31:0];
-        for (int tile = 0; tile < CLUSTER_SIZE; tile++) begin
-          feed_bval[CLUSTER_SIZE*cluster + tile] <= capture_bval[64*cluster + 16*tile +: 16];
-        end
+    // The trunk register of a cluster loads through a clock gate of its
+    // own, held open in reset
+    logic feed_clk;
+
+    ssm_clock_gate u_feed_gate (
+      .clk         (clk),
+      .enable      (capture_valid[cluster] | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (feed_clk)
+    );
+
+    always_ff @(posedge feed_clk) begin
+      feed_op[cluster]     <= capture_op;
+      feed_first[cluster]  <= capture_first;
+      feed_last[cluster]   <= capture_last;
+      feed_window[cluster] <= capture_window;
+      feed_row[cluster]    <= capture_row;
+      feed_index[cluster]  <= capture_index;
+      feed_data[cluster]   <= capture_data;
+      feed_scale[cluster]  <= capture_odd[cluster] ? capture_scale[63:32] : capture_scale[31:0];
+      for (int tile = 0; tile < CLUSTER_SIZE; tile++) begin
+        feed_bval[CLUSTER_SIZE*cluster + tile] <= capture_bval[64*cluster + 16*tile +: 16];
       end
     end
 
@@ -418,12 +480,19 @@ module ssm_feeder
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (capture_load_valid[cluster]) begin
-        feed_load_kind[cluster]  <= capture_load_kind;
-        feed_load_index[cluster] <= capture_load_index;
-        feed_load_data[cluster]  <= capture_load_data;
-      end
+    logic feed_load_clk;
+
+    ssm_clock_gate u_feed_load_gate (
+      .clk         (clk),
+      .enable      (capture_load_valid[cluster] | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (feed_load_clk)
+    );
+
+    always_ff @(posedge feed_load_clk) begin
+      feed_load_kind[cluster]  <= capture_load_kind;
+      feed_load_index[cluster] <= capture_load_index;
+      feed_load_data[cluster]  <= capture_load_data;
     end
 
   end

@@ -12,6 +12,7 @@ module ssm_loader
 ) (
   input  logic                clk,
   input  logic                rst_sync_n,
+  input  logic                test_mode,
   input  logic                decay_phase_odd,
 
   // Commands from the decoder
@@ -172,21 +173,28 @@ module ssm_loader
   // Its initial state waits for the previous initial state to be handed over.
   assign cmd_ready = ~command_active & ~(cmd.has_init & init_active);
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid & cmd_ready) begin
-      command_id        <= cmd_id;
-      command_has_init  <= cmd.has_init;
-      command_has_final <= cmd.has_final;
-      command_w_state   <= cmd.w_state;
-      command_w_score   <= cmd.w_score;
-      command_w_out     <= cmd.w_out;
-      x_base            <= cmd.x_base[39:6];
-      b_base            <= cmd.b_base[39:6];
-      c_base            <= cmd.c_base[39:6];
-      a_base            <= cmd.a_base[39:6];
-      y_base            <= cmd.y_base[39:6];
-      final_base        <= cmd.final_base[39:6];
-    end
+  logic command_clk;
+
+  ssm_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      ((cmd_valid & cmd_ready) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_id        <= cmd_id;
+    command_has_init  <= cmd.has_init;
+    command_has_final <= cmd.has_final;
+    command_w_state   <= cmd.w_state;
+    command_w_score   <= cmd.w_score;
+    command_w_out     <= cmd.w_out;
+    x_base            <= cmd.x_base[39:6];
+    b_base            <= cmd.b_base[39:6];
+    c_base            <= cmd.c_base[39:6];
+    a_base            <= cmd.a_base[39:6];
+    y_base            <= cmd.y_base[39:6];
+    final_base        <= cmd.final_base[39:6];
   end
 
   always_ff @(posedge clk) begin
@@ -299,34 +307,51 @@ module ssm_loader
     if (load_state == LOAD_CHUNK) begin
       global_chunk <= group_base + 16'(load_chunk);
     end
-    if (load_state == LOAD_ADDRESS) begin
-      y_chunk <= y_base + {11'd0, global_chunk, 7'd0};
-    end
+  end
+
+  logic y_chunk_clk;
+
+  ssm_clock_gate u_y_chunk_gate (
+    .clk         (clk),
+    .enable      ((load_state == LOAD_ADDRESS) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (y_chunk_clk)
+  );
+
+  always_ff @(posedge y_chunk_clk) begin
+    y_chunk <= y_base + {11'd0, global_chunk, 7'd0};
   end
 
   // Pass register
   logic [31:0] chunk_decay;
 
-  always_ff @(posedge clk) begin
-    if (offer) begin
-      pass.set          <= load_set;
-      pass.pass_two     <= load_pass_two;
-      pass.chunk        <= load_chunk;
-      pass.group_length <= group_length;
-      pass.first_group  <= group_base == 16'd0;
-      pass.last_group   <= last_group;
-      pass.last_pass    <= last_group & last_in_group;
-      pass.c_forwarded  <= load_forward;
-      pass.command_id   <= command_id;
-      pass.has_init     <= command_has_init;
-      pass.has_final    <= command_has_final;
-      pass.w_state      <= command_w_state;
-      pass.w_score      <= command_w_score;
-      pass.w_out        <= command_w_out;
-      pass.y_base       <= {y_chunk, 6'd0};
-      pass.final_base   <= {final_base, 6'd0};
-      pass.chunk_decay  <= load_pass_two ? 32'd0 : chunk_decay;
-    end
+  logic pass_clk;
+
+  ssm_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (offer | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass.set          <= load_set;
+    pass.pass_two     <= load_pass_two;
+    pass.chunk        <= load_chunk;
+    pass.group_length <= group_length;
+    pass.first_group  <= group_base == 16'd0;
+    pass.last_group   <= last_group;
+    pass.last_pass    <= last_group & last_in_group;
+    pass.c_forwarded  <= load_forward;
+    pass.command_id   <= command_id;
+    pass.has_init     <= command_has_init;
+    pass.has_final    <= command_has_final;
+    pass.w_state      <= command_w_state;
+    pass.w_score      <= command_w_score;
+    pass.w_out        <= command_w_out;
+    pass.y_base       <= {y_chunk, 6'd0};
+    pass.final_base   <= {final_base, 6'd0};
+    pass.chunk_decay  <= load_pass_two ? 32'd0 : chunk_decay;
   end
 
   // ------------------------------------------------------------------
@@ -481,23 +506,41 @@ module ssm_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_state == LOAD_ADDRESS) begin
-      x_read_address <= x_base + {11'd0, global_chunk, 7'd0};
-      b_read_address <= b_base + {13'd0, global_chunk, 5'd0};
-      c_read_address <= c_base + {13'd0, global_chunk, 5'd0};
-      a_read_address <= a_base + {16'd0, global_chunk, 2'd0};
-    end else if (request_take) begin
-      case (request_stream)
-        STREAM_X:     x_read_address <= x_read_address + 34'd4;
-        STREAM_B:     b_read_address <= b_read_address + 34'd2;
-        STREAM_C:     c_read_address <= c_read_address + 34'd2;
-        STREAM_DECAY: a_read_address <= a_read_address + 34'd1;
-        default: begin
-        end
-      endcase
+  // Each stream's address loads through its own clock gate, held open in
+  // reset
+  logic [3:0]       address_clk;
+  logic [3:0][33:0] address_start;
+  logic [3:0][33:0] address_step;
+  logic [3:0][33:0] address;
+
+  assign address_start = {a_base + {16'd0, global_chunk, 2'd0}, c_base + {13'd0, global_chunk, 5'd0},
+                          b_base + {13'd0, global_chunk, 5'd0}, x_base + {11'd0, global_chunk, 7'd0}};
+  assign address_step  = {34'd1, 34'd2, 34'd2, 34'd4};
+
+  for (genvar index = 0; index < 4; index++) begin : g_address
+    localparam logic [2:0] STREAM = (index == 0) ? STREAM_X : (index == 1) ? STREAM_B
+                                  : (index == 2) ? STREAM_C : STREAM_DECAY;
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((load_state == LOAD_ADDRESS) | (request_take & (request_stream == STREAM)) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (address_clk[index])
+    );
+
+    always_ff @(posedge address_clk[index]) begin
+      if (load_state == LOAD_ADDRESS) begin
+        address[index] <= address_start[index];
+      end else begin
+        address[index] <= address[index] + address_step[index];
+      end
     end
   end
+
+  assign x_read_address = address[0];
+  assign b_read_address = address[1];
+  assign c_read_address = address[2];
+  assign a_read_address = address[3];
 
   // ------------------------------------------------------------------
   // Initial-state beats go from the read port straight to the state side
@@ -532,9 +575,23 @@ module ssm_loader
 
   always_ff @(posedge clk) begin
     if (cmd_valid && cmd_ready && cmd.has_init) begin
-      init_id      <= cmd_id;
+      init_id <= cmd_id;
+    end
+  end
+
+  logic init_address_clk;
+
+  ssm_clock_gate u_init_address_gate (
+    .clk         (clk),
+    .enable      ((cmd_valid & cmd_ready & cmd.has_init) | (request_take & (request_stream == STREAM_INIT)) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (init_address_clk)
+  );
+
+  always_ff @(posedge init_address_clk) begin
+    if (cmd_valid && cmd_ready && cmd.has_init) begin
       init_address <= cmd.init_base[39:6];
-    end else if (request_take && request_stream == STREAM_INIT) begin
+    end else begin
       init_address <= init_address + 34'd4;
     end
   end
@@ -551,6 +608,7 @@ module ssm_loader
   ssm_beat_fifo #(.DEPTH(X_DEPTH), .WIDTH(512)) u_x_buffer (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
+    .test_mode  (test_mode),
     .push       (rd_beat_take & (rd_beat_stream == STREAM_X)),
     .push_data  (rd_beat_data),
     .pop        (x_write & x_words[0]),
@@ -624,10 +682,22 @@ module ssm_loader
     b_cdata = b_slice[127:64];
   end
 
-  always_ff @(posedge clk) begin
-    if (b_push) begin
-      b_entry[b_write_slot] <= rd_beat_data;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_b_entry
+    logic         entry_clk;
+    logic [511:0] entry;
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((b_push & (b_write_slot == 1'(slot))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= rd_beat_data;
     end
+
+    assign b_entry[slot] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -683,6 +753,7 @@ module ssm_loader
   ssm_beat_fifo #(.DEPTH(C_DEPTH), .WIDTH(512)) u_c_buffer (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
+    .test_mode  (test_mode),
     .push       (rd_beat_take & (rd_beat_stream == STREAM_C)),
     .push_data  (rd_beat_data),
     .pop        (c_write & (c_word == 3'd7)),
@@ -733,19 +804,26 @@ module ssm_loader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fwd_free) begin
-      if (row_valid) begin
-        fwd_tile  <= row_token[4:2];
-        fwd_kind  <= LOAD_ROW;
-        fwd_index <= {2'd0, row_token[1:0]};
-        fwd_data  <= {26'd0, 1'b0, row_token, row_sum};
-      end else begin
-        fwd_tile  <= c_beats[3:1];
-        fwd_kind  <= LOAD_C_WORD;
-        fwd_index <= {c_beats[0], c_word};
-        fwd_data  <= c_data;
-      end
+  logic fwd_clk;
+
+  ssm_clock_gate u_fwd_gate (
+    .clk         (clk),
+    .enable      (fwd_free | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (fwd_clk)
+  );
+
+  always_ff @(posedge fwd_clk) begin
+    if (row_valid) begin
+      fwd_tile  <= row_token[4:2];
+      fwd_kind  <= LOAD_ROW;
+      fwd_index <= {2'd0, row_token[1:0]};
+      fwd_data  <= {26'd0, 1'b0, row_token, row_sum};
+    end else begin
+      fwd_tile  <= c_beats[3:1];
+      fwd_kind  <= LOAD_C_WORD;
+      fwd_index <= {c_beats[0], c_word};
+      fwd_data  <= c_data;
     end
   end
 
@@ -765,6 +843,7 @@ module ssm_loader
   ssm_beat_fifo #(.DEPTH(DECAY_DEPTH), .WIDTH(512)) u_decay_buffer (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
+    .test_mode  (test_mode),
     .push       (rd_beat_take & (rd_beat_stream == STREAM_DECAY)),
     .push_data  (rd_beat_data),
     .pop        (decay_pop),

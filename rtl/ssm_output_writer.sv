@@ -10,6 +10,7 @@ module ssm_output_writer
 ) (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         test_mode,
 
   // Output beats from the state side
   input  logic         out_valid,
@@ -75,12 +76,29 @@ module ssm_output_writer
   assign out_ready = (write_pointer - data_pointer) != pointer_t'(ENTRIES);
   assign out_take  = out_valid & out_ready;
 
-  always_ff @(posedge clk) begin
-    if (out_take) begin
-      entry_data[write_pointer[POINTER_BITS-2:0]]    <= out_data;
-      entry_address[write_pointer[POINTER_BITS-2:0]] <= out_address[39:5];
-      entry_id[write_pointer[POINTER_BITS-2:0]]      <= out_command_id;
+  // Each entry loads through its own clock gate, held open in reset
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic         entry_clk;
+    logic [255:0] data;
+    logic [39:5]  address;
+    logic [1:0]   id;
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((out_take & (write_pointer[POINTER_BITS-2:0] == (POINTER_BITS-1)'(index))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data    <= out_data;
+      address <= out_address[39:5];
+      id      <= out_command_id;
     end
+
+    assign entry_data[index]    = data;
+    assign entry_address[index] = address;
+    assign entry_id[index]      = id;
   end
 
   // ------------------------------------------------------------------

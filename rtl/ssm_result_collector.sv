@@ -8,6 +8,7 @@ module ssm_result_collector
 (
   input  logic                 clk,
   input  logic                 rst_sync_n,
+  input  logic                 test_mode,
 
   // Pass starts and group descriptors
   input  logic                 pass_start_valid,
@@ -92,18 +93,46 @@ module ssm_result_collector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (descriptor_pop) begin
-      descriptor[0] <= descriptor[1];
-    end
-    if (group_desc_valid) begin
-      if (descriptor_count == 2'd0 || (descriptor_count == 2'd1 && descriptor_pop)) begin
-        descriptor[0] <= group_desc;
-      end else begin
-        descriptor[1] <= group_desc;
-      end
+  // Each entry loads through its own clock gate, held open in reset
+  logic descriptor_to_head;
+
+  assign descriptor_to_head = group_desc_valid
+                              & ((descriptor_count == 2'd0) | ((descriptor_count == 2'd1) & descriptor_pop));
+
+  logic head_clk;
+
+  ssm_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((descriptor_pop | descriptor_to_head) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  group_desc_t first_entry;
+  group_desc_t second_entry;
+
+  always_ff @(posedge head_clk) begin
+    if (descriptor_to_head) begin
+      first_entry <= group_desc;
+    end else begin
+      first_entry <= second_entry;
     end
   end
+
+  logic second_clk;
+
+  ssm_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      ((group_desc_valid & ~descriptor_to_head) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_entry <= group_desc;
+  end
+
+  assign descriptor = {second_entry, first_entry};
 
   // ----------------------------------------------------------------------
   // Result capture
@@ -241,23 +270,45 @@ module ssm_result_collector
     row_output_mode <= {TILES{next_output_mode}};
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < TILES; k++) begin
-      if (row_pending[k]) begin
-        pending[k] <= rounded[k];
-      end
-    end
-  end
+  // Each pending value and each row word loads through its own clock
+  // gate, held open in reset
+  for (genvar k = 0; k < TILES; k++) begin : g_row
+    logic        pending_clk;
+    logic [15:0] pending_value;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < TILES; k++) begin
-      for (int w = 0; w < 8; w++) begin
+    ssm_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (row_pending[k] | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      pending_value <= rounded[k];
+    end
+
+    assign pending[k] = pending_value;
+
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      logic        word_clk;
+      logic [31:0] word;
+
+      ssm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (row_across[k][w] | row_up[k][w] | ~rst_sync_n),
+        .test_enable (test_mode),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
         if (row_across[k][w]) begin
-          row[k][32 * w +: 32] <= row_shifted[k][32 * w +: 32];
-        end else if (row_up[k][w]) begin
-          row[k][32 * w +: 32] <= row_above[k][32 * w +: 32];
+          word <= row_shifted[k][32 * w +: 32];
+        end else begin
+          word <= row_above[k][32 * w +: 32];
         end
       end
+
+      assign row[k][32 * w +: 32] = word;
     end
   end
 
@@ -284,10 +335,19 @@ module ssm_result_collector
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic beat_address_clk;
+
+  ssm_clock_gate u_beat_address_gate (
+    .clk         (clk),
+    .enable      ((group_end | drain_step) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (beat_address_clk)
+  );
+
+  always_ff @(posedge beat_address_clk) begin
     if (group_end) begin
       beat_address <= head.address;
-    end else if (drain_step) begin
+    end else begin
       beat_address <= beat_address + TILE_STRIDE;
     end
   end

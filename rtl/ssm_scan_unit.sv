@@ -8,6 +8,7 @@ module ssm_scan_unit
 (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         test_mode,
 
   // Pass starts
   input  logic         pass_start_valid,
@@ -84,14 +85,21 @@ module ssm_scan_unit
 
   assign group_start = pass_start_valid && !pass_start.pass_two && pass_start.chunk == 3'd0;
 
-  always_ff @(posedge clk) begin
-    if (group_start) begin
-      group_length     <= pass_start.group_length;
-      zero_carry       <= pass_start.first_group && !pass_start.has_init;
-      group_final      <= pass_start.last_group && pass_start.has_final;
-      group_final_base <= pass_start.final_base;
-      group_command_id <= pass_start.command_id;
-    end
+  logic group_clk;
+
+  ssm_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_start | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_length     <= pass_start.group_length;
+    zero_carry       <= pass_start.first_group && !pass_start.has_init;
+    group_final      <= pass_start.last_group && pass_start.has_final;
+    group_final_base <= pass_start.final_base;
+    group_command_id <= pass_start.command_id;
   end
 
   // ----------------------------------------------------------------------
@@ -156,13 +164,20 @@ module ssm_scan_unit
 
   assign scan_position = position;
 
-  always_ff @(posedge clk) begin
-    if (pass_begin) begin
-      source      <= next_source;
-      target      <= next_target;
-      zero_source <= position == 4'd0 && zero_carry;
-      multiplier  <= decay[next_target];
-    end
+  logic pass_clk;
+
+  ssm_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_begin | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    source      <= next_source;
+    target      <= next_target;
+    zero_source <= position == 4'd0 && zero_carry;
+    multiplier  <= decay[next_target];
   end
 
   assign update_operand = source == 3'd7 && target == 3'd0 ? FP32_ONE : decay[source];
@@ -175,15 +190,32 @@ module ssm_scan_unit
     end
   end
 
-  // Decays from pass one, combined decays from the lane
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (pass_start_valid && !pass_start.pass_two && pass_start.chunk == 3'(k)) begin
-        decay[k] <= pass_start.chunk_decay;
-      end else if (decay_update && target == 3'(k)) begin
-        decay[k] <= product;
+  // Decays from pass one, combined decays from the lane, each slot's
+  // through its own clock gate, held open in reset
+  for (genvar k = 0; k < 8; k++) begin : g_decay
+    logic decay_clk;
+    logic decay_start;
+
+    assign decay_start = pass_start_valid & ~pass_start.pass_two & (pass_start.chunk == 3'(k));
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (decay_start | (decay_update & (target == 3'(k))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (decay_clk)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge decay_clk) begin
+      if (decay_start) begin
+        value <= pass_start.chunk_decay;
+      end else begin
+        value <= product;
       end
     end
+
+    assign decay[k] = value;
   end
 
   // ----------------------------------------------------------------------
@@ -421,21 +453,50 @@ module ssm_scan_unit
   assign sum_buffer   = stage_buffer[SUM_STAGE];
   assign sum_element  = stage_element[SUM_STAGE];
 
-  // Landing reads and returning sums
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (landing_valid && !landing_target && landing_buffer == 1'(b)) begin
-        source_buffer[b] <= scan_read_data;
-      end
-      if (landing_valid && landing_target && landing_buffer == 1'(b)) begin
-        target_buffer[b] <= scan_read_data;
-      end else if (sum_valid && sum_buffer == 1'(b)) begin
-        for (int e = 0; e < 8; e++) begin
-          if (sum_element == 3'(e)) begin
-            target_buffer[b][32 * e +: 32] <= sum;
-          end
+  // Landing reads and returning sums. Each source buffer and each word of
+  // a target buffer loads through its own clock gate, held open in reset.
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic source_clk;
+    logic target_landing;
+
+    assign target_landing = landing_valid & landing_target & (landing_buffer == 1'(b));
+
+    ssm_clock_gate u_source_gate (
+      .clk         (clk),
+      .enable      ((landing_valid & ~landing_target & (landing_buffer == 1'(b))) | ~rst_sync_n),
+      .test_enable (test_mode),
+      .gated_clk   (source_clk)
+    );
+
+    logic [255:0] source_word;
+
+    always_ff @(posedge source_clk) begin
+      source_word <= scan_read_data;
+    end
+
+    assign source_buffer[b] = source_word;
+
+    for (genvar e = 0; e < 8; e++) begin : g_target_word
+      logic target_clk;
+
+      ssm_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (target_landing | (sum_valid & (sum_buffer == 1'(b)) & (sum_element == 3'(e))) | ~rst_sync_n),
+        .test_enable (test_mode),
+        .gated_clk   (target_clk)
+      );
+
+      logic [31:0] value;
+
+      always_ff @(posedge target_clk) begin
+        if (target_landing) begin
+          value <= scan_read_data[32 * e +: 32];
+        end else begin
+          value <= sum;
         end
       end
+
+      assign target_buffer[b][32 * e +: 32] = value;
     end
   end
 
@@ -492,8 +553,22 @@ module ssm_scan_unit
     if (group_done) begin
       final_read_slot   <= 3'(group_length - 4'd1);
       fstate_command_id <= group_command_id;
-      fstate_address    <= group_final_base;
-    end else if (fstate_step) begin
+    end
+  end
+
+  logic fstate_address_clk;
+
+  ssm_clock_gate u_fstate_address_gate (
+    .clk         (clk),
+    .enable      ((group_done | fstate_step) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (fstate_address_clk)
+  );
+
+  always_ff @(posedge fstate_address_clk) begin
+    if (group_done) begin
+      fstate_address <= group_final_base;
+    end else begin
       fstate_address <= fstate_address + BEAT_STRIDE;
     end
   end

@@ -8,6 +8,7 @@ module ssm_sequencer
 (
   input  logic              clk,
   input  logic              rst_sync_n,
+  input  logic              test_mode,
   input  logic              decay_phase_odd,
 
   // Passes from the loader
@@ -164,10 +165,17 @@ module ssm_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      current <= offered;
-    end
+  logic current_clk;
+
+  ssm_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (accept | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= offered;
   end
 
   always_ff @(posedge clk) begin
@@ -355,16 +363,23 @@ module ssm_sequencer
 
   assign output_offset = {position_block, 3'd0, position_row, position_group[1:0], 5'd0};
 
-  always_ff @(posedge clk) begin
-    if (advance && group_end) begin
-      group_desc.output_group    <= position_op == OP_PC;
-      group_desc.command_id      <= current.command_id;
-      group_desc.slot            <= current.chunk;
-      group_desc.half            <= position_half;
-      group_desc.group           <= position_group[1:0];
-      group_desc.address         <= current.y_base + 40'(output_offset);
-      group_desc.last_of_command <= current.last_pass && position_block && rows_end;
-    end
+  logic group_desc_clk;
+
+  ssm_clock_gate u_group_desc_gate (
+    .clk         (clk),
+    .enable      ((advance & group_end) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (group_desc_clk)
+  );
+
+  always_ff @(posedge group_desc_clk) begin
+    group_desc.output_group    <= position_op == OP_PC;
+    group_desc.command_id      <= current.command_id;
+    group_desc.slot            <= current.chunk;
+    group_desc.half            <= position_half;
+    group_desc.group           <= position_group[1:0];
+    group_desc.address         <= current.y_base + 40'(output_offset);
+    group_desc.last_of_command <= current.last_pass && position_block && rows_end;
   end
 
   // ----------------------------------------------------------------------

@@ -118,6 +118,7 @@ module lane_side_tb;
   ssm_sequencer u_sequencer (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
+    .test_mode         (1'b0),
     .decay_phase_odd   (decay_phase_odd),
     .pass_valid        (pass_valid),
     .pass_ready        (pass_ready),
@@ -152,6 +153,7 @@ module lane_side_tb;
   ssm_feeder u_feeder (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .test_mode          (1'b0),
     .decay_phase_odd    (decay_phase_odd),
     .step_valid         (step_valid),
     .step_op            (step_op),

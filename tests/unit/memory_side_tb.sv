@@ -17,6 +17,7 @@ module memory_side_tb;
   logic   clk = 1'b0;
   logic   rst_n = 1'b0;
   logic   rst_sync_n;
+  logic   test_mode = 1'b0;
   logic   decay_phase_odd;
   longint cycle = 0;
   int     errors = 0;

@@ -32,6 +32,7 @@ module state_side_tb;
 
   logic    clk;
   logic    rst_sync_n;
+  logic    test_mode = 1'b0;
   longint  cycle;
   int      errors;
   int      fault;
