@@ -60,8 +60,12 @@ cp -r "$EQUIV_STAGES" "$work/in/stages"
 # Job
 # ----------------------------------------------------------------------
 
+# EQUIV_HOLD may be empty for a unit with no test input. EQUIV_GOLDEN_X
+# set to dont_care lets an unknown of the reference, such as a read past
+# the end of an array, take any value.
 cd "$work"
 libs=$(ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)
+constants=${EQUIV_HOLD:+"$EQUIV_HOLD: 0"}
 cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -70,10 +74,10 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [$libs]
 mode: replace
-golden_x: free
+golden_x: ${EQUIV_GOLDEN_X:-free}
 coarse_cells: true
 clock: ['clk']
-constants: {$EQUIV_HOLD: 0}
+constants: {$constants}
 hints: ['in/stages']
 threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 1800
