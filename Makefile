@@ -368,7 +368,8 @@ equiv-$(1): $(BUILD)/$(1)/equiv/passed
 
 # The synthesized netlist against the RTL, before the chains are stitched,
 # to check an RTL change without a layout. At the top the tile is a black
-# box of its slow view, as in synthesis.
+# box of its slow view, as in synthesis; there the check gave no answer
+# in 600 s, and equiv-units takes the top's logic unit by unit.
 .PHONY: equiv-synth-$(1)
 equiv-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 	EQUIV_TOP=$(1) \
@@ -384,6 +385,32 @@ equiv-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# Each unit of the top synthesized alone against its RTL, with the clock
+# gates' test enable held low. The check finds no answer on the top as a
+# whole, so it takes the top's own logic unit by unit.
+# The state store has no test input. The AXI manager reads its stream
+# space with the 3-bit id of a read beat, past the end of its five streams
+# for ids that the engine never issues, which the reference leaves unknown.
+unit_hold_ssm_state_store     := none
+unit_golden_x_ssm_axi_manager := dont_care
+
+.PHONY: equiv-units $(addprefix equiv-unit-,$(TOP_UNITS))
+equiv-units: $(addprefix equiv-unit-,$(TOP_UNITS))
+
+$(addprefix equiv-unit-,$(TOP_UNITS)): equiv-unit-%: synth-unit-%
+	EQUIV_TOP=$* \
+	EQUIV_SOURCES="$(call design_files,ssm_engine)" \
+	EQUIV_MACRO_LIBS="$(ssm_engine_MACRO_LIBS)" \
+	EQUIV_NETLIST=$(BUILD)/units/$*/$*.v \
+	EQUIV_STAGES=$(BUILD)/units/$*/stages \
+	EQUIV_DIR=$(BUILD)/units/equiv/$* \
+	EQUIV_HOLD=$(if $(unit_hold_$*),,test_mode) \
+	EQUIV_GOLDEN_X=$(or $(unit_golden_x_$*),free) \
+	EQUIV_OUTPUTS_OFF=scan_out \
+	EQUIV_THREADS=$(THREADS) \
+	$(EQUIV_CMD) > $(BUILD)/units/equiv_$*.log 2>&1 || { tail -5 $(BUILD)/units/equiv_$*.log; exit 1; }
+	grep -h "Verdict" $(BUILD)/units/equiv_$*.log
 
 # ----------------------------------------------------------------------
 # Checks

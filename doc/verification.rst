@@ -131,6 +131,31 @@ Survivor    Reason
             cycles a chunk.
 =========== ===================================================================
 
+With the top's storage behind clock gates, the RTL changed, and with it
+the engine's default draw. That draw also caught 28 of 30 and 16 of 20,
+with one mutant proved equivalent in each set, and the seven runs took
+32.9 s in the bench build. Four of its survivors are those above under
+new numbers (91, 94, 97 and 107 are now 92, 96, 99 and 108). Mutant 15,
+of the same kind as 16 above, is proved equivalent, and none like 21 is
+drawn. The table below gives the reason for the two new survivors.
+
+=========== ===================================================================
+Survivor    Reason
+=========== ===================================================================
+14          bit 7 of the decay or B stream's virtual time forced on where the
+            loader compares it with the initial state's. Initial-state reads
+            then go ahead of more decay and B reads, which moves them among
+            the operand reads, whose order the interface specification
+            leaves free.
+31          a tile's phase-A capture valid forced on at the clock gate of
+            bank 1, column 3 of the decay unit's scale capture. In phase A the
+            extra loads fall on n = 7, 11 and 15 of an odd q, when the feeders
+            hold S[4q + 3] on the bus, the value that n = 3 has just captured.
+            That the last group's launch has read the bank before a phase B
+            or C index with the same bits arrives was not traced, and the
+            seven runs pass with the mutant.
+=========== ===================================================================
+
 A second draw of the tile (``--seed 2``) caught 24 of 30 and 16 of 20
 with the six runs above, mostly errors of one unit in the last place
 inside the decay unit that the rounding to BF16 hides. The run
@@ -269,6 +294,8 @@ reference                levels, flat                  names no pin, and a
 DRC window count         window files of the sign-off  an empty run folder, and a
                          command's DRC runs            window whose only shape
                                                        is a die-wide wire
+Equivalence of the top's each unit of the top          a unit netlist with one AND
+units                    synthesized alone             gate made an OR
 ======================== ============================= ============================
 
 The four-state runs hold every input idle, so they check only the

@@ -1,0 +1,120 @@
+.. ======================================================================
+.. top-gating-1.rst
+.. Clock gates on the top's storage, synthesis and checks
+.. ======================================================================
+
+==================
+Run top-gating-1
+==================
+
+1. What was run
+===============
+
+The top's storage loaded under an enable through a hold multiplexer at
+every flip-flop, where the tile's operand store gates its clock per
+word. Commit 8fb1707 gives every register group of 32 bits or more that
+loads under an enable in the top's units a clock gate for each entry or
+word, with the enable forced on in reset and ``test_mode`` as the test
+enable (Engine Specification, section 7). The tile's RTL, the running
+sum and the exponential are unchanged.
+
+Both commits were synthesized with ``make synth-ssm_engine THREADS=4``,
+the one before the change (489b7c1) from a clean export in the build
+folder, and each unit of the top alone with ``make synth-units
+THREADS=4``, which runs the same synthesis script with a clock-only
+constraint file (``constraints/ssm_unit.sdc``). The size check ran on
+both synthesized netlists (``signoff run signoff/ssm_engine.toml --only
+size``). No layout was made.
+
+2. Results
+==========
+
+The table below compares the top's synthesis, the tiles being black
+boxes.
+
+=============================== ============ ============
+Figure                          489b7c1      8fb1707
+=============================== ============ ============
+Cells, synthesis                78,394       52,462
+Cells, size check (no buffers   78,187       52,319
+or ties)
+Registers                       19,331       19,331
+Clock gates                     0            177
+Area, macros included (um2)     30,912.7     28,671.8
+AO32x1 cells (hold muxes)       16,310       4,757
+Estimated spare at 1,000 ps     3 ps         2 ps
+=============================== ============ ============
+
+The table below gives each unit synthesized alone as top. The beat
+buffer is counted inside the loader as well, in its three instances.
+
+===================== ======== ======== ========= ======
+Unit                  Before   After    Registers Gates
+===================== ======== ======== ========= ======
+ssm_cmd_decoder       1,787    1,181    539       11
+ssm_axi_manager       5,753    3,019    1,714     5
+ssm_loader            23,488   16,662   5,220     15
+ssm_beat_fifo (2x512) 3,611    2,071    1,028     2
+ssm_output_writer     18,027   8,644    4,840     16
+ssm_completion        514      356      121       4
+ssm_sequencer         1,328    1,133    437       2
+ssm_feeder            6,442    4,906    1,589     12
+ssm_state_store       2,501    2,501    76        0
+ssm_scan_unit         9,072    8,220    2,126     29
+ssm_result_collector  10,917   8,640    2,500     75
+===================== ======== ======== ========= ======
+
+The remaining eight gates are the tile result registers in the top
+module. The state store has no group of 32 bits that loads under an
+enable. The size check fails on both netlists, only on its pending row
+``ssm_engine:size:cells``, because the limits of commit 489b7c1 allow
+234,000 cells and nothing fails under that row any longer.
+
+The workload power could not be measured, as it needs the final layout
+and its parasitics.
+
+3. Checks
+=========
+
+The table below lists the checks of the change.
+
+=============================== ============================================
+Check                           Result
+=============================== ============================================
+``make unit-tests``             five benches pass, all in four states
+Bench, coverage, mutants        pass: 7 runs in 32.9 s, lines 99.91%,
+(sign-off, ``--only lock,``     branches 99.45%, mutants 28 of 30 and 16 of
+``design,bench,coverage,``      20 (Verification of the Engine, section 2)
+``mutants -j 4``)
+Port traces, RTL                identical before and after in all seven
+                                runs, four states
+Port traces, synthesized        the synthesized top with the tiles' final
+netlist                         netlists gives the same traces as the RTL
+                                before the change in all seven runs
+Four-state run after reset      passes on both synthesized netlists
+(``make fourstate-ssm_engine``
+with the synthesized netlist)
+Equivalence of the synthesized  no answer on either commit (below)
+top (``make``
+``equiv-synth-ssm_engine``)
+Equivalence of each unit        all eleven proved equal to their RTL
+synthesized alone (``make``
+``equiv-units``)
+Scan flush                      not run, as it needs the chains of a layout
+=============================== ============================================
+
+The port traces were written by a monitor beside the testbench, kept
+in the build folder, that logs the valid and ready outputs in every
+cycle and the payload of every AR, AW, W and completion transfer. The
+gate-level runs used the kit's cell models without delays.
+
+The equivalence check of the synthesized top gave no answer after 600 s
+at both commits, as it found no relation between the registers. Named
+as a reset (``rst_n`` low for four cycles), it still gave none after
+1,568 s. The check was then run unit by unit on the netlists of ``make
+synth-units``, with each unit's ``test_mode`` held at 0, and proved all
+eleven, in 103 s together. The AXI manager needs the reference's
+unknowns taken as don't-care, because it reads its five-entry stream
+space with the 3-bit id of a read beat, which synthesis reports as a read
+past the end of the array. The same check failed on a copy of the
+completion unit's netlist with one AND gate made an OR.

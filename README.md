@@ -60,7 +60,7 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, clean-signoff-3, 1a3db73 |
 | Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, bfb6653 |
 | Tile cells, synthesis (planned 26,000) | <= 78,000 | 40,565 | tile-place-2, 3cf6887 |
-| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | clean-signoff-3, 1a3db73 |
+| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 52,319 (open); 78,187 before the top's clock gates | top-gating-1, 8fb1707 |
 | SLVT share, final | <= 25% | 4.9% tile, 10.7% top | clean-signoff-3, 1a3db73 |
 | Tile outline and utilization | 58% | 111.51 um square, 57.9% | tile-place-2, 3cf6887 |
 | Top bounding box | derived | 557.28 um square | top-route-2, 15d53a6 |
@@ -112,9 +112,13 @@ Closed:
   (`make unit-tests`; Verification of the Engine, section 4).
 
 Open, each with its figure in `signoff/pending`:
-- The top's own logic is 78,187 cells, above the 51,000 that the size
-  check allows (one and a half times the specification's 34,000, itself
-  twice the planned 17,000).
+- The top's own logic was 78,187 cells, above the 51,000 that the size
+  check allowed (one and a half times the specification's 34,000, itself
+  twice the planned 17,000). Its storage now loads through clock gates
+  as the tile's does, and synthesis gives 52,319 cells (run
+  top-gating-1). The limits of commit 489b7c1 raise the check's bound to
+  234,000, so it now fails only on its pending row, before the change as
+  after it.
 - Flat timing fails at 451 of the top's output ports by up to 49.5 ps
   (run flat-2). The port budgets count from one reference register near
   the mean clock arrival; flat, that register lies in a tile, and its
@@ -128,6 +132,13 @@ Open, each with its figure in `signoff/pending`:
   size (run tile-synth-1).
 
 Weaknesses, listed and not mended:
+- Every layout and sign-off figure of the top in this file comes from
+  the RTL before its storage got clock gates (commit 8fb1707). The 177
+  gates have been through synthesis, the bench, gate-level runs of the
+  synthesized netlist and the equivalence check of each unit (run
+  top-gating-1), but not through a layout,
+  so their clock tree, the skew of the port registers behind them, the
+  timing of their enables and the workload power are not measured.
 - The placed slack of the top moves with the placement by up to 200 ps
   in the exponential of the shared arithmetic, whose RTL is that of the
   signed-off tile (runs r3 and r4 of the record top-place-3).
@@ -196,7 +207,9 @@ passed it in 18 minutes (1,087 s) at commit 75b2321, with the unit
 benches. `.ci/run` passed again with an empty HOME in a clean clone at
 commit b55db9b, in 17 minutes.
 
-`make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
+`make synth-units` synthesizes each unit of the top alone, as its own
+top, for its cell count. `make views-ssm_tile` builds the tile to GDS
+and its views. `make signoff`
 builds the tile to GDS and runs its whole sign-off, then builds the top
 to its final database and runs the top's sign-off, and then the
 project's own checks (`make own-checks`: floorplan, threshold share and
