@@ -494,6 +494,19 @@ fourstate-ssm_engine:
 	SIM_EXE=$(SIM_EXE) tools/fourstate_netlist.sh build/checks/fourstate_netlist/ssm_engine fourstate_tb \
 	  $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/fourstate_tb.sv
 
+# Port logs of every run of the engine bench, on the RTL or on the final
+# netlists (or others named as TOP_NETLIST and TILE_NETLIST). The logs of
+# two designs are compared with diff, which holds a change that must keep
+# the engine's behaviour to it cycle for cycle.
+PORT_TRACE_OUT ?= build/checks/port_trace
+
+.PHONY: port-traces port-traces-netlist
+port-traces:
+	SIM_EXE=$(SIM_EXE) tools/port_trace.sh $(PORT_TRACE_OUT)/rtl $(call design_files,ssm_engine)
+
+port-traces-netlist: fourstate-ssm_engine
+	SIM_EXE=$(SIM_EXE) tools/port_trace.sh $(PORT_TRACE_OUT)/netlist -netlist $(TOP_NETLIST) $(TILE_NETLIST)
+
 .PHONY: model-tests
 model-tests:
 	$(PYTHON) -m pytest -q model/tests

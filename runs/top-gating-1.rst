@@ -103,10 +103,21 @@ synthesized alone (``make``
 Scan flush                      not run, as it needs the chains of a layout
 =============================== ============================================
 
-The port traces were written by a monitor beside the testbench, kept
-in the build folder, that logs the valid and ready outputs in every
-cycle and the payload of every AR, AW, W and completion transfer. The
-gate-level runs used the kit's cell models without delays.
+The port traces are logs of the valid and ready outputs in every cycle
+and the payload of every AR, AW, W and completion transfer. They were
+first written by a monitor in the build folder, and again, with the
+same outcome, by ``make port-traces`` on both commits' RTL and ``make
+port-traces-netlist TOP_NETLIST=build/flow/ssm_engine/synth/ssm_engine.v
+TILE_NETLIST=build/flow/ssm_tile/final/ssm_tile.v`` (commit dccd6e8 and
+after), and compared with ``diff``. The netlist runs use the kit's cell
+models without delays. A copy of the loader whose read pacing breaks
+ties the other way passes all seven runs, and every one of its logs
+differs from the RTL's.
+
+In four states the RTL's reset run trips the feeders' ``feed_depth`` and
+``row_load`` assertions at 8,616.5 ns, at both commits alike, while its
+data pass. The sign-off command's two-state bench does not show it, and
+it was not traced further.
 
 The equivalence check of the synthesized top gave no answer after 600 s
 at both commits, as it found no relation between the registers. Named
