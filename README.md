@@ -136,9 +136,9 @@ Weaknesses, listed and not mended:
   the RTL before its storage got clock gates (commit 8fb1707). The 177
   gates have been through synthesis, the bench, gate-level runs of the
   synthesized netlist and the equivalence check of each unit (run
-  top-gating-1), but not through a layout,
-  so their clock tree, the skew of the port registers behind them, the
-  timing of their enables and the workload power are not measured.
+  top-gating-1), but not through a layout, so their clock tree, the
+  skew of the port registers behind them, the timing of their enables
+  and the workload power are not measured.
 - The placed slack of the top moves with the placement by up to 200 ps
   in the exponential of the shared arithmetic, whose RTL is that of the
   signed-off tile (runs r3 and r4 of the record top-place-3).
