@@ -233,17 +233,24 @@ module ssm_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_valid) begin
-      read_op     <= step_op;
-      read_round  <= {LANES{step_op == OP_PC}};
-      read_set    <= step_set;
-      read_first  <= step_first;
-      read_last   <= step_last;
-      read_window <= step_window;
-      read_row    <= step_row;
-      read_index  <= step_op == OP_PA ? {step_group, step_token[3:0]} : {2'b00, step_token};
-    end
+  logic read_clk;
+
+  ssm_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (step_valid | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_op     <= step_op;
+    read_round  <= {LANES{step_op == OP_PC}};
+    read_set    <= step_set;
+    read_first  <= step_first;
+    read_last   <= step_last;
+    read_window <= step_window;
+    read_row    <= step_row;
+    read_index  <= step_op == OP_PA ? {step_group, step_token[3:0]} : {2'b00, step_token};
   end
 
   always_ff @(posedge clk) begin

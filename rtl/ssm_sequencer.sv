@@ -299,28 +299,35 @@ module ssm_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      step_op    <= position_op;
-      step_set   <= current.set;
-      step_first <= position_token == 6'd0 && position_op != OP_PC;
-      step_last  <= position_op == OP_PA ? token_end_short : group_end;
-      step_row   <= position_row;
-      step_token <= position_token;
-      step_group <= position_group;
-      step_half  <= position_half;
-      step_slot  <= current.chunk == 3'd0 ? 3'd7 : current.chunk - 3'd1;
-      case (position_op)
-        OP_P1:   step_window <= current.w_state;
-        OP_PA:   step_window <= current.w_score;
-        default: step_window <= current.w_out;
-      endcase
-      case (position_op)
-        OP_P1:   step_decay_read <= !position_token[0];
-        OP_PA:   step_decay_read <= position_token[3:2] == 2'd0 && !position_token[0];
-        default: step_decay_read <= 1'b0;
-      endcase
-    end
+  logic step_clk;
+
+  ssm_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (advance | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_op    <= position_op;
+    step_set   <= current.set;
+    step_first <= position_token == 6'd0 && position_op != OP_PC;
+    step_last  <= position_op == OP_PA ? token_end_short : group_end;
+    step_row   <= position_row;
+    step_token <= position_token;
+    step_group <= position_group;
+    step_half  <= position_half;
+    step_slot  <= current.chunk == 3'd0 ? 3'd7 : current.chunk - 3'd1;
+    case (position_op)
+      OP_P1:   step_window <= current.w_state;
+      OP_PA:   step_window <= current.w_score;
+      default: step_window <= current.w_out;
+    endcase
+    case (position_op)
+      OP_P1:   step_decay_read <= !position_token[0];
+      OP_PA:   step_decay_read <= position_token[3:2] == 2'd0 && !position_token[0];
+      default: step_decay_read <= 1'b0;
+    endcase
   end
 
   // ----------------------------------------------------------------------
