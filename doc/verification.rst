@@ -134,7 +134,7 @@ Survivor    Reason
 With the top's storage behind clock gates, the RTL changed, and with it
 the engine's default draw. That draw also caught 28 of 30 and 16 of 20,
 with one mutant proved equivalent in each set, and the seven runs took
-32.9 s in the bench build. Four of its survivors are those above under
+30.0 s in the bench build (commit c15921e). Four of its survivors are those above under
 new numbers (91, 94, 97 and 107 are now 92, 96, 99 and 108). Mutant 15,
 of the same kind as 16 above, is proved equivalent, and none like 21 is
 drawn. The table below gives the reason for the two new survivors.

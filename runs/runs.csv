@@ -23,4 +23,4 @@ mutants-seed2-2,2026-12-21,8ab08d4,ssm_engine,mutants,-,-,-,-,-,-,-,second draw 
 flat-2,2026-12-21,855df5c,ssm_engine,flat timing,-49.5,-7553,8.2,-,-,-,-,451 output ports miss against a port reference in tile 4 (15.0 ps reconvergence credit); with the top's sign-off reference they pass (+1.6 ps worst overall); means of top and tile registers 4 ps apart; loops +74.2 ps worst
 clean-signoff-3,2026-12-21,1a3db73,both,make signoff,2.0,0,9.2,-,0,137545,-,one call from an empty build folder with the decay_edges bench (167 min); tile SIGNOFF PASS; top SIGNOFF OPEN (size); record checks pass; own checks pass but flat timing at SS (-49.5 ps at ports)
 drc-draws-1,2026-12-21,1a3db73,both,drc draws,-,-,-,-,0,-,-,tile seeds 2-4 and top seed 2 pass; tile's four draws cover 105 of 144 windows; top's window count fails (shapes too far apart to place)
-top-gating-1,2026-12-21,8fb1707,ssm_engine,synthesis,-,-,-,-,-,52319,28671.8,storage of the top's units behind 177 clock gates (78187 cells before at 489b7c1); 19331 registers; port traces of all seven bench runs unchanged on RTL and synthesized netlist
+top-gating-1,2026-12-21,c15921e,ssm_engine,synthesis,-,-,-,-,-,52159,28653.6,storage of the top's units behind 179 clock gates (78187 cells before at 489b7c1); 19331 registers; port traces of all seven bench runs unchanged on RTL and synthesized netlist

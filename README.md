@@ -60,7 +60,7 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, clean-signoff-3, 1a3db73 |
 | Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, bfb6653 |
 | Tile cells, synthesis (planned 26,000) | <= 78,000 | 40,565 | tile-place-2, 3cf6887 |
-| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 52,319 (open); 78,187 before the top's clock gates | top-gating-1, 8fb1707 |
+| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 52,159 (open); 78,187 before the top's clock gates | top-gating-1, c15921e |
 | SLVT share, final | <= 25% | 4.9% tile, 10.7% top | clean-signoff-3, 1a3db73 |
 | Tile outline and utilization | 58% | 111.51 um square, 57.9% | tile-place-2, 3cf6887 |
 | Top bounding box | derived | 557.28 um square | top-route-2, 15d53a6 |
@@ -115,7 +115,7 @@ Open, each with its figure in `signoff/pending`:
 - The top's own logic was 78,187 cells, above the 51,000 that the size
   check allowed (one and a half times the specification's 34,000, itself
   twice the planned 17,000). Its storage now loads through clock gates
-  as the tile's does, and synthesis gives 52,319 cells (run
+  as the tile's does, and synthesis gives 52,159 cells (run
   top-gating-1). The limits of commit 489b7c1 raise the check's bound to
   234,000, so it now fails only on its pending row, before the change as
   after it.
@@ -133,7 +133,7 @@ Open, each with its figure in `signoff/pending`:
 
 Weaknesses, listed and not mended:
 - Every layout and sign-off figure of the top in this file comes from
-  the RTL before its storage got clock gates (commit 8fb1707). The 177
+  the RTL before its storage got clock gates (commit 8fb1707). The 179
   gates have been through synthesis, the bench, gate-level runs of the
   synthesized netlist and the equivalence check of each unit (run
   top-gating-1), but not through a layout, so their clock tree, the
