@@ -556,9 +556,10 @@ store has a gate for each word, and at the top every group of 32
 register bits or more that loads under an enable has one for each entry
 or word. At the top these are the output writer's entries, the stream
 and beat buffers, the collector's corner turn and descriptors, the scan
-unit's operand buffers and decays, the feeders' capture and trunk
-registers, the tile result registers, and the command, pass and address
-registers of the decoder, loader, sequencer and AXI manager.
+unit's operand buffers and decays, the feeders' read, capture and trunk
+registers, the tile result registers, the sequencer's step register, and
+the command, pass and address registers of the decoder, loader,
+sequencer and AXI manager.
 
 The design has full scan with clock gates that have a test enable.
 Each tile has 6 chains and the top 24, in which the tile chains are in
