@@ -104,6 +104,29 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
+# Each unit of the top synthesized alone as top, with the top's settings
+# and a clock of its own, for its cell count (results in units/)
+TOP_UNITS := ssm_cmd_decoder ssm_axi_manager ssm_loader ssm_beat_fifo ssm_output_writer \
+             ssm_completion ssm_sequencer ssm_feeder ssm_state_store ssm_scan_unit \
+             ssm_result_collector
+
+.PHONY: synth-units $(addprefix synth-unit-,$(TOP_UNITS))
+synth-units: $(addprefix synth-unit-,$(TOP_UNITS))
+	grep -H "^cells\|^registers" $(foreach unit,$(TOP_UNITS),$(BUILD)/units/$(unit)/results.txt)
+
+$(addprefix synth-unit-,$(TOP_UNITS)): synth-unit-%:
+	rm -rf $(BUILD)/units/$*
+	mkdir -p $(BUILD)/units/$*
+	SYNTH_TOP=$* \
+	SYNTH_SOURCES="$(call design_files,ssm_engine)" \
+	SYNTH_SDC=constraints/ssm_unit.sdc \
+	SYNTH_MACRO_LIBS="$(ssm_engine_MACRO_LIBS)" \
+	SYNTH_BLACKBOXES= \
+	SYNTH_OUT_DIR=$(BUILD)/units/$* \
+	SYNTH_THREADS=$(THREADS) \
+	MODE=func \
+	$(SYNTH_CMD) > $(BUILD)/units/$*.log 2>&1 || { tail -20 $(BUILD)/units/$*.log; exit 1; }
+
 # ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
@@ -349,9 +372,52 @@ $(BUILD)/$(1)/equiv/passed: $(BUILD)/$(1)/equiv.sha $(BUILD)/$(1)/place/$(1).def
 
 .PHONY: equiv-$(1)
 equiv-$(1): $(BUILD)/$(1)/equiv/passed
+
+# The synthesized netlist against the RTL, before the chains are stitched,
+# to check an RTL change without a layout. At the top the tile is a black
+# box of its slow view, as in synthesis; there the check gave no answer
+# in 600 s, and equiv-units takes the top's logic unit by unit.
+.PHONY: equiv-synth-$(1)
+equiv-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+	EQUIV_TOP=$(1) \
+	EQUIV_SOURCES="$$(filter-out $$(addprefix rtl/,$$(addsuffix .sv,$$($(1)_BLACKBOXES))),$$(call design_files,$(1)))" \
+	EQUIV_MACRO_LIBS="$$($(1)_MACRO_LIBS) $$(foreach box,$$($(1)_BLACKBOXES),$$(TILE_VIEWS)/$$(box)_slow.lib)" \
+	EQUIV_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	EQUIV_STAGES=$(BUILD)/$(1)/synth/stages \
+	EQUIV_DIR=$(BUILD)/$(1)/equiv_synth \
+	EQUIV_HOLD=scan_en \
+	EQUIV_OUTPUTS_OFF=scan_out \
+	EQUIV_THREADS=$(THREADS) \
+	$$(EQUIV_CMD)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# Each unit of the top synthesized alone against its RTL, with the clock
+# gates' test enable held low. The check finds no answer on the top as a
+# whole, so it takes the top's own logic unit by unit.
+# The state store has no test input. The AXI manager reads its stream
+# space with the 3-bit id of a read beat, past the end of its five streams
+# for ids that the engine never issues, which the reference leaves unknown.
+unit_hold_ssm_state_store     := none
+unit_golden_x_ssm_axi_manager := dont_care
+
+.PHONY: equiv-units $(addprefix equiv-unit-,$(TOP_UNITS))
+equiv-units: $(addprefix equiv-unit-,$(TOP_UNITS))
+
+$(addprefix equiv-unit-,$(TOP_UNITS)): equiv-unit-%: synth-unit-%
+	EQUIV_TOP=$* \
+	EQUIV_SOURCES="$(call design_files,ssm_engine)" \
+	EQUIV_MACRO_LIBS="$(ssm_engine_MACRO_LIBS)" \
+	EQUIV_NETLIST=$(BUILD)/units/$*/$*.v \
+	EQUIV_STAGES=$(BUILD)/units/$*/stages \
+	EQUIV_DIR=$(BUILD)/units/equiv/$* \
+	EQUIV_HOLD=$(if $(unit_hold_$*),,test_mode) \
+	EQUIV_GOLDEN_X=$(or $(unit_golden_x_$*),free) \
+	EQUIV_OUTPUTS_OFF=scan_out \
+	EQUIV_THREADS=$(THREADS) \
+	$(EQUIV_CMD) > $(BUILD)/units/equiv_$*.log 2>&1 || { tail -5 $(BUILD)/units/equiv_$*.log; exit 1; }
+	grep -h "Verdict" $(BUILD)/units/equiv_$*.log
 
 # ----------------------------------------------------------------------
 # Checks
@@ -470,15 +536,25 @@ fourstate-ssm_engine:
 	SIM_EXE=$(SIM_EXE) tools/fourstate_netlist.sh build/checks/fourstate_netlist/ssm_engine fourstate_tb \
 	  $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/fourstate_tb.sv
 
+# Port logs of every run of the engine bench, on the RTL or on the final
+# netlists (or others named as TOP_NETLIST and TILE_NETLIST). The logs of
+# two designs are compared with diff, which holds a change that must keep
+# the engine's behaviour to it cycle for cycle.
+PORT_TRACE_OUT ?= build/checks/port_trace
+
+.PHONY: port-traces port-traces-netlist
+port-traces:
+	SIM_EXE=$(SIM_EXE) tools/port_trace.sh $(PORT_TRACE_OUT)/rtl $(call design_files,ssm_engine)
+
+port-traces-netlist: fourstate-ssm_engine
+	SIM_EXE=$(SIM_EXE) tools/port_trace.sh $(PORT_TRACE_OUT)/netlist -netlist $(TOP_NETLIST) $(TILE_NETLIST)
+
 .PHONY: model-tests
 model-tests:
 	$(PYTHON) -m pytest -q model/tests
 
-# Unit benches of tests/unit, each against the model's vectors. The
-# state-side bench runs in two states from random start values, as the
-# sign-off command's simulator runs the engine bench: in four states the
-# result collector's row-control assertion compares the empty descriptor
-# queue's unknown contents (Verification of the Engine, section 4).
+# Unit benches of tests/unit, each against the model's vectors, in four
+# states
 UNIT_STATE_VECTORS := build/checks/unit/state_side/vectors
 
 .PHONY: unit-tests
@@ -488,7 +564,7 @@ unit-tests:
 	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh lane_side
 	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh memory_side
 	$(PYTHON) tests/unit/state_side_vectors.py $(UNIT_STATE_VECTORS) > /dev/null
-	SIM_EXE=$(SIM_EXE) BENCH_STATES=two tools/unit_bench.sh state_side +vectors=$(CURDIR)/$(UNIT_STATE_VECTORS)
+	SIM_EXE=$(SIM_EXE) tools/unit_bench.sh state_side +vectors=$(CURDIR)/$(UNIT_STATE_VECTORS)
 
 # Bench cases from the model, where the checkout has none
 tests/cases/workload/memory.hex:

@@ -8,6 +8,7 @@ module ssm_sequencer
 (
   input  logic              clk,
   input  logic              rst_sync_n,
+  input  logic              test_mode,
   input  logic              decay_phase_odd,
 
   // Passes from the loader
@@ -164,10 +165,17 @@ module ssm_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      current <= offered;
-    end
+  logic current_clk;
+
+  ssm_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (accept | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current <= offered;
   end
 
   always_ff @(posedge clk) begin
@@ -291,28 +299,35 @@ module ssm_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      step_op    <= position_op;
-      step_set   <= current.set;
-      step_first <= position_token == 6'd0 && position_op != OP_PC;
-      step_last  <= position_op == OP_PA ? token_end_short : group_end;
-      step_row   <= position_row;
-      step_token <= position_token;
-      step_group <= position_group;
-      step_half  <= position_half;
-      step_slot  <= current.chunk == 3'd0 ? 3'd7 : current.chunk - 3'd1;
-      case (position_op)
-        OP_P1:   step_window <= current.w_state;
-        OP_PA:   step_window <= current.w_score;
-        default: step_window <= current.w_out;
-      endcase
-      case (position_op)
-        OP_P1:   step_decay_read <= !position_token[0];
-        OP_PA:   step_decay_read <= position_token[3:2] == 2'd0 && !position_token[0];
-        default: step_decay_read <= 1'b0;
-      endcase
-    end
+  logic step_clk;
+
+  ssm_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (advance | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_op    <= position_op;
+    step_set   <= current.set;
+    step_first <= position_token == 6'd0 && position_op != OP_PC;
+    step_last  <= position_op == OP_PA ? token_end_short : group_end;
+    step_row   <= position_row;
+    step_token <= position_token;
+    step_group <= position_group;
+    step_half  <= position_half;
+    step_slot  <= current.chunk == 3'd0 ? 3'd7 : current.chunk - 3'd1;
+    case (position_op)
+      OP_P1:   step_window <= current.w_state;
+      OP_PA:   step_window <= current.w_score;
+      default: step_window <= current.w_out;
+    endcase
+    case (position_op)
+      OP_P1:   step_decay_read <= !position_token[0];
+      OP_PA:   step_decay_read <= position_token[3:2] == 2'd0 && !position_token[0];
+      default: step_decay_read <= 1'b0;
+    endcase
   end
 
   // ----------------------------------------------------------------------
@@ -355,16 +370,23 @@ module ssm_sequencer
 
   assign output_offset = {position_block, 3'd0, position_row, position_group[1:0], 5'd0};
 
-  always_ff @(posedge clk) begin
-    if (advance && group_end) begin
-      group_desc.output_group    <= position_op == OP_PC;
-      group_desc.command_id      <= current.command_id;
-      group_desc.slot            <= current.chunk;
-      group_desc.half            <= position_half;
-      group_desc.group           <= position_group[1:0];
-      group_desc.address         <= current.y_base + 40'(output_offset);
-      group_desc.last_of_command <= current.last_pass && position_block && rows_end;
-    end
+  logic group_desc_clk;
+
+  ssm_clock_gate u_group_desc_gate (
+    .clk         (clk),
+    .enable      ((advance & group_end) | ~rst_sync_n),
+    .test_enable (test_mode),
+    .gated_clk   (group_desc_clk)
+  );
+
+  always_ff @(posedge group_desc_clk) begin
+    group_desc.output_group    <= position_op == OP_PC;
+    group_desc.command_id      <= current.command_id;
+    group_desc.slot            <= current.chunk;
+    group_desc.half            <= position_half;
+    group_desc.group           <= position_group[1:0];
+    group_desc.address         <= current.y_base + 40'(output_offset);
+    group_desc.last_of_command <= current.last_pass && position_block && rows_end;
   end
 
   // ----------------------------------------------------------------------

@@ -26,3 +26,4 @@ drc-draws-1,2026-12-21,1a3db73,both,drc draws,-,-,-,-,0,-,-,tile seeds 2-4 and t
 size-1,2026-12-21,1a3db73,ssm_engine,size,-,-,-,-,-,78187,-,size check alone under the limit of 156000 planned cells (234000 allowed): pass; pending row removed
 views-check-1,2026-12-21,493c387,both,view check,-,-,-,-,-,-,-,views of both levels against the flat engine at SS and FF: largest difference 32.3 ps at the engine's ports (margin 40) and 97.1 ps at the tiles' pins (margin 120); a fast view written with the slow libraries loaded fails by 522 ps; make handoff packs 29 files
 exp-stage-1,2026-12-21,6d179c8,ssm_engine,clock tree,2.0,0,10.0,-,-,78792,30952.9,exponential +105.0 ps after the tree (+76.1 at placement density 0.60; was -33.1); 200 ps in hand in synthesis and 75 ps in repair on it; eleven-stage form reverted; hold +18.5 SS; tile netlist unchanged
+top-gating-1,2026-12-21,c15921e,ssm_engine,synthesis,-,-,-,-,-,52159,28653.6,storage of the top's units behind 179 clock gates (78187 cells before at 489b7c1); 19331 registers; port traces of all seven bench runs unchanged on RTL and synthesized netlist

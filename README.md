@@ -60,7 +60,7 @@ in `runs/runs.csv`) and the commit of its inputs.
 | Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, clean-signoff-3, 1a3db73 |
 | Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, bfb6653 |
 | Tile cells, synthesis (planned 26,000) | <= 78,000 | 40,565 | tile-place-2, 3cf6887 |
-| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 78,187 (open) | clean-signoff-3, 1a3db73 |
+| Top's own cells, synthesis (planned 17,000) | <= 51,000 | 52,159 (open); 78,187 before the top's clock gates | top-gating-1, c15921e |
 | SLVT share, final | <= 25% | 4.9% tile, 10.7% top | clean-signoff-3, 1a3db73 |
 | Tile outline and utilization | 58% | 111.51 um square, 57.9% | tile-place-2, 3cf6887 |
 | Top bounding box | derived | 557.28 um square | top-route-2, 15d53a6 |
@@ -122,9 +122,13 @@ Closed:
   with two edges (Verification of the Engine, section 1).
 
 Open, each with its figure in `signoff/pending`:
-- The top's own logic is 78,187 cells, above the 51,000 that the size
-  check allows (one and a half times the specification's 34,000, itself
-  twice the planned 17,000).
+- The top's own logic was 78,187 cells, above the 51,000 that the size
+  check allowed (one and a half times the specification's 34,000, itself
+  twice the planned 17,000). Its storage now loads through clock gates
+  as the tile's does, and synthesis gives 52,159 cells (run
+  top-gating-1). The limits of commit 489b7c1 raise the check's bound to
+  234,000, so it now fails only on its pending row, before the change as
+  after it.
 - Flat timing fails at 451 of the top's output ports by up to 49.5 ps
   (run flat-2). The port budgets count from one reference register near
   the mean clock arrival; flat, that register lies in a tile, and its
@@ -152,6 +156,13 @@ Weaknesses, listed and not mended:
   the tree in two placements. The scan lane's multiplier, which has no
   such margin, was the worst path of the second placement, at -28.1 ps
   after the tree (run exp-stage-1). Neither placement has been routed.
+- Every layout and sign-off figure of the top in this file comes from
+  the RTL before its storage got clock gates (commit 8fb1707). The 179
+  gates have been through synthesis, the bench, gate-level runs of the
+  synthesized netlist and the equivalence check of each unit (run
+  top-gating-1), but not through a layout, so their clock tree, the
+  skew of the port registers behind them, the timing of their enables
+  and the workload power are not measured.
 - The DRC runs on the windows that the command draws: 36 of the tile's
   144 and 628 of the top's 3,136 a run. Further draws (`make
   drc-draws-ssm_tile`, `make drc-draws-ssm_engine`) found no violation:
@@ -169,9 +180,13 @@ Weaknesses, listed and not mended:
   section 2).
 - The IR drop of the top, 1.47%, is static, from ideal supplies on the
   M9 pins, and 0.03 points under its limit.
-- The result collector's row-control assertion fails in four-state
-  simulation while its descriptor queue is empty, so the state-side unit
-  bench runs in two states (Verification of the Engine, section 4).
+- The engine's four-state run of the RTL ends in an error, because the
+  tiles' operand and decay assertions fail at the first clock edge,
+  before the tiles' reset has arrived (Verification of the Engine,
+  section 4). The result collector's row-control assertion, which also
+  failed there and in the state-side unit bench while the descriptor
+  queue was empty, read a don't-care and now passes, so every unit bench
+  runs in four states.
 - A second mutant draw of the tile (seed 2) caught 24 of 30, under the
   bar of 26, with single-ulp changes in the decay unit that the BF16
   rounding hid. The bench run decay_edges raised it to 27 of 30, and the
@@ -214,7 +229,9 @@ passed it in 18 minutes (1,087 s) at commit 75b2321, with the unit
 benches. `.ci/run` passed again with an empty HOME in a clean clone at
 commit b55db9b, in 17 minutes.
 
-`make views-ssm_tile` builds the tile to GDS and its views. `make signoff`
+`make synth-units` synthesizes each unit of the top alone, as its own
+top, for its cell count. `make views-ssm_tile` builds the tile to GDS
+and its views. `make signoff`
 builds the tile to GDS and runs its whole sign-off, then builds the top
 to its final database and views and runs the top's sign-off, and then the
 project's own checks (`make own-checks`: floorplan, threshold share and
