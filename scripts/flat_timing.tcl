@@ -214,6 +214,30 @@ if {$routed} {
 }
 
 # ----------------------------------------------------------------------
+# Ports without reconvergence credit
+# ----------------------------------------------------------------------
+
+# A register outside the engine shares none of its clock tree, so with
+# FLAT_CRPR off the port paths are timed without the credit and judged
+# alone. The figures with the credit come first, for comparison, and
+# hold is printed for the integration notes.
+if {[info exists ::env(FLAT_CRPR)] && $::env(FLAT_CRPR) eq "off"} {
+  set port_label "Ports at $corner with reconvergence credit"
+  source [file join [file dirname [info script]] port_report.tcl]
+
+  sta::set_crpr_enabled 0
+  set port_label "Ports at $corner without reconvergence credit"
+  source [file join [file dirname [info script]] port_report.tcl]
+  report_checks -path_delay max -to [all_outputs] -format full_clock_expanded -digits 1
+  report_checks -path_delay max -from [all_inputs] -format full_clock_expanded -digits 1
+  report_checks -path_delay min -to [all_outputs] -format full_clock_expanded -digits 1
+  report_checks -path_delay min -from [all_inputs] -format full_clock_expanded -digits 1
+  set failed [expr {$reference_failed || [llength $port_setup_missed] > 0}]
+  puts "Port budgets at $corner without reconvergence credit: [expr {$failed ? {FAIL} : {PASS}}]"
+  exit $failed
+}
+
+# ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
 
