@@ -55,4 +55,24 @@ if [ -n "${TOP_PORT_REFERENCE:-}" ]; then
     status=1
   fi
 fi
+
+# Port paths at SS and FF without clock reconvergence credit, judged on
+# the ports' setup budgets alone
+mkdir -p "$work/no_crpr"
+for corner in SS FF; do
+  top_spef=TOP_SPEF_$corner
+  tile_spef=TILE_SPEF_$corner
+  log=$work/no_crpr/flat_$corner.log
+
+  env FLAT_CORNER=$corner FLAT_WORK="$work/no_crpr" FLAT_CRPR=off \
+    ${!top_spef:+TOP_SPEF=${!top_spef}} ${!tile_spef:+TILE_SPEF=${!tile_spef}} \
+    timeout 600 "$PNR_EXE" -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
+  result=$?
+
+  grep -h "^Ports at\|^Port budgets\|^Error\|ERROR" "$log"
+  if [ "$result" -ne 0 ]; then
+    echo "port budgets without reconvergence credit at $corner: exit $result, log in $log"
+    status=1
+  fi
+done
 exit $status
