@@ -76,7 +76,7 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/ssm_engine_pdn.tcl
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.55
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/ssm_engine_tile_nets.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/ssm_engine_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_repair.tcl
 export REPAIR_SETTINGS       = $(PROJECT_DIR)/tools/ssm_engine_repair.tcl
