@@ -91,6 +91,28 @@ if {$chains != 24} {
   error "Scan: $chains scan_out ports found, 24 expected"
 }
 
+# Each chain ends at the top flip-flop nearest its scan_out pin, taken
+# out of the stripes, so that the port path is short. The pins are
+# served in turn from the one whose nearest flip-flop lies farthest.
+set tails [dict create]
+set free  $flops
+foreach bterm [lmap port $ports {$block findBTerm "scan_out\[[lindex $port 0]\]"}] {
+  lassign [top_centre [$bterm getBBox]] x y
+  set best ""
+  set index 0
+  foreach flop $free {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $index]
+    }
+    incr index
+  }
+  regexp {\[(\d+)\]} [$bterm getName] -> chain
+  dict set tails $chain [list [lindex $free [lindex $best 1]] [lindex $best 0]]
+  set free [lreplace $free [lindex $best 1] [lindex $best 1]]
+}
+set flops $free
+
 # ----------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------
@@ -114,6 +136,9 @@ for {set index 0} {$index < $chains} {incr index} {
   foreach column $columns direction {-increasing -decreasing -increasing -decreasing} {
     lappend order {*}[lsort -integer $direction -index 2 $column]
   }
+
+  lassign [dict get $tails $chain] tail distance
+  lappend order $tail
 
   set previous [[dict get $heads $chain] getNet]
   foreach flop $order {
@@ -142,7 +167,9 @@ for {set index 0} {$index < $chains} {incr index} {
   $output connect $net
 
   set longest [expr {max($longest, [llength $order])}]
-  puts "Scan chain $chain: tile [expr {$chain / 3}] chains [expr {2 * ($chain % 3)}] and [expr {2 * ($chain % 3) + 1}], then [llength $order] top flip-flops"
+  puts [format "Scan chain %d: tile %d chains %d and %d, then %d top flip-flops, the last %.1f um from its pin" \
+    $chain [expr {$chain / 3}] [expr {2 * ($chain % 3)}] [expr {2 * ($chain % 3) + 1}] [llength $order] \
+    [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
 }
 puts "Scan: $count top flip-flops in $chains chains, at most $longest in one"
 
