@@ -14,10 +14,18 @@ foreach library $::env(FAST_LIBS) {
   read_liberty -corner fast $library
 }
 read_db $::env(LAYOUT_DB)
+source $::env(LAYER_RC)
+
+# The port reference is chosen when the constraints are read, so the
+# routed wires are extracted first.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+close [file tempfile spef .spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
-source $::env(LAYER_RC)
 set_propagated_clock [all_clocks]
 
 # Repair rounds on extracted wires, each routed and extracted again

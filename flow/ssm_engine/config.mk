@@ -114,6 +114,7 @@ export MAX_ROUTING_LAYER     = M7
 # where it lies; the detailed router's markers then tell whether it was
 # real.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/ssm_engine_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/ssm_engine_route.tcl
 
 # ----------------------------------------------------------------------
