@@ -254,7 +254,7 @@ timing-$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
 	  LEVEL_SDC=constraints/$(1).sdc LAYER_RC=flow/scripts/$(1)_layer_rc.tcl $(call $(2)_TIMING,$(1)) \
 	    $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl \
 	    > $(BUILD)/$(1)/$(2)/timing_$(mode)_$(corner).rpt 2>&1;))
-	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst" timing_*.rpt
+	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst\|^Ports" timing_*.rpt
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,cts grt route final,$(eval $(call stage_timing_rules,$(level),$(stage)))))

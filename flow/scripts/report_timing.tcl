@@ -45,6 +45,18 @@ report_checks -path_delay min -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 
+# Port paths of the top by interface, with the clock reconvergence
+# credit and without it
+if {[llength [get_ports -quiet m_axi_*]]} {
+  set port_report [file join [file dirname [info script]] ../../scripts/port_report.tcl]
+  set port_label "Ports with reconvergence credit"
+  source $port_report
+  sta::set_crpr_enabled 0
+  set port_label "Ports without reconvergence credit"
+  source $port_report
+  sta::set_crpr_enabled 1
+}
+
 # Accumulate loop of each lane, from its accumulator back to itself
 set lane 0
 while {[llength [get_cells -quiet "g_lane\\\[$lane\\\].u_lane.accumulator*"]]} {
