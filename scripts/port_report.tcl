@@ -56,6 +56,23 @@ foreach {interface patterns} $port_interfaces {
   puts [format "%s: %-11s %10s %10s" $port_label $interface \
     [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}]]
 }
+# Hold of the inputs and of the outputs apart, for the partners' margins
+foreach direction {input output} {
+  set ports [get_ports -quiet -filter "direction == $direction" [concat {*}[dict values $port_interfaces]]]
+  set side  [expr {$direction eq "input" ? "-from" : "-to"}]
+  set end   [expr {$direction eq "input" ? "startpoint" : "endpoint"}]
+  set worst ""
+  foreach path [find_timing_paths -path_delay min $side $ports -group_path_count 1] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst ne ""} {
+    puts [format "%s: worst hold at the %ss %.1f ps, %s" $port_label $direction \
+      [get_property $worst slack] [get_full_name [get_property $worst $end]]]
+  }
+}
+
 set port_setup_missed [lsort -unique $port_setup_missed]
 puts [format "%s: %d ports below zero in setup, %d in hold" $port_label \
   [llength $port_setup_missed] [llength [lsort -unique $port_hold_missed]]]
