@@ -39,15 +39,38 @@ scan pins
 
 The engine's timing counts these budgets from one of its own registers,
 the one whose clock arrival lies nearest the mean, and the capture side
-of an output path takes that register's clock path. Where the output
-register and that reference share part of the engine's clock tree, the
-path earns the clock reconvergence credit of the shared part: on the
-worst output path, ``scan_out[13]``, the top's sign-off reference gives
-71.6 ps and leaves +11.4 ps, while a reference in a tile, which a flat
-run of the whole engine picks, gives 15.0 ps and leaves -49.5 ps (run
-flat-2). A register outside the engine shares none of that tree, so the
-chip's own timing of these paths should count no such credit, and the
-engine's output ports do not meet their budgets without it.
+of an output path takes that register's clock path. A register outside
+the engine shares none of the engine's clock tree, so the chip's own
+timing of the port paths should count no clock reconvergence credit.
+Every port register is placed in a strip beside its own pins, and every
+scan chain ends at the top flip-flop nearest its ``scan_out`` pin, so
+the ports meet their budgets without the credit. The table below gives
+each interface's worst slack without it, from a flat run of the whole
+engine with its extracted wires (run ports-1).
+
+=================== ============== ==============
+Interface           Setup, SS      Hold, FF
+=================== ============== ==============
+``m_axi_aw*``       +60.9 ps       -1.2 ps
+``m_axi_w*``        +30.9 ps       -3.2 ps
+``m_axi_b*``        +43.0 ps       +24.1 ps
+``m_axi_ar*``       +75.9 ps       +0.2 ps
+``m_axi_r*``        +40.2 ps       +12.0 ps
+``s_axis_cmd_*``    +37.5 ps       +5.9 ps
+``m_axis_cpl_*``    +64.8 ps       -2.7 ps
+scan pins           +63.9 ps       -3.2 ps
+=================== ============== ==============
+
+Both minimum delays are 0 ps from the mean clock arrival. Without the
+credit, the earliest change at an output comes 4.8 ps after the late
+clock arrival at the engine's reference register (the worst output,
+``m_axi_wdata[163]``, holds -3.2 ps against the 8 ps hold uncertainty).
+A register that captures an engine output must therefore meet its hold
+time within 4.8 ps of that arrival, its own clock's lateness included,
+or the chip must add the rest as delay on its side. An input may change
+as early as 12.0 ps before the early clock arrival at the reference
+(worst input ``m_axi_rvalid``, +12.0 ps), so a sender must hold its
+outputs until then.
 
 Every port is registered inside the engine, and each handshake output is
 also gated by the engine's reset, so a partner never sees a handshake in
