@@ -375,7 +375,8 @@ check-final-ssm_engine:
 	  $(foreach lef,$(CELL_LEFS) $(ssm_engine_PICTURE_LEFS),--lef $(lef))
 
 # Flat timing of the routed engine, from each level's sign-off
-# parasitics, with the loop report of all 128 lanes
+# parasitics, with the loop report of all 128 lanes and the port paths
+# without clock reconvergence credit
 SIGNOFF_OUT_ssm_tile   = build/signoff_ssm_tile
 SIGNOFF_OUT_ssm_engine = build/signoff_ssm_engine
 # More options of the sign-off command, such as --record after a change

@@ -266,6 +266,10 @@ reference                levels, flat                  names no pin, and a
                                                        session stopped by a
                                                        script error before its
                                                        verdict line
+Flat timing, ports       final netlists of both        the final layouts of run
+without credit           levels, flat, at SS and FF    clean-signoff-3, whose
+                                                       ports miss their budgets
+                                                       by up to 64.5 ps at SS
 DRC window count         window files of the sign-off  an empty run folder, and a
                          command's DRC runs            window whose only shape
                                                        is a die-wide wire
