@@ -163,6 +163,12 @@ before), with a mean of 671.4 ps (639.6 ps before): the tree reaches the
 strips on the west edge about 30 ps later on the whole, and its spread
 is as before.
 
+The scan flush (``make scan-flush-ssm_engine``) passes on the final
+netlist, with 24 chains of 5,532 to 5,534 flip-flops and no mismatch in
+64 shifts, and the floorplan check of the final layout (``make
+check-final-ssm_engine``) passes. Its SLVT share is 15.6% (10.7% before,
+limit 25%), and the design area 138,577 um2 (138,899 um2).
+
 5. Not checked
 ==============
 
@@ -173,5 +179,8 @@ port-skew figure is not given. The tile was not built again, and its parasitics 
 those of its sign-off run. The flat hold of the outputs without the
 credit is below zero at FF on 53 ports; it is reported and not judged,
 and the integration notes give it as the partners' margin (Integration
-of the Engine, section 2). The scan flush and the other own checks were
-not run on this layout.
+of the Engine, section 2). The four-state run and the equivalence check
+were not run on this netlist. The chain ends of scan chains 9 to 16 lie
+50 to 69 um from their pins, where the south edge under the SRAM
+columns holds few top flip-flops; moving those ends to their pins was
+not tried.
