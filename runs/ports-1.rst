@@ -175,12 +175,11 @@ limit 25%), and the design area 138,577 um2 (138,899 um2).
 The top's whole sign-off was not run on this layout: only parasitics,
 slack and clocks, of which the clocks check had not ended when this
 record was written (its constraint audit ran on), so the sign-off's own
-port-skew figure is not given. The tile was not built again, and its parasitics are
-those of its sign-off run. The flat hold of the outputs without the
-credit is below zero at FF on 53 ports; it is reported and not judged,
-and the integration notes give it as the partners' margin (Integration
-of the Engine, section 2). The four-state run and the equivalence check
-were not run on this netlist. The chain ends of scan chains 9 to 16 lie
-50 to 69 um from their pins, where the south edge under the SRAM
-columns holds few top flip-flops; moving those ends to their pins was
-not tried.
+port-skew figure is not given. The tile was not built again, and its
+parasitics are those of its sign-off run. The flat hold of the outputs
+without the credit is below zero at FF on 53 ports; it is reported and
+not judged, and the integration notes give it as the partners' margin
+(Integration of the Engine, section 2). The four-state run and the
+equivalence check were not run on this netlist. The ends of scan chains
+9 to 16 lie 50 to 69 um from their pins, as few top flip-flops lie near
+those pins; moving those ends to their pins was not tried.
