@@ -44,7 +44,9 @@ the engine shares none of the engine's clock tree, so the chip's own
 timing of the port paths should count no clock reconvergence credit.
 Every port register is placed in a strip beside its own pins, and every
 scan chain ends at the top flip-flop nearest its ``scan_out`` pin, so
-the ports meet their budgets without the credit. The table below gives
+the ports meet their budgets without the credit. The reset synchronizer
+is the exception: it drives ``m_axi_bready`` and gates every handshake
+output, and lies where the reset tree needs it. The table below gives
 each interface's worst slack without it, from a flat run of the whole
 engine with its extracted wires (run ports-1).
 
