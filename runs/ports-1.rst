@@ -165,7 +165,8 @@ is as before.
 
 The scan flush (``make scan-flush-ssm_engine``) passes on the final
 netlist, with 24 chains of 5,532 to 5,534 flip-flops and no mismatch in
-64 shifts, and the floorplan check of the final layout (``make
+64 shifts, as does the four-state run (``make fourstate-ssm_engine``: no
+unknown control output in 64 cycles after reset), and the floorplan check of the final layout (``make
 check-final-ssm_engine``) passes. Its SLVT share is 15.6% (10.7% before,
 limit 25%), and the design area 138,577 um2 (138,899 um2).
 
@@ -179,7 +180,9 @@ port-skew figure is not given. The tile was not built again, and its
 parasitics are those of its sign-off run. The flat hold of the outputs
 without the credit is below zero at FF on 53 ports; it is reported and
 not judged, and the integration notes give it as the partners' margin
-(Integration of the Engine, section 2). The four-state run and the
-equivalence check were not run on this netlist. The ends of scan chains
+(Integration of the Engine, section 2). The equivalence of the placed
+netlist was not proved: ``make equiv-ssm_engine`` stops at once, as its
+job defines no ``ssm_tile`` for the top's tile instances, and the
+sign-off command's own check was not run. The ends of scan chains
 9 to 16 lie 50 to 69 um from their pins, as few top flip-flops lie near
 those pins; moving those ends to their pins was not tried.
