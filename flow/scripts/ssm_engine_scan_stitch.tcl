@@ -92,8 +92,8 @@ if {$chains != 24} {
 }
 
 # Each chain ends at the top flip-flop nearest its scan_out pin, taken
-# out of the stripes, so that the port path is short. The pins are
-# served in turn from the one whose nearest flip-flop lies farthest.
+# out of the stripes, so that the port path is short. The pins choose
+# from west to east.
 set tails [dict create]
 set free  $flops
 foreach bterm [lmap port $ports {$block findBTerm "scan_out\[[lindex $port 0]\]"}] {
