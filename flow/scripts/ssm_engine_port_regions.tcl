@@ -99,10 +99,10 @@ set interfaces {
 set port_depth     2
 set port_density   0.4
 set port_min_depth [expr {round(4 * $dbu)}]
-set chunk_pins     64
+set run_pins       64
 
 # Pins of each interface along its edge, in order
-set chunks {}
+set strips {}
 foreach {name patterns} $interfaces {
   set edges [dict create]
   set pins  {}
@@ -134,7 +134,7 @@ foreach {name patterns} $interfaces {
   # own, so that a register lies level with its own pin. Neighbouring
   # runs meet halfway between their end pins.
   set count [llength $pins]
-  set runs  [expr {($count + $chunk_pins - 1) / $chunk_pins}]
+  set runs  [expr {($count + $run_pins - 1) / $run_pins}]
   for {set run 0} {$run < $runs} {incr run} {
     set first [expr {$run * $count / $runs}]
     set last  [expr {($run + 1) * $count / $runs - 1}]
@@ -151,14 +151,14 @@ foreach {name patterns} $interfaces {
         lappend members {*}[port_fanout [$bterm getNet] $port_depth]
       }
     }
-    lappend chunks [list [expr {$runs > 1 ? "${name}_$run" : $name}] [dict keys $edges] $low $high $members]
+    lappend strips [list [expr {$runs > 1 ? "${name}_$run" : $name}] [dict keys $edges] $low $high $members]
   }
 }
 
 set claimed [dict create]
 set spans   [dict create]
-foreach chunk $chunks {
-  lassign $chunk name edge low high members
+foreach strip $strips {
+  lassign $strip name edge low high members
   set own {}
   foreach inst $members {
     if {![dict exists $claimed [$inst getName]]} {
@@ -180,9 +180,8 @@ foreach chunk $chunks {
 
 # A strip spans its pins along the edge, at least as long as the least
 # depth, and reaches as deep into the core as its cells need at the strip
-# density.
-# The streams' strip on the south edge starts east of the west strip
-# that reaches the corner, so that no two strips meet there.
+# density. The streams' strips on the south edge start east of the west
+# strip that reaches the corner, so that no two strips meet there.
 set corner_depth 0
 foreach pass {west south} {
   dict for {name span} $spans {
