@@ -180,9 +180,10 @@ port-skew figure is not given. The tile was not built again, and its
 parasitics are those of its sign-off run. The flat hold of the outputs
 without the credit is below zero at FF on 53 ports; it is reported and
 not judged, and the integration notes give it as the partners' margin
-(Integration of the Engine, section 2). The equivalence of the placed
-netlist was not proved: ``make equiv-ssm_engine`` stops at once, as its
-job defines no ``ssm_tile`` for the top's tile instances, and the
-sign-off command's own check was not run. The ends of scan chains
+(Integration of the Engine, section 2). ``make equiv-ssm_engine`` stops
+at once, as its job defines no ``ssm_tile`` for the top's tile
+instances; the sign-off command's own equivalence check (``--only
+equiv``) proved the final netlist equal to the synthesized one (6 of 6
+items). The ends of scan chains
 9 to 16 lie 50 to 69 um from their pins, as few top flip-flops lie near
 those pins; moving those ends to their pins was not tried.
