@@ -47,8 +47,8 @@ scan chain ends at the top flip-flop nearest its ``scan_out`` pin, so
 the ports meet their budgets without the credit. The reset synchronizer
 is the exception: it drives ``m_axi_bready`` and gates every handshake
 output, and lies where the reset tree needs it. The table below gives
-each interface's worst slack without it, from a flat run of the whole
-engine with its extracted wires (run ports-1).
+each interface's worst slack without the credit, from a flat run of the
+whole engine with its extracted wires (run ports-1).
 
 =================== ============== ==============
 Interface           Setup, SS      Hold, FF
