@@ -14,7 +14,9 @@ The top was built again from its synthesized netlist to its final
 database with the layout changes of commits 7e94bc7 to 6ee79ad, on 4
 threads (``make grt-ssm_engine THREADS=4``, ``make timing-grt-ssm_engine``,
 then ``make final-ssm_engine THREADS=4``), with the tile's signed-off
-views. The top's parasitics, timing and clocks were then taken by
+views. Commits 5f32a2a and 876fe7a, made after the build, change only a
+comment and names in two of its scripts, and the same 25 regions come
+out of them. The top's parasitics, timing and clocks were then taken by
 ``signoff run signoff/ssm_engine.toml -j 4 --only parasitics,slack,clocks``,
 and ``make flat-timing`` timed the whole engine flat with those
 parasitics and the tile's from its sign-off. The flat check has a new
