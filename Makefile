@@ -277,7 +277,7 @@ timing-$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1).def
 	  LEVEL_SDC=constraints/$(1).sdc LAYER_RC=flow/scripts/$(1)_layer_rc.tcl $(call $(2)_TIMING,$(1)) \
 	    $$(PNR_CMD) -threads $(THREADS) flow/scripts/report_timing.tcl \
 	    > $(BUILD)/$(1)/$(2)/timing_$(mode)_$(corner).rpt 2>&1;))
-	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst\|^Exponential" timing_*.rpt
+	cd $(BUILD)/$(1)/$(2) && grep -H "^tns\|^wns\|^worst\|^Exponential\|^Ports" timing_*.rpt
 endef
 
 $(foreach level,$(LEVELS),$(foreach stage,cts grt route final,$(eval $(call stage_timing_rules,$(level),$(stage)))))
@@ -448,7 +448,8 @@ check-final-ssm_engine:
 	  $(foreach lef,$(CELL_LEFS) $(ssm_engine_PICTURE_LEFS),--lef $(lef))
 
 # Flat timing of the routed engine, from each level's sign-off
-# parasitics, with the loop report of all 128 lanes
+# parasitics, with the loop report of all 128 lanes and the port paths
+# without clock reconvergence credit
 SIGNOFF_OUT_ssm_tile   = build/signoff_ssm_tile
 SIGNOFF_OUT_ssm_engine = build/signoff_ssm_engine
 # More options of the sign-off command, such as --record after a change

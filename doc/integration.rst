@@ -30,16 +30,7 @@ The tile is 111.51 um square and sits in the north-west quadrant
 The table below gives what the engine's LEF and layout keep from the
 chip.
 
-=========================== ================ ======================================
-Area                        Layers           Rule
-=========================== ================ ======================================
-Whole bounding box          M1 to M9, Pad    obstructed in the LEF; no chip wire
-                                             crosses the engine
-Notch                       M1 to M9         placement blockage and obstruction in
-                                             the layout; obstructed in the LEF
-M8, M9 over the L           M8, M9           the engine's power straps only
-=========================== ================ ======================================
-
+=========================== ================ ===============================
 The LEF obstructs the notch as the layout does, so a chip that places
 the scratchpad controller there must give its tools the L outline of
 the engine (section 9).
@@ -119,6 +110,41 @@ tile gives, 451 output ports (``m_axi_*``, ``m_axis_cpl_*``,
 ``scan_out``) miss their budgets by up to 49.5 ps at SS (run flat-2),
 and with none they miss by more.
 
+Area                        Layers           Rule
+=========================== ================ ======================================
+Whole bounding box          M1 to M9, Pad    obstructed in the LEF; no chip wire
+                                             crosses the engine
+Notch                       M1 to M9         placement blockage and obstruction in
+                                             the layout; obstructed in the LEF
+M8, M9 over the L           M8, M9           the engine's power straps only
+=========================== ================ ======================================
+=======
+The engine's timing counts these budgets from one of its own registers,
+the one whose clock arrival lies nearest the mean, and the capture side
+of an output path takes that register's clock path. A register outside
+the engine shares none of the engine's clock tree, so the chip's own
+timing of the port paths should count no clock reconvergence credit.
+Every port register is placed in a strip beside its own pins, and every
+scan chain ends at the top flip-flop nearest its ``scan_out`` pin, so
+the ports meet their budgets without the credit. The reset synchronizer
+is the exception: it drives ``m_axi_bready`` and gates every handshake
+output, and lies where the reset tree needs it. The table below gives
+each interface's worst slack without the credit, from a flat run of the
+whole engine with its extracted wires (run ports-1).
+
+=================== ============== ==============
+Interface           Setup, SS      Hold, FF
+=================== ============== ==============
+``m_axi_aw*``       +60.9 ps       -1.2 ps
+``m_axi_w*``        +30.9 ps       -3.2 ps
+``m_axi_b*``        +43.0 ps       +24.1 ps
+``m_axi_ar*``       +75.9 ps       +0.2 ps
+``m_axi_r*``        +40.2 ps       +12.0 ps
+``s_axis_cmd_*``    +37.5 ps       +5.9 ps
+``m_axis_cpl_*``    +64.8 ps       -2.7 ps
+scan pins           +63.9 ps       -3.2 ps
+=================== ============== ==============
+
 3.2 Hold
 --------
 
@@ -129,10 +155,16 @@ at FF (run flat-2). The sign-off holds the outputs to the same least
 delay, so they change no earlier than that arrival, less the clock
 reconvergence credit of section 3.1.
 
-**Port hold figures, open.** The hold that each port group needs from a
-register outside the engine, at SS and FF, is given by a separate run
-and will be entered here. Until then the Liberty views of section 7
-give each input's hold constraint against ``clk``.
+Both minimum delays are 0 ps from the mean clock arrival. Without the
+credit, the earliest change at an output comes 4.8 ps after the late
+clock arrival at the engine's reference register (the worst output,
+``m_axi_wdata[163]``, holds -3.2 ps against the 8 ps hold uncertainty).
+A register that captures an engine output must therefore meet its hold
+time within 4.8 ps of that arrival, its own clock's lateness included,
+or the chip must add the rest as delay on its side. An input may change
+as early as 12.0 ps before the early clock arrival at the reference
+(worst input ``m_axi_rvalid``, +12.0 ps), so a sender must hold its
+outputs until then.
 
 3.3 Results
 -----------

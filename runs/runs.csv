@@ -27,3 +27,6 @@ size-1,2026-12-21,1a3db73,ssm_engine,size,-,-,-,-,-,78187,-,size check alone und
 views-check-1,2026-12-21,493c387,both,view check,-,-,-,-,-,-,-,views of both levels against the flat engine at SS and FF: largest difference 32.3 ps at the engine's ports (margin 40) and 97.1 ps at the tiles' pins (margin 120); a fast view written with the slow libraries loaded fails by 522 ps; make handoff packs 29 files
 exp-stage-1,2026-12-21,6d179c8,ssm_engine,clock tree,2.0,0,10.0,-,-,78792,30952.9,exponential +105.0 ps after the tree (+76.1 at placement density 0.60; was -33.1); 200 ps in hand in synthesis and 75 ps in repair on it; eleven-stage form reverted; hold +18.5 SS; tile netlist unchanged
 top-gating-1,2026-12-21,c15921e,ssm_engine,synthesis,-,-,-,-,-,52159,28653.6,storage of the top's units behind 179 clock gates (78187 cells before at 489b7c1); 19331 registers; port traces of all seven bench runs unchanged on RTL and synthesized netlist
+ports-1-check,2026-12-21,1a2bf83,ssm_engine,flat ports without credit,-64.5,-,26.0,-,-,-,-,new session of the flat check on the layouts of clean-signoff-3: fails at SS as it must (543 ports below zero; -49.5 ps with the credit); hold FF figure is the ports' worst
+ports-1-grt,2026-12-21,6ee79ad,ssm_engine,global route,-11.6,-85,10.1,38,-,-,-,port strips and scan tails; SDC read again before global route; top alone with tile views; ports without credit at SS: worst -5.6 ps (m_axi_rvalid); writer region tried and dropped (overflow 261130)
+ports-1,2026-12-21,d207d7d,ssm_engine,final and flat timing,27.4,0,8.2,-,0,-,138577,flat SS setup and FF hold; ports without credit pass at SS (worst +30.9 ps m_axi_w) and FF; port hold without credit at FF -3.2 ps (outputs) and +12.0 ps (inputs); sign-off slack setup +32.3 ps hold +10.1 ps; port registers -12.4 to +21.0 ps of the mean at SS (43.0 before)

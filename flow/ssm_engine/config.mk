@@ -76,7 +76,7 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/ssm_engine_pdn.tcl
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.55
-export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/ssm_engine_tile_nets.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/ssm_engine_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/ssm_engine_place_repair.tcl
 export REPAIR_SETTINGS       = $(PROJECT_DIR)/tools/ssm_engine_repair.tcl
@@ -114,6 +114,7 @@ export MAX_ROUTING_LAYER     = M7
 # where it lies; the detailed router's markers then tell whether it was
 # real.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/ssm_engine_route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/ssm_engine_route.tcl
 
 # ----------------------------------------------------------------------
