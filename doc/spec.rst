@@ -95,15 +95,42 @@ from an earlier plan of 26,000, and 156,000 for the top), and the
 outlines are frozen at 111.51 um square for the tile and a bounding box
 of 557.28 um square for the top (section 8).
 
-The table below gives the measured cells by level, buffers and ties
-aside.
+The top's wide storage loads through a clock gate per entry or word
+(section 7), which took its own logic from 78,187 cells to 52,159 with
+the same 19,331 registers. The table below gives the measured cells by
+level, buffers and ties aside.
 
 =========================== ============ ==================================
 Level                       Cells        Run
 =========================== ============ ==================================
 Tile, ``ssm_tile``          40,565       clean-signoff-3
-Top's own logic             78,187       clean-signoff-3
+Top's own logic, muxed      78,187       clean-signoff-3
+Top's own logic, gated      52,159       top-gating-1
 =========================== ============ ==================================
+
+The table below gives the cells of each of the top's units, each
+synthesized alone with the same settings (run top-gating-1). Their
+sums, 79,829 muxed and 55,166 gated, lie above the top's counts, which
+come from one synthesis of the whole level.
+
+=========================== ============ ============ ============
+Unit                        Muxed        Gated        Clock gates
+=========================== ============ ============ ============
+``ssm_loader``              23,488       16,662       15
+``ssm_output_writer``       18,027       8,644        16
+``ssm_result_collector``    10,917       8,640        75
+``ssm_scan_unit``           9,072        8,220        29
+``ssm_feeder``              6,442        4,842        13
+``ssm_axi_manager``         5,753        3,019        5
+``ssm_state_store``         2,501        2,501        0
+``ssm_cmd_decoder``         1,787        1,181        11
+``ssm_sequencer``           1,328        1,101        3
+``ssm_completion``          514          356          4
+=========================== ============ ============ ============
+
+The loader's count holds its two stream buffers (``ssm_beat_fifo``,
+3,611 cells muxed and 2,071 gated) and the running sum. The other 8
+clock gates hold the tiles' result registers in ``ssm_engine``.
 
 2. Number Formats and Arithmetic
 ================================
