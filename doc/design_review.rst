@@ -197,3 +197,80 @@ were found while the specification was written.
      - blocks function
      - The feeders use even cycles and the loader odd cycles.
      - Workload run, and the SRAM model's single-port use.
+
+2. Findings on the Built Design
+===============================
+
+The findings below were raised against the built engine after its first
+whole sign-off runs (runs clean-signoff-3 and flat-2). Each gives the
+case, the fix that the design, its layout or its documents now carry,
+and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The top's wide storage (the writer's entries, the loader's stream
+       buffers, the collector's corner turn and other groups of 32 bits
+       or more) loaded under an enable through a 2:1 multiplexer on
+       every flip-flop, where the tile gates its clock per word.
+     - area and power
+     - Each entry or word loads through a clock gate with its test
+       enable and its enable forced on in reset, as in the tile: 179
+       gates, and the top's own logic from 78,187 to 52,159 cells with
+       the same 19,331 registers (specification, section 1.3).
+     - Bench, coverage and mutants; port traces of every bench run equal
+       before and after, on the RTL and the synthesized netlist;
+       equivalence of each unit; scan flush and four-state runs on the
+       final netlist (runs top-gating-1 and clean-signoff-4).
+   * - F2
+     - The output ports met their budgets only on clock reconvergence
+       credit from the engine's own tree: 451 outputs missed by up to
+       49.5 ps in the flat run, whose reference register lay in a tile.
+     - blocks integration
+     - Port registers and the gates to their pins are placed in strips
+       beside their pins, found from the pins' edges; every scan chain
+       ends at the top flip-flop nearest its ``scan_out`` pin; the port
+       reference is chosen again on the tree as it stands before global
+       routing and before the ECO.
+     - Flat timing with a port session at SS and FF without
+       reconvergence credit, judged on the setup budgets (runs ports-1
+       and clean-signoff-4; Integration of the Engine, section 3).
+   * - F3
+     - The top's worst paths, in the running sum's exponential, moved by
+       196 ps between two placements, and the top signed off at +2.0 ps.
+     - timing margin
+     - The cause is that neither synthesis nor setup repair kept a
+       margin on a path of full adders. Synthesis builds the paths into
+       the exponential with 200 ps in hand and setup repair keeps 75 ps;
+       an extra register stage was tried and made timing worse.
+     - The exponential's slack after the tree in two placements (run
+       exp-stage-1) and in the final run (run clean-signoff-4).
+   * - F4
+     - A reset of one cycle at ``rst_n`` during a pass left the
+       collector's row controls stale and tripped the feeders'
+       ``feed_depth`` or the collector's ``row_controls`` assertion. The
+       interface specification gave no least reset length.
+     - blocks a requirement
+     - ``rst_n`` must be low over at least two rising edges of ``clk``
+       (interface specification, section 6).
+     - Bench reset run at exactly that length: idle, at five points of a
+       chunk's passes and at three port events, with assertions on and
+       an access in the first ready cycle after each reset; a one-edge
+       reset fails it.
+   * - F5
+     - The collector's ``row_controls`` assertion failed in four-state
+       simulation while its descriptor queue was empty.
+     - verification
+     - The assertion compared the row mode with the queue's head, a
+       don't-care while the queue is empty. It now compares the mode
+       only while a descriptor is held; the row enables are compared
+       in every cycle.
+     - State-side unit bench in four states; a planted row-mode fault
+       fails it.
