@@ -153,39 +153,35 @@ paths hold 24 (94 before).
 
 The top's own timing, by the sign-off command's slack check on this
 layout, passes at every corner in both modes: setup +32.3 ps at SS in
-mode func (+2.0 ps before), hold +10.1 ps at FF (+9.2 ps). The clock
-arrivals of the 1,886 registers on port paths (those that launch to an
-output or capture from an input, by a timing session of the top with
-the sign-off parasitics) lie from -12.4 to +21.0 ps of the mean of all
-19,350 registers at SS, and from -17.0 to +9.2 ps at FF. The same
-measure on the layout of run clean-signoff-3 gives +43.0 ps at SS, where
-that run's sign-off figure was 42.8 ps, against the bar of 50 ps. The
-registers' arrivals span 394.6 to 719.1 ps at SS (368.1 to 700.5 ps
-before), with a mean of 671.4 ps (639.6 ps before): the tree reaches the
-strips on the west edge about 30 ps later on the whole, and its spread
-is as before.
+mode func (+2.0 ps before), hold +10.1 ps at FF (+9.2 ps). Its clocks
+check passes too. The port-register skew is 20.9 ps at SS against the
+bar of 50 ps (42.8 ps before), over 1,882 port registers; the clock skew
+is 61.8 ps (72.7 ps), the mean latency 671.5 ps (639.7 ps), as the tree
+reaches the strips on the west edge later, and the clock slew 44.7 ps::
+
+  pass port_skew/func/SS/core_clk: 0.020867 ns (at most 0.05), u_result_collector.pending[81]$_DFFE_PP_/CLK at 0.6923, mean 0.6715; 0 of 1882 port registers over
+  pass port_skew/func/FF/core_clk: 0.017017 ns (at most 0.05), u_axi_manager.m_axi_wdata[147]$_DFFE_PP_/CLK at 0.3746, mean 0.3916; 0 of 1882 port registers over
 
 The scan flush (``make scan-flush-ssm_engine``) passes on the final
 netlist, with 24 chains of 5,532 to 5,534 flip-flops and no mismatch in
 64 shifts, as does the four-state run (``make fourstate-ssm_engine``: no
-unknown control output in 64 cycles after reset), and the floorplan check of the final layout (``make
-check-final-ssm_engine``) passes. Its SLVT share is 15.6% (10.7% before,
-limit 25%), and the design area 138,577 um2 (138,899 um2).
+unknown control output in 64 cycles after reset). The floorplan check
+of the final layout (``make check-final-ssm_engine``) passes, with an
+SLVT share of 15.6% (10.7% before, limit 25%), and the design area is
+138,577 um2 (138,899 um2). The sign-off command's equivalence check
+(``--only equiv``) proved the final netlist equal to the synthesized one
+(6 of 6 items).
 
 5. Not checked
 ==============
 
 The top's whole sign-off was not run on this layout: only parasitics,
-slack and clocks, of which the clocks check had not ended when this
-record was written (its constraint audit ran on), so the sign-off's own
-port-skew figure is not given. The tile was not built again, and its
+slack, clocks and equivalence. The tile was not built again, and its
 parasitics are those of its sign-off run. The flat hold of the outputs
 without the credit is below zero at FF on 53 ports; it is reported and
 not judged, and the integration notes give it as the partners' margin
 (Integration of the Engine, section 2). ``make equiv-ssm_engine`` stops
 at once, as its job defines no ``ssm_tile`` for the top's tile
-instances; the sign-off command's own equivalence check (``--only
-equiv``) proved the final netlist equal to the synthesized one (6 of 6
-items). The ends of scan chains
+instances. The ends of scan chains
 9 to 16 lie 50 to 69 um from their pins, as few top flip-flops lie near
 those pins; moving those ends to their pins was not tried.
