@@ -182,6 +182,6 @@ without the credit is below zero at FF on 53 ports; it is reported and
 not judged, and the integration notes give it as the partners' margin
 (Integration of the Engine, section 2). ``make equiv-ssm_engine`` stops
 at once, as its job defines no ``ssm_tile`` for the top's tile
-instances. The ends of scan chains
-9 to 16 lie 50 to 69 um from their pins, as few top flip-flops lie near
-those pins; moving those ends to their pins was not tried.
+instances. The ends of scan chains 9 to 16 lie 50 to 69 um from their
+pins, as few top flip-flops lie near those pins; moving those ends to
+their pins was not tried.
