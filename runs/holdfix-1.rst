@@ -33,8 +33,9 @@ The top's own sign-off timing of the same layout passed, with hold
 The port budgets count from the register whose clock arrival lies
 nearest the mean. In the flat engine at FF the tiles' 113,456 registers
 outweigh the top's 19,342, and their clock comes earlier: the mean
-arrivals are 317.1 ps at the tiles' registers and 352.3 ps at the top's,
-so the flat reference is a tile register at 300.3 ps. An input that may
+arrivals are 322.3 ps at the tiles' registers and 355.9 ps at the top's,
+so the flat reference is a register of tile 2 at 304.8 ps. At SS the
+two means lie 8 ps apart (531.4 and 539.3 ps). An input that may
 change 0 ps after that edge reaches the AXI manager's beat count, whose
 clock arrives at 381.3 ps, in 77 ps::
 
