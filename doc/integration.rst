@@ -12,9 +12,9 @@ channel. It holds eight hardened tiles (``ssm_tile``), each placed R0,
 and eleven SRAM macros, and the chip sees only the engine. Its timing
 views, layout and constraints are delivered as one package, which
 ``make handoff`` builds in ``build/handoff`` from the signed-off build
-of run clean-signoff-3 (section 7). Figures below come from that run's
-sign-off reports and from the flat timing of the same layouts (run
-flat-2), and each names its run.
+of run clean-signoff-4 (section 7). Figures below come from that run's
+sign-off reports and own checks, which include the flat timing of the
+same layouts, and each names its run.
 
 1. Outline and Keep-outs
 ========================
@@ -30,7 +30,16 @@ The tile is 111.51 um square and sits in the north-west quadrant
 The table below gives what the engine's LEF and layout keep from the
 chip.
 
-=========================== ================ ===============================
+=========================== ================ ======================================
+Area                        Layers           Rule
+=========================== ================ ======================================
+Whole bounding box          M1 to M9, Pad    obstructed in the LEF; no chip wire
+                                             crosses the engine
+Notch                       M1 to M9         placement blockage and obstruction in
+                                             the layout; obstructed in the LEF
+M8, M9 over the L           M8, M9           the engine's power straps only
+=========================== ================ ======================================
+
 The LEF obstructs the notch as the layout does, so a chip that places
 the scratchpad controller there must give its tools the L outline of
 the engine (section 9).
@@ -97,74 +106,61 @@ wire is bounded to 500 ps, clock latency aside, and the two-stage
 synchronizer inside the engine releases the reset.
 
 The engine's timing counts the budgets from one of its own registers,
-the one whose clock arrival lies nearest the mean (at SS,
-``u_scan_unit.u_multiply.s1_part[112]``; the sign-off picks one at each
-corner). The capture side of an output path takes that register's
-clock path, and where it shares the engine's tree with the output
-register, the path earns the clock reconvergence credit of the shared
-part. On the worst output path, ``scan_out[13]``, that credit is
-71.6 ps and leaves +11.4 ps. A register outside the engine shares none
-of the engine's tree, so the chip's timing of these paths must count no
-such credit. With the 15.0 ps of credit that a reference register in a
-tile gives, 451 output ports (``m_axi_*``, ``m_axis_cpl_*``,
-``scan_out``) miss their budgets by up to 49.5 ps at SS (run flat-2),
-and with none they miss by more.
+the one whose clock arrival lies nearest the mean (at SS in the
+sign-off, ``u_result_collector.g_row[0].g_word[5].word[18]``; the
+sign-off picks one at each corner). The capture side of an output path
+takes that register's clock path, and where it shares the engine's tree
+with the output register, the path earns the clock reconvergence credit
+of the shared part. A register outside the engine shares none of the
+engine's tree, so the chip's own timing of the port paths should count
+no such credit.
 
-Area                        Layers           Rule
-=========================== ================ ======================================
-Whole bounding box          M1 to M9, Pad    obstructed in the LEF; no chip wire
-                                             crosses the engine
-Notch                       M1 to M9         placement blockage and obstruction in
-                                             the layout; obstructed in the LEF
-M8, M9 over the L           M8, M9           the engine's power straps only
-=========================== ================ ======================================
-=======
-The engine's timing counts these budgets from one of its own registers,
-the one whose clock arrival lies nearest the mean, and the capture side
-of an output path takes that register's clock path. A register outside
-the engine shares none of the engine's clock tree, so the chip's own
-timing of the port paths should count no clock reconvergence credit.
 Every port register is placed in a strip beside its own pins, and every
 scan chain ends at the top flip-flop nearest its ``scan_out`` pin, so
 the ports meet their budgets without the credit. The reset synchronizer
 is the exception: it drives ``m_axi_bready`` and gates every handshake
 output, and lies where the reset tree needs it. The table below gives
-each interface's worst slack without the credit, from a flat run of the
-whole engine with its extracted wires (run ports-1).
+each interface's worst slack without the credit, from the flat timing of
+the whole engine with the sign-off's extracted wires, whose reference is
+a tile register at both corners (run clean-signoff-4, own checks).
 
 =================== ============== ==============
 Interface           Setup, SS      Hold, FF
 =================== ============== ==============
-``m_axi_aw*``       +60.9 ps       -1.2 ps
-``m_axi_w*``        +30.9 ps       -3.2 ps
-``m_axi_b*``        +43.0 ps       +24.1 ps
-``m_axi_ar*``       +75.9 ps       +0.2 ps
-``m_axi_r*``        +40.2 ps       +12.0 ps
-``s_axis_cmd_*``    +37.5 ps       +5.9 ps
-``m_axis_cpl_*``    +64.8 ps       -2.7 ps
-scan pins           +63.9 ps       -3.2 ps
+``m_axi_aw*``       +124.0 ps      +17.1 ps
+``m_axi_w*``        +98.3 ps       +6.3 ps
+``m_axi_b*``        +87.7 ps       -3.5 ps
+``m_axi_ar*``       +128.5 ps      +4.8 ps
+``m_axi_r*``        +96.4 ps       -13.4 ps
+``s_axis_cmd_*``    +141.8 ps      -3.3 ps
+``m_axis_cpl_*``    +89.8 ps       +7.3 ps
+scan pins           +134.5 ps      +27.8 ps
 =================== ============== ==============
+
+The path from the reset synchronizer to ``m_axis_cpl_tvalid`` runs
+through about 400 ps of buffers on the reset net, which also holds the
+storage's clock gates open in reset. It meets its budget in this layout
+and failed by 33.3 ps in another (run holdfix-1).
 
 3.2 Hold
 --------
 
-The budgets give every input a least delay of 0 ps, so a partner must
-hold its data unchanged until at least the engine's mean clock arrival
-at its registers: 639.7 ps after the edge at ``clk`` at SS and 373.0 ps
-at FF (run flat-2). The sign-off holds the outputs to the same least
-delay, so they change no earlier than that arrival, less the clock
-reconvergence credit of section 3.1.
-
-Both minimum delays are 0 ps from the mean clock arrival. Without the
-credit, the earliest change at an output comes 4.8 ps after the late
-clock arrival at the engine's reference register (the worst output,
-``m_axi_wdata[163]``, holds -3.2 ps against the 8 ps hold uncertainty).
-A register that captures an engine output must therefore meet its hold
-time within 4.8 ps of that arrival, its own clock's lateness included,
-or the chip must add the rest as delay on its side. An input may change
-as early as 12.0 ps before the early clock arrival at the reference
-(worst input ``m_axi_rvalid``, +12.0 ps), so a sender must hold its
-outputs until then.
+The budgets give every input and output a least delay of 0 ps from the
+reference's clock. In the flat engine at FF that reference is a tile
+register at 304.8 ps, earlier than the top's own registers (mean
+355.9 ps), and four inputs of the R, B and command interfaces miss their
+hold against it by up to 13.4 ps (``m_axi_rvalid``), where the top's
+own sign-off, with its reference among the top's registers, passes
+(+9.6 ps). A partner must therefore hold each input unchanged until at
+least 13.4 ps after the early clock arrival at that tile reference, or
+318.2 ps after the edge at ``clk`` at FF, and the chip's timing of
+the inputs must add that delay where its own paths are shorter. The
+outputs change no earlier than 35.8 ps after the late clock arrival at
+the reference, 349.6 ps (worst ``scan_out[2]``, +27.8 ps against the 8 ps hold
+uncertainty), so a register that captures an engine output must meet
+its hold time within that, its own clock's lateness included. The
+Liberty views of section 7 give each input's hold constraint against
+``clk``.
 
 3.3 Results
 -----------
@@ -174,13 +170,14 @@ The table below gives the engine's timing at its ports and inside.
 =========================================== ================ ================
 Figure                                      Result           Run
 =========================================== ================ ================
-Setup slack at SS, sign-off                 +2.0 ps          clean-signoff-3
-Hold slack at FF, sign-off                  +9.2 ps          clean-signoff-3
-Port-register skew at SS                    42.8 ps          clean-signoff-3
-Setup at SS between registers, flat         +1.6 ps          flat-2
-Hold at SS and FF, flat                     +18.0, +8.2 ps   flat-2
-Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   flat-2
-Output ports at SS, flat, tile reference    -49.5 ps         flat-2
+Setup slack at SS, sign-off                 +51.8 ps         clean-signoff-4
+Hold slack at FF, sign-off                  +9.6 ps          clean-signoff-4
+Setup at SS between registers, flat         +27.4 ps         clean-signoff-4
+Hold at SS, flat                            +13.2 ps         clean-signoff-4
+Hold at FF, flat                            -13.4 ps (open)  clean-signoff-4
+Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   clean-signoff-4
+Port setup at SS without credit, flat       +87.7 ps worst   clean-signoff-4
+Port-register skew at SS                    16.0 ps          clean-signoff-4
 =========================================== ================ ================
 
 4. Clock
@@ -196,9 +193,10 @@ view gives, against the engine's registers, and the SRAMs hang on the
 register tree. A register of the engine sits about 16 stages from the
 pin; a tile's register sits 10 stages of the engine's tree and 7 of the
 tile's own, which starts at the tile's clock pin in the middle of its
-south edge. The sign-off read a latency of 639.7 ps and a skew of
-72.7 ps at the engine's registers, and 283.8 ps and 16.9 ps in the tile
-alone (run clean-signoff-3).
+south edge. The sign-off read a latency of 539.4 ps and a skew of
+64.4 ps at the engine's registers, and 283.8 ps and 16.9 ps in the tile
+alone. The skew of the 1,882 port registers is 16.0 ps at SS (run
+clean-signoff-4).
 
 The table below gives the insertion delay from ``clk`` to the
 registers, early and late, that the Liberty views hold, at an input
@@ -208,9 +206,9 @@ at SS).
 ========= ======================== ========================
 Corner    Engine, early to late    Tile, early to late
 ========= ======================== ========================
-SS        589.0 to 688.2 ps        247.3 to 282.1 ps
-TT        429.0 to 509.0 ps        176.2 to 203.5 ps
-FF        332.6 to 411.6 ps        134.0 to 159.1 ps
+SS        497.9 to 581.8 ps        247.3 to 282.1 ps
+TT        375.3 to 454.8 ps        176.2 to 203.5 ps
+FF        306.3 to 385.2 ps        134.0 to 159.1 ps
 ========= ======================== ========================
 
 5. Reset
@@ -254,26 +252,26 @@ and M7 straps feed the tiles' M6 straps.
 The static IR drop budget is 2% a rail, split 1.5% to the engine's own
 grid and 0.5% to each tile, as the drops of the two levels add. With
 the workload's activity and ideal supplies on the 14 M9 straps of each
-rail, the sign-off read 1.47% (10.3 mV) in the engine's grid and 0.30%
-(2.1 mV) in the tile (run clean-signoff-3). Bumps that feed the straps
+rail, the sign-off read 1.45% (10.2 mV) in the engine's grid and 0.30%
+(2.1 mV) in the tile (run clean-signoff-4). Bumps that feed the straps
 at fewer points would read more. The SRAMs were taken at 5 mW for each
 256 x 256, 2 mW for each 256 x 64 and 1.5 mW for the 128 x 64 macro in
 that analysis; these figures, and the drop that rests on them, are
 estimates.
 
 The table below gives the power at the workload from the sign-off
-reports (run clean-signoff-3).
+reports (run clean-signoff-4).
 
 =============================== ==========
 Part                            Power
 =============================== ==========
-Engine, total                   265.9 mW
-Clock tree                      12.9 mW
-Registers                       30.3 mW
-Logic                           18.1 mW
+Engine, total                   234.3 mW
+Clock tree                      5.1 mW
+Registers                       7.9 mW
+Logic                           16.7 mW
 Macros, tiles and SRAMs         204.6 mW
 SRAMs, of the macros (estimate) 31.5 mW
-Leakage, of the total           1.8 mW
+Leakage, of the total           1.7 mW
 One tile alone                  16.7 mW
 =============================== ==========
 
@@ -332,14 +330,17 @@ sign-off compares them with the views that the flow has just built.
 ``make check-views`` times the engine's Liberty view alone, and the
 tiles' views inside the engine, under the port budgets at SS and FF, and
 compares the worst slack of each port group with the flat engine as
-the flat timing of run flat-2 reads it (the tiles by their netlist and
+the flat timing of run clean-signoff-4 reads it (the tiles by their netlist and
 SPEF). Both sides count the
 budgets from the clock edge at ``clk``, so that the comparison leaves
 out the choice of reference register. The check fails where a group's
 largest difference exceeds 40 ps at the engine's ports or 120 ps at the
 tiles' pins, or where a pin is timed on one side only. The table below
 gives the largest difference, view minus flat, of each group at either
-corner (run views-check-1).
+corner on the layouts before the top's clock gates (run views-check-1).
+On the layouts of run clean-signoff-4 the check passed again, with
+largest differences of 24.0 ps at the engine's ports and 103.2 ps at
+the tiles' pins.
 
 ================= ========== ========== ==============================
 Group             Setup      Hold       Worst pin
@@ -378,21 +379,25 @@ interface specification, section 3.3, gives the rule.
 9. Known Weaknesses
 ===================
 
-The engine is not signed off. Its sign-off is SIGNOFF OPEN, with size
-the one open item: its own logic is 78,187 cells against the 51,000
-allowed (run clean-signoff-3). The tile is signed off (SIGNOFF PASS).
+Both levels give SIGNOFF PASS (run clean-signoff-4), but the engine is
+not signed off, because the flat timing at FF, one of the project's own
+checks, fails on the hold of four inputs (section 3.2).
 
 The list below gives what the chip must allow for.
 
-- The output ports meet their budgets only with the clock reconvergence
-  credit of the engine's own tree (section 3.1). A register outside the
-  engine gets none of it. With the 15.0 ps that a reference in a tile
-  gives, 451 outputs miss by up to 49.5 ps at SS (run flat-2).
-- The static IR drop of the engine's grid, 1.47%, is 0.03 points under
+- Four inputs miss their hold at FF by up to 13.4 ps against the flat
+  run's port reference (section 3.2), so a partner must hold its inputs
+  that much longer than the budgets state.
+- The handshake outputs are gated by the reset synchronizer's output,
+  whose net also reaches the top's reset and the clock gates' enables.
+  That path met its budget in this layout and missed it by 33.3 ps in
+  another (run holdfix-1).
+- The static IR drop of the engine's grid, 1.45%, is 0.05 points under
   its budget, from ideal supplies on the M9 straps and estimated SRAM
   power.
-- The DRC ran on drawn windows: 105 of the tile's 144, and at most 1,256
-  of the engine's 3,136. The rest of each die has not been checked.
+- The DRC ran on drawn windows: 105 of the tile's 144 over four draws
+  of its unchanged layout, and 628 of the engine's 3,136 on its present
+  layout. The rest of each die has not been checked.
 - The LEF gives the notch as obstructed and the outline as a square, so
   the chip's tools need the L outline in another form before another
   block is placed in the notch.
