@@ -134,9 +134,10 @@ Open, each with its figure in `signoff/pending`:
   layout passed hold at FF, but four outputs then missed their setup
   without credit, the worst being the reset synchronizer's path to
   `m_axis_cpl_tvalid` (-33.3 ps), so it was not taken (run holdfix-1).
-- Release 1.0 has not been made: the release run (`signoff run
-  --release` at both levels after `make handoff`, from a clean clone)
-  has not run.
+
+Not yet done: release 1.0. The release run (`make signoff`, `make
+handoff` and `signoff run --release` at both levels, from a clean clone)
+has not run, and with the item above open it could not pass.
 
 Weaknesses, listed and not mended:
 - The handshake outputs are gated by the reset synchronizer's output,
