@@ -28,6 +28,14 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# Input hold is repaired 25 ps earlier than the budgets give. The flat
+# engine counts the budgets from a tile register, whose clock comes
+# earlier at FF than the reference that the constraints pick here.
+set input_hold_margin 25
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -min [expr {-$input_hold_margin}] \
+  [get_ports -filter "direction == input" {m_axi_* s_axis_cmd_* m_axis_cpl_*}]
+
 # Repair rounds on extracted wires, each routed and extracted again
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(ECO_SETTINGS)

@@ -134,6 +134,12 @@ Open, each with its figure in `signoff/pending`:
   layout passed hold at FF, but four outputs then missed their setup
   without credit, the worst being the reset synchronizer's path to
   `m_axis_cpl_tvalid` (-33.3 ps), so it was not taken (run holdfix-1).
+  The timing ECO now repairs input hold 25 ps early instead, on the
+  routed database alone: on that layout the flat check passes at both
+  corners (hold +5.3 ps at FF) and the top's slack check passes (setup
+  +37.8 ps, hold +9.6 ps), and its views are committed (run holdfix-2,
+  at the commit after 6682c5c). No whole `make signoff` has run on it,
+  so the item stays open.
 
 Not yet done: release 1.0. The release run (`make signoff`, `make
 handoff` and `signoff run --release` at both levels, from a clean clone)
