@@ -387,7 +387,10 @@ The list below gives what the chip must allow for.
 
 - Four inputs miss their hold at FF by up to 13.4 ps against the flat
   run's port reference (section 3.2), so a partner must hold its inputs
-  that much longer than the budgets state.
+  that much longer than the budgets state. A timing ECO that repairs
+  input hold 25 ps early closed this on the same routed layout (hold
+  +5.3 ps at FF in the flat run, run holdfix-2), but no whole sign-off
+  has run on it yet.
 - The handshake outputs are gated by the reset synchronizer's output,
   whose net also reaches the top's reset and the clock gates' enables.
   That path met its budget in this layout and missed it by 33.3 ps in

@@ -32,4 +32,4 @@ ports-1-grt,2026-12-21,6ee79ad,ssm_engine,global route,-11.6,-85,10.1,38,-,-,-,p
 ports-1,2026-12-21,d207d7d,ssm_engine,final and flat timing,27.4,0,8.2,-,0,-,138577,flat SS setup and FF hold; ports without credit pass at SS (worst +30.9 ps m_axi_w) and FF; port hold without credit at FF -3.2 ps (outputs) and +12.0 ps (inputs); sign-off slack setup +32.3 ps hold +10.1 ps; port skew 20.9 ps at SS (42.8 before); clock skew 61.8 ps (72.7)
 holdfix-1,2026-12-21,60f5332,ssm_engine,flat timing,-33.3,-,8.2,-,-,-,-,trial: input hold repaired 30 ps early in layout; flat FF hold passes (+18.8 ps at inputs) but flat SS setup without credit fails at 4 outputs (reset synchronizer to m_axis_cpl_tvalid); not adopted
 clean-signoff-4,2026-12-21,60f5332,both,make signoff,51.8,0,9.6,-,0,111141,16084.3,one call from an empty build folder in a clean clone (132 min) with --record; tile SIGNOFF PASS; top SIGNOFF PASS; own checks pass but flat timing at FF (hold -13.4 ps at 4 inputs against a tile reference)
-holdfix-2,2026-12-21,6682c5c,ssm_engine,timing ECO,37.8,0,9.6,-,-,-,-,input hold repaired 25 ps early in the ECO alone on the routed database of clean-signoff-4: flat hold at FF +5.3 ps (was -13.4); flat check passes at SS and FF; top slack check passes; no whole sign-off yet
+holdfix-2,2026-12-21,3652774,ssm_engine,timing ECO,37.8,0,9.6,-,-,-,-,input hold repaired 25 ps early in the ECO alone on the routed database of clean-signoff-4: flat hold at FF +5.3 ps (was -13.4); flat check passes at SS and FF; top slack check passes; no whole sign-off yet

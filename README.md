@@ -138,7 +138,7 @@ Open, each with its figure in `signoff/pending`:
   routed database alone: on that layout the flat check passes at both
   corners (hold +5.3 ps at FF) and the top's slack check passes (setup
   +37.8 ps, hold +9.6 ps), and its views are committed (run holdfix-2,
-  at the commit after 6682c5c). No whole `make signoff` has run on it,
+  commit 3652774). No whole `make signoff` has run on it,
   so the item stays open.
 
 Not yet done: release 1.0. The release run (`make signoff`, `make
