@@ -241,7 +241,10 @@ and the test or run that covers it.
        routing and before the ECO.
      - Flat timing with a port session at SS and FF without
        reconvergence credit, judged on the setup budgets (runs ports-1
-       and clean-signoff-4; Integration of the Engine, section 3).
+       and clean-signoff-4; Integration of the Engine, section 3). The
+       flat hold of four inputs at FF, against a tile reference, failed
+       in clean-signoff-4 and passed with the ECO's input hold margin
+       (run holdfix-2), which no whole run has taken yet.
    * - F3
      - The top's worst paths, in the running sum's exponential, moved by
        196 ps between two placements, and the top signed off at +2.0 ps.
