@@ -30,8 +30,10 @@ in 132 minutes (run clean-signoff-4). Of the own checks, the flat timing
 of the whole engine fails at FF: four inputs of the R, B and command
 interfaces miss their hold by up to 13.4 ps against the flat run's port
 reference, a tile register whose clock comes earlier at FF than the
-top's own reference (`signoff/pending`; run holdfix-1 has the cause and
-a trial fix that was not taken). Setup in the flat run passes, and every
+top's own reference (`signoff/pending`; run holdfix-1 has the cause).
+The timing ECO of commit 3652774 closes it on the same routed layout
+(run holdfix-2), but no whole run has taken that commit yet. Setup in
+the flat run passes, and every
 port meets its setup budget without clock reconvergence credit. The
 table below gives each target against that run, with the record of each
 figure in `runs/` (table in `runs/runs.csv`, the sign-off's own figures
