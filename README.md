@@ -203,6 +203,8 @@ Weaknesses, listed and not mended:
   the reasoning is not traced (Verification of the Engine, section 2).
 - ssm_fp32_mul, ssm_fp32_mul4 and ssm_mul_bf16 repeat their rounding
   code.
+- CI takes 23.5 minutes (commit bf7f354), above its aim of 20, because
+  the engine's mutants check runs the longer reset run for every mutant.
 
 ## Building and testing
 
@@ -227,7 +229,9 @@ passed it in 18 minutes (1,087 s) at commit 75b2321, with the unit
 benches. `.ci/run` passed again with an empty HOME in a clean clone at
 commit b55db9b, in 17 minutes, and at commit 9a7b237, with the clock
 gates, the port strips and the reset bench, in 27 minutes while a
-layout build shared the machine's cores.
+layout build shared the machine's cores. At commit bf7f354 it passed
+alone in 23.5 minutes, above the aim of 20: the engine's mutants check
+took 774 s, as every mutant runs the longer reset run.
 
 `make synth-units` synthesizes each unit of the top alone, as its own
 top, for its cell count. `make views-ssm_tile` builds the tile to GDS
