@@ -626,7 +626,7 @@ drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
 # every DEF, GDS and netlist that a sign-off read must equal the one on
 # disk.
 HANDOFF      = build/handoff
-HANDOFF_RUN ?= clean-signoff-3
+HANDOFF_RUN ?= release-1.0
 
 .PHONY: handoff
 handoff:
@@ -635,6 +635,14 @@ handoff:
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --run $(HANDOFF_RUN) --flow $(BUILD) \
 	  --signoff ssm_tile $(SIGNOFF_OUT_ssm_tile) --signoff ssm_engine $(SIGNOFF_OUT_ssm_engine) \
 	  --flat-log $(FLAT_CHECKS)/flat_SS.log --notch 278.64
+
+# The release bars at both levels, after make signoff and make handoff:
+# nothing may be open. Each level runs alone, into a folder of its own,
+# so that the sign-off's reports stay as they were.
+RELEASE_OUT = build/release
+.PHONY: release
+release:
+	status=0; $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --release --out $(RELEASE_OUT)/$(level) || status=1;) exit $$status
 
 # Committed copies of the views, which the sign-off compares with the
 # views just built. The final DEFs are taken as made (make -o), so no
