@@ -343,6 +343,12 @@ Survivor    Reason
             and reset runs, the first with 400 cycles of write stall.
 =========== ===================================================================
 
+The top's clock gates changed the RTL after this draw. Run again on
+commit 834d529, which holds them (run mutants-seed2-3, ``-j 4``, 938 s),
+the second draw of the engine again caught 29 of 30 and 18 of 20, with
+one mutant proved equivalent in each set. Its survivors are the three
+above: 2 and 90 under the same numbers, and 99 as 97.
+
 3. Own Checks
 =============
 

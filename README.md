@@ -67,7 +67,7 @@ in `runs/signoff.csv`).
 | Outlines | frozen | 111.51 um square; 557.28 um square bounding box | clean-signoff-4, 60f5332 |
 | Line and branch coverage | >= 90% | 99.9% and 99.4% (engine) | clean-signoff-4, 60f5332 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (tile); 28 of 30, 16 of 20 (engine) | clean-signoff-4, 60f5332 |
-| Mutants caught, second draw (seed 2) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (tile); 29 of 30, 18 of 20 (engine) | mutants-seed2-1, 6b91246; mutants-seed2-2, 8ab08d4 (before the clock gates) |
+| Mutants caught, second draw (seed 2) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (tile); 29 of 30, 18 of 20 (engine) | mutants-seed2-1, 6b91246 (tile); mutants-seed2-3, 834d529 (engine) |
 
 The top's figures before this run (setup +2.0 ps, 451 output ports
 missing in the flat run, 78,187 cells) are in runs clean-signoff-3 and
@@ -192,11 +192,11 @@ Weaknesses, listed and not mended:
   sign-off command runs, holds them off at that edge, and at three edges
   they pass in both. The engine's state after two edges is clear in both
   (Verification of the Engine, section 1).
-- The second mutant draw (seed 2) has not run again since the clock
-  gates changed the top's RTL. A second draw of the tile caught 24 of
-  30 before the bench run decay_edges and 27 of 30 after it; its
-  survivors are listed with the reason no output shows them
-  (Verification of the Engine, section 2).
+- A second draw of the tile caught 24 of 30 before the bench run
+  decay_edges and 27 of 30 after it, and one of the engine 29 of 30
+  (run mutants-seed2-3, with the clock gates); their survivors are
+  listed with the reason no output shows them (Verification of the
+  Engine, section 2).
 - The reasons given for some of the engine's mutant survivors rest on
   the RTL and on margins measured in the bench runs with a probe build,
   not on a proof, and for survivor 31 of the present draw one step of
