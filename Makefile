@@ -141,9 +141,11 @@ LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/ssm_e
 ECO_SCRIPTS    := flow/scripts/ssm_engine_eco.tcl tools/ssm_engine_eco.tcl
 
 # The stock flow, run on the synthesized netlist. Its synthesis step is
-# skipped by handing it the netlist and SDC as its own results.
+# skipped by handing it the netlist and SDC as its own results. Its steps
+# run one at a time (-j 1) even under make -j, as they share files that
+# its rules do not list.
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
-orfs_make    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs_make    = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
                WORK_HOME=$(BUILD)/$(1)/orfs LEVEL_BUILD=$(BUILD)/$(1) NUM_CORES=$(THREADS) \
                -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
