@@ -203,8 +203,6 @@ Weaknesses, listed and not mended:
   the reasoning is not traced (Verification of the Engine, section 2).
 - ssm_fp32_mul, ssm_fp32_mul4 and ssm_mul_bf16 repeat their rounding
   code.
-- CI takes 23.5 minutes (commit bf7f354), above its aim of 20, because
-  the engine's mutants check runs the longer reset run for every mutant.
 
 ## Building and testing
 
@@ -231,7 +229,10 @@ commit b55db9b, in 17 minutes, and at commit 9a7b237, with the clock
 gates, the port strips and the reset bench, in 27 minutes while a
 layout build shared the machine's cores. At commit bf7f354 it passed
 alone in 23.5 minutes, above the aim of 20: the engine's mutants check
-took 774 s, as every mutant runs the longer reset run.
+took 774 s, as every mutant runs the longer reset run. Since commit
+e156a38 `.ci/run` runs the test targets four at a time (`make -j 4`),
+and it passed in 16.8 minutes in a clean clone with an empty HOME,
+while a layout build shared the machine's cores.
 
 `make synth-units` synthesizes each unit of the top alone, as its own
 top, for its cell count. `make views-ssm_tile` builds the tile to GDS
