@@ -5,20 +5,20 @@ ssm_engine,bench_latency_chunk_cycles,3592
 ssm_engine,bench_steady_from_ns,29282.5
 ssm_engine,bench_steady_to_ns,86684.5
 ssm_engine,bench_tile_columns,4
-ssm_engine,cell_area_um2,16084.3
+ssm_engine,cell_area_um2,16081
 ssm_engine,chunk_lane_cycles,14352
 ssm_engine,core_area_um2,242910
 ssm_engine,die_area_um2,310561
 ssm_engine,excepted_endpoints,32
 ssm_engine,exceptions,7
-ssm_engine,hold_slack_ns,0.009613
+ssm_engine,hold_slack_ns,0.00961
 ssm_engine,max_delays_ns,0.5
 ssm_engine,period_ns,1
-ssm_engine,power_mw,234.332
-ssm_engine,setup_slack_ns,0.051824
+ssm_engine,power_mw,234.324
+ssm_engine,setup_slack_ns,0.037826
 ssm_engine,synth_cells,52921
 ssm_engine,timed_endpoints,89448
-ssm_engine,wire_length_um,1.8267e+06
+ssm_engine,wire_length_um,1.82656e+06
 ssm_tile,bench_chunk_cycles,3588
 ssm_tile,bench_cycles,86843
 ssm_tile,bench_latency_chunk_cycles,3592
