@@ -12,9 +12,9 @@ channel. It holds eight hardened tiles (``ssm_tile``), each placed R0,
 and eleven SRAM macros, and the chip sees only the engine. Its timing
 views, layout and constraints are delivered as one package, which
 ``make handoff`` builds in ``build/handoff`` from the signed-off build
-of run clean-signoff-4 (section 7). Figures below come from that run's
-sign-off reports and own checks, which include the flat timing of the
-same layouts, and each names its run.
+of release 1.0 (run release-1.0, commit 834d529; section 7). Figures
+below come from that run's sign-off reports and own checks, which
+include the flat timing of the same layouts, and each names its run.
 
 1. Outline and Keep-outs
 ========================
@@ -122,45 +122,47 @@ is the exception: it drives ``m_axi_bready`` and gates every handshake
 output, and lies where the reset tree needs it. The table below gives
 each interface's worst slack without the credit, from the flat timing of
 the whole engine with the sign-off's extracted wires, whose reference is
-a tile register at both corners (run clean-signoff-4, own checks).
+a tile register at both corners (run release-1.0, own checks).
 
 =================== ============== ==============
 Interface           Setup, SS      Hold, FF
 =================== ============== ==============
-``m_axi_aw*``       +124.0 ps      +17.1 ps
-``m_axi_w*``        +98.3 ps       +6.3 ps
-``m_axi_b*``        +87.7 ps       -3.5 ps
-``m_axi_ar*``       +128.5 ps      +4.8 ps
-``m_axi_r*``        +96.4 ps       -13.4 ps
-``s_axis_cmd_*``    +141.8 ps      -3.3 ps
-``m_axis_cpl_*``    +89.8 ps       +7.3 ps
-scan pins           +134.5 ps      +27.8 ps
+``m_axi_aw*``       +125.6 ps      +16.7 ps
+``m_axi_w*``        +100.1 ps      +5.9 ps
+``m_axi_b*``        +80.8 ps       +8.8 ps
+``m_axi_ar*``       +130.1 ps      +14.3 ps
+``m_axi_r*``        +98.4 ps       +5.3 ps
+``s_axis_cmd_*``    +143.6 ps      +5.9 ps
+``m_axis_cpl_*``    +91.7 ps       +6.9 ps
+scan pins           +136.4 ps      +27.4 ps
 =================== ============== ==============
 
 The path from the reset synchronizer to ``m_axis_cpl_tvalid`` runs
 through about 400 ps of buffers on the reset net, which also holds the
 storage's clock gates open in reset. It meets its budget in this layout
-and failed by 33.3 ps in another (run holdfix-1).
+(``m_axis_cpl_*`` at +91.7 ps) and failed by 33.3 ps in a trial layout
+whose placement differed (section 9).
 
 3.2 Hold
 --------
 
 The budgets give every input and output a least delay of 0 ps from the
 reference's clock. In the flat engine at FF that reference is a tile
-register at 304.8 ps, earlier than the top's own registers (mean
-355.9 ps), and four inputs of the R, B and command interfaces miss their
-hold against it by up to 13.4 ps (``m_axi_rvalid``), where the top's
-own sign-off, with its reference among the top's registers, passes
-(+9.6 ps). A partner must therefore hold each input unchanged until at
-least 13.4 ps after the early clock arrival at that tile reference, or
-318.2 ps after the edge at ``clk`` at FF, and the chip's timing of
-the inputs must add that delay where its own paths are shorter. The
-outputs change no earlier than 35.8 ps after the late clock arrival at
-the reference, 349.6 ps (worst ``scan_out[2]``, +27.8 ps against the 8 ps hold
-uncertainty), so a register that captures an engine output must meet
-its hold time within that, its own clock's lateness included. The
-Liberty views of section 7 give each input's hold constraint against
-``clk``.
+register whose clock arrives at 304.4 ps at the earliest, before the
+top's own registers (mean 355.9 ps). The timing ECO repairs the inputs'
+hold 25 ps beyond the budget, so every input meets its hold against
+that reference, the worst by 5.3 ps (``m_axi_rdata[359]``), and the
+top's own sign-off, with its reference among the top's registers,
+passes hold at +9.6 ps (run release-1.0). A partner must therefore hold
+each input unchanged until at least the early clock arrival at that
+tile reference, 304.4 ps after the edge at ``clk`` at FF, and the
+chip's timing of the inputs must add delay where its own paths are
+shorter. The outputs change no earlier than 35.4 ps after the late
+clock arrival at the reference, 349.9 ps (worst ``scan_out[2]``,
++27.4 ps against the 8 ps hold uncertainty), so a register that
+captures an engine output must meet its hold time within that, its own
+clock's lateness included. The Liberty views of section 7 give each
+input's hold constraint against ``clk``.
 
 3.3 Results
 -----------
@@ -170,14 +172,14 @@ The table below gives the engine's timing at its ports and inside.
 =========================================== ================ ================
 Figure                                      Result           Run
 =========================================== ================ ================
-Setup slack at SS, sign-off                 +51.8 ps         clean-signoff-4
-Hold slack at FF, sign-off                  +9.6 ps          clean-signoff-4
-Setup at SS between registers, flat         +27.4 ps         clean-signoff-4
-Hold at SS, flat                            +13.2 ps         clean-signoff-4
-Hold at FF, flat                            -13.4 ps (open)  clean-signoff-4
-Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   clean-signoff-4
-Port setup at SS without credit, flat       +87.7 ps worst   clean-signoff-4
-Port-register skew at SS                    16.0 ps          clean-signoff-4
+Setup slack at SS, sign-off                 +37.8 ps         release-1.0
+Hold slack at FF, sign-off                  +9.6 ps          release-1.0
+Setup at SS between registers, flat         +27.4 ps         release-1.0
+Hold at SS, flat                            +19.2 ps         release-1.0
+Hold at FF, flat                            +5.3 ps          release-1.0
+Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   release-1.0
+Port setup at SS without credit, flat       +80.8 ps worst   release-1.0
+Port-register skew at SS                    15.8 ps          release-1.0
 =========================================== ================ ================
 
 4. Clock
@@ -195,8 +197,8 @@ pin; a tile's register sits 10 stages of the engine's tree and 7 of the
 tile's own, which starts at the tile's clock pin in the middle of its
 south edge. The sign-off read a latency of 539.4 ps and a skew of
 64.4 ps at the engine's registers, and 283.8 ps and 16.9 ps in the tile
-alone. The skew of the 1,882 port registers is 16.0 ps at SS (run
-clean-signoff-4).
+alone. The skew of the 1,882 port registers is 15.8 ps at SS (run
+release-1.0).
 
 The table below gives the insertion delay from ``clk`` to the
 registers, early and late, that the Liberty views hold, at an input
@@ -206,9 +208,9 @@ at SS).
 ========= ======================== ========================
 Corner    Engine, early to late    Tile, early to late
 ========= ======================== ========================
-SS        497.9 to 581.8 ps        247.3 to 282.1 ps
-TT        375.3 to 454.8 ps        176.2 to 203.5 ps
-FF        306.3 to 385.2 ps        134.0 to 159.1 ps
+SS        498.0 to 582.3 ps        247.3 to 282.1 ps
+TT        375.4 to 455.2 ps        176.2 to 203.5 ps
+FF        306.3 to 385.7 ps        134.0 to 159.1 ps
 ========= ======================== ========================
 
 5. Reset
@@ -253,14 +255,14 @@ The static IR drop budget is 2% a rail, split 1.5% to the engine's own
 grid and 0.5% to each tile, as the drops of the two levels add. With
 the workload's activity and ideal supplies on the 14 M9 straps of each
 rail, the sign-off read 1.45% (10.2 mV) in the engine's grid and 0.30%
-(2.1 mV) in the tile (run clean-signoff-4). Bumps that feed the straps
+(2.1 mV) in the tile (run release-1.0). Bumps that feed the straps
 at fewer points would read more. The SRAMs were taken at 5 mW for each
 256 x 256, 2 mW for each 256 x 64 and 1.5 mW for the 128 x 64 macro in
 that analysis; these figures, and the drop that rests on them, are
 estimates.
 
 The table below gives the power at the workload from the sign-off
-reports (run clean-signoff-4).
+reports (run release-1.0).
 
 =============================== ==========
 Part                            Power
@@ -330,42 +332,43 @@ sign-off compares them with the views that the flow has just built.
 ``make check-views`` times the engine's Liberty view alone, and the
 tiles' views inside the engine, under the port budgets at SS and FF, and
 compares the worst slack of each port group with the flat engine as
-the flat timing of run clean-signoff-4 reads it (the tiles by their netlist and
-SPEF). Both sides count the
-budgets from the clock edge at ``clk``, so that the comparison leaves
-out the choice of reference register. The check fails where a group's
-largest difference exceeds 40 ps at the engine's ports or 120 ps at the
-tiles' pins, or where a pin is timed on one side only. The table below
-gives the largest difference, view minus flat, of each group at either
-corner on the layouts before the top's clock gates (run views-check-1).
-On the layouts of run clean-signoff-4 the check passed again, with
-largest differences of 24.0 ps at the engine's ports and 103.2 ps at
-the tiles' pins.
+the flat timing of the same build reads it (the tiles by their netlist
+and SPEF). Both sides count the budgets from the clock edge at ``clk``,
+so that the comparison leaves out the choice of reference register. The
+check fails where a group's largest difference exceeds 40 ps at the
+engine's ports or 120 ps at the tiles' pins, or where a pin is timed on
+one side only. The table below gives the largest difference, view minus
+flat, of each group at either corner, on the layouts of release 1.0 (run
+release-1.0, after the release's sign-off).
 
 ================= ========== ========== ==============================
 Group             Setup      Hold       Worst pin
 ================= ========== ========== ==============================
-``m_axi`` AR      +12.2 ps   +8.0 ps    ``m_axi_arvalid``, ``arready``
-``m_axi`` R       -19.4 ps   +18.9 ps   ``m_axi_rdata[36]``
-``m_axi`` AW      +15.4 ps   -17.8 ps   ``m_axi_awvalid``
-``m_axi`` W       +16.5 ps   -11.6 ps   ``m_axi_wvalid``, ``wdata[182]``
-``m_axi`` B       -9.8 ps    +11.1 ps   ``m_axi_bresp[0]``
-``s_axis_cmd``    -13.5 ps   +12.7 ps   ``s_axis_cmd_tdata[9]``, ``[43]``
-``m_axis_cpl``    -13.1 ps   +12.7 ps   ``m_axis_cpl_tready``
-Scan              +11.5 ps   +32.3 ps   ``scan_out[10]``, ``scan_in[12]``
-Tile feed         -97.1 ps   +69.3 ps   ``feed_data[75]`` of tile 2
-Tile result       -57.1 ps   +48.3 ps   ``result_valid`` of tile 4
-Tile scan         -71.8 ps   +46.3 ps   ``scan_in[1]`` of tile 4
+``m_axi`` AR      -6.2 ps    +6.4 ps    ``m_axi_arready``
+``m_axi`` R       -12.7 ps   +13.7 ps   ``m_axi_rdata[65]``
+``m_axi`` AW      -5.8 ps    +6.0 ps    ``m_axi_awready``
+``m_axi`` W       -7.2 ps    +7.3 ps    ``m_axi_wstrb[0]``, ``wready``
+``m_axi`` B       -8.5 ps    +6.4 ps    ``m_axi_bvalid``, ``bid[0]``
+``s_axis_cmd``    -6.5 ps    +8.2 ps    ``s_axis_cmd_tdata[53]``
+``m_axis_cpl``    -5.1 ps    +5.6 ps    ``m_axis_cpl_tready``
+Scan              +9.6 ps    +23.7 ps   ``scan_out[15]``, ``scan_in[13]``
+Tile feed         -103.2 ps  +75.3 ps   ``feed_data[236]`` of tile 7
+Tile result       -52.5 ps   +40.8 ps   ``result_data[28]`` of tile 4
+Tile scan         -65.7 ps   +51.1 ps   ``scan_out[5]`` of tile 6
 ================= ========== ========== ==============================
 
-The largest difference at the engine's ports is 32.3 ps, and the margin
-of 40 ps covers it. The tiles' differences, up to 97.1 ps under a margin
-of 120 ps, come from the flat run: it leaves the nets that reach a tile
-pin without their wires (447 drivers in part), so its data arrive at the
-tiles early. There the views give the lower setup slack and the higher
-hold slack, as does the engine's sign-off, which times the tiles by
-their views. A fast view of the engine written with the slow libraries
-also loaded fails the check by 522 ps.
+All these come from SS; at FF every difference is smaller. The largest
+difference at the engine's ports is 23.7 ps, and the margin of 40 ps
+covers it. At every functional port the view gives the lower setup
+slack and the higher hold slack than the flat engine. The tiles'
+differences, up to 103.2 ps under a margin of 120 ps, come from the
+flat run: it leaves the nets that reach a tile pin without their wires
+(447 drivers in part), so its data arrive at the tiles early. There the
+views give the lower setup slack and the higher hold slack, as does the
+engine's sign-off, which times the tiles by their views. No figure of
+the table rests on the SRAMs' typical-only models, as no port path
+starts or ends at an SRAM. A fast view of the engine written with the
+slow libraries also loaded fails the check by 522 ps.
 
 8. Software
 ===========
@@ -379,22 +382,18 @@ interface specification, section 3.3, gives the rule.
 9. Known Weaknesses
 ===================
 
-Both levels give SIGNOFF PASS (run clean-signoff-4), but the engine is
-not signed off, because the flat timing at FF, one of the project's own
-checks, fails on the hold of four inputs (section 3.2).
+The engine is signed off in release 1.0: both levels give SIGNOFF PASS
+and every own check of the project passes (run release-1.0). The list
+below gives what the chip must allow for.
 
-The list below gives what the chip must allow for.
-
-- Four inputs miss their hold at FF by up to 13.4 ps against the flat
-  run's port reference (section 3.2), so a partner must hold its inputs
-  that much longer than the budgets state. A timing ECO that repairs
-  input hold 25 ps early closed this on the same routed layout (hold
-  +5.3 ps at FF in the flat run, run holdfix-2), but no whole sign-off
-  has run on it yet.
 - The handshake outputs are gated by the reset synchronizer's output,
   whose net also reaches the top's reset and the clock gates' enables.
   That path met its budget in this layout and missed it by 33.3 ps in
-  another (run holdfix-1).
+  a trial layout whose placement differed (run holdfix-1).
+- The inputs meet their hold at FF by 5.3 ps against the flat run's
+  reference, a tile register (section 3.2), and the margin rests on the
+  timing ECO's repair beyond the budget. A partner that drives an input
+  earlier than the budget's 0 ps eats into it.
 - The static IR drop of the engine's grid, 1.45%, is 0.05 points under
   its budget, from ideal supplies on the M9 straps and estimated SRAM
   power.
