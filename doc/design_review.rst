@@ -224,11 +224,14 @@ and the test or run that covers it.
      - Each entry or word loads through a clock gate with its test
        enable and its enable forced on in reset, as in the tile: 179
        gates, and the top's own logic from 78,187 to 52,159 cells with
-       the same 19,331 registers (specification, section 1.3).
+       the same 19,331 registers (run top-gating-1; 52,794 with the
+       exponential's synthesis margin of F3, run release-1.0;
+       specification, section 1.3).
      - Bench, coverage and mutants; port traces of every bench run equal
        before and after, on the RTL and the synthesized netlist;
        equivalence of each unit; scan flush and four-state runs on the
-       final netlist (runs top-gating-1 and clean-signoff-4).
+       final netlist (runs top-gating-1, clean-signoff-4 and
+       release-1.0).
    * - F2
      - The output ports met their budgets only on clock reconvergence
        credit from the engine's own tree: 451 outputs missed by up to
@@ -241,10 +244,11 @@ and the test or run that covers it.
        routing and before the ECO.
      - Flat timing with a port session at SS and FF without
        reconvergence credit, judged on the setup budgets (runs ports-1
-       and clean-signoff-4; Integration of the Engine, section 3). The
+       and release-1.0; Integration of the Engine, section 3). The
        flat hold of four inputs at FF, against a tile reference, failed
-       in clean-signoff-4 and passed with the ECO's input hold margin
-       (run holdfix-2), which no whole run has taken yet.
+       in clean-signoff-4 and passes with the timing ECO's input hold
+       margin of 25 ps (run holdfix-2, and the whole run release-1.0
+       at +5.3 ps).
    * - F3
      - The top's worst paths, in the running sum's exponential, moved by
        196 ps between two placements, and the top signed off at +2.0 ps.
@@ -254,7 +258,8 @@ and the test or run that covers it.
        the exponential with 200 ps in hand and setup repair keeps 75 ps;
        an extra register stage was tried and made timing worse.
      - The exponential's slack after the tree in two placements (run
-       exp-stage-1) and in the final run (run clean-signoff-4).
+       exp-stage-1) and in run clean-signoff-4, whose clock tree
+       database run release-1.0 reproduces byte for byte.
    * - F4
      - A reset of one cycle at ``rst_n`` during a pass left the
        collector's row controls stale and tripped the feeders'

@@ -97,15 +97,17 @@ of 557.28 um square for the top (section 8).
 
 The top's wide storage loads through a clock gate per entry or word
 (section 7), which took its own logic from 78,187 cells to 52,159 with
-the same 19,331 registers. The table below gives the measured cells by
-level, buffers and ties aside.
+the same 19,331 registers; the synthesis margin on the running sum's
+exponential then brought it to 52,794. The table below gives the
+measured cells by level, buffers and ties aside.
 
 =========================== ============ ==================================
 Level                       Cells        Run
 =========================== ============ ==================================
-Tile, ``ssm_tile``          40,565       clean-signoff-3
+Tile, ``ssm_tile``          40,558       release-1.0
 Top's own logic, muxed      78,187       clean-signoff-3
 Top's own logic, gated      52,159       top-gating-1
+Top's own logic, released   52,794       release-1.0
 =========================== ============ ==================================
 
 The table below gives the cells of each of the top's units, each
