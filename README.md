@@ -10,68 +10,68 @@ macros in an L-shaped top level (`ssm_engine`).
 
 ![Placement of the top](doc/pictures/ssm_engine_units.png)
 
-The top's placement from run clean-signoff-4 (commit 60f5332), drawn by
-`make picture-ssm_engine`: the eight tiles (hatched grey), the eleven
-SRAMs (blue), the bus bands under the two tile clusters (yellow frames),
-the port strips along the west and south edges and the trunk regions
-(white frames), the registers of each unit (loader red, output writer
-light blue, result collector orange, scan unit green, AXI manager
-purple, feeders pink) and the rest of the placed logic (grey). The
-routed pictures and the tile's placement are in `doc/pictures/`.
+The top's placement in release 1.0 (run release-1.0, commit 834d529),
+drawn by `make picture-ssm_engine`: the eight tiles (hatched grey), the
+eleven SRAMs (blue), the bus bands under the two tile clusters (yellow
+frames), the port strips along the west and south edges and the trunk
+regions (white frames), the registers of each unit (loader red, output
+writer light blue, result collector orange, scan unit green, AXI
+manager purple, feeders pink) and the rest of the placed logic (grey).
+The routed pictures and the tile's placement are in `doc/pictures/`.
 
 ## Targets and results
 
-**The tile and the top each give SIGNOFF PASS, and the engine is not
-yet signed off, because one of the project's own checks fails.** One
-call of `make signoff` in a clean clone of commit 60f5332, with an empty
-build folder, built both levels to GDS and gave SIGNOFF PASS at
+**The engine is signed off in release 1.0 (commit 834d529).** In a
+clean clone of that commit, with an empty build folder, one call of
+`make signoff` built both levels to GDS and gave SIGNOFF PASS at
 `ssm_tile` (28 checks passed) and at `ssm_engine` (30 checks passed),
-in 132 minutes (run clean-signoff-4). Of the own checks, the flat timing
-of the whole engine fails at FF: four inputs of the R, B and command
-interfaces miss their hold by up to 13.4 ps against the flat run's port
-reference, a tile register whose clock comes earlier at FF than the
-top's own reference (`signoff/pending`; run holdfix-1 has the cause).
-The timing ECO of commit 3652774 closes it on the same routed layout
-(run holdfix-2), but no whole run has taken that commit yet. Setup in
-the flat run passes, and every
-port meets its setup budget without clock reconvergence credit. The
-table below gives each target against that run, with the record of each
-figure in `runs/` (table in `runs/runs.csv`, the sign-off's own figures
-in `runs/signoff.csv`).
+and every one of the project's own checks passed, the flat timing of
+the whole engine at SS and FF included (run release-1.0, 159 minutes).
+`make handoff` then packed the build for the chip, and `make release`
+applied the release bars at both levels: SIGNOFF PASS at `ssm_tile` (29 checks passed) and at
+`ssm_engine` (31 checks passed), the record check included, with
+nothing open. The release
+notes are in `doc/release.rst`. The table below gives each target
+against that run, with the record of each figure in `runs/` (table in
+`runs/runs.csv`, the sign-off's own figures in `runs/signoff.csv`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean-signoff-4, 60f5332 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | clean-signoff-4, 60f5332 |
-| Own checks | pass | all but flat timing at FF | clean-signoff-4, 60f5332 |
-| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | clean-signoff-4, 60f5332 |
-| Tile hold, routed, all corners | >= 0 ps | +8.3 ps | clean-signoff-4, 60f5332 |
-| Top setup at SS, routed | >= 0 ps | +51.8 ps | clean-signoff-4, 60f5332 |
-| Top hold, routed, all corners | >= 0 ps | +9.6 ps (FF) | clean-signoff-4, 60f5332 |
-| Exponential of the running sum, setup at SS after the tree | >= 50 ps | +67.3 ps | clean-signoff-4, 60f5332 |
-| Flat timing, setup at SS, registers and ports | >= 0 ps | +27.4 ps | clean-signoff-4, 60f5332 |
-| Flat timing, hold at SS / FF | >= 0 ps | +13.2 ps / -13.4 ps (open) | clean-signoff-4, 60f5332 |
-| Port setup without reconvergence credit, flat, SS | >= 0 ps | +87.7 ps worst (`m_axi_b*`) | clean-signoff-4, 60f5332 |
-| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | clean-signoff-4, 60f5332 |
-| Top port-register skew, SS | <= 50 ps | 16.0 ps | clean-signoff-4, 60f5332 |
-| Tile IR drop, workload activity | <= 0.5% | 0.30% | clean-signoff-4, 60f5332 |
-| Top IR drop, static | <= 1.5% | 1.45% | clean-signoff-4, 60f5332 |
-| DRC, drawn windows (36 of 144; 628 of 3,136), and LVS | no error | pass | clean-signoff-4, 60f5332 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release-1.0, 834d529 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-1.0, 834d529 |
+| Own checks | pass | all pass | release-1.0, 834d529 |
+| Release bars, both levels | no open item | SIGNOFF PASS with `--release`, 29 and 31 checks | release-1.0, 834d529 |
+| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | release-1.0, 834d529 |
+| Tile hold, routed, all corners | >= 0 ps | +8.3 ps | release-1.0, 834d529 |
+| Top setup at SS, routed | >= 0 ps | +37.8 ps | release-1.0, 834d529 |
+| Top hold, routed, all corners | >= 0 ps | +9.6 ps (FF) | release-1.0, 834d529 |
+| Exponential of the running sum, setup at SS after the tree | >= 50 ps | +67.3 ps | clean-signoff-4, 60f5332 (the same clock tree database as release-1.0) |
+| Flat timing, setup at SS, registers and ports | >= 0 ps | +27.4 ps | release-1.0, 834d529 |
+| Flat timing, hold at SS / FF | >= 0 ps | +19.2 ps / +5.3 ps | release-1.0, 834d529 |
+| Port setup without reconvergence credit, flat, SS | >= 0 ps | +80.8 ps worst (`m_axi_b*`) | release-1.0, 834d529 |
+| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | release-1.0, 834d529 |
+| Top port-register skew, SS | <= 50 ps | 15.8 ps | release-1.0, 834d529 |
+| Views against the flat engine, ports / tile pins | <= 40 / 120 ps | 23.7 / 103.2 ps | release-1.0, 834d529 |
+| Tile IR drop, workload activity | <= 0.5% | 0.30% | release-1.0, 834d529 |
+| Top IR drop, static | <= 1.5% | 1.45% | release-1.0, 834d529 |
+| DRC, drawn windows (36 of 144; 628 of 3,136), and LVS | no error | pass | release-1.0, 834d529 |
 | Tile DRC, four draws, 105 of 144 windows | no violation | 0 | drc-draws-1, 1a3db73 (same tile layout) |
-| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, clean-signoff-4, 60f5332 |
-| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, clean-signoff-4, 60f5332 |
-| Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, clean-signoff-4, 60f5332 |
-| Tile cells, buffers and ties aside (planned 26,000) | <= 78,000 | 40,558 | clean-signoff-4, 60f5332 |
-| Top's own cells, buffers and ties aside (planned 78,000) | <= 234,000 | 52,794; 78,187 before the top's clock gates | clean-signoff-4, 60f5332 |
-| Top's own power at the workload, TT | reported | 29.7 mW (61.3 mW before the clock gates); 234.3 mW with tiles and SRAMs | clean-signoff-4, 60f5332 |
-| Outlines | frozen | 111.51 um square; 557.28 um square bounding box | clean-signoff-4, 60f5332 |
-| Line and branch coverage | >= 90% | 99.9% and 99.4% (engine) | clean-signoff-4, 60f5332 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (tile); 28 of 30, 16 of 20 (engine) | clean-signoff-4, 60f5332 |
+| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, release-1.0, 834d529 |
+| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, release-1.0, 834d529 |
+| Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, release-1.0, 834d529 |
+| Tile cells, buffers and ties aside (planned 26,000) | <= 78,000 | 40,558 | release-1.0, 834d529 |
+| Top's own cells, buffers and ties aside (planned 78,000) | <= 234,000 | 52,794; 78,187 before the top's clock gates | release-1.0, 834d529 |
+| Top's own power at the workload, TT | reported | 29.7 mW (61.3 mW before the clock gates); 234.3 mW with tiles and SRAMs | release-1.0, 834d529 |
+| Outlines | frozen | 111.51 um square; 557.28 um square bounding box | release-1.0, 834d529 |
+| Line and branch coverage | >= 90% | 99.9% and 99.4% (engine) | release-1.0, 834d529 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (tile); 28 of 30, 16 of 20 (engine) | release-1.0, 834d529 |
 | Mutants caught, second draw (seed 2) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (tile); 29 of 30, 18 of 20 (engine) | mutants-seed2-1, 6b91246 (tile); mutants-seed2-3, 834d529 (engine) |
 
-The top's figures before this run (setup +2.0 ps, 451 output ports
-missing in the flat run, 78,187 cells) are in runs clean-signoff-3 and
-flat-2.
+The top's figures before the closure of the review findings F1 to F5
+(setup +2.0 ps, 451 output ports missing in the flat run, 78,187 cells)
+are in runs clean-signoff-3 and flat-2, and those of the run before the
+ECO's input hold margin (flat hold at FF -13.4 ps) in run
+clean-signoff-4.
 
 ## RTL freeze
 
@@ -102,63 +102,61 @@ Closed:
   five points of a chunk's passes and at three port events, and a
   one-edge reset fails it.
 - Both levels from synthesis to GDS and views in one `make signoff`
-  from an empty build folder, with SIGNOFF PASS at both (run
-  clean-signoff-4). The tile's DEF and netlist came out byte for byte
-  as in its earlier sign-off runs, and the top's as in the integration
-  build of the same commit.
+  from an empty build folder, with SIGNOFF PASS at both and every own
+  check passing (run release-1.0). The tile's DEF and netlists came out
+  byte for byte as in its earlier sign-off runs, and the top's routed
+  DEF as in run clean-signoff-4.
 - The top's storage loads through 179 clock gates (finding F1): the
   top's own logic went from 78,187 to 52,794 cells and its power at the
   workload from 61.3 to 29.7 mW, with the same 19,331 registers.
 - The port registers lie in strips beside their pins and the scan
   chains end beside their `scan_out` pins (finding F2): every port meets
   its setup budget without clock reconvergence credit in the flat run
-  (+87.7 ps worst at SS), and the port-register skew fell from 42.8 to
-  16.0 ps.
+  (+80.8 ps worst at SS), and the port-register skew fell from 42.8 to
+  15.8 ps.
 - The running sum's exponential keeps a margin in synthesis and repair
   (finding F3): +67.3 ps after the tree, and the top's routed setup went
-  from +2.0 to +51.8 ps.
-- The hand-off package (`make handoff`), the committed LEF and Liberty
-  views of both levels in `views/`, which each sign-off compares with
-  those it builds, and their check against the flat engine (`make
-  check-views`, run views-check-1).
+  from +2.0 to +51.8 ps (run clean-signoff-4), and is +37.8 ps with the
+  ECO's input hold margin (run release-1.0).
+- The flat hold at FF: the timing ECO repairs input hold 25 ps beyond
+  the budget, on the routed database alone, so every input meets its
+  hold against the flat run's port reference, a tile register, with
+  +5.3 ps at worst (run release-1.0; -13.4 ps before, in run
+  clean-signoff-4). Repairing the same margin in the whole layout moved
+  the placement and four outputs then missed setup without credit (run
+  holdfix-1), so it was not taken.
+- The hand-off package (`make handoff`, 29 files with a manifest of
+  sums), the committed LEF and Liberty views of both levels in
+  `views/`, which each sign-off compares with those it builds, and
+  their check against the flat engine (`make check-views`: 23.7 ps at
+  the ports and 103.2 ps at the tiles' pins, under margins of 40 and
+  120 ps, run release-1.0).
+- Release 1.0 (commit 834d529, run release-1.0; `doc/release.rst`):
+  the whole sign-off, the hand-off package and the release
+  bars at both levels (SIGNOFF PASS with `--release`, 29 and 31
+  checks), from a clean clone with an empty build folder.
 - Scan flush and four-state runs on both levels' final netlists, the
   floorplan check on both final layouts, and the five unit benches, all
   now in four states (`make unit-tests`; Verification of the Engine,
   section 4).
 
-Open, each with its figure in `signoff/pending`:
-- Flat timing at FF: four inputs of the R, B and command interfaces
-  (worst `m_axi_rvalid`, at six capture registers) miss their hold by up to 13.4 ps against the
-  flat run's port reference, a register of tile 2 whose clock comes at
-  304.8 ps, where the top's registers average 355.9 ps at FF. The top's
-  own sign-off, whose reference lies among its own registers, passes
-  hold at +9.6 ps. A trial that repaired input hold 30 ps early in the
-  layout passed hold at FF, but four outputs then missed their setup
-  without credit, the worst being the reset synchronizer's path to
-  `m_axis_cpl_tvalid` (-33.3 ps), so it was not taken (run holdfix-1).
-  The timing ECO now repairs input hold 25 ps early instead, on the
-  routed database alone: on that layout the flat check passes at both
-  corners (hold +5.3 ps at FF) and the top's slack check passes (setup
-  +37.8 ps, hold +9.6 ps), and its views are committed (run holdfix-2,
-  commit 3652774). No whole `make signoff` has run on it,
-  so the item stays open.
-
-Not yet done: release 1.0. The release run (`make signoff`, `make
-handoff` and `signoff run --release` at both levels, from a clean clone)
-has not run, and with the item above open it could not pass.
+Open: nothing. `signoff/pending` holds no item.
 
 Weaknesses, listed and not mended:
 - The handshake outputs are gated by the reset synchronizer's output,
   which also drives the reset net of the top and the enables of the 179
   clock gates in reset. That path runs through about 400 ps of buffers:
-  it met its budget in this layout (+89.8 ps at `m_axis_cpl`) and
-  missed it by 33.3 ps in another (run holdfix-1).
+  it met its budget in this layout (+91.7 ps at `m_axis_cpl`, run
+  release-1.0) and missed it by 33.3 ps in another (run holdfix-1).
+- The inputs' hold at FF against the flat run's reference, a tile
+  register, is met by 5.3 ps, on the timing ECO's repair beyond the
+  budget (run release-1.0).
 - The engine's LEF obstructs the notch on every layer, as its layout
   does, and gives its outline as a square, so it does not tell the
   chip's tools that the notch is free for another block.
 - The flat timing leaves the nets that reach a tile pin without their
   wires (447 drivers in part), so at the tiles' pins it differs from
-  the views by up to 97.1 ps (run views-check-1).
+  the views by up to 103.2 ps (run release-1.0).
 - Synthesis and setup repair keep no margin of their own beyond the one
   now given to the running sum's exponential, so the top's other
   arithmetic leaves placement near the clock. In a second placement the
@@ -249,7 +247,8 @@ sign-off, runs the DRC check on further draws of windows (`DRC_SEEDS`,
 count works on the tile and fails on the top (run drc-draws-1). On 15 cores, from an empty build folder, the tile's build
 took 4 minutes, its sign-off 28, the top's build 14 and its sign-off
 116 minutes, 163 in all (run clean-signoff-2; 167 in run
-clean-signoff-3, and 132 in run clean-signoff-4), most of it the DRC of 628
+clean-signoff-3, 132 in run clean-signoff-4, and 159 in run release-1.0,
+beside other work), most of it the DRC of 628
 windows and the constraint audit, which searches from
 each of the top's 1,325 port bits (the top's configuration gives its
 tools five times the command's time-outs for it). A level's sign-off
@@ -261,5 +260,11 @@ copied by `make commit-views`, and each level's sign-off compares them
 with the views just built. `make check-views` times both levels' views
 against the flat engine by port group (about 2 minutes), and `make
 handoff` packs the signed-off build for the chip into `build/handoff`
-with a manifest of sums (run views-check-1; Integration of the Engine,
-section 7). Neither runs a layout stage.
+with a manifest of sums (Integration of the Engine, section 7). Neither
+runs a layout stage. The hand-off checks the final files against the
+run's record of sums, `runs/RUN.sha256` (`HANDOFF_RUN`, release-1.0 by
+default), which `sha256sum` writes in the build folder after `make
+signoff`. `make release` then runs `signoff run --release` at both
+levels, each into its own folder under `build/release`; a release is
+`make signoff`, `make handoff` and `make release` in a clean clone, one
+after the other (run release-1.0).
