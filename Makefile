@@ -638,6 +638,18 @@ handoff:
 	  --signoff ssm_tile $(SIGNOFF_OUT_ssm_tile) --signoff ssm_engine $(SIGNOFF_OUT_ssm_engine) \
 	  --flat-log $(FLAT_CHECKS)/flat_SS.log --notch 278.64
 
+# The record of a run's final files, which make handoff checks the build
+# against: written once, after make signoff, and committed with the run.
+RUN_SUM_FILES = $(foreach level,$(LEVELS),$(addprefix build/flow/$(level)/,synth/$(level).v final/$(level).v \
+                final/$(level).def final/$(level).gds final/$(level).lef \
+                $(foreach corner,$(VIEW_CORNERS),final/$(level)_$(corner).lib)))
+.PHONY: run-sums
+run-sums:
+	test ! -e runs/$(HANDOFF_RUN).sha256 || { echo "runs/$(HANDOFF_RUN).sha256 exists"; exit 1; }
+	{ echo "# SHA-256 sums of the final files of run $(HANDOFF_RUN) (commit $$(git rev-parse --short HEAD)),"; \
+	  echo "# written by sha256sum from the build folder of that make signoff call."; \
+	  sha256sum $(RUN_SUM_FILES); } > runs/$(HANDOFF_RUN).sha256
+
 # The release bars at both levels, after make signoff and make handoff:
 # nothing may be open. Each level runs alone, into a folder of its own,
 # so that the sign-off's reports stay as they were.

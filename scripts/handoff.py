@@ -38,7 +38,10 @@ def git(*args):
 def run_record(run):
     """Sums that a run's record keeps, by the path under the project."""
     sums = {}
-    for line in Path(f"runs/{run}.sha256").read_text().splitlines():
+    record = Path(f"runs/{run}.sha256")
+    if not record.exists():
+        fail([f"{record}: missing; write the run's sums first (make run-sums HANDOFF_RUN={run})"])
+    for line in record.read_text().splitlines():
         if line and not line.startswith("#"):
             digest, path = line.split()
             sums[path] = digest

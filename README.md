@@ -263,8 +263,8 @@ handoff` packs the signed-off build for the chip into `build/handoff`
 with a manifest of sums (Integration of the Engine, section 7). Neither
 runs a layout stage. The hand-off checks the final files against the
 run's record of sums, `runs/RUN.sha256` (`HANDOFF_RUN`, release-1.0 by
-default), which `sha256sum` writes in the build folder after `make
-signoff`. `make release` then runs `signoff run --release` at both
+default), which `make run-sums` writes after `make signoff` and which is
+committed with the run; without it the hand-off stops and says so. `make release` then runs `signoff run --release` at both
 levels, each into its own folder under `build/release`; a release is
 `make signoff`, `make handoff` and `make release` in a clean clone, one
 after the other (run release-1.0).
