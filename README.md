@@ -230,7 +230,8 @@ alone in 23.5 minutes, above the aim of 20: the engine's mutants check
 took 774 s, as every mutant runs the longer reset run. Since commit
 e156a38 `.ci/run` runs the test targets four at a time (`make -j 4`),
 and it passed in 16.8 minutes in a clean clone with an empty HOME,
-while a layout build shared the machine's cores.
+while a layout build shared the machine's cores, and in 13.8 minutes
+alone at commit 979ad92.
 
 `make synth-units` synthesizes each unit of the top alone, as its own
 top, for its cell count. `make views-ssm_tile` builds the tile to GDS
