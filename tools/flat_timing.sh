@@ -69,7 +69,7 @@ for corner in SS FF; do
     timeout 600 "$PNR_EXE" -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > "$log" 2>&1
   result=$?
 
-  grep -h "^Ports at\|^Port budgets\|^Error\|ERROR" "$log"
+  grep -h "^Ports at\|^Port budgets\|^Handshake outputs\|^Error\|ERROR" "$log"
   if [ "$result" -ne 0 ]; then
     echo "port budgets without reconvergence credit at $corner: exit $result, log in $log"
     status=1
