@@ -132,13 +132,18 @@ $(addprefix synth-unit-,$(TOP_UNITS)): synth-unit-%:
 # ----------------------------------------------------------------------
 
 # Layout scripts of a level, less those of the other levels
-level_scripts = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/scripts/$(other)_%), \
+level_scripts = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/scripts/$(other)_%) $(PORT_RESET_SCRIPTS), \
                   $(wildcard flow/scripts/*.tcl))
 
 # Scripts that report or draw, and those of the steps after placement
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/write_views.tcl flow/scripts/save_picture.tcl
 LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/ssm_engine_post_cts.tcl
 ECO_SCRIPTS    := flow/scripts/ssm_engine_eco.tcl tools/ssm_engine_eco.tcl
+
+# Scripts of release 1.1's port reset ECO, which no stage of release 1.0
+# reads
+PORT_RESET_SCRIPTS := flow/scripts/ssm_engine_port_reset_eco.tcl flow/scripts/ssm_engine_notch_free.tcl \
+                      tools/ssm_engine_port_reset_eco.tcl
 
 # The stock flow, run on the synthesized netlist. Its synthesis step is
 # skipped by handing it the netlist and SDC as its own results. Its steps
@@ -153,7 +158,7 @@ orfs_make    = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 define layout_rules
 $(BUILD)/$(1)/place.sha: $(BUILD)/$(1)/synth/$(1).v FORCE
 	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v flow/$(1)/config.mk $$(filter-out $(LATE_SCRIPTS) $(ECO_SCRIPTS),$$(call level_scripts,$(1))) \
-	  constraints/$(1).sdc tools/tools.mk $(filter-out $(ECO_SCRIPTS),$(wildcard tools/$(1)_*.tcl)),)
+	  constraints/$(1).sdc tools/tools.mk $(filter-out $(ECO_SCRIPTS) $(PORT_RESET_SCRIPTS),$(wildcard tools/$(1)_*.tcl)),)
 
 $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place.sha $(BUILD)/$(1)/synth/$(1).v
 	rm -rf $(BUILD)/$(1)/orfs $$(@D)
@@ -189,7 +194,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 define stage_rules
 $(BUILD)/$(1)/$(2).sha: $(BUILD)/$(1)/$(3)/$(1).def FORCE
 	$$(call stamp,$(BUILD)/$(1)/$(3)/$(1).def flow/$(1)/config.mk $$(filter-out $(REPORT_SCRIPTS) $(ECO_SCRIPTS),$$(call level_scripts,$(1))) \
-	  constraints/$(1).sdc tools/tools.mk $(filter-out $(ECO_SCRIPTS),$(wildcard tools/$(1)_*.tcl)),)
+	  constraints/$(1).sdc tools/tools.mk $(filter-out $(ECO_SCRIPTS) $(PORT_RESET_SCRIPTS),$(wildcard tools/$(1)_*.tcl)),)
 
 $(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2).sha $(BUILD)/$(1)/$(3)/$(1).def
 	rm -rf $$(@D)
@@ -240,17 +245,20 @@ eco-ssm_engine: $(BUILD)/ssm_engine/eco/ssm_engine.def
 
 # The final report writes the DEF and netlist before extraction, whose
 # SPEF is kept for the timing reports and views. The GDS is streamed
-# with the platform's layer map, beside the DEF that it is made from.
+# with the platform's layer map, beside the DEF that it is made from,
+# and its time stamps are cleared, so that a rebuild of one DEF gives
+# the same file.
 define final_rules
 $(BUILD)/$(1)/final.sha: $(BUILD)/$(1)/fill/$(1).def FORCE
 	$$(call stamp,$(BUILD)/$(1)/fill/$(1).def flow/$(1)/config.mk $$(filter-out $(REPORT_SCRIPTS),$$(call level_scripts,$(1))) \
-	  constraints/$(1).sdc tools/tools.mk,)
+	  constraints/$(1).sdc tools/tools.mk scripts/gds_stamps.py,)
 
 $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/final.sha $(BUILD)/$(1)/fill/$(1).def
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	$(call orfs_make,$(1)) do-finish do-gds > $(BUILD)/$(1)/final.log 2>&1 || { tail -30 $(BUILD)/$(1)/final.log; exit 1; }
 	cp $(call orfs_results,$(1))/6_final.gds $$(@D)/$(1).gds
+	$(PYTHON) scripts/gds_stamps.py $$(@D)/$(1).gds
 	cp $(call orfs_results,$(1))/6_final.v $$(@D)/$(1).v
 	cp $(call orfs_results,$(1))/6_final.spef $$(@D)/$(1).spef
 	cp $(call orfs_results,$(1))/6_final.def $$@
@@ -291,6 +299,105 @@ clock-arrivals-ssm_engine: $(BUILD)/ssm_engine/cts/ssm_engine.def
 	LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl LAYOUT_DB=$(call orfs_results,ssm_engine)/4_cts.odb \
 	  $(PNR_CMD) scripts/clock_arrivals.tcl > $(BUILD)/ssm_engine/cts/clock_arrivals.rpt 2>&1
 	grep -h "^top flops\|/clk " $(BUILD)/ssm_engine/cts/clock_arrivals.rpt
+
+# ----------------------------------------------------------------------
+# Release 1.1: port reset ECO
+# ----------------------------------------------------------------------
+
+# The frozen RTL and bench stay as they are. The ECO's changes are the
+# patches in eco/, applied to a copy of rtl/, tb/ and the benches of
+# tests/; designs/ssm_engine_eco.json names the patched files in the copy.
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SRC     := build/eco/src
+ECO_BUILD   := $(BUILD)/ssm_engine_eco
+
+build/eco/src.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/*.sv),$(ECO_PATCHES))
+
+$(ECO_SRC)/applied: build/eco/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp tests/*.sv $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/applied
+
+# The patched RTL synthesized with the top's settings: the reference of
+# the ECO's equivalence and its sign-off's files.synth
+$(ECO_BUILD)/synth.sha: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_SRC)/applied $(call design_files,ssm_engine_eco) designs/ssm_engine_eco.json constraints/ssm_engine.sdc \
+	  tools/synth.tcl tools/tools.mk $(ssm_engine_MACRO_LIBS),$(ssm_engine_BLACKBOXES))
+
+$(ECO_BUILD)/synth/ssm_engine.v: $(ECO_BUILD)/synth.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_TOP=ssm_engine \
+	SYNTH_SOURCES="$(call design_files,ssm_engine_eco)" \
+	SYNTH_SDC=constraints/ssm_engine.sdc \
+	SYNTH_MACRO_LIBS="$(ssm_engine_MACRO_LIBS)" \
+	SYNTH_BLACKBOXES="$(ssm_engine_BLACKBOXES)" \
+	SYNTH_OUT_DIR=$(@D) \
+	SYNTH_THREADS=$(THREADS) \
+	MODE=func \
+	$(SYNTH_CMD) > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	grep -h "FLOW-040\|Threshold mix" $(ECO_BUILD)/synth.log
+
+.PHONY: synth-ssm_engine_eco
+synth-ssm_engine_eco: $(ECO_BUILD)/synth/ssm_engine.v
+
+# The ECO on release 1.0's final routed database: a synchronizer of
+# three stages in each strip of handshake pins, the inputs' handshake
+# gating, incremental routing, the timing ECO's repair with its input
+# hold margin, the notch freed, and fill. Its result stands in a flow
+# folder of its own as the routed database, from which the stock flow's
+# final steps write the DEF, netlist, parasitics and GDS.
+ECO_RESULTS    = $(ECO_BUILD)/orfs/results/asap7/ssm_engine/base
+ECO_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+                   DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+eco_orfs_make  = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(PROJECT_DIR)/flow/ssm_engine/config.mk \
+                 WORK_HOME=$(ECO_BUILD)/orfs LEVEL_BUILD=$(ECO_BUILD) NUM_CORES=$(THREADS)
+
+$(ECO_BUILD)/eco.sha: $(BUILD)/ssm_engine/final/ssm_engine.def FORCE
+	$(call stamp,$(BUILD)/ssm_engine/final/ssm_engine.def $(PORT_RESET_SCRIPTS) flow/scripts/ssm_engine_layer_rc.tcl constraints/ssm_engine.sdc tools/tools.mk,$(ECO_FILL_CELLS))
+
+$(ECO_BUILD)/eco/ssm_engine.def: $(ECO_BUILD)/eco.sha $(BUILD)/ssm_engine/final/ssm_engine.def
+	rm -rf $(@D) $(ECO_BUILD)/orfs
+	mkdir -p $(@D) $(ECO_RESULTS)
+	MODE=func SLOW_LIBS="$(ssm_engine_slow_LIBS)" FAST_LIBS="$(ssm_engine_fast_LIBS)" \
+	LAYOUT_DB=$(call orfs_results,ssm_engine)/6_final.odb LAYOUT_OUT=$(ECO_RESULTS)/5_route.odb \
+	LEVEL_SDC=constraints/ssm_engine.sdc LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_TOOLS=tools/ssm_engine_port_reset_eco.tcl NOTCH_FREE=flow/scripts/ssm_engine_notch_free.tcl \
+	HOLD_SLACK_MARGIN=10 FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(PNR_CMD) -threads $(THREADS) flow/scripts/ssm_engine_port_reset_eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	grep -h "^Port reset ECO" $(ECO_BUILD)/eco.log
+	cp $(call orfs_results,ssm_engine)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	LAYOUT_DB=$(ECO_RESULTS)/5_route.odb LAYOUT_OUT=$(@D)/ssm_engine \
+	  $(PNR_CMD) flow/scripts/export_layout.tcl > $(@D)/export.log 2>&1
+
+.PHONY: eco-port-reset
+eco-port-reset: $(ECO_BUILD)/eco/ssm_engine.def
+
+$(ECO_BUILD)/final.sha: $(ECO_BUILD)/eco/ssm_engine.def FORCE
+	$(call stamp,$(ECO_BUILD)/eco/ssm_engine.def flow/ssm_engine/config.mk constraints/ssm_engine.sdc tools/tools.mk scripts/gds_stamps.py,)
+
+$(ECO_BUILD)/final/ssm_engine.def: $(ECO_BUILD)/final.sha $(ECO_BUILD)/eco/ssm_engine.def
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(eco_orfs_make) do-finish do-gds > $(ECO_BUILD)/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $(@D)/ssm_engine.gds
+	$(PYTHON) scripts/gds_stamps.py $(@D)/ssm_engine.gds
+	cp $(ECO_RESULTS)/6_final.v $(@D)/ssm_engine.v
+	cp $(ECO_RESULTS)/6_final.spef $(@D)/ssm_engine.spef
+	cp $(ECO_RESULTS)/6_final.def $@
+
+.PHONY: final-ssm_engine_eco
+final-ssm_engine_eco: $(ECO_BUILD)/final/ssm_engine.def
+
 
 # ----------------------------------------------------------------------
 # Views and picture
@@ -347,6 +454,39 @@ picture-$(1): $(BUILD)/$(1)/final/$(1).png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+# Views of the ECO's layout, as the level's view rule writes them. The
+# writer obstructs the whole die on every layer in use, so the LEF is
+# then cut back to the L, leaving the notch free.
+$(ECO_BUILD)/final/ssm_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/final/ssm_engine_$(corner).lib) &: \
+    $(ECO_BUILD)/final/ssm_engine.def flow/scripts/write_views.tcl scripts/notch_abstract.py
+	grep -v '^[[:space:]]*set_driving_cell' constraints/ssm_engine.sdc > $(ECO_BUILD)/final/views.sdc
+	if grep -q set_driving_cell $(ECO_BUILD)/final/views.sdc; then echo "views.sdc still sets a driving cell"; exit 1; fi
+	$(foreach corner,$(VIEW_CORNERS), \
+	  MODE=merged VIEW_LIBS="$(ssm_engine_$(corner)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(ECO_BUILD)/final/ssm_engine.spef \
+	  VIEW_SDC=$(ECO_BUILD)/final/views.sdc LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl \
+	  VIEW_NAME=ssm_engine_$(corner) VIEW_CELL=ssm_engine VIEW_LIB=$(ECO_BUILD)/final/ssm_engine_$(corner).lib \
+	  $(if $(filter slow,$(corner)),VIEW_LEF=$(ECO_BUILD)/final/ssm_engine.lef) \
+	    $(PNR_CMD) flow/scripts/write_views.tcl > $(ECO_BUILD)/final/views_$(corner).log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/final/views_$(corner).log; exit 1; };)
+	$(PYTHON) scripts/notch_abstract.py --notch 278.64 --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(ECO_BUILD)/final/ssm_engine.lef $(ECO_BUILD)/final/ssm_engine.lef
+	sed -i '1s/make views-ssm_engine with/make views-ssm_engine_eco with/' \
+	  $(ECO_BUILD)/final/ssm_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/final/ssm_engine_$(corner).lib)
+
+.PHONY: views-ssm_engine_eco
+views-ssm_engine_eco: $(ECO_BUILD)/final/ssm_engine.lef
+
+$(ECO_BUILD)/final/ssm_engine.png: $(ECO_BUILD)/final/ssm_engine.def flow/scripts/save_picture.tcl scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ssm_engine_PICTURE_LEFS)" \
+	LAYOUT_DEF=$(ECO_BUILD)/final/ssm_engine.def PICTURE=$(ECO_BUILD)/final/ssm_engine \
+	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(ECO_BUILD)/final/ssm_engine_units.png 1000 $(ECO_BUILD)/final/ssm_engine.def \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ssm_engine_PICTURE_LEFS) > $(ECO_BUILD)/final/units.log 2>&1
+
+.PHONY: picture-ssm_engine_eco
+picture-ssm_engine_eco: $(ECO_BUILD)/final/ssm_engine.png
 
 # ----------------------------------------------------------------------
 # Equivalence
@@ -445,9 +585,15 @@ check-final-ssm_tile:
 
 check-final-ssm_engine:
 	$(PYTHON) scripts/check_floorplan.py --level ssm_engine \
-	  --def $(BUILD)/ssm_engine/final/ssm_engine.def \
+	  --def $(ENGINE_FINAL)/ssm_engine.def \
 	  --config flow/ssm_engine/config.mk \
 	  $(foreach lef,$(CELL_LEFS) $(ssm_engine_PICTURE_LEFS),--lef $(lef))
+
+# The engine's final layout that the own checks read, and the folder of
+# their results: release 1.0's, or the port reset ECO's with
+# ENGINE_FINAL=$(ECO_BUILD)/final
+ENGINE_FINAL ?= $(BUILD)/ssm_engine/final
+CHECKS       ?= build/checks
 
 # Flat timing of the routed engine, from each level's sign-off
 # parasitics, with the loop report of all 128 lanes and the port paths
@@ -471,7 +617,7 @@ flat-timing:
 	TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TOP_SPEF_SS=$(SIGNOFF_OUT_ssm_engine)/parasitics/SS.spef TOP_SPEF_FF=$(SIGNOFF_OUT_ssm_engine)/parasitics/FF.spef \
 	TILE_SPEF_SS=$(SIGNOFF_OUT_ssm_tile)/parasitics/SS.spef TILE_SPEF_FF=$(SIGNOFF_OUT_ssm_tile)/parasitics/FF.spef \
-	TOP_PORT_REFERENCE="$$reference" PNR_EXE=$(PNR_EXE) tools/flat_timing.sh
+	TOP_PORT_REFERENCE="$$reference" FLAT_WORK=$(FLAT_CHECKS) PNR_EXE=$(PNR_EXE) tools/flat_timing.sh
 
 # Timing views against the flat engine of flat-timing: the engine's view
 # alone at its ports, and the tiles' views inside the engine at the
@@ -479,13 +625,13 @@ flat-timing:
 # serves both corners, as the sign-off extracts one set for all three.
 # The margins bound the difference of every port group's worst slack
 # (Integration of the Engine, section 7).
-VIEWS_CHECK   ?= build/views_check
-FLAT_CHECKS    = build/checks/flat
+VIEWS_CHECK   ?= $(CHECKS)/views
+FLAT_CHECKS    = $(CHECKS)/flat
 ENGINE_VIEW_MARGIN ?= 40
 TILE_VIEW_MARGIN   ?= 120
 VIEW_THREADS  ?= 2
-ENGINE_VIEW_SS ?= $(BUILD)/ssm_engine/final/ssm_engine_slow.lib
-ENGINE_VIEW_FF ?= $(BUILD)/ssm_engine/final/ssm_engine_fast.lib
+ENGINE_VIEW_SS ?= $(ENGINE_FINAL)/ssm_engine_slow.lib
+ENGINE_VIEW_FF ?= $(ENGINE_FINAL)/ssm_engine_fast.lib
 TILE_VIEW_SS   ?= $(TILE_VIEWS)/ssm_tile_slow.lib
 TILE_VIEW_FF   ?= $(TILE_VIEWS)/ssm_tile_fast.lib
 
@@ -504,7 +650,7 @@ check-views:
 	  $(call view_session,$(corner),tiles,TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(SIGNOFF_OUT_ssm_engine)/parasitics/$(corner).spef \
 	    TILE_VIEW=$(TILE_VIEW_$(corner)) TILE_LEF=$(TILE_VIEWS)/ssm_tile.lef); \
 	  $(call view_session,$(corner),engine,TOP_NETLIST=$(TOP_NETLIST) \
-	    ENGINE_VIEW=$(ENGINE_VIEW_$(corner)) ENGINE_LEF=$(BUILD)/ssm_engine/final/ssm_engine.lef);)
+	    ENGINE_VIEW=$(ENGINE_VIEW_$(corner)) ENGINE_LEF=$(ENGINE_FINAL)/ssm_engine.lef);)
 	$(PYTHON) scripts/compare_views.py --work $(VIEWS_CHECK) \
 	  --engine-margin $(ENGINE_VIEW_MARGIN) --tile-margin $(TILE_VIEW_MARGIN)
 
@@ -516,28 +662,30 @@ own-checks: check-final-ssm_tile check-final-ssm_engine \
 
 # Scan flush and four-state run on the final netlists. The top's chains
 # are traced through the tile's netlist, once for each instance.
-TOP_NETLIST  ?= $(BUILD)/ssm_engine/final/ssm_engine.v
+TOP_NETLIST  ?= $(ENGINE_FINAL)/ssm_engine.v
 TILE_NETLIST ?= $(TILE_VIEWS)/ssm_tile.v
 SRAM_MODELS  := $(wildcard sim/models/fakeram*.sv)
 
 .PHONY: scan-flush-ssm_tile scan-flush-ssm_engine
 scan-flush-ssm_tile:
 	$(PYTHON) scripts/scan_flush.py --netlist $(TILE_NETLIST) --top ssm_tile \
-	  --chains $(BUILD)/ssm_tile/place.log --work build/checks/scan/ssm_tile
+	  --chains $(BUILD)/ssm_tile/place.log --work $(CHECKS)/scan/ssm_tile
 
 scan-flush-ssm_engine:
 	$(PYTHON) scripts/scan_flush.py --netlist $(TOP_NETLIST) --netlist $(TILE_NETLIST) \
 	  $(addprefix --model ,$(SRAM_MODELS)) --top ssm_engine \
-	  --chains $(BUILD)/ssm_engine/place.log --work build/checks/scan/ssm_engine
+	  --chains $(BUILD)/ssm_engine/place.log --work $(CHECKS)/scan/ssm_engine
 
 .PHONY: fourstate-ssm_tile fourstate-ssm_engine
 fourstate-ssm_tile:
-	SIM_EXE=$(SIM_EXE) tools/fourstate_netlist.sh build/checks/fourstate_netlist/ssm_tile fourstate_netlist_tb \
+	SIM_EXE=$(SIM_EXE) tools/fourstate_netlist.sh $(CHECKS)/fourstate_netlist/ssm_tile fourstate_netlist_tb \
 	  $(TILE_NETLIST) tests/fourstate_netlist_tb.sv
 
+FOURSTATE_TB ?= tests/fourstate_tb.sv
+
 fourstate-ssm_engine:
-	SIM_EXE=$(SIM_EXE) tools/fourstate_netlist.sh build/checks/fourstate_netlist/ssm_engine fourstate_tb \
-	  $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) tests/fourstate_tb.sv
+	SIM_EXE=$(SIM_EXE) tools/fourstate_netlist.sh $(CHECKS)/fourstate_netlist/ssm_engine fourstate_tb \
+	  $(TOP_NETLIST) $(TILE_NETLIST) $(SRAM_MODELS) $(FOURSTATE_TB)
 
 # Port logs of every run of the engine bench, on the RTL or on the final
 # netlists (or others named as TOP_NETLIST and TILE_NETLIST). The logs of
@@ -583,7 +731,22 @@ signoff-$(1):
 	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT_$(1)) $(SIGNOFF_ARGS)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+SIGNOFF_OUT_ssm_engine_eco = build/signoff_ssm_engine_eco
+
+$(foreach level,$(LEVELS) ssm_engine_eco,$(eval $(call signoff_rules,$(level))))
+
+signoff-design-ssm_engine_eco signoff-ssm_engine_eco: $(ECO_SRC)/applied
+
+# The own checks on the ECO's layout, with the patched four-state bench
+.PHONY: own-checks-eco
+own-checks-eco: $(ECO_SRC)/applied
+	HANDSHAKE_JUDGE=1 $(MAKE) -k own-checks ENGINE_FINAL=$(ECO_BUILD)/final SIGNOFF_OUT_ssm_engine=$(SIGNOFF_OUT_ssm_engine_eco) \
+	  FOURSTATE_TB=$(ECO_SRC)/tests/fourstate_tb.sv CHECKS=build/checks_eco
+
+# The ECO's views against its flat engine, after own-checks-eco
+.PHONY: check-views-eco
+check-views-eco:
+	$(MAKE) check-views ENGINE_FINAL=$(ECO_BUILD)/final SIGNOFF_OUT_ssm_engine=$(SIGNOFF_OUT_ssm_engine_eco) CHECKS=build/checks_eco
 
 # Constraints and taps before routing: the tile from its placement, the
 # top from its netlist
@@ -619,55 +782,76 @@ drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
 # Hand-off
 # ----------------------------------------------------------------------
 
-# The package for the chip: both levels' GDS, netlists, LEF, Liberty at
-# every corner, SPEF and the SDC of every mode as their sign-off read
-# them, and the flat run's loop report, with a manifest of sums. It is
-# made from the signed-off build of HANDOFF_RUN and nothing else: the
-# final DEFs are taken as made (make -o), so no layout stage runs, the
-# views are written from the final databases if they are not yet, and
-# every DEF, GDS and netlist that a sign-off read must equal the one on
-# disk.
-HANDOFF      = build/handoff
-HANDOFF_RUN ?= release-1.0
+# The package for the chip: the tile's and the 1.1 engine's GDS,
+# netlists, LEF, Liberty at every corner, SPEF and the SDC of every mode
+# as their sign-off read them, and the flat run's loop report, with a
+# manifest of sums. It is made from the signed-off build of HANDOFF_RUN
+# and nothing else: the final DEFs are taken as made (make -o), so no
+# layout stage runs, the views are written from the final databases if
+# they are not yet, every DEF, GDS and netlist that a sign-off read must
+# equal the one on disk, and every file of the run's record of sums must
+# equal the build's. Release 1.0's package is made with
+# HANDOFF_RUN=release-1.0 HANDOFF_ENGINE=ssm_engine.
+HANDOFF        = build/handoff
+HANDOFF_RUN   ?= release-1.1
+HANDOFF_ENGINE ?= ssm_engine_eco
+HANDOFF_CHECKS_ssm_engine     = build/checks
+HANDOFF_CHECKS_ssm_engine_eco = build/checks_eco
 
 .PHONY: handoff
 handoff:
-	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/ssm_engine/final/ssm_engine.def \
-	  views-ssm_tile views-ssm_engine
+	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/$(HANDOFF_ENGINE)/final/ssm_engine.def \
+	  views-ssm_tile views-$(HANDOFF_ENGINE)
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --run $(HANDOFF_RUN) --flow $(BUILD) \
-	  --signoff ssm_tile $(SIGNOFF_OUT_ssm_tile) --signoff ssm_engine $(SIGNOFF_OUT_ssm_engine) \
-	  --flat-log $(FLAT_CHECKS)/flat_SS.log --notch 278.64
+	  --engine-final $(BUILD)/$(HANDOFF_ENGINE)/final \
+	  --signoff ssm_tile $(SIGNOFF_OUT_ssm_tile) --signoff ssm_engine $(SIGNOFF_OUT_$(HANDOFF_ENGINE)) \
+	  --flat-log $(HANDOFF_CHECKS_$(HANDOFF_ENGINE))/flat/flat_SS.log --notch 278.64
 
 # The record of a run's final files, which make handoff checks the build
 # against: written once, after make signoff, and committed with the run.
+# It holds both levels of release 1.0 and the ECO's engine.
 RUN_SUM_FILES = $(foreach level,$(LEVELS),$(addprefix build/flow/$(level)/,synth/$(level).v final/$(level).v \
                 final/$(level).def final/$(level).gds final/$(level).lef \
-                $(foreach corner,$(VIEW_CORNERS),final/$(level)_$(corner).lib)))
-.PHONY: run-sums
+                $(foreach corner,$(VIEW_CORNERS),final/$(level)_$(corner).lib))) \
+                $(addprefix build/flow/ssm_engine_eco/,synth/ssm_engine.v final/ssm_engine.v \
+                final/ssm_engine.def final/ssm_engine.gds final/ssm_engine.lef \
+                $(foreach corner,$(VIEW_CORNERS),final/ssm_engine_$(corner).lib))
+.PHONY: run-sums check-sums
 run-sums:
 	test ! -e runs/$(HANDOFF_RUN).sha256 || { echo "runs/$(HANDOFF_RUN).sha256 exists"; exit 1; }
+	$(PYTHON) scripts/gds_stamps.py --check $(filter %.gds,$(RUN_SUM_FILES))
 	{ echo "# SHA-256 sums of the final files of run $(HANDOFF_RUN) (commit $$(git rev-parse --short HEAD)),"; \
 	  echo "# written by sha256sum from the build folder of that make signoff call."; \
 	  sha256sum $(RUN_SUM_FILES); } > runs/$(HANDOFF_RUN).sha256
 
-# The release bars at both levels, after make signoff and make handoff:
-# nothing may be open. Each level runs alone, into a folder of its own,
-# so that the sign-off's reports stay as they were.
-RELEASE_OUT = build/release
+# A rebuild against a run's record: every file it lists, GDS included
+check-sums:
+	test -s runs/$(HANDOFF_RUN).sha256
+	grep -v '^#' runs/$(HANDOFF_RUN).sha256 | sha256sum --check --strict
+
+# The release bars of the tile and an engine configuration, after make
+# signoff and make handoff: nothing may be open. Each level runs alone,
+# into a folder of its own, so that the sign-off's reports stay as they
+# were. Release 1.0's bars run with RELEASE_ENGINE=ssm_engine.
+RELEASE_OUT     = build/release
+RELEASE_ENGINE ?= ssm_engine_eco
 .PHONY: release
 release:
-	status=0; $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --release --out $(RELEASE_OUT)/$(level) || status=1;) exit $$status
+	status=0; $(foreach level,ssm_tile $(RELEASE_ENGINE),signoff run signoff/$(level).toml --release --out $(RELEASE_OUT)/$(level) || status=1;) exit $$status
 
 # Committed copies of the views, which the sign-off compares with the
-# views just built. The final DEFs are taken as made (make -o), so no
+# views just built: release 1.1's in views/, and release 1.0's engine in
+# views/release-1.0/. The final DEFs are taken as made (make -o), so no
 # layout stage runs.
 .PHONY: commit-views
 commit-views:
 	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/ssm_engine/final/ssm_engine.def \
-	  views-ssm_tile views-ssm_engine
-	mkdir -p views
-	$(foreach level,$(LEVELS),$(foreach file,$(level).lef $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib), \
-	  cp $(BUILD)/$(level)/final/$(file) views/$(file);))
+	  -o $(ECO_BUILD)/final/ssm_engine.def views-ssm_tile views-ssm_engine views-ssm_engine_eco
+	mkdir -p views/release-1.0
+	$(foreach file,ssm_tile.lef $(foreach corner,$(VIEW_CORNERS),ssm_tile_$(corner).lib), \
+	  cp $(BUILD)/ssm_tile/final/$(file) views/$(file);)
+	$(foreach file,ssm_engine.lef $(foreach corner,$(VIEW_CORNERS),ssm_engine_$(corner).lib), \
+	  cp $(ECO_BUILD)/final/$(file) views/$(file); cp $(BUILD)/ssm_engine/final/$(file) views/release-1.0/$(file);)
 
 # ----------------------------------------------------------------------
 # Entry points
@@ -675,17 +859,24 @@ commit-views:
 
 .PHONY: test
 test: model-tests unit-tests \
-      signoff-design-ssm_tile signoff-design-ssm_engine \
+      signoff-design-ssm_tile signoff-design-ssm_engine_eco \
       place-ssm_tile equiv-ssm_tile check-floorplan-ssm_tile \
       signoff-early-ssm_tile signoff-early-ssm_engine
 
-# The tile first: the top reads its views. Each level's sign-off runs
-# alone, as one can take most of the machine's memory, and the own
-# checks follow on the final layouts.
-.PHONY: signoff
+# The tile first: the top reads its views. Release 1.0's engine is built,
+# and the port reset ECO applied to it, for release 1.1. Each level's
+# sign-off runs alone, as one can take most of the machine's memory, and
+# the own checks follow on the final layouts. Release 1.0's engine is
+# signed off with make signoff-release-1.0.
+.PHONY: signoff signoff-release-1.0
 signoff:
 	$(MAKE) views-ssm_tile picture-ssm_tile
 	$(MAKE) signoff-ssm_tile
+	$(MAKE) final-ssm_engine views-ssm_engine picture-ssm_engine
+	$(MAKE) final-ssm_engine_eco views-ssm_engine_eco picture-ssm_engine_eco
+	status=0; $(MAKE) signoff-ssm_engine_eco || status=1; $(MAKE) -k own-checks-eco || status=1; exit $$status
+
+signoff-release-1.0:
 	$(MAKE) final-ssm_engine views-ssm_engine picture-ssm_engine
 	status=0; $(MAKE) signoff-ssm_engine || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 

@@ -619,9 +619,10 @@ synchronized reset through a register of its own at the top and
 registers it again inside, so a tile enters and leaves reset two cycles
 after the top's units. Storage and datapath registers are not reset. Every clock-gate enable is forced on while
 reset is asserted. Each handshake output is ANDed after its pin register
-with the synchronizer's output, which falls with ``rst_n``, so no
-transfer completes in the first cycle of reset. The interface
-specification gives what a reset does at each port.
+with the output of its strip's port reset synchronizer (section 7.1),
+which falls with ``rst_n``, so no transfer completes in the first cycle
+of reset. The interface specification gives what a reset does at each
+port.
 
 Storage loads through integrated clock gates (``ssm_clock_gate``)
 instead of a hold multiplexer at every flip-flop. The tile's operand
@@ -638,7 +639,56 @@ The design has full scan with clock gates that have a test enable.
 Each tile has 6 chains and the top 24, in which the tile chains are in
 series with the top's own flip-flops. In mode ``shift``, ``scan_en`` and
 ``test_mode`` are held at 1, which opens every clock gate, and in
-``func`` at 0.
+``func`` at 0. The stages of the engine's synchronizer and of the port
+reset synchronizers are flip-flops with an asynchronous clear and no
+scan input, so they stay off the chains. Shift and capture run with
+``rst_n`` held high, in which these stages hold 1.
+
+7.1 Port reset synchronizers
+----------------------------
+
+From release 1.1, each strip of port pins that holds a handshake pin has
+a reset synchronizer of its own (``ssm_reset_sync`` with three stages),
+placed in the strip beside the pins. ``rst_n`` clears every stage
+asynchronously. Each stage feeds only the next, and the last stage
+drives only the handshake gating of its strip: the AND of the handshake
+output, and the AND that lets the internal logic count a handshake only
+while the pin shows it. The port timing therefore no longer depends on
+the buffering of ``rst_sync_n``, which resets about 19,000 registers and
+enables 179 clock gates. Release 1.0 gated the outputs with
+``rst_sync_n`` itself. The table below lists the strips.
+
+==================== ============================================ =============================
+Instance             Handshake pins gated                         Strip, from the south
+==================== ============================================ =============================
+``u_port_reset_w``   ``m_axi_wvalid``, ``m_axi_wready``           west edge, write data
+``u_port_reset_aw``  ``m_axi_awvalid``, ``m_axi_awready``         west edge, write address
+``u_port_reset_b``   ``m_axi_bready``, ``m_axi_bvalid``           west edge, write response
+``u_port_reset_ar``  ``m_axi_arvalid``, ``m_axi_arready``         west edge, read address
+``u_port_reset_r``   ``m_axi_rready``, ``m_axi_rvalid``           west edge, read data
+``u_port_reset_cmd`` ``s_axis_cmd_tready``, ``s_axis_cmd_tvalid`` south edge, command stream
+``u_port_reset_cpl`` ``m_axis_cpl_tvalid``, ``m_axis_cpl_tready`` south edge, completion stream
+==================== ============================================ =============================
+
+The write channel's pins lie in three strips (``m_axi_wvalid`` at
+y = 2.26 um, ``m_axi_awvalid`` at 143.74 um and ``m_axi_bready`` at
+146.83 um), so each has its own synchronizer. AW and W can therefore
+open on different edges, which AXI allows.
+
+A port never opens before the logic behind it leaves reset. The raw
+reset's release is bounded to 500 ps to every first stage, so each first
+stage, the engine's and the ports', takes the release at the same edge
+k or at edge k + 1, whichever way it resolves. The engine's two stages
+release ``rst_sync_n`` at edge k + 1 or k + 2, and a port's three stages
+release its gating at edge k + 2 or k + 3. A port thus opens on the same
+edge as the logic behind it or later, never earlier. A register that
+loaded ``rst_sync_n`` and was cleared by ``rst_n`` would open exactly one
+edge late, but it is not a synchronizer chain, and the sign-off's reset
+scheme, which lets the raw reset reach only such chains, fails on it.
+
+Nominally the handshake outputs open one edge after ``rst_sync_n``, at
+the third rising edge of ``clk`` after ``rst_n`` rises. Assertion is as
+before, because ``rst_n`` clears the last stages at once.
 
 8. Floorplan
 ============

@@ -232,7 +232,8 @@ if {[info exists ::env(FLAT_CRPR)] && $::env(FLAT_CRPR) eq "off"} {
   report_checks -path_delay max -from [all_inputs] -format full_clock_expanded -digits 1
   report_checks -path_delay min -to [all_outputs] -format full_clock_expanded -digits 1
   report_checks -path_delay min -from [all_inputs] -format full_clock_expanded -digits 1
-  set failed [expr {$reference_failed || [llength $port_setup_missed] > 0}]
+  source [file join [file dirname [info script]] handshake_report.tcl]
+  set failed [expr {$reference_failed || [llength $port_setup_missed] > 0 || $handshake_failed}]
   puts "Port budgets at $corner without reconvergence credit: [expr {$failed ? {FAIL} : {PASS}}]"
   exit $failed
 }
