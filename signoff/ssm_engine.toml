@@ -121,9 +121,9 @@ reason = "the engine issues read IDs 0 to 4 and write IDs 0 and 1, so these ID b
 # ----------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/ssm_engine.lef"
+committed = "views/release-1.0/ssm_engine.lef"
 built     = "build/flow/ssm_engine/final/ssm_engine.lef"
 
 [[rebuilt]]
-committed = "views/ssm_engine_*.lib"
+committed = "views/release-1.0/ssm_engine_*.lib"
 built     = "build/flow/ssm_engine/final/ssm_engine_*.lib"
