@@ -21,28 +21,119 @@ include the flat timing of the same layouts, and each names its run.
 
 The engine's bounding box is 557.28 um square, and the engine owns the
 L of its south-west, north-west and south-east quadrants (0.2329 mm2).
-The north-east quadrant, from (278.64, 278.64) to (557.28, 557.28) um,
-is the notch left for the shared scratchpad controller. The engine has
-no cells, wires, power or pins in the notch or on its two outer edges.
-The tile is 111.51 um square and sits in the north-west quadrant
-(tiles 0 to 3) and the south-east quadrant (tiles 4 to 7).
+The north-east quadrant is the notch left for the shared scratchpad
+controller. The engine has no cells, wires, power, pins or fill in the
+notch or on its two outer edges, and its layout keeps no blockage or
+obstruction there. The tile is 111.51 um square and sits in the
+north-west quadrant (tiles 0 to 3) and the south-east quadrant (tiles
+4 to 7).
+
+The table below gives the L and the notch as rectangles in the engine's
+own coordinates, with the engine placed R0 and its south-west corner at
+the origin. A chip that places the engine in another orientation
+transforms them with it, and the notch then lies at another corner.
+
+=============== ================== ==================
+Part            Lower left (um)    Upper right (um)
+=============== ================== ==================
+L, west half    0, 0               278.64, 557.28
+L, south-east   278.64, 0          557.28, 278.64
+Notch           278.64, 278.64     557.28, 557.28
+=============== ================== ==================
 
 The table below gives what the engine's LEF and layout keep from the
 chip.
 
-=========================== ================ ======================================
-Area                        Layers           Rule
-=========================== ================ ======================================
-Whole bounding box          M1 to M9, Pad    obstructed in the LEF; no chip wire
-                                             crosses the engine
-Notch                       M1 to M9         placement blockage and obstruction in
-                                             the layout; obstructed in the LEF
-M8, M9 over the L           M8, M9           the engine's power straps only
-=========================== ================ ======================================
+=================== ======================= ======================================
+Area                Layers                  Rule
+=================== ======================= ======================================
+L                   M1 to M9, Pad, the      obstructed in the LEF; no chip wire
+                    threshold implants      crosses the engine
+Notch               all                     free: no shape, obstruction or pin of
+                                            the engine in its LEF or GDS
+M8, M9 over the L   M8, M9                  the engine's power straps only
+=================== ======================= ======================================
 
-The LEF obstructs the notch as the layout does, so a chip that places
-the scratchpad controller there must give its tools the L outline of
-the engine (section 9).
+1.1 Abstract
+------------
+
+A LEF macro's size is a rectangle, so ``ssm_engine.lef`` gives the
+bounding box, 557.28 by 557.28 um, as its size. Its obstructions cover
+the L alone, with the two rectangles of the table above on every layer
+that the layout uses and on every routing layer, and no obstruction or
+pin reaches into the notch. The router's abstract obstructs the whole
+die on each layer in use, so ``make views-ssm_engine_eco`` replaces each of
+these obstructions by the L (``scripts/notch_abstract.py``), and stops
+if any other shape of the abstract reaches into the notch.
+
+The package also holds ``ssm_engine_overlap.lef``, the same abstract
+with the L also drawn on a layer named OVERLAP. In LEF, shapes on a
+layer of type OVERLAP give the outline of a macro that is not a
+rectangle, and another macro may be placed inside the bounding box
+beyond them. The ASAP7 technology LEF declares no such layer. Read
+without one, the variant's OVERLAP shapes are dropped or refused (the
+router warns of an undefined layer and drops them), so a chip on that
+technology LEF reads ``ssm_engine.lef``.
+
+A chip floorplan can also take the L as placement blockages. In DEF
+units of 1000 a micron, with the engine placed R0 at the origin, they
+are:
+
+.. code-block:: text
+
+   BLOCKAGES 2 ;
+       - PLACEMENT RECT ( 0 0 ) ( 278640 557280 ) ;
+       - PLACEMENT RECT ( 278640 0 ) ( 557280 278640 ) ;
+   END BLOCKAGES
+
+1.2 A Block in the Notch
+------------------------
+
+To place the scratchpad controller in the notch, the chip must:
+
+- declare the OVERLAP layer in its technology LEF, and read
+  ``ssm_engine_overlap.lef`` in place of ``ssm_engine.lef``:
+
+  .. code-block:: text
+
+     LAYER OVERLAP
+       TYPE OVERLAP ;
+     END OVERLAP
+
+- place the controller wholly inside the notch, at the corner that the
+  engine's orientation gives it;
+- keep the controller's shapes clear of the engine's by the
+  technology's spacing rules, as some of the engine's shapes end on the
+  notch's edges (table below);
+- feed the controller from its own grid, as the engine's power straps
+  stop short of the notch and its bumps must stay off the notch
+  (section 6);
+- where its placement or overlap check takes instances by their
+  bounding boxes and reads no OVERLAP shape, waive that check between
+  the engine and the controller alone, and keep its own cells off the
+  L by the blockages above.
+
+The table below gives the least gap between the engine's shapes and
+each inner edge of the notch, over the 5 um beside that edge, as the
+GDS of release 1.0 holds it (freeing the notch moves no shape). The
+standard-cell rows of the strip under the north-west tile cluster end
+on the notch's west edge between y = 278.64 and 320.24 um, so the
+wells, implants, cell outlines and M1 rails of their last cells touch
+it there. Vias lie inside the metals that they join.
+
+===================================== ============== ===============
+Layers                                West edge      South edge
+===================================== ============== ===============
+Front-end layers to V0, cell outlines 0 (touching)   2.408 um
+M1                                    0 (touching)   2.421 um
+M2                                    0.018 um       2.421 um
+M3                                    0.543 um       2.413 um
+M4                                    0.536 um       2.418 um
+M5, M6                                0.528 um       0.423 um
+M7                                    3.508 um       0.423 um
+M8                                    3.508 um       beyond 5 um
+M9                                    beyond 5 um    1.000 um
+===================================== ============== ===============
 
 2. Pins
 =======
@@ -285,10 +376,20 @@ One tile alone                  16.7 mW
 
 ``make handoff`` checks that the DEF, GDS and netlists on disk are those
 that each level's sign-off read, that every LEF pin lies where the DEF
-places it, that the engine's LEF obstructs the notch and has no pin in
-it, and that the engine's GDS places the tile eight times. It then
-copies the files of the table below into ``build/handoff``, with a
-manifest of their SHA-256 sums, corners, commit and run.
+places it, and that the engine's GDS places the tile eight times. It
+also checks the engine against the notch: no obstruction or pin shape
+of its LEF may reach past the notch's edges (a shape may end on them),
+its obstructions must cover the L on M1 to M9 and Pad, and no shape of
+its GDS on any layer, labels and fill included, may reach into the
+notch. The one exception is the die-area box (layer 235/0), which the
+stream writer takes from the DEF's square die area. The check requires
+the top cell's shape on that layer to be that box alone. Every file of
+the run's record of sums must equal the build's, and no GDS may carry a
+time stamp, so that a rebuild of the same DEF gives the same sums. It
+then copies the files of the table below into
+``build/handoff``, with a manifest of their SHA-256 sums, corners,
+commit and run, and writes the engine's OVERLAP variant of its LEF
+(section 1.1) from the LEF that it packs.
 
 ================================== ============== =====================
 File, for each level               Corners        Source
@@ -296,6 +397,7 @@ File, for each level               Corners        Source
 GDS (the engine's with the tiles)  \-             final layout
 Final netlist                      \-             final layout
 LEF abstract                       \-             final database
+LEF with OVERLAP shapes (engine)   \-             LEF abstract
 Liberty                            SS, TT, FF     final database, its SPEF
 SPEF                               SS, FF         sign-off extraction
 SDC of modes func and shift        SS, TT, FF     as the sign-off read it
@@ -320,8 +422,8 @@ their typical views, derated 10% either way at every corner, as the
 sign-off does. It holds 620 setup, 619 hold and 1,416 clock-to-output
 arcs, and the tile's 409, 409 and 80. No port path of the engine starts
 or ends at an SRAM, so no port figure rests on the SRAMs' typical
-models. The LEF obstructs the whole bounding box on every layer that
-the layout uses.
+models. The tile's LEF obstructs its whole outline on every layer that
+its layout uses, and the engine's obstructs the L alone (section 1.1).
 
 The views are committed in ``views/`` (``make commit-views``), and each
 sign-off compares them with the views that the flow has just built.
@@ -400,9 +502,17 @@ below gives what the chip must allow for.
 - The DRC ran on drawn windows: 105 of the tile's 144 over four draws
   of its unchanged layout, and 628 of the engine's 3,136 on its present
   layout. The rest of each die has not been checked.
-- The LEF gives the notch as obstructed and the outline as a square, so
-  the chip's tools need the L outline in another form before another
-  block is placed in the notch.
+- The engine's LEF gives the square bounding box as its size, as LEF
+  has no other outline than the shapes of an OVERLAP layer, which the
+  ASAP7 technology LEF does not declare. A chip without that layer must
+  waive its own overlap check between the engine and the block in the
+  notch (section 1.2).
+- The engine's GDS holds the square die-area box on layer 235/0, which
+  covers the notch. A chip that takes a block's outline from that layer
+  must replace it by the L.
+- The standard cells of the engine end on the notch's west edge between
+  y = 278.64 and 320.24 um, so a block in the notch must keep its
+  spacing from that edge (section 1.2).
 - The SRAMs have typical views only, used at every corner with 10%
   derates; their power and the IR drop that rests on it are estimates.
 - The flat timing leaves the nets at the tiles' edges without their

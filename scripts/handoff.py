@@ -14,9 +14,17 @@ import subprocess
 import sys
 from pathlib import Path
 
+import klayout.db as kdb
+
+from gds_stamps import DATE_BYTES, stamped_records
+from notch_abstract import l_outline, microns, overlap_variant, reaches_notch
+
 LEVELS = ("ssm_tile", "ssm_engine")
 CORNERS = {"slow": "SS", "fast": "FF", "typical": "TT"}
-ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
+ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)] + ["Pad"]
+
+# DIEAREA in the platform's stream layer map
+DIE_AREA_LAYER = (235, 0)
 
 
 def sha256(path):
@@ -72,6 +80,26 @@ def check_signed_off(signoff_dirs, record, errors):
                 errors.append(f"{path}: the {level} sign-off read another file than the run record lists")
         if report["verdict"] not in ("PASS", "OPEN"):
             errors.append(f"{level}: sign-off verdict {report['verdict']}")
+
+
+def check_record(record, errors):
+    """Every file of the run's record equals the build's, GDS included,
+    and every GDS carries no time stamp, so that a rebuild of its DEF
+    gives the same file."""
+    for path, digest in record.items():
+        if not Path(path).exists():
+            errors.append(f"{path}: listed in the run's record, missing")
+        elif sha256(path) != digest:
+            errors.append(f"{path}: differs from the run's record")
+        if path.endswith(".gds") and Path(path).exists():
+            data = Path(path).read_bytes()
+            try:
+                timed = [offset for offset in stamped_records(data) if any(data[offset:offset + DATE_BYTES])]
+            except ValueError as error:
+                errors.append(f"{path}: not a readable stream file: {error}")
+                continue
+            if timed:
+                errors.append(f"{path}: {len(timed)} library and structure records carry a time stamp")
 
 
 # ----------------------------------------------------------------------
@@ -134,6 +162,27 @@ def lef_macro(lef_path):
     return size, pins, obstructions
 
 
+def uncovered(area, boxes):
+    """Parts of the box `area` that none of `boxes` covers."""
+    left = [area]
+    for box in boxes:
+        pieces = []
+        for x0, y0, x1, y1 in left:
+            if box[0] >= x1 or box[2] <= x0 or box[1] >= y1 or box[3] <= y0:
+                pieces.append((x0, y0, x1, y1))
+                continue
+            low, high = max(y0, box[1]), min(y1, box[3])
+            for piece in ((x0, y0, x1, box[1]), (x0, box[3], x1, y1), (x0, low, box[0], high), (box[2], low, x1, high)):
+                if piece[0] < piece[2] and piece[1] < piece[3]:
+                    pieces.append(piece)
+        left = pieces
+    return left
+
+
+def shape_text(layer, box):
+    return f"{layer} ({', '.join(microns(value) for value in box)})"
+
+
 def check_abstract(level, lef_path, def_path, notch, errors):
     size, lef_pins, obstructions = lef_macro(lef_path)
     placed = def_pins(def_path)
@@ -154,17 +203,82 @@ def check_abstract(level, lef_path, def_path, notch, errors):
 
     if notch is None:
         return
-    for layer in ROUTING_LAYERS:
-        covered = any(box[0] <= notch[0] and box[1] <= notch[1] and box[2] >= notch[2] and box[3] >= notch[3]
-                      for box in obstructions.get(layer, []))
-        if not covered:
-            errors.append(f"{lef_path}: the notch is not obstructed on {layer}")
-    inside = [name for name, shapes in signal.items()
-              for layer, box in shapes if box[2] > notch[0] and box[3] > notch[1]]
-    if inside:
-        errors.append(f"{lef_path}: {len(inside)} pins in the notch or on its edges, such as {inside[0]}")
-    print(f"{level}: notch {notch[0] / 1000:.2f} to {notch[2] / 1000:.2f} um obstructed on "
-          f"{ROUTING_LAYERS[0]} to {ROUTING_LAYERS[-1]}, {len(inside)} pins in it")
+
+    # A shape may touch the notch's edges from outside, and no more
+    blocked = [(layer, box) for layer, boxes in obstructions.items() for box in boxes if reaches_notch(box, notch)]
+    pinned = [(name, layer, box) for name, shapes in lef_pins.items() for layer, box in shapes if reaches_notch(box, notch)]
+    if blocked:
+        layers = list(dict.fromkeys(layer for layer, _ in blocked))
+        errors.append(f"{lef_path}: {len(blocked)} obstructions reach into the notch, on {', '.join(layers)}, "
+                      f"such as {shape_text(*blocked[0])}")
+    if pinned:
+        name, layer, box = pinned[0]
+        errors.append(f"{lef_path}: {len(pinned)} pin shapes reach into the notch, such as {name} {shape_text(layer, box)}")
+
+    outline = l_outline(size, notch[:2])
+    bare = [layer for layer in ROUTING_LAYERS
+            if any(uncovered(part, obstructions.get(layer, [])) for part in outline)]
+    if bare:
+        errors.append(f"{lef_path}: the L is not wholly obstructed on {', '.join(bare)}")
+    print(f"{level}: notch from {microns(notch[0])}, {microns(notch[1])} um, with {len(blocked)} obstructions "
+          f"and {len(pinned)} pin shapes in it; L obstructed on {len(ROUTING_LAYERS) - len(bare)} of "
+          f"{len(ROUTING_LAYERS)} routing layers")
+
+
+def check_notch_in_gds(gds_path, notch, errors):
+    """No shape of the engine's GDS, on any layer, reaches into the notch.
+    Labels count where their origin lies inside it."""
+    layout = kdb.Layout()
+    layout.read(str(gds_path))
+    top = layout.cell("ssm_engine")
+    if top is None:
+        errors.append(f"{gds_path}: no ssm_engine structure")
+        return
+    scale = 1000 * layout.dbu
+    box = kdb.Box(*(round(value / scale) for value in notch))
+    area = kdb.Region(box)
+    inner = box.enlarged(-1, -1)
+    found = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        die_area = (info.layer, info.datatype) == DIE_AREA_LAYER
+        if die_area:
+            check_die_area(gds_path, layout, top, index, errors)
+        count, example = 0, None
+        shapes = top.begin_shapes_rec_overlapping(index, box)
+        while not shapes.at_end():
+            shape, trans = shapes.shape(), shapes.trans()
+            if die_area and shapes.cell().cell_index() == top.cell_index():
+                shapes.next()
+                continue
+            if shape.is_text():
+                point = trans * shape.text.trans.disp
+                hit = inner.contains(point)
+                what = f"label {shape.text.string} at {point.to_dtype(layout.dbu)}"
+            else:
+                polygon = shape.polygon
+                hit = polygon is not None and not (kdb.Region(polygon.transformed(trans)) & area).is_empty()
+                what = str((trans * shape.bbox()).to_dtype(layout.dbu))
+            if hit:
+                count += 1
+                example = example or f"{what} of {shapes.cell().name}"
+            shapes.next()
+        if count:
+            found.append(f"layer {layout.get_info(index)} has {count} shapes in the notch, such as {example}")
+    for line in found:
+        errors.append(f"{gds_path}: {line}")
+    print(f"ssm_engine: GDS has shapes in the notch on {len(found)} of {layout.layers()} layers")
+
+
+def check_die_area(gds_path, layout, top, index, errors):
+    """The top cell's own die-area shape is the die's box alone, which the
+    stream writer takes from the DEF and which covers the notch. Every
+    other shape of that layer is checked as any other."""
+    shapes = list(top.shapes(index).each())
+    die = top.dbbox()
+    if len(shapes) != 1 or not shapes[0].is_box() or shapes[0].dbox != die:
+        errors.append(f"{gds_path}: die-area layer {layout.get_info(index)} holds {len(shapes)} shapes, "
+                      f"not the die's box {die} alone")
 
 
 def check_tiles_in_gds(gds_path, tiles, errors):
@@ -199,33 +313,58 @@ def fail(errors):
     sys.exit(1)
 
 
+def engine_notch(lef_path, corner):
+    size, _, _ = lef_macro(lef_path)
+    return (corner, corner, *size)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--run", required=True, help="run whose build and sign-off are packed")
+    parser.add_argument("--out")
+    parser.add_argument("--run", help="run whose build and sign-off are packed")
     parser.add_argument("--flow", default="build/flow")
-    parser.add_argument("--signoff", nargs=2, action="append", metavar=("LEVEL", "FOLDER"), required=True)
-    parser.add_argument("--flat-log", required=True)
+    parser.add_argument("--engine-final", help="folder of the engine's final files (default FLOW/ssm_engine/final)")
+    parser.add_argument("--signoff", nargs=2, action="append", metavar=("LEVEL", "FOLDER"))
+    parser.add_argument("--flat-log")
     parser.add_argument("--notch", type=float, required=True, help="south-west corner of the notch, um")
+    parser.add_argument("--check-lef", nargs=2, metavar=("LEF", "DEF"),
+                        help="only check the engine's abstract against its DEF and the notch")
+    parser.add_argument("--check-gds", nargs=2, metavar=("GDS", "LEF"),
+                        help="only check the engine's GDS against the notch of its abstract")
     args = parser.parse_args()
+    notch_corner = round(args.notch * 1000)
+
+    if args.check_lef or args.check_gds:
+        errors = []
+        if args.check_lef:
+            lef_path, def_path = args.check_lef
+            check_abstract("ssm_engine", lef_path, def_path, engine_notch(lef_path, notch_corner), errors)
+        if args.check_gds:
+            gds_path, lef_path = args.check_gds
+            check_notch_in_gds(gds_path, engine_notch(lef_path, notch_corner), errors)
+        if errors:
+            fail(errors)
+        print("Engine against the notch: PASS")
+        return
+    missing = [f"--{name.replace('_', '-')}" for name in ("out", "run", "signoff", "flat_log") if not getattr(args, name)]
+    if missing:
+        parser.error(f"the package needs {', '.join(missing)}")
 
     signoff_dirs = dict(args.signoff)
     record = run_record(args.run)
     errors = []
     check_signed_off(signoff_dirs, record, errors)
+    check_record(record, errors)
 
     flow = Path(args.flow)
-    die = {}
-    for level in LEVELS:
-        size, _, _ = lef_macro(flow / level / "final" / f"{level}.lef")
-        die[level] = size
-    notch_corner = round(args.notch * 1000)
-    notch = (notch_corner, notch_corner, *die["ssm_engine"])
-    for level in LEVELS:
-        check_abstract(level, flow / level / "final" / f"{level}.lef", flow / level / "final" / f"{level}.def",
-                       notch if level == "ssm_engine" else None, errors)
-
-    check_tiles_in_gds(flow / "ssm_engine" / "final" / "ssm_engine.gds", 8, errors)
+    tile = flow / "ssm_tile" / "final"
+    engine = Path(args.engine_final) if args.engine_final else flow / "ssm_engine" / "final"
+    finals = {"ssm_tile": tile, "ssm_engine": engine}
+    check_abstract("ssm_tile", tile / "ssm_tile.lef", tile / "ssm_tile.def", None, errors)
+    notch = engine_notch(engine / "ssm_engine.lef", notch_corner)
+    check_abstract("ssm_engine", engine / "ssm_engine.lef", engine / "ssm_engine.def", notch, errors)
+    check_notch_in_gds(engine / "ssm_engine.gds", notch, errors)
+    check_tiles_in_gds(engine / "ssm_engine.gds", 8, errors)
 
     out = Path(args.out)
     if out.exists():
@@ -246,7 +385,7 @@ def main():
 
     signoff_run = f"{args.run} sign-off"
     for level in LEVELS:
-        final = flow / level / "final"
+        final = finals[level]
         for suffix in ("gds", "v", "lef"):
             path = final / f"{level}.{suffix}"
             pack(path, f"{level}/{level}.{suffix}", level, "-", None)
@@ -259,6 +398,14 @@ def main():
             for corner in ("SS", "FF", "TT"):
                 pack(Path(signoff_dirs[level]) / "timing" / mode / corner / "effective.sdc",
                      f"{level}/{level}_{mode}_{corner}.sdc", level, corner, signoff_run)
+
+    # Engine's LEF with the L on an OVERLAP layer
+    engine_lef = out / "ssm_engine" / "ssm_engine.lef"
+    if engine_lef.exists():
+        overlap = out / "ssm_engine" / "ssm_engine_overlap.lef"
+        opening = "# Generated by make handoff with scripts/handoff.py from ssm_engine.lef, with the L on the OVERLAP layer"
+        overlap.write_text(overlap_variant(engine_lef.read_text(), (notch_corner, notch_corner), opening))
+        entries.append((overlap, "ssm_engine", "-", None, str(engine_lef)))
 
     loops = out / "ssm_engine" / "loop_report.txt"
     loops.parent.mkdir(parents=True, exist_ok=True)
