@@ -125,6 +125,29 @@ proc reset_gate_pin {net} {
   return ""
 }
 
+# The load of a net on the way to an output port: "bterm" where the net
+# holds the port, or the input of the buffer that leads there
+proc port_load {net bterm} {
+  foreach other [$net getBTerms] {
+    if {$other eq $bterm} {
+      return bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match {BUF*} $master] || [string match {HB*} $master]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL" && [port_load $next $bterm] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
 # The net of an input after the port's first cell, which takes the
 # handshake gating
 proc input_load_net {bterm} {
@@ -395,6 +418,37 @@ foreach {strip output input} $strips {
   [$inverter findITerm A] connect $port_reset_n
   [$inverter findITerm Y] connect $port_reset
   lappend strip_cells $inverter
+
+  # Synthesis shares an output's gate with internal logic where that
+  # logic needs the same AND with rst_sync_n (AR's valid register holds
+  # through it). Such a gate is copied for the output alone, so that the
+  # internal logic keeps rst_sync_n.
+  set gate_inst   [$gate_pin getInst]
+  set gate_output [$gate_inst findITerm Y]
+  set gate_net    [$gate_output getNet]
+  set toward_port [port_load $gate_net $output_bterm]
+  set other_loads [llength [lmap iterm [$gate_net getITerms] {
+    expr {[$iterm isInputSignal] && $iterm ne $toward_port ? $iterm : [continue]}
+  }]]
+  if {$other_loads} {
+    set copy [odb::dbInst_create $block [$gate_inst getMaster] "port_reset_${strip}_output_gate"]
+    foreach iterm [$gate_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "port_reset_${strip}_${output}_gate"]
+    [$copy findITerm Y] connect $copy_net
+    if {$toward_port eq "bterm"} {
+      $output_bterm connect $copy_net
+    } else {
+      $toward_port disconnect
+      $toward_port connect $copy_net
+    }
+    set gate_pin [$copy findITerm [[$gate_pin getMTerm] getName]]
+    lappend strip_cells $copy
+    puts "Port reset ECO: strip $strip copies [$gate_inst getName] for $output, whose net has $other_loads other loads"
+  }
 
   # Output gating moves from the reset net to the strip's own
   $gate_pin disconnect
