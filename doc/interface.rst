@@ -223,24 +223,27 @@ that was cut by the reset is lost without a completion.
 
 ``rst_n`` must be low over at least two rising edges of ``clk``. The
 tiles take the reset through two registers more than the rest of the
-engine, and a reset of two edges, which the two-stage synchronizer of the
-release extends to four, keeps the rest of the engine in reset until the
-tiles' cleared outputs have reached its registers that have no reset of
-their own.
+engine, and a reset of two edges, which the engine's two-stage
+synchronizer extends to four, keeps the rest of the engine in reset until
+the tiles' cleared outputs have reached its registers that have no reset
+of their own. Each strip of handshake pins has a three-stage
+synchronizer of its own (engine specification, section 7.1), so the
+handshake outputs open one edge after the rest of the engine leaves
+reset.
 
 The table below gives the state of the ports during and after reset.
 
 ============================ ========================= ==========================
 Port or state                During reset              After reset
 ============================ ========================= ==========================
-``s_axis_cmd_tready``        0                         0 up to the second rising
+``s_axis_cmd_tready``        0                         0 up to the third rising
                                                        edge of ``clk`` after
                                                        ``rst_n`` rises, 1 after it
 ``m_axis_cpl_tvalid``        0, and records are lost   0 as above, then 1 for new
                                                        records only
 ``m_axi_arvalid``,           0, and bursts in flight   0 as above
 ``awvalid``, ``wvalid``      are dropped
-``m_axi_rready``, ``bready`` 0                         0 as above
+``m_axi_rready``, ``bready`` 0                         0 as above, 1 after it
 windows                      -32                       -32 up to the next
                                                        configuration packet
 commands, records, flags     cleared                   cleared
@@ -251,5 +254,9 @@ buffers and state slots      not cleared               a command never reads a
 
 The engine accepts a transfer in the first cycle in which the handshake
 output is 1 after reset, with no further delay. After the least reset,
-with ``rst_n`` low over edges 1 and 2, the first command word is taken at
-edge 5.
+with ``rst_n`` low over edges 1 and 2, ``rst_n`` rises between edges 2
+and 3, the handshake outputs open at edge 5, and the first command word
+is taken at edge 6. Release 1.0 gated the handshake outputs with the
+engine's synchronizer and opened them one edge earlier, at the second
+rising edge after ``rst_n`` rises, so its first command word was taken
+at edge 5.

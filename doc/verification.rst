@@ -70,7 +70,8 @@ and found every tag, valid and row control clear after each of the
 eleven resets. The protocol checker counts the resets after which a
 command word is taken in the first cycle in which ``s_axis_cmd_tready``
 is 1, and the run requires all eleven. ``+reset_cycles=N`` sets the
-length of every reset that a run requests.
+length of every reset that a run requests. From release 1.1 that cycle
+is one edge later (section 1.1).
 
 The same probe build cut a one-chunk command at 543 points, 7 cycles
 apart from 400 to 4,194 cycles after its first read, once with one edge
@@ -157,6 +158,97 @@ cycles instead of 13,134 and the seven runs 262,936 instead of 253,234.
 They took 29.9 s and 31.1 s in two runs of the engine's bench build,
 against 30.8 s for the bench before on the same machine with a load of
 about 10, and 29.6 s in the tile's.
+
+1.1 Port Reset Runs of Release 1.1
+----------------------------------
+
+Release 1.1 gives each strip of handshake pins a three-stage reset
+synchronizer (engine specification, section 7.1). Its bench is the
+frozen bench with the port reset patch, run on the patched RTL by the
+ECO's design file. That file adds an eighth run,
+``+test=reset +reset_cycles=2 +port_resets``. The checks below hold in
+all eight runs.
+
+- The protocol checker holds the seven handshake outputs at 0 while
+  ``rst_n`` is low and up to the third rising edge of ``clk`` after it
+  rises. At every edge it reads the value of the cycle before, and
+  between edges it fails on any rise of an output inside that window.
+  The bench also checks that all seven are 0 a tenth of a cycle after
+  ``rst_n`` falls.
+- In the cycle after the third edge, ``s_axis_cmd_tready``,
+  ``m_axi_rready`` and ``m_axi_bready`` must be 1.
+- The first command word after a reset must not be taken before edge
+  N + 4, counted from the first edge with ``rst_n`` low, where N is the
+  number of edges with ``rst_n`` low. The reset run requires it at
+  exactly that edge after all eleven resets, which is edge 6 after the
+  least reset.
+- No valid output may be 1 after a reset before a command word has been
+  taken.
+
+With ``+port_resets`` a requested reset waits up to 64 cycles
+(``+port_window``) for a transfer at a port that no least reset has cut
+yet, and falls a quarter cycle into it. The bench makes the stream
+transfers itself. The command sender offers the word that it will send
+first after the reset, and the completion receiver raises its ready
+under a waiting record, in that cycle alone. The run fails unless least
+resets cut a transfer at each of the seven ports, and unless at AR, AW,
+W, command and completion at least one reset is followed by a transfer
+in the first cycle in which the output is 1. R and B are exempt from the
+last rule, because the memory is reset with ``rst_n`` and has no
+response to give in that cycle. The table below gives the counts of the
+eighth run, which are the same in Verilator and in the simulator.
+
+========== ============== ================== ========================
+Port       Transfers cut  Resets after which First cycle at 1 with
+                          the output was 1   a transfer
+========== ============== ================== ========================
+AR         1              10                 10
+R          2              12                 0
+AW         1              7                  7
+W          2              7                  7
+B          1              12                 0
+command    1              12                 11
+completion 1              2                  1
+========== ============== ================== ========================
+
+The counts include the power-on reset, after which the sender idles
+first. The completion port's other record waited under a ready that the
+run holds low on purpose.
+
+On release 1.0's RTL with the bench patch every run fails at the
+power-on reset, and the eighth run fails at each reset on the edges:
+
+.. code-block:: text
+
+   ERROR: cycle 42: protocol: command TREADY rose after rising edge 2 after rst_n rose, before edge 3
+   ERROR: cycle 42: protocol: RREADY high after rising edge 2 after rst_n rose, before edge 3
+   ERROR: cycle 42: protocol: first command word after a reset of 2 edges taken at edge 5, expected edge 6
+   ERROR: 0 resets followed by a command word taken in the first ready cycle, expected 11
+
+The new checks were also seen to fail on four bad inputs, each in the
+eighth run:
+
+- A copy of the patched RTL whose ``m_axi_wvalid`` lacks its gate fails
+  at the two resets that cut a W transfer, in the checker
+  (``WVALID high with rst_n low``) and in the bench's check after the
+  fall.
+- A copy whose B strip has a synchronizer of two stages fails with
+  ``BREADY rose after rising edge 2`` at every reset.
+- ``+port_window=0`` leaves AW, W and B uncut.
+- A copy of the memory model that holds ``arready`` low for 200 cycles
+  after each reset fails the AR count with 0 of 10.
+
+The sign-off command's design, bench, coverage and mutants checks pass
+on the patched RTL. The eight runs took 20.9 s together in Verilator.
+Coverage is 99.9% of lines (2,292 of 2,294) and 99.4% of branches (896
+of 901). The default draw caught 28 of 30 and 16 of 20, with the
+survivors 14, 31, 92, 96, 99 and 108 of the draw on the RTL with the
+top's clock gates. It drew one mutant in the port synchronizers, the
+completion strip's output inverted (19), which the packets run caught.
+In the simulator the data of all eight runs pass,
+and the two reset runs again fail the feeders' and the collector's
+assertions at the releasing edge, 19 and 16 times, as described in
+section 1.
 
 2. Coverage and Mutants
 =======================
