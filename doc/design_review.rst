@@ -282,3 +282,39 @@ and the test or run that covers it.
        in every cycle.
      - State-side unit bench in four states; a planted row-mode fault
        fails it.
+   * - E1
+     - A port reset register loaded from ``rst_sync_n`` and cleared by
+       ``rst_n`` is not a synchronizer chain, and the reset scheme of the
+       crossings check fails on it.
+     - blocks sign-off
+     - Each strip of handshake pins has its own three-stage synchronizer
+       from ``rst_n`` (specification, section 7.1), which releases on
+       the same edge as the engine's two stages or later.
+     - Crossings check of the ECO's configuration, passed in run eco-1.1
+       (``reset/rst_n`` 23 crossings, no new ``other`` entry). The bench
+       runs with a reset during a transfer at each port are not
+       finished (open, run eco-1.1, section 3).
+   * - E2
+     - Release 1.0's database obstructs the notch, and the ASAP7
+       technology LEF has no OVERLAP layer.
+     - blocks the hand-off's use
+     - The ECO removes the notch's blockage and obstructions after its
+       last route, the LEF obstructs the L alone, and the integration
+       notes give the L as blockages and what a chip must declare
+       (Integration of the Engine, sections 1.1 and 1.2).
+     - Hand-off check of the LEF and GDS against the notch: passes on the
+       1.1 engine and fails on release 1.0's LEF and GDS (run eco-1.1).
+   * - E3
+     - The ECO's reroute can take the 5.3 ps of flat input hold at FF.
+     - costs margin
+     - The ECO repeats the hold repair with the 25 ps input margin after
+       its edits.
+     - Flat timing at SS and FF on the 1.1 layout: not yet run (open,
+       run eco-1.1, section 3). The ECO's own sign-off hold is +9.6 ps.
+   * - E4
+     - One register cannot sit beside all three write-channel pins.
+     - minor
+     - One synchronizer for each strip, so ``m_axi_wvalid`` has its own.
+     - The handshake report of the flat run, which names each output's
+       gating path from its strip's last stage: not yet run on the 1.1
+       layout (open, run eco-1.1, section 3).

@@ -208,9 +208,11 @@ no such credit.
 
 Every port register is placed in a strip beside its own pins, and every
 scan chain ends at the top flip-flop nearest its ``scan_out`` pin, so
-the ports meet their budgets without the credit. The reset synchronizer
-is the exception: it drives ``m_axi_bready`` and gates every handshake
-output, and lies where the reset tree needs it. The table below gives
+the ports meet their budgets without the credit. In release 1.0 the
+reset synchronizer was the exception: it drove ``m_axi_bready`` and
+gated every handshake output, and lay where the reset tree needed it.
+From release 1.1 each strip's own synchronizer gates its handshake
+outputs (Specification of the Engine, section 7.1). The table below gives
 each interface's worst slack without the credit, from the flat timing of
 the whole engine with the sign-off's extracted wires, whose reference is
 a tile register at both corners (run release-1.0, own checks).
@@ -318,7 +320,8 @@ the interface specification, section 6, sets it.
 Port                           During and after reset
 ============================== ===========================================
 ``s_axis_cmd_tready``          0 from the cycle in which ``rst_n`` falls
-                               until 2 cycles after it rises
+                               until the third rising edge of ``clk``
+                               after it rises (the second in release 1.0)
 ``m_axis_cpl_tvalid``          0 as above; waiting records are lost
 ``m_axi_arvalid``,             0 as above; bursts in flight are dropped
 ``m_axi_awvalid``,

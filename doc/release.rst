@@ -7,7 +7,33 @@
 Release Notes of the Engine
 ===========================
 
-1. Release 1.0
+1. Release 1.1 (not released)
+=============================
+
+Release 1.1 is a functional ECO of release 1.0's routed engine and a new
+engine abstract. It has not been signed off, and release 1.0 stays the
+released engine. The tile is unchanged.
+
+What changes for the integrator:
+
+- Each handshake output is gated by a three-stage reset synchronizer of
+  its own strip, so it opens at the third rising edge of ``clk`` after
+  ``rst_n`` rises, one edge later than in release 1.0. After the least
+  reset the first command word is taken one edge later.
+- The engine's LEF obstructs the L alone, and its GDS has no shape in
+  the notch other than the die-area box (Integration of the Engine,
+  sections 1.1 and 1.2).
+- The GDS of both levels carries no time stamps, so a rebuild of the same
+  DEF gives the same sums.
+
+The run record eco-1.1 gives the state. A whole sign-off of the ECO's
+second layout passed every check but the two equivalence checks, whose
+cause is found and fixed in its third layout. That layout passes
+equivalence, frozen and slack. Its whole sign-off, the own checks with
+the handshake outputs' figures, the bench's new reset checks, the
+hand-off and the release run have not run.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is commit 834d529. From a clean clone of that commit, with an
@@ -18,7 +44,7 @@ give the Makefile's call of the stock flow ``-j 1``, which keeps its
 steps one at a time under ``make -j``, as they ran before; none changes
 a file that the sign-off reads.
 
-1.1 What is signed off
+2.1 What is signed off
 ----------------------
 
 - ``ssm_tile``: SIGNOFF PASS, 28 checks passed, the rest not applicable
@@ -40,7 +66,7 @@ No item is open in the pending list. The hand-off package (29 files
 with a manifest of sums) is made by ``make handoff`` and described in
 the Integration of the Engine, section 7.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 All from run release-1.0 unless the table says otherwise.
@@ -70,7 +96,7 @@ Mutants caught, engine, default draw           26/30, 14/20    28/30, 16/20
 Mutants caught, engine, second draw            26/30, 14/20    29/30, 18/20 (run mutants-seed2-3)
 ============================================== =============== ===============
 
-1.3 Open items and weaknesses
+2.3 Open items and weaknesses
 -----------------------------
 
 Nothing that the sign-off or the project's own checks judge is open.

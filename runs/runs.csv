@@ -35,3 +35,4 @@ clean-signoff-4,2026-12-21,60f5332,both,make signoff,51.8,0,9.6,-,0,111141,16084
 holdfix-2,2026-12-21,3652774,ssm_engine,timing ECO,37.8,0,9.6,-,-,-,-,input hold repaired 25 ps early in the ECO alone on the routed database of clean-signoff-4: flat hold at FF +5.3 ps (was -13.4); flat check passes at SS and FF; top slack check passes; no whole sign-off yet
 mutants-seed2-3,2026-12-21,834d529,ssm_engine,mutants,-,-,-,-,-,-,-,second draw (--seed 2) of the engine on the RTL with the top's clock gates: 29 of 30 and 18 of 20; survivors 2, 90 and 97 (99 of the draw before the gates)
 release-1.0,2026-12-22,834d529,both,make signoff; make handoff; make release,37.8,0,9.6,-,0,111159,16081.0,one call of make signoff from an empty build folder in a clean clone (159 min) with --record; tile SIGNOFF PASS; top SIGNOFF PASS; every own check passes (flat hold at FF +5.3 ps); hand-off package of 29 files; release bars: SIGNOFF PASS at both levels (29 and 31 checks)
+eco-1.1,2026-12-22,ca1134b,ssm_engine_eco,port reset ECO and partial sign-off,38.9,0,9.6,-,-,-,-,second ECO layout: whole sign-off FAIL (29 passed; equiv and rtl on a shared output gate); third layout: equiv rtl frozen slack PASS; own checks hand-off and release run not yet run; the figures of ssm_engine_eco in signoff.csv are the second layout's

@@ -21,6 +21,36 @@ The routed pictures and the tile's placement are in `doc/pictures/`.
 
 ## Targets and results
 
+**Release 1.1 is in progress and not signed off.** It is a functional
+ECO on release 1.0's routed engine, with a reset synchronizer of three
+stages for each strip of handshake pins, and an engine abstract that
+frees the notch (`make signoff` now builds and signs off the 1.1
+engine; release 1.0's engine sign-off is `make signoff-release-1.0`).
+The table below gives its state at this commit, from run eco-1.1
+(`runs/eco-1.1.rst`) on this machine's build, not a clean clone.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (unchanged layout) | eco-1.1 |
+| 1.1 engine, whole sign-off | SIGNOFF PASS | FAIL on the second ECO layout: 29 checks passed, equiv and rtl failed (shared output gate) | eco-1.1, eco-2 |
+| 1.1 engine, equiv, rtl, frozen, slack | pass | pass on the third layout; setup +38.9 ps at SS, hold +9.6 ps at FF | eco-1.1, eco-3 |
+| Port register skew, SS | <= 50 ps | 15.8 ps | eco-1.1, eco-2 |
+| Crossings, `rst_n` under the reset scheme | pass, no new `other` entry | pass | eco-1.1, eco-2 |
+| Start cells moved by the ECO | 0 | 0 (59 cells added) | eco-1.1, eco-3 |
+| Abstract against the notch, LEF and GDS | pass; fails on release 1.0 | pass; fails on release 1.0 | eco-1.1 |
+| Bench on the patched RTL; on release 1.0's RTL | pass; fail on the edges | pass; fail (84 errors in the reset run) | eco-1.1 |
+| Handshake outputs without reconvergence credit, SS | >= 80 ps | not run | - |
+| Own checks on the 1.1 layout, hand-off, release run | pass | not run | - |
+
+Open for release 1.1: the whole sign-off of the third ECO layout, the
+own checks on it (flat timing, the handshake outputs' figures before
+and after, scan flush, four-state run, floorplan), the view comparison,
+the bench on the final netlist, the hand-off and the release run in a
+clean clone. The GDS of both levels is now written without time stamps;
+release 1.0's GDS sums cannot be rebuilt.
+
+Release 1.0 stays the released engine:
+
 **The engine is signed off in release 1.0 (commit 834d529).** In a
 clean clone of that commit, with an empty build folder, one call of
 `make signoff` built both levels to GDS and gave SIGNOFF PASS at
