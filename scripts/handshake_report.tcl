@@ -84,7 +84,7 @@ foreach {strip port} $handshake_outputs {
   set setup [get_property $setup_path slack]
   set hold  [get_property $hold_path slack]
   puts [format "Handshake outputs at %s: %-18s %9.1f %9.1f  %s" $corner $port $setup $hold \
-    [get_full_name [get_property [get_property $setup_path startpoint] pin]]]
+    [get_full_name [get_property $setup_path startpoint]]]
 
   if {$handshake_judge && $corner eq "SS" && $setup < $handshake_min_setup} {
     puts "Handshake outputs at $corner: $port has [format %.1f $setup] ps of setup slack, under $handshake_min_setup"
