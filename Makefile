@@ -735,7 +735,8 @@ SIGNOFF_OUT_ssm_engine_eco = build/signoff_ssm_engine_eco
 
 $(foreach level,$(LEVELS) ssm_engine_eco,$(eval $(call signoff_rules,$(level))))
 
-signoff-design-ssm_engine_eco signoff-ssm_engine_eco: $(ECO_SRC)/applied
+signoff-design-ssm_engine_eco: $(ECO_SRC)/applied
+signoff-ssm_engine_eco: $(ECO_SRC)/applied $(ECO_BUILD)/synth/ssm_engine.v
 
 # The own checks on the ECO's layout, with the patched four-state bench
 .PHONY: own-checks-eco
@@ -873,7 +874,7 @@ signoff:
 	$(MAKE) views-ssm_tile picture-ssm_tile
 	$(MAKE) signoff-ssm_tile
 	$(MAKE) final-ssm_engine views-ssm_engine picture-ssm_engine
-	$(MAKE) final-ssm_engine_eco views-ssm_engine_eco picture-ssm_engine_eco
+	$(MAKE) synth-ssm_engine_eco final-ssm_engine_eco views-ssm_engine_eco picture-ssm_engine_eco
 	status=0; $(MAKE) signoff-ssm_engine_eco || status=1; $(MAKE) -k own-checks-eco || status=1; exit $$status
 
 signoff-release-1.0:
