@@ -87,24 +87,101 @@ Frozen                -                   pass, 7 of 7, 21 clock tree changes
                                           allowed (the new stages)
 ===================== =================== ===================
 
-3. Not run
-==========
+3. Own checks on eco-3
+======================
 
-The following have not run on eco-3's layout, and stay open.
+On this machine's build (commit 9e7ce83; the layouts are those of
+section 1 and eco-3, rebuilt with the same sums), the parasitics of
+each level came from ``signoff run --only parasitics`` of its
+configuration, and ``make own-checks-eco`` ran every own check on the
+1.1 layout. All passed:
 
-- A whole sign-off of eco-3, and with it the record of its figures.
-  ``runs/signoff.csv`` holds the figures for ``ssm_engine_eco`` that
-  eco-2's failing whole run wrote with ``--record``.
-- The own checks on the 1.1 layout (``make own-checks-eco``): flat
-  timing, the handshake report with its before-and-after figures of the
-  seven outputs, scan flush, four-state run and floorplan.
-- The bench on eco-3's final netlist (the sign-off's gate-level
-  simulation). The bench, coverage and mutant checks of eco-2's whole
-  run passed on an earlier state of the bench patch.
-- The view comparison against the flat engine, the hand-off, the
-  release bars and the release-1.1 run in a clean clone.
+- floorplan of both levels (die, utilization, SLVT share, pins, macros,
+  channels, scan chains, layers): 0 misses;
+- scan flush and four-state run of both final netlists, the engine's
+  with the patched four-state bench;
+- flat timing: setup at SS +27.4 ps, hold at SS +19.2 ps, hold at FF
+  +6.9 ps (release 1.0: +27.4, +19.2 and +5.3 ps), the loop report
+  (worst +74.2 ps), and the port sessions without reconvergence credit
+  at SS and FF with the handshake report judged.
 
-4. Bench
+``make check-views-eco`` then passed: largest differences 23.7 ps at
+the engine's ports (margin 40) and 103.2 ps at the tiles' pins (margin
+120).
+
+Before and after
+----------------
+
+The same flat port session ran on release 1.0's layout (the engine
+rebuilt with the sums of ``runs/release-1.0.sha256``, make flat-timing
+with ``CHECKS=build/checks_before`` and the handshake report judged).
+There it fails, as it must: every output's gating path starts at the
+engine's reset synchronizer and passes 5 to 9 cells of its net. On the
+1.1 layout each path starts at the last stage of its own strip's
+synchronizer and passes 4 cells, none on that net.
+
+Slack of each handshake output without reconvergence credit, setup at
+SS and hold at FF, in ps; "cells on the net" counts the cells of the
+gating path that hang on ``rst_sync_n``'s net:
+
+=================== ======== ======== ======== ======== ======== ========
+Output              SS setup SS setup FF hold  FF hold  on net   on net
+                    1.0      1.1      1.0      1.1      1.0      1.1
+=================== ======== ======== ======== ======== ======== ========
+s_axis_cmd_tready   +147.7   +332.1   +42.3    +37.9    7        0
+m_axis_cpl_tvalid   +136.5   +229.0   +39.8    +42.3    5        0
+m_axi_arvalid       +130.1   +257.2   +52.6    +47.1    7        0
+m_axi_rready        +150.8   +271.8   +46.4    +42.8    7        0
+m_axi_awvalid       +125.6   +256.3   +50.0    +51.3    7        0
+m_axi_wvalid        +100.1   +250.5   +55.6    +42.8    7        0
+m_axi_bready        +155.5   +294.0   +129.2   +37.7    9        0
+=================== ======== ======== ======== ======== ======== ========
+
+In 1.1 the gating path of each output starts at
+``u_port_reset_<strip>.rst_sync_n``, the last stage of the synchronizer
+of the output's own strip (cmd, cpl, ar, r, aw, w, b).
+
+Every output has at least +229.0 ps at SS against the target of +80
+ps, and meets hold at FF. The path reports of both layouts are in
+``tools/logs/`` (handshake excerpts).
+
+Port interfaces
+---------------
+
+The inputs' side of the handshakes lost slack. The patched RTL counts
+a transfer only with the output as the pin shows it, so each ready or
+valid input now passes an AND with its strip's port reset, and the
+ECO's hold repair (25 ps input margin) put a buffer ahead of the new
+gate on ``m_axis_cpl_tready``. Worst setup slack by interface at SS
+without reconvergence credit, in ps:
+
+============ ========= =========
+Interface    1.0       1.1
+============ ========= =========
+m_axi_aw     +125.6    +134.7
+m_axi_w      +100.1    +157.4
+m_axi_b      +80.8     +75.0
+m_axi_ar     +130.1    +122.6
+m_axi_r      +98.4     +70.3
+s_axis_cmd   +143.6    +115.0
+m_axis_cpl   +91.7     +45.9
+scan         +136.4    +135.5
+============ ========= =========
+
+The worst, +45.9 ps, is the path from ``m_axis_cpl_tready`` through the
+hold buffer (43.7 ps) and the new gate (41.5 ps) to
+``u_completion.cpl_id_free``. Every port still meets its budget (the
+limit is 0 ps), but the worst port figure fell from +80.8 to +45.9 ps.
+This is listed as a weakness of release 1.1.
+
+4. Not run here
+===============
+
+The whole sign-off of eco-3, the hand-off and the release bars did not
+run on this machine's build. They are the steps of the release-1.1 run,
+in a clean clone with an empty build folder.
+
+5. Bench
 ========
 
 The bench patch (``eco/port_reset_bench.patch``) checks that each of the
