@@ -292,8 +292,10 @@ and the test or run that covers it.
        the same edge as the engine's two stages or later.
      - Crossings check of the ECO's configuration, passed in run eco-1.1
        (``reset/rst_n`` 23 crossings, no new ``other`` entry). The bench
-       runs with a reset during a transfer at each port are not
-       finished (open, run eco-1.1, section 3).
+       on the patched RTL resets during a transfer at each of the five
+       AXI channels and both streams and asserts that no handshake
+       output is 1 while the logic behind its port is in reset (run
+       eco-1.1, section 5).
    * - E2
      - Release 1.0's database obstructs the notch, and the ASAP7
        technology LEF has no OVERLAP layer.
@@ -309,12 +311,14 @@ and the test or run that covers it.
      - costs margin
      - The ECO repeats the hold repair with the 25 ps input margin after
        its edits.
-     - Flat timing at SS and FF on the 1.1 layout: not yet run (open,
-       run eco-1.1, section 3). The ECO's own sign-off hold is +9.6 ps.
+     - Flat timing at SS and FF on the 1.1 layout (run eco-1.1,
+       section 3): input hold at FF +6.9 ps, against +5.3 ps in release
+       1.0. The ECO's own sign-off hold is +9.6 ps.
    * - E4
      - One register cannot sit beside all three write-channel pins.
      - minor
      - One synchronizer for each strip, so ``m_axi_wvalid`` has its own.
-     - The handshake report of the flat run, which names each output's
-       gating path from its strip's last stage: not yet run on the 1.1
-       layout (open, run eco-1.1, section 3).
+     - The handshake report of the flat run names each output's gating
+       path. On the 1.1 layout, ``m_axi_wvalid``'s starts at
+       ``u_port_reset_w`` and passes 4 cells, none on ``rst_sync_n``'s
+       net (run eco-1.1, section 3).
