@@ -12,9 +12,11 @@ channel. It holds eight hardened tiles (``ssm_tile``), each placed R0,
 and eleven SRAM macros, and the chip sees only the engine. Its timing
 views, layout and constraints are delivered as one package, which
 ``make handoff`` builds in ``build/handoff`` from the signed-off build
-of release 1.0 (run release-1.0, commit 834d529; section 7). Figures
-below come from that run's sign-off reports and own checks, which
-include the flat timing of the same layouts, and each names its run.
+of release 1.1 (run release-1.1, commit 0ff5662; section 7), the port
+reset ECO of release 1.0's engine. Figures below come from that run's
+sign-off reports and own checks, which include the flat timing of the
+same layouts, and each names its run; release 1.0's figures are in its
+release notes (Release Notes of the Engine, section 2).
 
 1. Outline and Keep-outs
 ========================
@@ -215,44 +217,47 @@ From release 1.1 each strip's own synchronizer gates its handshake
 outputs (Specification of the Engine, section 7.1). The table below gives
 each interface's worst slack without the credit, from the flat timing of
 the whole engine with the sign-off's extracted wires, whose reference is
-a tile register at both corners (run release-1.0, own checks).
+a tile register at both corners (run release-1.1, own checks).
 
 =================== ============== ==============
 Interface           Setup, SS      Hold, FF
 =================== ============== ==============
-``m_axi_aw*``       +125.6 ps      +16.7 ps
-``m_axi_w*``        +100.1 ps      +5.9 ps
-``m_axi_b*``        +80.8 ps       +8.8 ps
-``m_axi_ar*``       +130.1 ps      +14.3 ps
-``m_axi_r*``        +98.4 ps       +5.3 ps
-``s_axis_cmd_*``    +143.6 ps      +5.9 ps
-``m_axis_cpl_*``    +91.7 ps       +6.9 ps
-scan pins           +136.4 ps      +27.4 ps
+``m_axi_aw*``       +134.7 ps      +29.4 ps
+``m_axi_w*``        +157.4 ps      +18.9 ps
+``m_axi_b*``        +75.0 ps       +8.4 ps
+``m_axi_ar*``       +122.6 ps      +25.7 ps
+``m_axi_r*``        +70.3 ps       +6.9 ps
+``s_axis_cmd_*``    +115.0 ps      +7.3 ps
+``m_axis_cpl_*``    +45.9 ps       +26.6 ps
+scan pins           +135.5 ps      +27.6 ps
 =================== ============== ==============
 
-The path from the reset synchronizer to ``m_axis_cpl_tvalid`` runs
-through about 400 ps of buffers on the reset net, which also holds the
-storage's clock gates open in reset. It meets its budget in this layout
-(``m_axis_cpl_*`` at +91.7 ps) and failed by 33.3 ps in a trial layout
-whose placement differed (section 9).
+Each handshake output's path now starts at the last stage of its
+strip's synchronizer and passes 4 cells, none on the reset net, with
++229.0 ps of setup slack at SS at worst (``m_axis_cpl_tvalid``); in
+release 1.0 the same paths ran through about 400 ps of reset-net
+buffers. The worst figure of the table is an input's: a transfer now
+counts only as the pin shows it, so ``m_axis_cpl_tready`` passes a
+hold buffer and the AND with its strip's port reset before the
+completion logic (+45.9 ps; +91.7 ps in release 1.0).
 
 3.2 Hold
 --------
 
 The budgets give every input and output a least delay of 0 ps from the
 reference's clock. In the flat engine at FF that reference is a tile
-register whose clock arrives at 304.4 ps at the earliest, before the
+register whose clock arrives at 304.6 ps at the earliest, before the
 top's own registers (mean 355.9 ps). The timing ECO repairs the inputs'
 hold 25 ps beyond the budget, so every input meets its hold against
-that reference, the worst by 5.3 ps (``m_axi_rdata[359]``), and the
+that reference, the worst by 6.9 ps (``m_axi_rdata[296]``), and the
 top's own sign-off, with its reference among the top's registers,
-passes hold at +9.6 ps (run release-1.0). A partner must therefore hold
+passes hold at +9.6 ps (run release-1.1). A partner must therefore hold
 each input unchanged until at least the early clock arrival at that
-tile reference, 304.4 ps after the edge at ``clk`` at FF, and the
+tile reference, 304.6 ps after the edge at ``clk`` at FF, and the
 chip's timing of the inputs must add delay where its own paths are
-shorter. The outputs change no earlier than 35.4 ps after the late
-clock arrival at the reference, 349.9 ps (worst ``scan_out[2]``,
-+27.4 ps against the 8 ps hold uncertainty), so a register that
+shorter. The outputs change no earlier than 35.6 ps after the late
+clock arrival at the reference, 349.7 ps (worst ``scan_out[2]``,
++27.6 ps against the 8 ps hold uncertainty), so a register that
 captures an engine output must meet its hold time within that, its own
 clock's lateness included. The Liberty views of section 7 give each
 input's hold constraint against ``clk``.
@@ -265,14 +270,15 @@ The table below gives the engine's timing at its ports and inside.
 =========================================== ================ ================
 Figure                                      Result           Run
 =========================================== ================ ================
-Setup slack at SS, sign-off                 +37.8 ps         release-1.0
-Hold slack at FF, sign-off                  +9.6 ps          release-1.0
-Setup at SS between registers, flat         +27.4 ps         release-1.0
-Hold at SS, flat                            +19.2 ps         release-1.0
-Hold at FF, flat                            +5.3 ps          release-1.0
-Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   release-1.0
-Port setup at SS without credit, flat       +80.8 ps worst   release-1.0
-Port-register skew at SS                    15.8 ps          release-1.0
+Setup slack at SS, sign-off                 +38.9 ps         release-1.1
+Hold slack at FF, sign-off                  +9.6 ps          release-1.1
+Setup at SS between registers, flat         +27.4 ps         release-1.1
+Hold at SS, flat                            +19.2 ps         release-1.1
+Hold at FF, flat                            +6.9 ps          release-1.1
+Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   release-1.1
+Port setup at SS without credit, flat       +45.9 ps worst   release-1.1
+Handshake outputs, setup at SS, no credit   +229.0 ps worst  release-1.1
+Port-register skew at SS                    15.8 ps          release-1.1
 =========================================== ================ ================
 
 4. Clock
@@ -290,8 +296,8 @@ pin; a tile's register sits 10 stages of the engine's tree and 7 of the
 tile's own, which starts at the tile's clock pin in the middle of its
 south edge. The sign-off read a latency of 539.4 ps and a skew of
 64.4 ps at the engine's registers, and 283.8 ps and 16.9 ps in the tile
-alone. The skew of the 1,882 port registers is 15.8 ps at SS (run
-release-1.0).
+alone. The skew of the port registers is 15.8 ps at SS (run
+release-1.1).
 
 The table below gives the insertion delay from ``clk`` to the
 registers, early and late, that the Liberty views hold, at an input
@@ -349,19 +355,19 @@ The static IR drop budget is 2% a rail, split 1.5% to the engine's own
 grid and 0.5% to each tile, as the drops of the two levels add. With
 the workload's activity and ideal supplies on the 14 M9 straps of each
 rail, the sign-off read 1.45% (10.2 mV) in the engine's grid and 0.30%
-(2.1 mV) in the tile (run release-1.0). Bumps that feed the straps
+(2.1 mV) in the tile (run release-1.1). Bumps that feed the straps
 at fewer points would read more. The SRAMs were taken at 5 mW for each
 256 x 256, 2 mW for each 256 x 64 and 1.5 mW for the 128 x 64 macro in
 that analysis; these figures, and the drop that rests on them, are
 estimates.
 
 The table below gives the power at the workload from the sign-off
-reports (run release-1.0).
+reports (run release-1.1).
 
 =============================== ==========
 Part                            Power
 =============================== ==========
-Engine, total                   234.3 mW
+Engine, total                   234.4 mW
 Clock tree                      5.1 mW
 Registers                       7.9 mW
 Logic                           16.7 mW
@@ -443,19 +449,20 @@ so that the comparison leaves out the choice of reference register. The
 check fails where a group's largest difference exceeds 40 ps at the
 engine's ports or 120 ps at the tiles' pins, or where a pin is timed on
 one side only. The table below gives the largest difference, view minus
-flat, of each group at either corner, on the layouts of release 1.0 (run
-release-1.0, after the release's sign-off).
+flat, of each group at either corner, on the layouts of release 1.1
+(run eco-1.1, on this machine's build of the same files as run
+release-1.1).
 
 ================= ========== ========== ==============================
 Group             Setup      Hold       Worst pin
 ================= ========== ========== ==============================
-``m_axi`` AR      -6.2 ps    +6.4 ps    ``m_axi_arready``
-``m_axi`` R       -12.7 ps   +13.7 ps   ``m_axi_rdata[65]``
-``m_axi`` AW      -5.8 ps    +6.0 ps    ``m_axi_awready``
-``m_axi`` W       -7.2 ps    +7.3 ps    ``m_axi_wstrb[0]``, ``wready``
-``m_axi`` B       -8.5 ps    +6.4 ps    ``m_axi_bvalid``, ``bid[0]``
-``s_axis_cmd``    -6.5 ps    +8.2 ps    ``s_axis_cmd_tdata[53]``
-``m_axis_cpl``    -5.1 ps    +5.6 ps    ``m_axis_cpl_tready``
+``m_axi`` AR      -6.3 ps    +6.6 ps    ``m_axi_arready``
+``m_axi`` R       -12.7 ps   +13.8 ps   ``m_axi_rdata[65]``
+``m_axi`` AW      -6.1 ps    +6.3 ps    ``m_axi_awready``
+``m_axi`` W       -7.3 ps    +6.9 ps    ``m_axi_wstrb[0]``, ``wready``
+``m_axi`` B       -7.5 ps    +6.3 ps    ``m_axi_bvalid``, ``bid[0]``
+``s_axis_cmd``    -9.0 ps    +8.2 ps    ``s_axis_cmd_tvalid``, ``tdata[53]``
+``m_axis_cpl``    -4.8 ps    +4.8 ps    ``m_axis_cpl_tdata[25]``, ``tready``
 Scan              +9.6 ps    +23.7 ps   ``scan_out[15]``, ``scan_in[13]``
 Tile feed         -103.2 ps  +75.3 ps   ``feed_data[236]`` of tile 7
 Tile result       -52.5 ps   +40.8 ps   ``result_data[28]`` of tile 4
@@ -487,15 +494,16 @@ interface specification, section 3.3, gives the rule.
 9. Known Weaknesses
 ===================
 
-The engine is signed off in release 1.0: both levels give SIGNOFF PASS
-and every own check of the project passes (run release-1.0). The list
-below gives what the chip must allow for.
+Release 1.1 is signed off at both levels: SIGNOFF PASS for the tile and
+the 1.1 engine, and every own check of the project passes (run
+release-1.1). The list below gives what the chip must allow for.
 
-- The handshake outputs are gated by the reset synchronizer's output,
-  whose net also reaches the top's reset and the clock gates' enables.
-  That path met its budget in this layout and missed it by 33.3 ps in
-  a trial layout whose placement differed (run holdfix-1).
-- The inputs meet their hold at FF by 5.3 ps against the flat run's
+- The ready and valid inputs pass the handshake gating of their strip,
+  which costs them setup slack: ``m_axis_cpl_tready`` has +45.9 ps at SS
+  without reconvergence credit, the least of any port (section 3.1).
+- The handshake outputs open at the third rising edge of ``clk`` after
+  ``rst_n`` rises, one edge later than in release 1.0.
+- The inputs meet their hold at FF by 6.9 ps against the flat run's
   reference, a tile register (section 3.2), and the margin rests on the
   timing ECO's repair beyond the budget. A partner that drives an input
   earlier than the budget's 0 ps eats into it.

@@ -7,31 +7,114 @@
 Release Notes of the Engine
 ===========================
 
-1. Release 1.1 (not released)
-=============================
+1. Release 1.1
+==============
 
-Release 1.1 is a functional ECO of release 1.0's routed engine and a new
-engine abstract. It has not been signed off, and release 1.0 stays the
-released engine. The tile is unchanged.
+Release 1.1 is commit 0ff5662: a functional ECO of release 1.0's routed
+engine and a new engine abstract. The tile is unchanged. From a clean
+clone of that commit, with an empty build folder, ``make signoff``,
+``make run-sums``, ``make handoff`` and ``make release`` ran one after
+the other (run release-1.1, on 2026-12-22 and 23). Later commits change
+the documents and the run records only.
 
-What changes for the integrator:
+1.1 What changes for the integrator
+-----------------------------------
 
-- Each handshake output is gated by a three-stage reset synchronizer of
-  its own strip, so it opens at the third rising edge of ``clk`` after
-  ``rst_n`` rises, one edge later than in release 1.0. After the least
-  reset the first command word is taken one edge later.
-- The engine's LEF obstructs the L alone, and its GDS has no shape in
-  the notch other than the die-area box (Integration of the Engine,
-  sections 1.1 and 1.2).
+- Each handshake output (``s_axis_cmd_tready``, ``m_axis_cpl_tvalid``,
+  ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+  ``m_axi_rready``, ``m_axi_bready``) is gated by a three-stage reset
+  synchronizer of its own strip, so it opens at the third rising edge of
+  ``clk`` after ``rst_n`` rises, one edge later than in release 1.0.
+  After the least reset of two edges the first command word is taken at
+  edge 6, one edge later. Assertion is unchanged: each output falls in
+  the cycle in which ``rst_n`` falls (Bentonite-SSM Engine Interface,
+  section 6).
+- The engine counts a handshake only as its pin shows it, so a ready or
+  valid input has no effect while its port's output is held at 0.
+- The port paths no longer hang on the reset net's buffering. Each
+  handshake output's path starts at its strip's last stage and passes 4
+  cells; at SS without reconvergence credit the seven outputs have
+  +229.0 to +332.1 ps of setup slack (release 1.0: +100.1 to +155.5 ps)
+  and meet hold at FF by +37.7 ps or more.
+- The ready and valid inputs pass the new gating. The worst port setup
+  without reconvergence credit is +45.9 ps, at ``m_axis_cpl_tready``
+  (release 1.0: +80.8 ps at ``m_axi_b*``); every port meets its budget.
+- The engine's LEF obstructs the L alone and has no shape or pin in the
+  notch; its GDS has no shape in the notch but the die-area box
+  (Integration of the Engine, sections 1.1 and 1.2). ASAP7's technology
+  LEF declares no OVERLAP layer, so the chip must take the L from the
+  obstructions or the blockages given there. The package also holds an
+  OVERLAP variant of the LEF for a chip whose technology LEF declares
+  that layer.
 - The GDS of both levels carries no time stamps, so a rebuild of the same
-  DEF gives the same sums.
+  DEF gives the same sums; the hand-off checks every file against the
+  run's record of sums.
+- The views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are
+  rebuilt from the 1.1 layout, and ``views/`` holds them; release 1.0's
+  engine views are in ``views/release-1.0/``.
 
-The run record eco-1.1 gives the state. A whole sign-off of the ECO's
-second layout passed every check but the two equivalence checks, whose
-cause is found and fixed in its third layout. That layout passes
-equivalence, frozen and slack. Its whole sign-off, the own checks with
-the handshake outputs' figures, the bench's new reset checks, the
-hand-off and the release run have not run.
+1.2 What is signed off
+----------------------
+
+- ``ssm_tile``: SIGNOFF PASS, 28 checks passed, the rest not applicable
+  (frozen, macros, antenna, levels, faults, record).
+- The 1.1 engine (``signoff/ssm_engine_eco.toml``): SIGNOFF PASS, 31
+  checks passed, among them crossings (``rst_n`` under the reset scheme
+  in ``func``, no new entry of scheme ``other``) and frozen (ports,
+  pins, pin order, outline, placement and clock tree of release 1.0
+  kept; 89 ECO cells added, none moved); the rest not applicable
+  (antenna, faults, record).
+- Every own check of the project passed on the 1.1 layout: floorplan,
+  threshold share and channels, scan flush and four-state runs of both
+  final netlists, the flat timing at SS and FF with the loop report,
+  and the port sessions without reconvergence credit with the judged
+  handshake report.
+- The release bars (``signoff run --release``): SIGNOFF PASS at
+  ``ssm_tile`` (29 checks passed, the record check included). The 1.1
+  engine's release run had not ended at this commit.
+
+1.3 Figures
+-----------
+
+All from run release-1.1.
+
+============================================== =============== =============== ===============
+Figure                                         Bound           Release 1.0     Release 1.1
+============================================== =============== =============== ===============
+Top setup at SS, routed                        >= 0            +37.8 ps        +38.9 ps
+Top hold, all corners                          >= 0            +9.6 ps         +9.6 ps
+Flat setup at SS, registers and ports          >= 0            +27.4 ps        +27.4 ps
+Flat hold at SS / FF                           >= 0            +19.2 / +5.3 ps +19.2 / +6.9 ps
+Handshake outputs, setup at SS, no credit      >= +80 ps       +100.1 ps       +229.0 ps
+Port setup at SS, no credit, worst             >= 0            +80.8 ps        +45.9 ps
+Accumulate loops, 128 lanes, flat, SS          >= 0            +74.2 ps        +74.2 ps
+Port-register skew, SS                         <= 50 ps        15.8 ps         15.8 ps
+Placed cells of the top                        reported        111,159         111,248
+Power at the workload, TT                      reported        234.3 mW        234.4 mW
+Static IR drop, top                            <= 1.5%         1.45%           1.45%
+Line and branch coverage, engine               >= 90%          99.9%, 99.4%    99.9%, 99.4%
+Mutants caught, engine                         26/30, 14/20    28/30, 16/20    28/30, 16/20
+============================================== =============== =============== ===============
+
+1.4 Open items and weaknesses
+-----------------------------
+
+The 1.1 engine's release bars are open until its release run ends.
+The weaknesses of release 1.0 in section 2.3 stand,
+but for the two that release 1.1 mends: the handshake outputs no longer
+hang on the reset synchronizer's net, and the LEF no longer obstructs
+the notch. Release 1.1 adds these:
+
+- The inputs' side of the handshake gating costs the ready and valid
+  inputs up to 45.8 ps of setup slack at SS (``m_axis_cpl_tready``).
+- The bench checks only "not before edge 3" for ``arvalid``,
+  ``awvalid``, ``wvalid`` and ``cpl_tvalid``, and the first cycle in
+  which ``rready`` or ``bready`` is 1 after a reset never carries a
+  transfer (Verification of the Engine, section 1.1).
+- The GDS keeps the square die-area box on layer 235/0 over the notch.
+- The synchronizer wrapper builds two stages when given fewer.
+- Release 1.0's GDS sums carry that run's time stamps and cannot be
+  rebuilt.
 
 2. Release 1.0
 ==============

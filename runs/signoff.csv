@@ -25,7 +25,7 @@ ssm_engine_eco,bench_latency_chunk_cycles,3592
 ssm_engine_eco,bench_steady_from_ns,29282.5
 ssm_engine_eco,bench_steady_to_ns,86684.5
 ssm_engine_eco,bench_tile_columns,4
-ssm_engine_eco,cell_area_um2,16093.1
+ssm_engine_eco,cell_area_um2,16093.3
 ssm_engine_eco,chunk_lane_cycles,14352
 ssm_engine_eco,core_area_um2,242910
 ssm_engine_eco,die_area_um2,310561
@@ -35,10 +35,10 @@ ssm_engine_eco,hold_slack_ns,0.00961
 ssm_engine_eco,max_delays_ns,0.5
 ssm_engine_eco,period_ns,1
 ssm_engine_eco,power_mw,234.357
-ssm_engine_eco,setup_slack_ns,0.038949
+ssm_engine_eco,setup_slack_ns,0.038888
 ssm_engine_eco,synth_cells,53328
 ssm_engine_eco,timed_endpoints,89518
-ssm_engine_eco,wire_length_um,1.82697e+06
+ssm_engine_eco,wire_length_um,1.82699e+06
 ssm_tile,bench_chunk_cycles,3588
 ssm_tile,bench_cycles,86843
 ssm_tile,bench_latency_chunk_cycles,3592

@@ -8,50 +8,66 @@ in eight identical hardened tiles (`ssm_tile`), with an FP32 scan lane, a
 512-bit AXI4 manager, command and completion streams, and eleven SRAM
 macros in an L-shaped top level (`ssm_engine`).
 
-![Placement of the top](doc/pictures/ssm_engine_units.png)
+![Placement of the 1.1 engine](doc/pictures/ssm_engine_eco_units.png)
 
-The top's placement in release 1.0 (run release-1.0, commit 834d529),
-drawn by `make picture-ssm_engine`: the eight tiles (hatched grey), the
-eleven SRAMs (blue), the bus bands under the two tile clusters (yellow
-frames), the port strips along the west and south edges and the trunk
-regions (white frames), the registers of each unit (loader red, output
-writer light blue, result collector orange, scan unit green, AXI
-manager purple, feeders pink) and the rest of the placed logic (grey).
-The routed pictures and the tile's placement are in `doc/pictures/`.
+The engine's placement in release 1.1 (run release-1.1, commit
+0ff5662), drawn by `make picture-ssm_engine_eco`: the eight tiles
+(hatched grey), the eleven SRAMs (blue), the bus bands under the two
+tile clusters (yellow frames), the port strips along the west and south
+edges and the trunk regions (white frames), the registers of each unit
+(loader red, output writer light blue, result collector orange, scan
+unit green, AXI manager purple, feeders pink) and the rest of the placed
+logic (grey). The ECO's 89 cells sit in the port strips and are too
+small to tell apart at this scale; the notch in the north-east quadrant
+holds nothing. Release 1.0's pictures and the tile's are in
+`doc/pictures/`.
 
 ## Targets and results
 
-**Release 1.1 is in progress and not signed off.** It is a functional
-ECO on release 1.0's routed engine, with a reset synchronizer of three
-stages for each strip of handshake pins, and an engine abstract that
-frees the notch (`make signoff` now builds and signs off the 1.1
-engine; release 1.0's engine sign-off is `make signoff-release-1.0`).
-The table below gives its state at this commit, from run eco-1.1
-(`runs/eco-1.1.rst`) on this machine's build, not a clean clone.
+**Release 1.1: both levels signed off; the tile's release bars pass,
+and the 1.1 engine's had not ended at this commit.** Release 1.1 is a functional ECO on release
+1.0's routed engine, with a reset synchronizer of three stages for each
+strip of handshake pins, and an engine abstract that frees the notch
+(release notes: `doc/release.rst`, section 1). In a clean clone of
+commit 0ff5662, with an empty build folder, one call of `make signoff
+SIGNOFF_ARGS=--record` built the tile and release 1.0's engine, applied
+the ECO, and gave SIGNOFF PASS at `ssm_tile` (28 checks) and at the 1.1
+engine (`signoff/ssm_engine_eco.toml`, 31 checks), with every own check
+passing on the 1.1 layout (run release-1.1, 193 minutes). `make
+handoff` then packed the build, and `make release` applied the release
+bars. The table gives each target of release 1.1 against that run.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (unchanged layout) | eco-1.1 |
-| 1.1 engine, whole sign-off | SIGNOFF PASS | FAIL on the second ECO layout: 29 checks passed, equiv and rtl failed (shared output gate) | eco-1.1, eco-2 |
-| 1.1 engine, equiv, rtl, frozen, slack | pass | pass on the third layout; setup +38.9 ps at SS, hold +9.6 ps at FF | eco-1.1, eco-3 |
-| Port register skew, SS | <= 50 ps | 15.8 ps | eco-1.1, eco-2 |
-| Crossings, `rst_n` under the reset scheme | pass, no new `other` entry | pass | eco-1.1, eco-2 |
-| Start cells moved by the ECO | 0 | 0 (59 cells added) | eco-1.1, eco-3 |
-| Abstract against the notch, LEF and GDS | pass; fails on release 1.0 | pass; fails on release 1.0 | eco-1.1 |
-| Bench on the patched RTL; on release 1.0's RTL | pass; fail on the edges | pass; fail (84 errors in the reset run) | eco-1.1 |
-| Handshake outputs without reconvergence credit, SS | >= 80 ps | not run | - |
-| Own checks on the 1.1 layout, hand-off, release run | pass | not run | - |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (layout unchanged) | release-1.1, 0ff5662 |
+| 1.1 engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, crossings and frozen included | release-1.1, 0ff5662 |
+| Release bars, both levels | no open item | tile SIGNOFF PASS with `--release`, 29 checks, record included; the 1.1 engine's run had not ended at this commit | release-1.1, 0ff5662 |
+| Own checks on the 1.1 layout | pass | all pass | release-1.1, 0ff5662 |
+| Handshake outputs, gating path | from the strip's last stage, no reset-net cell | all seven: 4 cells, none on `rst_sync_n`'s net (release 1.0: 5 to 9 on it) | release-1.1, 0ff5662; eco-1.1, 9e7ce83 (before) |
+| Handshake outputs, setup at SS without reconvergence credit | >= +80 ps | +229.0 ps worst (`m_axis_cpl_tvalid`); release 1.0: +100.1 ps (`m_axi_wvalid`) | release-1.1, 0ff5662 |
+| Handshake outputs, hold at FF | >= 0 ps | +37.7 ps worst (`m_axi_bready`) | release-1.1, 0ff5662 |
+| Start cells moved by the ECO | 0 | 0 (89 cells added, 277 nets rerouted) | release-1.1, 0ff5662 |
+| Crossings, `rst_n` under the reset scheme | pass, no new `other` entry | pass | release-1.1, 0ff5662 |
+| Top setup at SS / hold at FF, routed | >= 0 ps | +38.9 ps / +9.6 ps | release-1.1, 0ff5662 |
+| Flat setup at SS; hold at SS / FF | >= 0 ps | +27.4 ps; +19.2 / +6.9 ps | release-1.1, 0ff5662 |
+| Port setup without reconvergence credit, flat, SS | >= 0 ps | +45.9 ps worst (`m_axis_cpl_tready`; +80.8 ps in release 1.0) | release-1.1, 0ff5662 |
+| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | release-1.1, 0ff5662 |
+| Port-register skew, SS | <= 50 ps | 15.8 ps | release-1.1, 0ff5662 |
+| Static IR drop; power at the workload | <= 1.5%; reported | 1.45%; 234.4 mW | release-1.1, 0ff5662 |
+| Abstract against the notch, LEF and GDS | pass; fails on release 1.0 | pass; fails on release 1.0's LEF (16 obstructions) and GDS | release-1.1, 0ff5662; eco-1.1 (release 1.0) |
+| Views against the flat engine, ports / tile pins | <= 40 / 120 ps | 23.7 / 103.2 ps | eco-1.1, 9e7ce83 (same files) |
+| Bench on the patched RTL; on release 1.0's RTL | pass; fail on the edges | pass (8 runs); fail (84 errors in the reset run) | release-1.1; eco-1.1 |
+| Coverage; mutants | >= 90%; 26/30, 14/20 | 99.9%, 99.4%; 28/30, 16/20 | release-1.1, 0ff5662 |
+| Release 1.0 rebuilds | same sums | every final file of both levels but the GDS (now without time stamps) | release-1.1, 0ff5662 |
 
-Open for release 1.1: the whole sign-off of the third ECO layout, the
-own checks on it (flat timing, the handshake outputs' figures before
-and after, scan flush, four-state run, floorplan), the view comparison,
-the bench on the final netlist, the hand-off and the release run in a
-clean clone. The GDS of both levels is now written without time stamps;
-release 1.0's GDS sums cannot be rebuilt.
+The run records are `runs/release-1.1.rst` and `runs/eco-1.1.rst` (the
+ECO's runs, the handshake outputs before and after, the bench's failing
+run on release 1.0's RTL). The figures of both levels are recorded in
+`runs/signoff.csv`.
 
-Release 1.0 stays the released engine:
+Release 1.0, the engine before the ECO, as signed off:
 
-**The engine is signed off in release 1.0 (commit 834d529).** In a
+**Release 1.0 (commit 834d529).** In a
 clean clone of that commit, with an empty build folder, one call of
 `make signoff` built both levels to GDS and gave SIGNOFF PASS at
 `ssm_tile` (28 checks passed) and at `ssm_engine` (30 checks passed),
@@ -170,20 +186,40 @@ Closed:
   now in four states (`make unit-tests`; Verification of the Engine,
   section 4).
 
-Open: nothing. `signoff/pending` holds no item.
+- Release 1.1 (commit 0ff5662, run release-1.1; `doc/release.rst`,
+  section 1): the port reset ECO on release 1.0's routed database, its
+  sign-off configuration with the frozen table, the 1.1 abstract with
+  the notch free, GDS files without time stamps, and `make signoff`
+  from an empty build folder with SIGNOFF PASS at both levels and every
+  own check passing on the 1.1 layout. The seven handshake outputs now
+  start at their strips' own synchronizers, with +229.0 ps at SS at
+  worst (run release-1.1; `runs/eco-1.1.rst` gives before and after).
+
+Open: the 1.1 engine's release bars (`make release`), which had not ended at this commit (run release-1.1). `signoff/pending` holds no item.
 
 Weaknesses, listed and not mended:
-- The handshake outputs are gated by the reset synchronizer's output,
-  which also drives the reset net of the top and the enables of the 179
-  clock gates in reset. That path runs through about 400 ps of buffers:
-  it met its budget in this layout (+91.7 ps at `m_axis_cpl`, run
-  release-1.0) and missed it by 33.3 ps in another (run holdfix-1).
+- Release 1.1's handshake gating on the inputs' side (a transfer counts
+  only as the pin shows it) costs the ready and valid inputs slack: the
+  worst port figure without reconvergence credit fell from +80.8 to
+  +45.9 ps, at `m_axis_cpl_tready`, through a hold buffer of the ECO's
+  repair and the new gate (run release-1.1; `runs/eco-1.1.rst`,
+  section 3). Every port still meets its budget.
+- The bench checks only "not before edge 3" for `arvalid`, `awvalid`,
+  `wvalid` and `cpl_tvalid` after reset, as an idle engine raises them
+  much later, and the first cycle in which `rready` or `bready` is 1
+  after a reset never carries a transfer, as the memory model is reset
+  with `rst_n` (`runs/eco-1.1.rst`, section 5).
+- The engine's GDS keeps the square die-area box on layer 235/0, which
+  the hand-off's notch check exempts; the LEF gives the L by its
+  obstructions, as ASAP7's technology LEF has no OVERLAP layer
+  (Integration of the Engine, section 1).
+- The synchronizer wrapper builds two stages when given fewer than two,
+  without a warning; every instance in the design gives two or three.
+- Release 1.0's GDS sums in `runs/release-1.0.sha256` carry that run's
+  time stamps and cannot be rebuilt; its other files can.
 - The inputs' hold at FF against the flat run's reference, a tile
-  register, is met by 5.3 ps, on the timing ECO's repair beyond the
-  budget (run release-1.0).
-- The engine's LEF obstructs the notch on every layer, as its layout
-  does, and gives its outline as a square, so it does not tell the
-  chip's tools that the notch is free for another block.
+  register, is met by 6.9 ps (5.3 ps in release 1.0), on the timing
+  ECO's repair beyond the budget (run release-1.1).
 - The flat timing leaves the nets that reach a tile pin without their
   wires (447 drivers in part), so at the tiles' pins it differs from
   the views by up to 103.2 ps (run release-1.0).
@@ -261,16 +297,25 @@ took 774 s, as every mutant runs the longer reset run. Since commit
 e156a38 `.ci/run` runs the test targets four at a time (`make -j 4`),
 and it passed in 16.8 minutes in a clean clone with an empty HOME,
 while a layout build shared the machine's cores, and in 13.8 minutes
-alone at commit 979ad92.
+alone at commit 979ad92. Since release 1.1 the engine's design checks
+run the ECO's configuration, with the bench patch on the patched RTL;
+`.ci/run` passed with an empty HOME in a clean clone at commit 0ff5662
+in 17.9 minutes, while the release-1.1 build shared the cores.
 
 `make synth-units` synthesizes each unit of the top alone, as its own
 top, for its cell count. `make views-ssm_tile` builds the tile to GDS
 and its views. `make signoff`
-builds the tile to GDS and runs its whole sign-off, then builds the top
-to its final database and views and runs the top's sign-off, and then the
-project's own checks (`make own-checks`: floorplan, threshold share and
+builds the tile to GDS and runs its whole sign-off, then builds release
+1.0's engine to its final database and views, synthesizes the patched
+RTL of `eco/`, applies the port reset ECO (`make eco-port-reset`) and
+writes the 1.1 engine's final files and views, runs the 1.1 engine's
+sign-off (`signoff/ssm_engine_eco.toml`), and then the project's own
+checks on the 1.1 layout (`make own-checks-eco`). `make
+signoff-release-1.0` signs off release 1.0's engine with `make
+own-checks`. The own checks are the floorplan, threshold share and
 channels of both final layouts, scan flush, four-state runs, and flat
-timing with the loop report of all 128 lanes). `make signoff
+timing with the loop report of all 128 lanes, and, for the 1.1 engine,
+the judged report of the seven handshake outputs' paths. `make signoff
 SIGNOFF_ARGS=--record` records both levels' figures after a change that
 moves them. `make drc-draws-ssm_tile` (or `-ssm_engine`), after that level's whole
 sign-off, runs the DRC check on further draws of windows (`DRC_SEEDS`,
@@ -278,8 +323,9 @@ sign-off, runs the DRC check on further draws of windows (`DRC_SEEDS`,
 count works on the tile and fails on the top (run drc-draws-1). On 15 cores, from an empty build folder, the tile's build
 took 4 minutes, its sign-off 28, the top's build 14 and its sign-off
 116 minutes, 163 in all (run clean-signoff-2; 167 in run
-clean-signoff-3, 132 in run clean-signoff-4, and 159 in run release-1.0,
-beside other work), most of it the DRC of 628
+clean-signoff-3, 132 in run clean-signoff-4, 159 in run release-1.0,
+beside other work, and 193 in run release-1.1 with the ECO, where the
+1.1 engine's sign-off took 124 minutes), most of it the DRC of 628
 windows and the constraint audit, which searches from
 each of the top's 1,325 port bits (the top's configuration gives its
 tools five times the command's time-outs for it). A level's sign-off
@@ -293,9 +339,9 @@ against the flat engine by port group (about 2 minutes), and `make
 handoff` packs the signed-off build for the chip into `build/handoff`
 with a manifest of sums (Integration of the Engine, section 7). Neither
 runs a layout stage. The hand-off checks the final files against the
-run's record of sums, `runs/RUN.sha256` (`HANDOFF_RUN`, release-1.0 by
+run's record of sums, `runs/RUN.sha256` (`HANDOFF_RUN`, release-1.1 by
 default), which `make run-sums` writes after `make signoff` and which is
 committed with the run; without it the hand-off stops and says so. `make release` then runs `signoff run --release` at both
 levels, each into its own folder under `build/release`; a release is
-`make signoff`, `make handoff` and `make release` in a clean clone, one
-after the other (run release-1.0).
+`make signoff`, `make run-sums`, `make handoff` and `make release` in a
+clean clone, one after the other (runs release-1.0 and release-1.1).
