@@ -49,3 +49,9 @@ SIM_CMD = $(SIM_EXE) sim
 # eqcheck proves EQUIV_NETLIST against the RTL of EQUIV_TOP, with the
 # synthesis stages as hints; see tools/equiv.sh
 EQUIV_CMD = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) PLATFORM_DIR=$(PLATFORM_DIR) $(TOOLS_DIR)/equiv.sh
+
+# Summary lines of the tools' logs that the Makefile prints after a step:
+# synthesis's size and timing estimate with its threshold mix, and the
+# routed repair's slack before and after each round of the timing ECO
+SYNTH_SUMMARY = FLOW-040\|Threshold mix
+ECO_SUMMARY   = RCX-091[012]
