@@ -96,7 +96,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sha
 	SYNTH_THREADS=$(THREADS) \
 	MODE=func \
 	$$(SYNTH_CMD) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
-	grep -h "FLOW-040\|Threshold mix" $(BUILD)/$(1)/synth.log
+	grep -h "$(SYNTH_SUMMARY)" $(BUILD)/$(1)/synth.log
 
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
@@ -236,7 +236,7 @@ $(BUILD)/ssm_engine/eco/ssm_engine.def: $(BUILD)/ssm_engine/eco.sha $(BUILD)/ssm
 	ECO_SETTINGS=tools/ssm_engine_eco.tcl HOLD_SLACK_MARGIN=10 \
 	  $(PNR_CMD) -threads $(THREADS) flow/scripts/ssm_engine_eco.tcl > $(BUILD)/ssm_engine/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/ssm_engine/eco.log; exit 1; }
-	grep -h "RCX-091[012]" $(BUILD)/ssm_engine/eco.log
+	grep -h "$(ECO_SUMMARY)" $(BUILD)/ssm_engine/eco.log
 	LAYOUT_DB=$(call orfs_results,ssm_engine)/5_2_route.odb LAYOUT_OUT=$(@D)/ssm_engine \
 	  $(PNR_CMD) flow/scripts/export_layout.tcl > $(@D)/export.log 2>&1
 
@@ -343,7 +343,7 @@ $(ECO_BUILD)/synth/ssm_engine.v: $(ECO_BUILD)/synth.sha
 	SYNTH_THREADS=$(THREADS) \
 	MODE=func \
 	$(SYNTH_CMD) > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
-	grep -h "FLOW-040\|Threshold mix" $(ECO_BUILD)/synth.log
+	grep -h "$(SYNTH_SUMMARY)" $(ECO_BUILD)/synth.log
 
 .PHONY: synth-ssm_engine_eco
 synth-ssm_engine_eco: $(ECO_BUILD)/synth/ssm_engine.v

@@ -125,13 +125,14 @@ lock,design,bench``), with 3,588 and 3,593 cycles a chunk. Its check in
 the arithmetic unit bench failed on 343 of 3,618 vectors with a wrong
 quarter cut, and passed without it.
 
-Synthesis proved its own netlist against the RTL (PROOF-001). The
+Synthesis proved its own netlist against the RTL. The
 equivalence target of the placed top (``make equiv-ssm_engine``) failed
 before it started, as the tile was not a black box. With the black box,
-eqcheck ended after 16 minutes as INCONCLUSIVE (exit 2), with 13,777
-golden registers unrelated. Run again with ``rst_n`` held low for four
-cycles as the reset, it used its whole budget of 30 minutes and ended
-INCONCLUSIVE too. Neither passes.
+the equivalence program ended after 16 minutes without a verdict
+(inconclusive, exit 2), with 13,777 golden registers unrelated. Run
+again with ``rst_n`` held low for four cycles as the reset, it used its
+whole budget of 30 minutes and ended without a verdict too. Neither
+passes.
 
 5. Open
 =======

@@ -36,10 +36,10 @@ and ``make flat-timing`` the flat engine with those parasitics.
 
 The ECO began at -6.6 ps of hold under the margin and kept three
 rounds, with about 28 hold buffers and 160 buffers for setup and
-limits::
-
-  [INFO RCX-0910] Routed: setup slack -9.946, total -40.596, hold slack -6.567, pins at or over limits 129.
-  [INFO RCX-0911] Round 3 kept: setup slack 29.866, total 0.000, hold slack 10.046, pins at or over limits 1.
+limits. Before its rounds the routed database had -9.9 ps of setup
+slack (-40.6 ps in total), -6.6 ps of hold slack and 129 pins at or
+over their limits; the round kept had +29.9 ps, +10.0 ps and 1 pin (the
+router's lines are in ``tools/logs/timing_eco_holdfix-2.txt``).
 
 The top's slack check passed (42 of 42 items), and the flat check
 passed at both corners::
