@@ -15,7 +15,10 @@ engine and a new engine abstract. The tile is unchanged. From a clean
 clone of that commit, with an empty build folder, ``make signoff``,
 ``make run-sums``, ``make handoff`` and ``make release`` ran one after
 the other (run release-1.1, on 2026-12-22 and 23). Later commits change
-the documents and the run records only.
+the documents and the run records, and move the patterns of the log
+lines that make prints into ``tools/tools.mk``. As the synthesis and ECO
+steps stamp that file, a build at a later commit runs them again; their
+results do not depend on those patterns.
 
 1.1 What changes for the integrator
 -----------------------------------
@@ -70,8 +73,8 @@ the documents and the run records only.
   and the port sessions without reconvergence credit with the judged
   handshake report.
 - The release bars (``signoff run --release``): SIGNOFF PASS at
-  ``ssm_tile`` (29 checks passed, the record check included). The 1.1
-  engine's release run had not ended at this commit.
+  ``ssm_tile`` (29 checks passed, the record check included) and at the 1.1 engine
+  (32 checks passed), with nothing open.
 
 1.3 Figures
 -----------
@@ -99,7 +102,7 @@ Mutants caught, engine                         26/30, 14/20    28/30, 16/20    2
 1.4 Open items and weaknesses
 -----------------------------
 
-The 1.1 engine's release bars are open until its release run ends.
+Nothing that the sign-off or the project's own checks judge is open.
 The weaknesses of release 1.0 in section 2.3 stand,
 but for the two that release 1.1 mends: the handshake outputs no longer
 hang on the reset synchronizer's net, and the LEF no longer obstructs

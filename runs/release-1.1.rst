@@ -156,13 +156,21 @@ The tile's verdict line (23:27 to 23:57)::
 
 The report marks the run as a release run, and its record check
 passed against the figures that ``make signoff`` had just recorded.
-The 1.1 engine's release run started at 23:57 and had not ended at
-this commit; its result is open.
+The 1.1 engine's verdict line (23:57 to 01:49)::
 
-5. Not run
-==========
+  SIGNOFF PASS ssm_engine_eco: 32 passed; not applicable: antenna, faults
 
-The view comparison against the flat engine did not run in this clone
-before the release bars; it passed on the same files in run eco-1.1
-(23.7 ps at the engine's ports, 103.2 ps at the tiles' pins). No further
-DRC draw ran on the 1.1 layout, so its DRC covers 628 of 3,136 windows.
+Its report marks the run as a release run, and its record check passed
+against the figures that ``make signoff`` had just recorded. Nothing is
+open at either level.
+
+5. After the release bars
+=========================
+
+After the release bars, ``make check-views-eco`` ran in the same clone
+and passed (01:49 to 01:51), with largest differences of 23.7 ps at the
+engine's ports (margin 40 ps) and 103.2 ps at the tiles' pins (margin
+120 ps), as in run eco-1.1.
+
+No further DRC draw ran on the 1.1 layout, so its DRC covers 628 of
+3,136 windows.
