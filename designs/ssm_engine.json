@@ -72,6 +72,7 @@
       "+test=special",
       "+test=decay_edges",
       "+test=reset",
+      "+test=reset +reset_cycles=2 +port_resets",
       "+test=latency +latency=160"
     ]
   },

@@ -11,6 +11,13 @@ module ssm_axi_manager #(
   input  logic         rst_sync_n,
   input  logic         test_mode,
 
+  // Port resets, one for each strip of handshake pins
+  input  logic         ar_port_rst_n,
+  input  logic         r_port_rst_n,
+  input  logic         aw_port_rst_n,
+  input  logic         w_port_rst_n,
+  input  logic         b_port_rst_n,
+
   // Read address
   output logic [3:0]   m_axi_arid,
   output logic [39:0]  m_axi_araddr,
@@ -123,14 +130,14 @@ module ssm_axi_manager #(
     end else begin
       if (ar_load) begin
         ar_valid_q <= 1'b1;
-      end else if (m_axi_arready) begin
+      end else if (m_axi_arvalid & m_axi_arready) begin
         ar_valid_q <= 1'b0;
       end
       reads_outstanding <= reads_outstanding + 6'(ar_load) - 6'(burst_done);
     end
   end
 
-  assign m_axi_arvalid = ar_valid_q & rst_sync_n;
+  assign m_axi_arvalid = ar_valid_q & ar_port_rst_n;
   assign m_axi_arid    = {1'b0, ar_stream_q};
   assign m_axi_araddr  = {ar_address_q, 6'd0};
   assign m_axi_arlen   = {4'd0, ar_length_q};
@@ -154,7 +161,7 @@ module ssm_axi_manager #(
   logic         r_accept;
   logic         r_pop;
 
-  assign m_axi_rready = r_ready_q & rst_sync_n;
+  assign m_axi_rready = r_ready_q & r_port_rst_n;
   assign r_accept     = m_axi_rvalid & m_axi_rready;
 
   // Each beat entry loads through its own clock gate, held open in reset
@@ -247,14 +254,14 @@ module ssm_axi_manager #(
     end else begin
       if (aw_load) begin
         aw_valid_q <= 1'b1;
-      end else if (m_axi_awready) begin
+      end else if (m_axi_awvalid & m_axi_awready) begin
         aw_valid_q <= 1'b0;
       end
       writes_outstanding <= writes_outstanding + 6'(aw_load) - 6'(b_valid_q);
     end
   end
 
-  assign m_axi_awvalid = aw_valid_q & rst_sync_n;
+  assign m_axi_awvalid = aw_valid_q & aw_port_rst_n;
   assign m_axi_awid    = {3'd0, aw_stream_q};
   assign m_axi_awaddr  = {aw_address_q, 6'd0};
   assign m_axi_awlen   = {4'd0, aw_length_q};
@@ -288,19 +295,19 @@ module ssm_axi_manager #(
       w_valid_q <= 1'b0;
     end else if (wr_data_valid & wr_data_ready) begin
       w_valid_q <= 1'b1;
-    end else if (m_axi_wready) begin
+    end else if (m_axi_wvalid & m_axi_wready) begin
       w_valid_q <= 1'b0;
     end
   end
 
-  assign m_axi_wvalid = w_valid_q & rst_sync_n;
+  assign m_axi_wvalid = w_valid_q & w_port_rst_n;
 
   // ------------------------------------------------------------------
   // Write response
   // ------------------------------------------------------------------
   // The writer takes a response in every cycle, so bready is the
-  // synchronized reset itself.
-  assign m_axi_bready = rst_sync_n;
+  // port reset itself.
+  assign m_axi_bready = b_port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -311,7 +318,7 @@ module ssm_axi_manager #(
   end
 
   always_ff @(posedge clk) begin
-    if (m_axi_bvalid) begin
+    if (m_axi_bvalid & m_axi_bready) begin
       wr_response_stream <= m_axi_bid[0];
       wr_response_error  <= m_axi_bresp != 2'b00;
     end

@@ -8,6 +8,7 @@ module ssm_cmd_decoder
 (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        cmd_port_rst_n,
   input  logic        test_mode,
 
   // Command stream
@@ -45,7 +46,7 @@ module ssm_cmd_decoder
   logic [63:0] head_data;
   logic        head_last;
 
-  assign s_axis_cmd_tready = ready_q & rst_sync_n;
+  assign s_axis_cmd_tready = ready_q & cmd_port_rst_n;
   assign accept            = s_axis_cmd_tvalid & s_axis_cmd_tready;
   assign head_data         = word_data[read_pointer];
   assign head_last         = word_last[read_pointer];

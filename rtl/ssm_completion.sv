@@ -8,6 +8,7 @@ module ssm_completion
 (
   input  logic        clk,
   input  logic        rst_sync_n,
+  input  logic        cpl_port_rst_n,
   input  logic        test_mode,
 
   // Records from the decoder
@@ -181,7 +182,7 @@ module ssm_completion
     m_axis_cpl_tdata[CPL_OVERFLOW]    = flags_q[3];
   end
 
-  assign m_axis_cpl_tvalid = valid_q & rst_sync_n;
+  assign m_axis_cpl_tvalid = valid_q & cpl_port_rst_n;
   assign m_axis_cpl_tlast  = 1'b1;
 
 endmodule

@@ -73,6 +73,59 @@ module ssm_engine
     .rst_sync_n (rst_sync_n)
   );
 
+  // Each strip of handshake pins has a synchronizer of its own, one stage
+  // longer than the engine's, so that a port opens on the same edge as
+  // the logic behind it or later, and its output gates only that strip.
+  logic cmd_port_rst_n;
+  logic cpl_port_rst_n;
+  logic ar_port_rst_n;
+  logic r_port_rst_n;
+  logic aw_port_rst_n;
+  logic w_port_rst_n;
+  logic b_port_rst_n;
+
+  ssm_reset_sync #(.STAGES(3)) u_port_reset_cmd (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (cmd_port_rst_n)
+  );
+
+  ssm_reset_sync #(.STAGES(3)) u_port_reset_cpl (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (cpl_port_rst_n)
+  );
+
+  ssm_reset_sync #(.STAGES(3)) u_port_reset_ar (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (ar_port_rst_n)
+  );
+
+  ssm_reset_sync #(.STAGES(3)) u_port_reset_r (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (r_port_rst_n)
+  );
+
+  ssm_reset_sync #(.STAGES(3)) u_port_reset_aw (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (aw_port_rst_n)
+  );
+
+  ssm_reset_sync #(.STAGES(3)) u_port_reset_w (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (w_port_rst_n)
+  );
+
+  ssm_reset_sync #(.STAGES(3)) u_port_reset_b (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_sync_n (b_port_rst_n)
+  );
+
   // The loader takes a copy of its own, placed beside it, because its
   // read requests pass the phase on to the AXI manager in the same cycle.
   always_ff @(posedge clk) begin
@@ -293,6 +346,7 @@ module ssm_engine
   ssm_cmd_decoder u_cmd_decoder (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
+    .cmd_port_rst_n    (cmd_port_rst_n),
     .test_mode         (test_mode),
     .s_axis_cmd_tdata  (s_axis_cmd_tdata),
     .s_axis_cmd_tlast  (s_axis_cmd_tlast),
@@ -310,6 +364,11 @@ module ssm_engine
   ssm_axi_manager u_axi_manager (
     .clk                (clk),
     .rst_sync_n         (rst_sync_n),
+    .ar_port_rst_n      (ar_port_rst_n),
+    .r_port_rst_n       (r_port_rst_n),
+    .aw_port_rst_n      (aw_port_rst_n),
+    .w_port_rst_n       (w_port_rst_n),
+    .b_port_rst_n       (b_port_rst_n),
     .test_mode          (test_mode),
     .m_axi_arid         (m_axi_arid),
     .m_axi_araddr       (m_axi_araddr),
@@ -462,6 +521,7 @@ module ssm_engine
   ssm_completion u_completion (
     .clk               (clk),
     .rst_sync_n        (rst_sync_n),
+    .cpl_port_rst_n    (cpl_port_rst_n),
     .test_mode         (test_mode),
     .cpl_push_valid    (cpl_push_valid),
     .cpl_push          (cpl_push),

@@ -23,6 +23,11 @@ module ssm_cmd_driver (
 
   output logic          reset_request,
   output int            reset_length,
+
+  // Reset cut: the word sent first after the reset, offered also in the
+  // cycle in which rst_n falls
+  input  logic          cut_offer,
+  output logic          cut_available,
   output int            cpl_mode,
   output logic          stream_done,
   output int            position,
@@ -63,6 +68,11 @@ module ssm_cmd_driver (
   bit          timing;
   bit          resetting;
   int          ready_timer;
+  logic [63:0] tdata_q;
+  logic        tlast_q;
+  logic        tvalid_q;
+  logic [63:0] cut_data;
+  logic        cut_last;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -121,9 +131,12 @@ module ssm_cmd_driver (
     timing        = 1'b0;
     resetting     = 1'b0;
     ready_timer   = 0;
-    tvalid        = 1'b0;
-    tlast         = 1'b0;
-    tdata         = '0;
+    tvalid_q      = 1'b0;
+    tlast_q       = 1'b0;
+    tdata_q       = '0;
+    cut_available = 1'b0;
+    cut_data      = '0;
+    cut_last      = 1'b0;
     reset_request = 1'b0;
     reset_length  = 0;
     cpl_mode      = 0;
@@ -163,6 +176,21 @@ module ssm_cmd_driver (
     end
   endfunction
 
+  // First word after the requested reset
+  function automatic void next_word();
+    cut_available = 1'b0;
+    for (int place = index + 1; place < operations.size(); place++) begin
+      if (operations[place].kind == OP_READY)
+        continue;
+      if (operations[place].kind == OP_WORD) begin
+        cut_available = 1'b1;
+        cut_data      = 64'(operations[place].second);
+        cut_last      = operations[place].first != 0;
+      end
+      break;
+    end
+  endfunction
+
   // ------------------------------------------------------------------
   // Operation sequencer
   // ------------------------------------------------------------------
@@ -178,9 +206,9 @@ module ssm_cmd_driver (
         OP_WORD: begin
           if (stall())
             return;
-          tdata   <= 64'(operation.second);
-          tlast   <= operation.first != 0;
-          tvalid  <= 1'b1;
+          tdata_q  <= 64'(operation.second);
+          tlast_q  <= operation.first != 0;
+          tvalid_q <= 1'b1;
           sending = 1'b1;
           return;
         end
@@ -216,6 +244,7 @@ module ssm_cmd_driver (
           reset_length  <= int'(operation.data);
           reset_request <= 1'b1;
           resetting = 1'b1;
+          next_word();
           $display("driver: cycle %0d: reset requested (condition %0d, %0d reads and %0d writes pending)",
                    cycle, operation.first, reads_pending, writes_pending);
           return;
@@ -236,8 +265,9 @@ module ssm_cmd_driver (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tvalid <= 1'b0;
+      tvalid_q <= 1'b0;
       timing = 1'b0;
+      cut_available = 1'b0;
       if (resetting) begin
         resetting = 1'b0;
         index++;
@@ -252,12 +282,12 @@ module ssm_cmd_driver (
         if (ready_timer == 0)
           cpl_mode <= 0;
       end
-      if (sending && tvalid && tready) begin
+      if (sending && tvalid_q && tready) begin
         sending = 1'b0;
         index++;
       end
       if (!sending) begin
-        tvalid <= 1'b0;
+        tvalid_q <= 1'b0;
         if (!resetting)
           step();
       end
@@ -265,5 +295,8 @@ module ssm_cmd_driver (
   end
 
   assign position = index;
+  assign tvalid   = tvalid_q | (cut_offer & cut_available);
+  assign tdata    = cut_offer & cut_available ? cut_data : tdata_q;
+  assign tlast    = cut_offer & cut_available ? cut_last : tlast_q;
 
 endmodule

@@ -14,6 +14,8 @@ module ssm_cpl_monitor (
   input  logic          cpl_tvalid,
   output logic          cpl_tready,
   input  int            cpl_mode,
+  // Reset cut: ready in the cycle in which rst_n falls
+  input  logic          cut_ready,
 
   input  logic [63:0]   cmd_tdata,
   input  logic          cmd_tlast,
@@ -43,6 +45,7 @@ module ssm_cpl_monitor (
   bit          packet_start;
   longint      start_cycle[int];
   int          start_chunks[int];
+  logic        ready_q;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -94,7 +97,7 @@ module ssm_cpl_monitor (
     next             = 0;
     records_received = 0;
     packet_start     = 1'b1;
-    cpl_tready       = 1'b1;
+    ready_q          = 1'b1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("stall=%d", stall_percent))
@@ -176,13 +179,14 @@ module ssm_cpl_monitor (
     end
 
     case (cpl_mode)
-      0:       cpl_tready <= 1'b1;
-      1:       cpl_tready <= stall_percent == 0 || (next_random() % 100) >= stall_percent;
-      default: cpl_tready <= 1'b0;
+      0:       ready_q <= 1'b1;
+      1:       ready_q <= stall_percent == 0 || (next_random() % 100) >= stall_percent;
+      default: ready_q <= 1'b0;
     endcase
   end
 
   assign records_done = next >= expected.size();
+  assign cpl_tready   = ready_q | cut_ready;
 
   task automatic final_check();
     pass_lost_records();

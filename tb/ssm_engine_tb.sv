@@ -66,6 +66,14 @@ module ssm_engine_tb;
   logic   reset_request;
   int     reset_length;
   int     reset_override;
+  bit     port_resets;
+  int     port_window;
+  logic   cmd_cut_offer;
+  logic   cmd_cut_available;
+  logic   cpl_cut_ready;
+  int     resets_requested;
+  int     port_cuts [7];
+  int     least_port_cuts [7];
 
   // Options come first, because the clock and reset take their period.
   initial begin
@@ -89,6 +97,16 @@ module ssm_engine_tb;
       $display("bench: watchdog set to %0d cycles", watchdog);
     if (!$value$plusargs("reset_cycles=%d", reset_override))
       reset_override = -1;
+    port_resets = $test$plusargs("port_resets");
+    if (!$value$plusargs("port_window=%d", port_window))
+      port_window = 64;
+    cmd_cut_offer    = 1'b0;
+    cpl_cut_ready    = 1'b0;
+    resets_requested = 0;
+    foreach (port_cuts[port]) begin
+      port_cuts[port]       = 0;
+      least_port_cuts[port] = 0;
+    end
     $display("bench: test %s, clock period %0.3f ns, watchdog %0d cycles", test_name, period_ns, watchdog);
     fork
       run_clock();
@@ -119,6 +137,84 @@ module ssm_engine_tb;
   // The design's assertions wait for the first reset to reach every
   // register. The tiles register their reset twice, so their checks would
   // otherwise compare the random start values of the first cycles.
+  //
+  // With +port_resets a requested reset waits up to port_window cycles for
+  // a transfer at a port that no least reset has cut yet, and falls inside
+  // it. The bench's own side makes the stream transfers: the sender offers
+  // the word it will send first after the reset, and the receiver raises
+  // its ready under a waiting record, in that cycle alone.
+  localparam int LEAST_RESET = 2;
+  localparam int PORT_AR  = 0;
+  localparam int PORT_R   = 1;
+  localparam int PORT_AW  = 2;
+  localparam int PORT_W   = 3;
+  localparam int PORT_B   = 4;
+  localparam int PORT_CMD = 5;
+  localparam int PORT_CPL = 6;
+
+  function automatic string port_name(int port);
+    case (port)
+      PORT_AR:  return "AR";
+      PORT_R:   return "R";
+      PORT_AW:  return "AW";
+      PORT_W:   return "W";
+      PORT_B:   return "B";
+      PORT_CMD: return "command";
+      default:  return "completion";
+    endcase
+  endfunction
+
+  function automatic string port_list(logic [6:0] ports);
+    string text;
+    text = "";
+    for (int port = 0; port < 7; port++)
+      if (ports[port])
+        text = {text, text == "" ? "" : " ", port_name(port)};
+    return text == "" ? "no port" : text;
+  endfunction
+
+  // Transfers that the pins show now
+  function automatic logic [6:0] port_transfers();
+    logic [6:0] ports;
+    ports[PORT_AR]  = m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1;
+    ports[PORT_R]   = m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1;
+    ports[PORT_AW]  = m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1;
+    ports[PORT_W]   = m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1;
+    ports[PORT_B]   = m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1;
+    ports[PORT_CMD] = s_axis_cmd_tvalid === 1'b1 && s_axis_cmd_tready === 1'b1;
+    ports[PORT_CPL] = m_axis_cpl_tvalid === 1'b1 && m_axis_cpl_tready === 1'b1;
+    return ports;
+  endfunction
+
+  // Transfers that the pins show or the bench's stream side can make
+  function automatic logic [6:0] port_chances();
+    logic [6:0] ports;
+    ports = port_transfers();
+    ports[PORT_CMD] |= s_axis_cmd_tready === 1'b1 && cmd_cut_available;
+    ports[PORT_CPL] |= m_axis_cpl_tvalid === 1'b1;
+    return ports;
+  endfunction
+
+  function automatic logic [6:0] ports_uncut();
+    logic [6:0] ports;
+    for (int port = 0; port < 7; port++)
+      ports[port] = least_port_cuts[port] == 0;
+    return ports;
+  endfunction
+
+  // Outputs fall with rst_n, before the next edge
+  task automatic check_fall();
+    #(0.1 * period_ns * 1ns);
+    if (!rst_n && (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0 || m_axi_awvalid !== 1'b0
+        || m_axi_wvalid !== 1'b0 || m_axi_bready !== 1'b0 || s_axis_cmd_tready !== 1'b0
+        || m_axis_cpl_tvalid !== 1'b0)) begin
+      $display("ERROR: cycle %0d: handshake outputs not all 0 after rst_n fell: arvalid %b rready %b awvalid %b wvalid %b bready %b cmd tready %b cpl tvalid %b",
+               cycle, m_axi_arvalid, m_axi_rready, m_axi_awvalid, m_axi_wvalid, m_axi_bready,
+               s_axis_cmd_tready, m_axis_cpl_tvalid);
+      bench_errors++;
+    end
+  endtask
+
   task automatic run_reset();
     $assertoff;
     #(0.25 * period_ns * 1ns);
@@ -130,11 +226,43 @@ module ssm_engine_tb;
     forever begin
       @(posedge clk);
       if (reset_request) begin
-        int edges;
+        int         edges;
+        int         waited;
+        logic [6:0] wanted;
+        logic [6:0] cut;
         edges = reset_override >= 0 ? reset_override : reset_length;
-        #(0.25 * period_ns * 1ns);
+        resets_requested++;
+        if (port_resets && ports_uncut() != 0) begin
+          waited = 0;
+          #(0.1 * period_ns * 1ns);
+          wanted = port_chances() & ports_uncut();
+          while (wanted == 0 && waited < port_window) begin
+            @(posedge clk);
+            #(0.1 * period_ns * 1ns);
+            waited++;
+            wanted = port_chances() & ports_uncut();
+          end
+          cmd_cut_offer = wanted[PORT_CMD];
+          cpl_cut_ready = wanted[PORT_CPL];
+          #(0.15 * period_ns * 1ns);
+        end else begin
+          waited = 0;
+          #(0.25 * period_ns * 1ns);
+        end
+        cut = port_transfers();
         rst_n = 1'b0;
-        $display("bench: cycle %0d: reset asserted for %0d cycles", cycle, edges);
+        cmd_cut_offer = 1'b0;
+        cpl_cut_ready = 1'b0;
+        for (int port = 0; port < 7; port++) begin
+          if (cut[port]) begin
+            port_cuts[port]++;
+            if (edges == LEAST_RESET)
+              least_port_cuts[port]++;
+          end
+        end
+        $display("bench: cycle %0d: reset asserted for %0d cycles%s, during transfers at %s", cycle, edges,
+                 waited > 0 ? $sformatf(" after %0d cycles", waited) : "", port_list(cut));
+        check_fall();
         repeat (edges) @(posedge clk);
         #(0.5 * period_ns * 1ns);
         rst_n = 1'b1;
@@ -247,6 +375,9 @@ module ssm_engine_tb;
   int   monitor_errors;
   int   protocol_errors;
   int   first_accesses;
+  int   least_first_accesses;
+  int   opened [7];
+  int   opened_taken [7];
 
   ssm_axi_memory memory (
     .clk                (clk),
@@ -306,6 +437,8 @@ module ssm_engine_tb;
     .cpl_tready         (m_axis_cpl_tready),
     .reset_request      (reset_request),
     .reset_length       (reset_length),
+    .cut_offer          (cmd_cut_offer),
+    .cut_available      (cmd_cut_available),
     .cpl_mode           (cpl_mode),
     .stream_done        (stream_done),
     .position           (stream_position),
@@ -322,6 +455,7 @@ module ssm_engine_tb;
     .cpl_tvalid         (m_axis_cpl_tvalid),
     .cpl_tready         (m_axis_cpl_tready),
     .cpl_mode           (cpl_mode),
+    .cut_ready          (cpl_cut_ready),
     .cmd_tdata          (s_axis_cmd_tdata),
     .cmd_tlast          (s_axis_cmd_tlast),
     .cmd_tvalid         (s_axis_cmd_tvalid),
@@ -365,6 +499,9 @@ module ssm_engine_tb;
     .cpl_tvalid         (m_axis_cpl_tvalid),
     .cpl_tready         (m_axis_cpl_tready),
     .first_accesses     (first_accesses),
+    .least_first_accesses (least_first_accesses),
+    .opened             (opened),
+    .opened_taken       (opened_taken),
     .errors             (protocol_errors)
   );
 
@@ -431,6 +568,37 @@ module ssm_engine_tb;
     monitor.final_check();
     if (measure_chunks > 0)
       measure();
+    if (resets_requested > 0) begin
+      $display("bench: %0d resets requested, %0d of the least length followed by a command word taken at edge 6",
+               resets_requested, least_first_accesses);
+      for (int port = 0; port < 7; port++)
+        $display("bench: %0d resets asserted during a transfer at %s, %0d of them of the least length",
+                 port_cuts[port], port_name(port), least_port_cuts[port]);
+      for (int port = 0; port < 7; port++)
+        $display("bench: %s output 1 after %0d resets, with a transfer in its first such cycle after %0d",
+                 port_name(port), opened[port], opened_taken[port]);
+    end
+
+    // Port resets: every port cut, and a transfer in the first cycle of
+    // each output at 1 after a reset, but at R and B, whose memory side has
+    // no response to give then
+    if (port_resets) begin
+      for (int port = 0; port < 7; port++) begin
+        if (least_port_cuts[port] == 0) begin
+          $display("ERROR: no reset of the least length asserted during a transfer at %s", port_name(port));
+          bench_errors++;
+        end
+      end
+      foreach (opened[port]) begin
+        if (port == PORT_R || port == PORT_B)
+          continue;
+        if (opened_taken[port] == 0) begin
+          $display("ERROR: %s output 1 after %0d resets, with a transfer in its first such cycle after %0d",
+                   port_name(port), opened[port], opened_taken[port]);
+          bench_errors++;
+        end
+      end
+    end
     if (first_expected >= 0) begin
       $display("bench: %0d resets followed by a command word taken in the first ready cycle", first_accesses);
       if (first_accesses != first_expected) begin

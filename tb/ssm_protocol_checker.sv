@@ -41,8 +41,15 @@ module ssm_protocol_checker (
   input  logic          cpl_tready,
 
   output int            first_accesses,
+  output int            least_first_accesses,
+  output int            opened [7],
+  output int            opened_taken [7],
   output int            errors
 );
+
+  // Handshake outputs open at the third rising edge after rst_n rises
+  // (release 1.0 opened them at the second)
+  localparam int OPEN_EDGE = 3;
 
   int message_limit;
 
@@ -55,6 +62,12 @@ module ssm_protocol_checker (
   bit   aw_waiting;
   bit   w_waiting;
   bit   cpl_waiting;
+  int   reset_edges;
+  bit   command_seen;
+  bit   closed;
+  logic [6:0] unopened;
+  wire  [6:0] outputs;
+  wire  [6:0] partners;
   logic [56:0]  ar_payload;
   logic [56:0]  aw_payload;
   logic [576:0] w_payload;
@@ -65,6 +78,15 @@ module ssm_protocol_checker (
       message_limit = 8;
     errors         = 0;
     first_accesses = 0;
+    least_first_accesses = 0;
+    reset_edges    = 0;
+    command_seen   = 1'b0;
+    closed         = 1'b1;
+    unopened       = '0;
+    foreach (opened[port]) begin
+      opened[port]       = 0;
+      opened_taken[port] = 0;
+    end
     message_count  = 0;
     armed          = 1'b0;
     edges_high     = 0;
@@ -88,36 +110,114 @@ module ssm_protocol_checker (
   always @(negedge rst_n)
     reset_seen = 1'b1;
 
+  function automatic string after_rise(int edges);
+    if (!rst_n)
+      return "with rst_n low";
+    if (edges == 1)
+      return "in the cycle in which rst_n rose";
+    return $sformatf("after rising edge %0d after rst_n rose, before edge %0d", edges - 1, OPEN_EDGE);
+  endfunction
+
+  // Engine and bench side of each port, numbered as in the bench: AR, R,
+  // AW, W, B, command, completion
+  assign outputs  = {cpl_tvalid, cmd_tready, bready, wvalid, awvalid, rready, arvalid};
+  assign partners = {cpl_tready, cmd_tvalid, bvalid, wready, awready, rvalid, arready};
+
+  // Closed ports between edges
+  function automatic void rise(string name, logic value);
+    if (armed && closed && value === 1'b1)
+      fail($sformatf("%s rose %s", name, after_rise(edges_high + 1)));
+  endfunction
+
+  always @(posedge arvalid)    rise("ARVALID", arvalid);
+  always @(posedge rready)     rise("RREADY", rready);
+  always @(posedge awvalid)    rise("AWVALID", awvalid);
+  always @(posedge wvalid)     rise("WVALID", wvalid);
+  always @(posedge bready)     rise("BREADY", bready);
+  always @(posedge cmd_tready) rise("command TREADY", cmd_tready);
+  always @(posedge cpl_tvalid) rise("completion TVALID", cpl_tvalid);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       edges_low++;
       if (reset_seen && edges_low > 2)
         armed = 1'b1;
-      edges_high = 0;
+      edges_high   = 0;
+      command_seen = 1'b0;
+      unopened     = '1;
     end else begin
+      if (edges_high == 0)
+        reset_edges = edges_low;
       edges_low = 0;
       if (edges_high < 1000)
         edges_high++;
     end
 
-    // quiet ports in reset
-    if (armed && (!rst_n || edges_high <= 2)) begin
-      if (arvalid)    fail("ARVALID high in reset");
-      if (awvalid)    fail("AWVALID high in reset");
-      if (wvalid)     fail("WVALID high in reset");
-      if (rready)     fail("RREADY high in reset");
-      if (bready)     fail("BREADY high in reset");
-      if (cmd_tready) fail("command TREADY high in reset");
-      if (cpl_tvalid) fail("completion TVALID high in reset");
+    // Closed ports at the edges. A value read at an edge is the one of the
+    // cycle before it, so the samples up to edges_high == OPEN_EDGE cover
+    // every cycle up to the third rising edge after rst_n rises.
+    if (armed && (!rst_n || edges_high <= OPEN_EDGE)) begin
+      if (arvalid)    fail($sformatf("ARVALID high %s", after_rise(edges_high)));
+      if (awvalid)    fail($sformatf("AWVALID high %s", after_rise(edges_high)));
+      if (wvalid)     fail($sformatf("WVALID high %s", after_rise(edges_high)));
+      if (rready)     fail($sformatf("RREADY high %s", after_rise(edges_high)));
+      if (bready)     fail($sformatf("BREADY high %s", after_rise(edges_high)));
+      if (cmd_tready) fail($sformatf("command TREADY high %s", after_rise(edges_high)));
+      if (cpl_tvalid) fail($sformatf("completion TVALID high %s", after_rise(edges_high)));
     end
 
-    // an empty engine takes a command word as soon as reset allows
-    if (armed && rst_n && edges_high == 3 && !cmd_tready)
-      fail("command TREADY low in the first cycle after reset");
-    if (armed && rst_n && edges_high == 3 && cmd_tready && cmd_tvalid)
-      first_accesses++;
+    // Ready outputs open at once
+    if (armed && rst_n && edges_high == OPEN_EDGE + 1) begin
+      if (!cmd_tready)
+        fail($sformatf("command TREADY low in the cycle after edge %0d after rst_n rose", OPEN_EDGE));
+      if (!rready)
+        fail($sformatf("RREADY low in the cycle after edge %0d after rst_n rose", OPEN_EDGE));
+      if (!bready)
+        fail($sformatf("BREADY low in the cycle after edge %0d after rst_n rose", OPEN_EDGE));
+    end
 
-    if (armed && rst_n && edges_high > 2) begin
+    // No valid from before the reset
+    if (armed && rst_n && edges_high > OPEN_EDGE && !command_seen) begin
+      if (arvalid)    fail("ARVALID high after reset before any command word");
+      if (awvalid)    fail("AWVALID high after reset before any command word");
+      if (wvalid)     fail("WVALID high after reset before any command word");
+      if (cpl_tvalid) fail("completion TVALID high after reset before any command word");
+    end
+
+    // First cycle of each output at 1 after a reset
+    if (armed && rst_n && edges_high > OPEN_EDGE) begin
+      for (int port = 0; port < 7; port++) begin
+        if (unopened[port] && outputs[port]) begin
+          unopened[port] = 1'b0;
+          opened[port]++;
+          if (partners[port])
+            opened_taken[port]++;
+        end
+      end
+    end
+
+    // First command word, counted in edges from the first edge with rst_n
+    // low: edge 6 after the least reset
+    if (armed && rst_n && cmd_tvalid && cmd_tready && !command_seen) begin
+      int edge_number;
+      int expected;
+      edge_number = reset_edges + edges_high;
+      expected    = reset_edges + OPEN_EDGE + 1;
+      if (edge_number < expected)
+        fail($sformatf("first command word after a reset of %0d edges taken at edge %0d, expected edge %0d",
+                       reset_edges, edge_number, expected));
+      if (edge_number == expected) begin
+        first_accesses++;
+        if (reset_edges == 2)
+          least_first_accesses++;
+        $display("protocol: cycle %0d: reset of %0d edges, first command word taken at edge %0d",
+                 cycle, reset_edges, edge_number);
+      end
+    end
+    if (rst_n && cmd_tvalid && cmd_tready)
+      command_seen = 1'b1;
+
+    if (armed && rst_n && edges_high > OPEN_EDGE) begin
       // held valid and stable payload
       if (ar_waiting && !arvalid)
         fail("ARVALID dropped before ARREADY");
@@ -163,6 +263,9 @@ module ssm_protocol_checker (
         fail("completion TLAST low");
     end
 
+    if (rst_n && edges_high >= OPEN_EDGE)
+      closed = 1'b0;
+
     ar_waiting  = rst_n && arvalid && !arready;
     aw_waiting  = rst_n && awvalid && !awready;
     w_waiting   = rst_n && wvalid && !wready;
@@ -175,6 +278,7 @@ module ssm_protocol_checker (
 
   // A reset between two edges ends every wait.
   always @(negedge rst_n) begin
+    closed      = 1'b1;
     edges_high  = 0;
     ar_waiting  = 1'b0;
     aw_waiting  = 1'b0;
