@@ -99,7 +99,8 @@ one token T and p group g. The final state is written as four 16-beat
 bursts with AWID 1 as soon as the scan of the command's last group ends,
 which can be before the command's last outputs. The order between the
 final state and the outputs is free. Write data follows the order of the
-write addresses. The engine accepts write responses in any order.
+write addresses. Up to 63 write bursts can be outstanding. The engine
+accepts write responses in any order.
 
 3.3 Ordering between commands
 -----------------------------
@@ -112,7 +113,9 @@ layer's x, or a final state as the next initial state) must be sent only
 after the completion record of the earlier command. A completion record
 is sent only after the write response of the command's last write.
 
-Two writes of one command never go to the same address. Where the output
+A command's output and final-state regions must not overlap its own
+input regions, except that y_base may equal x_base and final_base may
+equal init_base. Two writes of one command never go to the same address. Where the output
 or final-state regions of two commands overlap, the later command's data
 lands last, because each of its writes is issued after the earlier
 command's completion only if software waits for that completion. The
@@ -182,8 +185,10 @@ last word, if N is 0, or if a base address has any of its six low bits
 set. The engine drops every word of a malformed packet up to and
 including the next word with ``tlast``, does nothing else with it, and
 sends a completion record with the malformed bit set and the tag taken
-from bits 31:16 of the packet's first word. A configuration packet that
-is malformed leaves the windows unchanged.
+from bits 31:16 of the packet's first word. The record is queued at the
+word that shows the packet malformed, and can leave before the rest of
+the packet is dropped. A configuration packet that is malformed leaves
+the windows unchanged.
 
 5. Completion Stream
 ====================
@@ -208,8 +213,10 @@ Bits     Field        Meaning
 ======== ============ ================================================
 
 A record waits in the engine while ``m_axis_cpl_tready`` is 0, and the
-engine holds up to four of them. While four records wait, the engine
-starts no further command.
+engine holds up to four of them. The four places also hold the commands
+that have been taken and not yet completed. While all four are in use,
+the engine decodes no further packet and takes at most two more words,
+so a host must take records while it sends packets.
 
 6. Reset
 ========
