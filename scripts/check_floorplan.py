@@ -38,6 +38,9 @@ LEVELS = {
 
 SLVT_LIMIT = 0.25
 
+# Physical-only cells
+PHYSICAL_ONLY = re.compile(r"(FILLER|DECAP|TAPCELL)")
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
@@ -301,19 +304,26 @@ def main():
                          "%.1f%% of a %.0f um2 core (synthesized cells %.0f um2, target %.0f%%)"
                          % (100 * share, core_area, synth_area, 100 * target["utilization"]))
 
-    # Share of SLVT cells among the standard cells
+    # Share of SLVT cells among the logic cells. Fill, decap and tap
+    # cells hold no logic and are left out, or fill would dilute it.
     flavours = {"L": 0, "R": 0, "SL": 0}
+    physical = 0
     for master, _ in layout["components"].values():
         match = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
-        if match:
+        if not match:
+            continue
+        if PHYSICAL_ONLY.match(master):
+            physical += 1
+        else:
             flavours[match.group(1)] += 1
     cells = sum(flavours.values())
     if not cells:
-        report.check("SLVT share", False, "no standard cells found")
+        report.check("SLVT share", False, "no logic cells found")
     else:
         share = flavours["SL"] / cells
         report.check("SLVT share", share <= SLVT_LIMIT,
-                     "%.1f%% of %d cells (limit %.0f%%)" % (100 * share, cells, 100 * SLVT_LIMIT))
+                     "%.1f%% of %d logic cells, %d SLVT (limit %.0f%%; %d fill, decap and tap cells not counted)"
+                     % (100 * share, cells, flavours["SL"], 100 * SLVT_LIMIT, physical))
 
     # Placement inside the core and outside keep-outs
     outside, blocked, unplaced, missing = [], [], [], set()
