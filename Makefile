@@ -138,12 +138,10 @@ level_scripts = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/s
 # Scripts that report or draw, and those of the steps after placement
 REPORT_SCRIPTS := flow/scripts/report_timing.tcl flow/scripts/write_views.tcl flow/scripts/save_picture.tcl
 LATE_SCRIPTS   := $(REPORT_SCRIPTS) flow/scripts/post_cts.tcl flow/scripts/ssm_engine_post_cts.tcl
-ECO_SCRIPTS    := flow/scripts/ssm_engine_eco.tcl tools/ssm_engine_eco.tcl
+ECO_SCRIPTS    := flow/scripts/ssm_engine_eco.tcl tools/ssm_engine_eco.tcl flow/scripts/ssm_engine_notch_free.tcl
 
-# Scripts of release 1.1's port reset ECO, which no stage of release 1.0
-# reads
-PORT_RESET_SCRIPTS := flow/scripts/ssm_engine_port_reset_eco.tcl flow/scripts/ssm_engine_notch_free.tcl \
-                      tools/ssm_engine_port_reset_eco.tcl
+# Scripts of release 1.1's port reset ECO, which the build no longer reads
+PORT_RESET_SCRIPTS := flow/scripts/ssm_engine_port_reset_eco.tcl tools/ssm_engine_port_reset_eco.tcl
 
 # The stock flow, run on the synthesized netlist. Its synthesis step is
 # skipped by handing it the netlist and SDC as its own results. Its steps
@@ -220,9 +218,10 @@ $(foreach level,$(LEVELS), \
   $(eval $(call stage_rules,$(level),fill,$(fill_after_$(level)),do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)))
 
 # Timing ECO: repair rounds on extracted wires in mode func, with both
-# corners, each routed again. It starts from the copy of the routed
-# database that the route stage keeps in its folder, and replaces the
-# flow's, so the next stages go on from the repaired one.
+# corners, each routed again, and then the notch's keep-outs taken off.
+# It starts from the copy of the routed database that the route stage
+# keeps in its folder, and replaces the flow's, so the next stages go on
+# from the repaired one.
 $(BUILD)/ssm_engine/eco.sha: $(BUILD)/ssm_engine/route/ssm_engine.def FORCE
 	$(call stamp,$(BUILD)/ssm_engine/route/ssm_engine.def flow/ssm_engine/config.mk $(ECO_SCRIPTS) \
 	  flow/scripts/ssm_engine_layer_rc.tcl constraints/ssm_engine.sdc tools/tools.mk,)
@@ -233,7 +232,7 @@ $(BUILD)/ssm_engine/eco/ssm_engine.def: $(BUILD)/ssm_engine/eco.sha $(BUILD)/ssm
 	MODE=func SLOW_LIBS="$(ssm_engine_slow_LIBS)" FAST_LIBS="$(ssm_engine_fast_LIBS)" \
 	LAYOUT_DB=$(BUILD)/ssm_engine/route/5_2_route.odb LAYOUT_OUT=$(call orfs_results,ssm_engine)/5_2_route.odb \
 	LEVEL_SDC=constraints/ssm_engine.sdc LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	ECO_SETTINGS=tools/ssm_engine_eco.tcl HOLD_SLACK_MARGIN=10 \
+	ECO_SETTINGS=tools/ssm_engine_eco.tcl NOTCH_FREE=flow/scripts/ssm_engine_notch_free.tcl HOLD_SLACK_MARGIN=10 \
 	  $(PNR_CMD) -threads $(THREADS) flow/scripts/ssm_engine_eco.tcl > $(BUILD)/ssm_engine/eco.log 2>&1 \
 	  || { tail -20 $(BUILD)/ssm_engine/eco.log; exit 1; }
 	grep -h "$(ECO_SUMMARY)" $(BUILD)/ssm_engine/eco.log
@@ -301,116 +300,23 @@ clock-arrivals-ssm_engine: $(BUILD)/ssm_engine/cts/ssm_engine.def
 	grep -h "^top flops\|/clk " $(BUILD)/ssm_engine/cts/clock_arrivals.rpt
 
 # ----------------------------------------------------------------------
-# Release 1.1: port reset ECO
-# ----------------------------------------------------------------------
-
-# The frozen RTL and bench stay as they are. The ECO's changes are the
-# patches in eco/, applied to a copy of rtl/, tb/ and the benches of
-# tests/; designs/ssm_engine_eco.json names the patched files in the copy.
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_SRC     := build/eco/src
-ECO_BUILD   := $(BUILD)/ssm_engine_eco
-
-build/eco/src.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/*.sv),$(ECO_PATCHES))
-
-$(ECO_SRC)/applied: build/eco/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp tests/*.sv $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
-	touch $@
-
-.PHONY: eco-source
-eco-source: $(ECO_SRC)/applied
-
-# The patched RTL synthesized with the top's settings: the reference of
-# the ECO's equivalence and its sign-off's files.synth
-$(ECO_BUILD)/synth.sha: $(ECO_SRC)/applied FORCE
-	$(call stamp,$(ECO_SRC)/applied $(call design_files,ssm_engine_eco) designs/ssm_engine_eco.json constraints/ssm_engine.sdc \
-	  tools/synth.tcl tools/tools.mk $(ssm_engine_MACRO_LIBS),$(ssm_engine_BLACKBOXES))
-
-$(ECO_BUILD)/synth/ssm_engine.v: $(ECO_BUILD)/synth.sha
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	SYNTH_TOP=ssm_engine \
-	SYNTH_SOURCES="$(call design_files,ssm_engine_eco)" \
-	SYNTH_SDC=constraints/ssm_engine.sdc \
-	SYNTH_MACRO_LIBS="$(ssm_engine_MACRO_LIBS)" \
-	SYNTH_BLACKBOXES="$(ssm_engine_BLACKBOXES)" \
-	SYNTH_OUT_DIR=$(@D) \
-	SYNTH_THREADS=$(THREADS) \
-	MODE=func \
-	$(SYNTH_CMD) > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
-	grep -h "$(SYNTH_SUMMARY)" $(ECO_BUILD)/synth.log
-
-.PHONY: synth-ssm_engine_eco
-synth-ssm_engine_eco: $(ECO_BUILD)/synth/ssm_engine.v
-
-# The ECO on release 1.0's final routed database: a synchronizer of
-# three stages in each strip of handshake pins, the inputs' handshake
-# gating, incremental routing, the timing ECO's repair with its input
-# hold margin, the notch freed, and fill. Its result stands in a flow
-# folder of its own as the routed database, from which the stock flow's
-# final steps write the DEF, netlist, parasitics and GDS.
-ECO_RESULTS    = $(ECO_BUILD)/orfs/results/asap7/ssm_engine/base
-ECO_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
-                   DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
-eco_orfs_make  = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(PROJECT_DIR)/flow/ssm_engine/config.mk \
-                 WORK_HOME=$(ECO_BUILD)/orfs LEVEL_BUILD=$(ECO_BUILD) NUM_CORES=$(THREADS)
-
-$(ECO_BUILD)/eco.sha: $(BUILD)/ssm_engine/final/ssm_engine.def FORCE
-	$(call stamp,$(BUILD)/ssm_engine/final/ssm_engine.def $(PORT_RESET_SCRIPTS) flow/scripts/ssm_engine_layer_rc.tcl constraints/ssm_engine.sdc tools/tools.mk,$(ECO_FILL_CELLS))
-
-$(ECO_BUILD)/eco/ssm_engine.def: $(ECO_BUILD)/eco.sha $(BUILD)/ssm_engine/final/ssm_engine.def
-	rm -rf $(@D) $(ECO_BUILD)/orfs
-	mkdir -p $(@D) $(ECO_RESULTS)
-	MODE=func SLOW_LIBS="$(ssm_engine_slow_LIBS)" FAST_LIBS="$(ssm_engine_fast_LIBS)" \
-	LAYOUT_DB=$(call orfs_results,ssm_engine)/6_final.odb LAYOUT_OUT=$(ECO_RESULTS)/5_route.odb \
-	LEVEL_SDC=constraints/ssm_engine.sdc LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-	ECO_TOOLS=tools/ssm_engine_port_reset_eco.tcl NOTCH_FREE=flow/scripts/ssm_engine_notch_free.tcl \
-	HOLD_SLACK_MARGIN=10 FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  $(PNR_CMD) -threads $(THREADS) flow/scripts/ssm_engine_port_reset_eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
-	grep -h "^Port reset ECO" $(ECO_BUILD)/eco.log
-	cp $(call orfs_results,ssm_engine)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	LAYOUT_DB=$(ECO_RESULTS)/5_route.odb LAYOUT_OUT=$(@D)/ssm_engine \
-	  $(PNR_CMD) flow/scripts/export_layout.tcl > $(@D)/export.log 2>&1
-
-.PHONY: eco-port-reset
-eco-port-reset: $(ECO_BUILD)/eco/ssm_engine.def
-
-$(ECO_BUILD)/final.sha: $(ECO_BUILD)/eco/ssm_engine.def FORCE
-	$(call stamp,$(ECO_BUILD)/eco/ssm_engine.def flow/ssm_engine/config.mk constraints/ssm_engine.sdc tools/tools.mk scripts/gds_stamps.py,)
-
-$(ECO_BUILD)/final/ssm_engine.def: $(ECO_BUILD)/final.sha $(ECO_BUILD)/eco/ssm_engine.def
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	$(eco_orfs_make) do-finish do-gds > $(ECO_BUILD)/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.gds $(@D)/ssm_engine.gds
-	$(PYTHON) scripts/gds_stamps.py $(@D)/ssm_engine.gds
-	cp $(ECO_RESULTS)/6_final.v $(@D)/ssm_engine.v
-	cp $(ECO_RESULTS)/6_final.spef $(@D)/ssm_engine.spef
-	cp $(ECO_RESULTS)/6_final.def $@
-
-.PHONY: final-ssm_engine_eco
-final-ssm_engine_eco: $(ECO_BUILD)/final/ssm_engine.def
-
-
-# ----------------------------------------------------------------------
 # Views and picture
 # ----------------------------------------------------------------------
 
 # Views are timed without the input drivers, as the top's own drivers
-# stand in for them. Each corner is written in a session of its own.
+# stand in for them. Each corner is written in a session of its own. The
+# writer obstructs the whole die on every layer in use, so the engine's
+# LEF is then cut back to the L, leaving the notch free.
 VIEW_CORNERS := slow fast typical
+
+ssm_engine_VIEW_NOTCH = $(PYTHON) scripts/notch_abstract.py --notch 278.64 \
+                          --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                          $(BUILD)/ssm_engine/final/ssm_engine.lef $(BUILD)/ssm_engine/final/ssm_engine.lef
 
 define view_rules
 $(BUILD)/$(1)/views.sha: $(BUILD)/$(1)/final/$(1).def FORCE
 	$$(call stamp,$(BUILD)/$(1)/final/$(1).def flow/scripts/write_views.tcl flow/scripts/$(1)_layer_rc.tcl \
-	  constraints/$(1).sdc tools/tools.mk,$(VIEW_CORNERS))
+	  constraints/$(1).sdc tools/tools.mk scripts/notch_abstract.py,$(VIEW_CORNERS))
 
 $(BUILD)/$(1)/final/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/final/$(1)_$(corner).lib) &: \
     $(BUILD)/$(1)/views.sha $(BUILD)/$(1)/final/$(1).def
@@ -424,6 +330,7 @@ $(BUILD)/$(1)/final/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/fina
 	  $(if $(filter slow,$(corner)),VIEW_LEF=$(BUILD)/$(1)/final/$(1).lef) \
 	    $$(PNR_CMD) flow/scripts/write_views.tcl > $(BUILD)/$(1)/final/views_$(corner).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/final/views_$(corner).log; exit 1; };)
+	$($(1)_VIEW_NOTCH)
 
 .PHONY: views-$(1)
 views-$(1): $(BUILD)/$(1)/final/$(1).lef
@@ -454,39 +361,6 @@ picture-$(1): $(BUILD)/$(1)/final/$(1).png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
-
-# Views of the ECO's layout, as the level's view rule writes them. The
-# writer obstructs the whole die on every layer in use, so the LEF is
-# then cut back to the L, leaving the notch free.
-$(ECO_BUILD)/final/ssm_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/final/ssm_engine_$(corner).lib) &: \
-    $(ECO_BUILD)/final/ssm_engine.def flow/scripts/write_views.tcl scripts/notch_abstract.py
-	grep -v '^[[:space:]]*set_driving_cell' constraints/ssm_engine.sdc > $(ECO_BUILD)/final/views.sdc
-	if grep -q set_driving_cell $(ECO_BUILD)/final/views.sdc; then echo "views.sdc still sets a driving cell"; exit 1; fi
-	$(foreach corner,$(VIEW_CORNERS), \
-	  MODE=merged VIEW_LIBS="$(ssm_engine_$(corner)_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(ECO_BUILD)/final/ssm_engine.spef \
-	  VIEW_SDC=$(ECO_BUILD)/final/views.sdc LAYER_RC=flow/scripts/ssm_engine_layer_rc.tcl \
-	  VIEW_NAME=ssm_engine_$(corner) VIEW_CELL=ssm_engine VIEW_LIB=$(ECO_BUILD)/final/ssm_engine_$(corner).lib \
-	  $(if $(filter slow,$(corner)),VIEW_LEF=$(ECO_BUILD)/final/ssm_engine.lef) \
-	    $(PNR_CMD) flow/scripts/write_views.tcl > $(ECO_BUILD)/final/views_$(corner).log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/final/views_$(corner).log; exit 1; };)
-	$(PYTHON) scripts/notch_abstract.py --notch 278.64 --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  $(ECO_BUILD)/final/ssm_engine.lef $(ECO_BUILD)/final/ssm_engine.lef
-	sed -i '1s/make views-ssm_engine with/make views-ssm_engine_eco with/' \
-	  $(ECO_BUILD)/final/ssm_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/final/ssm_engine_$(corner).lib)
-
-.PHONY: views-ssm_engine_eco
-views-ssm_engine_eco: $(ECO_BUILD)/final/ssm_engine.lef
-
-$(ECO_BUILD)/final/ssm_engine.png: $(ECO_BUILD)/final/ssm_engine.def flow/scripts/save_picture.tcl scripts/layout_picture.py
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ssm_engine_PICTURE_LEFS)" \
-	LAYOUT_DEF=$(ECO_BUILD)/final/ssm_engine.def PICTURE=$(ECO_BUILD)/final/ssm_engine \
-	  openroad -no_init -no_splash -exit flow/scripts/save_picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1
-	$(PICTURE_PYTHON) scripts/layout_picture.py $(ECO_BUILD)/final/ssm_engine_units.png 1000 $(ECO_BUILD)/final/ssm_engine.def \
-	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ssm_engine_PICTURE_LEFS) > $(ECO_BUILD)/final/units.log 2>&1
-
-.PHONY: picture-ssm_engine_eco
-picture-ssm_engine_eco: $(ECO_BUILD)/final/ssm_engine.png
 
 # ----------------------------------------------------------------------
 # Equivalence
@@ -590,8 +464,7 @@ check-final-ssm_engine:
 	  $(foreach lef,$(CELL_LEFS) $(ssm_engine_PICTURE_LEFS),--lef $(lef))
 
 # The engine's final layout that the own checks read, and the folder of
-# their results: release 1.0's, or the port reset ECO's with
-# ENGINE_FINAL=$(ECO_BUILD)/final
+# their results
 ENGINE_FINAL ?= $(BUILD)/ssm_engine/final
 CHECKS       ?= build/checks
 
@@ -617,7 +490,7 @@ flat-timing:
 	TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TOP_SPEF_SS=$(SIGNOFF_OUT_ssm_engine)/parasitics/SS.spef TOP_SPEF_FF=$(SIGNOFF_OUT_ssm_engine)/parasitics/FF.spef \
 	TILE_SPEF_SS=$(SIGNOFF_OUT_ssm_tile)/parasitics/SS.spef TILE_SPEF_FF=$(SIGNOFF_OUT_ssm_tile)/parasitics/FF.spef \
-	TOP_PORT_REFERENCE="$$reference" FLAT_WORK=$(FLAT_CHECKS) PNR_EXE=$(PNR_EXE) tools/flat_timing.sh
+	TOP_PORT_REFERENCE="$$reference" FLAT_WORK=$(FLAT_CHECKS) PNR_EXE=$(PNR_EXE) HANDSHAKE_JUDGE=1 tools/flat_timing.sh
 
 # Timing views against the flat engine of flat-timing: the engine's view
 # alone at its ports, and the tiles' views inside the engine at the
@@ -731,23 +604,8 @@ signoff-$(1):
 	signoff run signoff/$(1).toml --out $(SIGNOFF_OUT_$(1)) $(SIGNOFF_ARGS)
 endef
 
-SIGNOFF_OUT_ssm_engine_eco = build/signoff_ssm_engine_eco
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-$(foreach level,$(LEVELS) ssm_engine_eco,$(eval $(call signoff_rules,$(level))))
-
-signoff-design-ssm_engine_eco: $(ECO_SRC)/applied
-signoff-ssm_engine_eco: $(ECO_SRC)/applied $(ECO_BUILD)/synth/ssm_engine.v
-
-# The own checks on the ECO's layout, with the patched four-state bench
-.PHONY: own-checks-eco
-own-checks-eco: $(ECO_SRC)/applied
-	HANDSHAKE_JUDGE=1 $(MAKE) -k own-checks ENGINE_FINAL=$(ECO_BUILD)/final SIGNOFF_OUT_ssm_engine=$(SIGNOFF_OUT_ssm_engine_eco) \
-	  FOURSTATE_TB=$(ECO_SRC)/tests/fourstate_tb.sv CHECKS=build/checks_eco
-
-# The ECO's views against its flat engine, after own-checks-eco
-.PHONY: check-views-eco
-check-views-eco:
-	$(MAKE) check-views ENGINE_FINAL=$(ECO_BUILD)/final SIGNOFF_OUT_ssm_engine=$(SIGNOFF_OUT_ssm_engine_eco) CHECKS=build/checks_eco
 
 # Constraints and taps before routing: the tile from its placement, the
 # top from its netlist
@@ -783,7 +641,7 @@ drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
 # Hand-off
 # ----------------------------------------------------------------------
 
-# The package for the chip: the tile's and the 1.1 engine's GDS,
+# The package for the chip: the tile's and the engine's GDS,
 # netlists, LEF, Liberty at every corner, SPEF and the SDC of every mode
 # as their sign-off read them, and the flat run's loop report, with a
 # manifest of sums. It is made from the signed-off build of HANDOFF_RUN
@@ -791,32 +649,24 @@ drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
 # layout stage runs, the views are written from the final databases if
 # they are not yet, every DEF, GDS and netlist that a sign-off read must
 # equal the one on disk, and every file of the run's record of sums must
-# equal the build's. Release 1.0's package is made with
-# HANDOFF_RUN=release-1.0 HANDOFF_ENGINE=ssm_engine.
-HANDOFF        = build/handoff
-HANDOFF_RUN   ?= release-1.1
-HANDOFF_ENGINE ?= ssm_engine_eco
-HANDOFF_CHECKS_ssm_engine     = build/checks
-HANDOFF_CHECKS_ssm_engine_eco = build/checks_eco
+# equal the build's.
+HANDOFF      = build/handoff
+HANDOFF_RUN ?= release-1.2
 
 .PHONY: handoff
 handoff:
-	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/$(HANDOFF_ENGINE)/final/ssm_engine.def \
-	  views-ssm_tile views-$(HANDOFF_ENGINE)
+	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/ssm_engine/final/ssm_engine.def \
+	  views-ssm_tile views-ssm_engine
 	$(PYTHON) scripts/handoff.py --out $(HANDOFF) --run $(HANDOFF_RUN) --flow $(BUILD) \
-	  --engine-final $(BUILD)/$(HANDOFF_ENGINE)/final \
-	  --signoff ssm_tile $(SIGNOFF_OUT_ssm_tile) --signoff ssm_engine $(SIGNOFF_OUT_$(HANDOFF_ENGINE)) \
-	  --flat-log $(HANDOFF_CHECKS_$(HANDOFF_ENGINE))/flat/flat_SS.log --notch 278.64
+	  --engine-final $(BUILD)/ssm_engine/final \
+	  --signoff ssm_tile $(SIGNOFF_OUT_ssm_tile) --signoff ssm_engine $(SIGNOFF_OUT_ssm_engine) \
+	  --flat-log $(CHECKS)/flat/flat_SS.log --notch 278.64
 
 # The record of a run's final files, which make handoff checks the build
 # against: written once, after make signoff, and committed with the run.
-# It holds both levels of release 1.0 and the ECO's engine.
 RUN_SUM_FILES = $(foreach level,$(LEVELS),$(addprefix build/flow/$(level)/,synth/$(level).v final/$(level).v \
                 final/$(level).def final/$(level).gds final/$(level).lef \
-                $(foreach corner,$(VIEW_CORNERS),final/$(level)_$(corner).lib))) \
-                $(addprefix build/flow/ssm_engine_eco/,synth/ssm_engine.v final/ssm_engine.v \
-                final/ssm_engine.def final/ssm_engine.gds final/ssm_engine.lef \
-                $(foreach corner,$(VIEW_CORNERS),final/ssm_engine_$(corner).lib))
+                $(foreach corner,$(VIEW_CORNERS),final/$(level)_$(corner).lib)))
 .PHONY: run-sums check-sums
 run-sums:
 	test ! -e runs/$(HANDOFF_RUN).sha256 || { echo "runs/$(HANDOFF_RUN).sha256 exists"; exit 1; }
@@ -830,29 +680,23 @@ check-sums:
 	test -s runs/$(HANDOFF_RUN).sha256
 	grep -v '^#' runs/$(HANDOFF_RUN).sha256 | sha256sum --check --strict
 
-# The release bars of the tile and an engine configuration, after make
-# signoff and make handoff: nothing may be open. Each level runs alone,
-# into a folder of its own, so that the sign-off's reports stay as they
-# were. Release 1.0's bars run with RELEASE_ENGINE=ssm_engine.
-RELEASE_OUT     = build/release
-RELEASE_ENGINE ?= ssm_engine_eco
+# The release bars of both levels, after make signoff and make handoff:
+# nothing may be open. Each level runs alone, into a folder of its own,
+# so that the sign-off's reports stay as they were.
+RELEASE_OUT = build/release
 .PHONY: release
 release:
-	status=0; $(foreach level,ssm_tile $(RELEASE_ENGINE),signoff run signoff/$(level).toml --release --out $(RELEASE_OUT)/$(level) || status=1;) exit $$status
+	status=0; $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --release --out $(RELEASE_OUT)/$(level) || status=1;) exit $$status
 
 # Committed copies of the views, which the sign-off compares with the
-# views just built: release 1.1's in views/, and release 1.0's engine in
-# views/release-1.0/. The final DEFs are taken as made (make -o), so no
+# views just built. The final DEFs are taken as made (make -o), so no
 # layout stage runs.
 .PHONY: commit-views
 commit-views:
 	$(MAKE) -o $(BUILD)/ssm_tile/final/ssm_tile.def -o $(BUILD)/ssm_engine/final/ssm_engine.def \
-	  -o $(ECO_BUILD)/final/ssm_engine.def views-ssm_tile views-ssm_engine views-ssm_engine_eco
-	mkdir -p views/release-1.0
-	$(foreach file,ssm_tile.lef $(foreach corner,$(VIEW_CORNERS),ssm_tile_$(corner).lib), \
-	  cp $(BUILD)/ssm_tile/final/$(file) views/$(file);)
-	$(foreach file,ssm_engine.lef $(foreach corner,$(VIEW_CORNERS),ssm_engine_$(corner).lib), \
-	  cp $(ECO_BUILD)/final/$(file) views/$(file); cp $(BUILD)/ssm_engine/final/$(file) views/release-1.0/$(file);)
+	  views-ssm_tile views-ssm_engine
+	$(foreach level,$(LEVELS),$(foreach file,$(level).lef $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib), \
+	  cp $(BUILD)/$(level)/final/$(file) views/$(file);))
 
 # ----------------------------------------------------------------------
 # Entry points
@@ -860,24 +704,17 @@ commit-views:
 
 .PHONY: test
 test: model-tests unit-tests \
-      signoff-design-ssm_tile signoff-design-ssm_engine_eco \
+      signoff-design-ssm_tile signoff-design-ssm_engine \
       place-ssm_tile equiv-ssm_tile check-floorplan-ssm_tile \
       signoff-early-ssm_tile signoff-early-ssm_engine
 
-# The tile first: the top reads its views. Release 1.0's engine is built,
-# and the port reset ECO applied to it, for release 1.1. Each level's
-# sign-off runs alone, as one can take most of the machine's memory, and
-# the own checks follow on the final layouts. Release 1.0's engine is
-# signed off with make signoff-release-1.0.
-.PHONY: signoff signoff-release-1.0
+# The tile first: the top reads its views. Each level's sign-off runs
+# alone, as one can take most of the machine's memory, and the own checks
+# follow on the final layouts.
+.PHONY: signoff
 signoff:
 	$(MAKE) views-ssm_tile picture-ssm_tile
 	$(MAKE) signoff-ssm_tile
-	$(MAKE) final-ssm_engine views-ssm_engine picture-ssm_engine
-	$(MAKE) synth-ssm_engine_eco final-ssm_engine_eco views-ssm_engine_eco picture-ssm_engine_eco
-	status=0; $(MAKE) signoff-ssm_engine_eco || status=1; $(MAKE) -k own-checks-eco || status=1; exit $$status
-
-signoff-release-1.0:
 	$(MAKE) final-ssm_engine views-ssm_engine picture-ssm_engine
 	status=0; $(MAKE) signoff-ssm_engine || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 

@@ -79,7 +79,7 @@ reason = "shift mode holds scan_en and test_mode high; reset is held released wh
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer of ssm_reset_sync"
+reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer u_reset_sync, and for each strip of handshake pins through a three-stage one (u_port_reset_*), all behind ssm_reset_sync"
 
 # The chains' inputs are cut from timing in mode func, so the command
 # takes them for asynchronous there
@@ -121,9 +121,9 @@ reason = "the engine issues read IDs 0 to 4 and write IDs 0 and 1, so these ID b
 # ----------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/release-1.0/ssm_engine.lef"
+committed = "views/ssm_engine.lef"
 built     = "build/flow/ssm_engine/final/ssm_engine.lef"
 
 [[rebuilt]]
-committed = "views/release-1.0/ssm_engine_*.lib"
+committed = "views/ssm_engine_*.lib"
 built     = "build/flow/ssm_engine/final/ssm_engine_*.lib"

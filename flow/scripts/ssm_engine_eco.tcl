@@ -40,5 +40,8 @@ set_input_delay {*}$outside -min [expr {-$input_hold_margin}] \
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(ECO_SETTINGS)
 
+# Notch keep-outs go after the last route
+source $::env(NOTCH_FREE)
+
 check_placement
 write_db $::env(LAYOUT_OUT)
