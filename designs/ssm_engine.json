@@ -73,7 +73,9 @@
       "+test=decay_edges",
       "+test=reset",
       "+test=reset +reset_cycles=2 +port_resets",
-      "+test=latency +latency=160"
+      "+test=latency +latency=160",
+      "+test=page_bounds +latency=40",
+      "+test=init_handover +latency=40 +write_latency=8"
     ]
   },
   "spec": "doc/spec.rst",

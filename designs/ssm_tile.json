@@ -71,7 +71,9 @@
       "+test=special",
       "+test=decay_edges",
       "+test=reset",
-      "+test=latency +latency=160"
+      "+test=latency +latency=160",
+      "+test=page_bounds +latency=40",
+      "+test=init_handover +latency=40 +write_latency=8"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },

@@ -45,8 +45,9 @@ Port                      Width Dir    Function
 The AXI signals that the port leaves out take their default values
 (``*lock`` 0, ``*cache`` 0011, ``*prot`` 000, ``*qos`` 0, no user
 signals). Every burst is INCR (``*burst`` = 01) of 64-byte beats
-(``*size`` = 110), at most 16 beats long, and starts on a 64-byte
-boundary, so no burst crosses a 4 KB boundary.
+(``*size`` = 110), starts on a 64-byte boundary and is at most 16 beats
+long. No burst crosses a 4 KB boundary at any base address that a
+command can give (section 4.3). Section 3 gives the burst lengths.
 
 2. Memory Layout
 ================
@@ -78,29 +79,40 @@ Values are little-endian, and byte address A lies in beat A / 64 at bits
 
 Reads use one ID for each stream, and the engine accepts read data of
 different IDs in any order and interleaving. Up to 32 read bursts can be
-outstanding. The table below gives the IDs.
+outstanding. The table below gives the IDs and the length of a whole
+burst of each stream.
 
-====== ==========================
-ID     Stream
-====== ==========================
-0      x
-1      B
-2      C
-3      log decays a
-4      initial state
-====== ==========================
+====== ================== ===========
+ID     Stream             Whole burst
+====== ================== ===========
+0      x                  4 beats
+1      B                  2 beats
+2      C                  2 beats
+3      log decays a       1 beat
+4      initial state      4 beats
+====== ================== ===========
+
+A pass reads each tensor of its chunk from the chunk's first byte of
+that tensor (section 2), and a command reads its initial state from
+``init_base``. The bursts of a stream step from there by whole bursts.
+A burst that would cross a 4 KB boundary is cut there into two bursts,
+and the second starts on the boundary. Where that address is not a
+multiple of a whole burst's bytes, the stream therefore has one such
+pair of shorter bursts at every 4 KB boundary that it crosses. The
+final state is written in the same way (section 3.2).
 
 3.2 Writes
 ----------
 
 Outputs are written as single-beat bursts of 32 bytes each, with the
 strobe on one half of the beat, AWID 0. Each holds y[T][16g..16g+15] for
-one token T and p group g. The final state is written as four 16-beat
-bursts with AWID 1 as soon as the scan of the command's last group ends,
-which can be before the command's last outputs. The order between the
-final state and the outputs is free. Write data follows the order of the
-write addresses. Up to 63 write bursts can be outstanding. The engine
-accepts write responses in any order.
+one token T and p group g. The final state is written with AWID 1 as
+soon as the scan of the command's last group ends, which can be before
+the command's last outputs. Its whole burst is 16 beats, so it takes
+four bursts where ``final_base`` is 1 KB aligned and five otherwise.
+The order between the final state and the outputs is free. Write data
+follows the order of the write addresses. Up to 63 write bursts can be
+outstanding. The engine accepts write responses in any order.
 
 3.3 Ordering between commands
 -----------------------------

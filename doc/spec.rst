@@ -573,9 +573,14 @@ during a pass two is not forwarded, because the tiles still hold block
 1's values of the running pass (design review, finding D1), so the
 feeders load its block 0 during block 1's phases B and C.
 
-The loader also reads a command's initial state into slot 7, once the
-previous command has finished every read of slot 7 (design review,
-finding S3).
+The loader also reads a command's initial state into slot 7 once the
+previous command has finished with that slot (design review, finding
+S3). That is when the fold and pass two of chunk 0 of its last group
+have read the carry, its final-state read is done and, if its last group
+has eight chunks, that group's scan has ended, because the scan writes
+slot 7. The command's own first group does not hold the read back, so
+pass one of its first chunks can start before the state arrives, while
+its fold and pass two of chunk 0 wait for it.
 
 6.2 Feeders and scan unit
 -------------------------

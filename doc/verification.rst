@@ -25,7 +25,6 @@ The table below lists the runs. Each ends in ``BENCH PASS`` only if
 every output, final state and completion record is bit-exact and no
 protocol or operand-bound assertion fired.
 
-============ ================================================================
 Run          Contents
 ============ ================================================================
 workload     one command of 24 chunks (three scan groups) at a read latency
@@ -51,7 +50,48 @@ reset        eleven resets: on an idle engine, in mid-packet, with read data
              in flight, nine of them at the least length of two edges, each
              followed by a command word taken in the first ready cycle
 latency      16 chunks at a read latency of 160, held to 3,650 cycles a chunk
+page_bounds  one chunk with initial and final states, every base 64 bytes
+             below a 4 KB boundary, at a read latency of 40; the protocol
+             checker fails every AR or AW burst that crosses a 4 KB boundary,
+             in this and every other run
 ============ ================================================================
+=======
+============= ================================================================
+Run           Contents
+============= ================================================================
+workload      one command of 24 chunks (three scan groups) at a read latency
+              of 128; steady-state cycles a chunk over chunks 8 to 23
+              (``FIGURE chunk_cycles``) and the power window
+packets       malformed packets of every kind, windows changed between
+              queued commands, held completion records, a dependent command
+              sent after the earlier completion, read and write error
+              responses on x, decays, outputs, initial and final states
+backpressure  commands of 3, 9 and 1 chunks with initial and final states,
+              25% back-pressure on every channel, write data stalled for
+              400 cycles in a pass two
+special       subnormal inputs, NaN and infinities, a sum that overflows the
+              window, a product above the window, a score halfway between two
+              BF16 values, arithmetic underflow and overflow
+decay_edges   pass-one decay factors on exact BF16 ties, NaN end-decay factors
+              against zero B, decayed C within one FP32 step of a rounding
+              boundary at the steps of the exponential's slope term, and log
+              decays of both signs with one tile's outputs overflowing
+reset         eleven resets: on an idle engine, in mid-packet, with read data
+              in flight, at five points of a chunk's passes, during a
+              final-state burst, with a record waiting and with output writes
+              in flight, nine of them at the least length of two edges, each
+              followed by a command word taken in the first ready cycle
+latency       16 chunks at a read latency of 160, held to 3,650 cycles a chunk
+page_bounds   one chunk with initial and final states, every base 64 bytes
+              below a 4 KB boundary, at a read latency of 40; the protocol
+              checker fails every AR or AW burst that crosses a 4 KB boundary,
+              in this and every other run
+init_handover commands of 1 and 8 chunks with initial states, sent back to
+              back at a read latency of 40 and a write latency of 8, so that
+              the second initial state is read after its command's first pass
+              one has started; a watchdog 10% above the run's length bounds
+              the second record
+============= ================================================================
 
 The operand bound of six cycles is checked by assertions in the feeders
 (SRAM read to tile port, two cycles, data included) and in the tile

@@ -124,6 +124,10 @@ module ssm_loader
   logic        init_active;
   logic [1:0]  init_id;
   logic [33:0] init_address;
+  logic [1:0]  init_offset;
+  logic [1:0]  init_length;
+  logic        init_split;
+  logic        init_cut;
   logic [4:0]  init_bursts;
   logic [6:0]  init_beats;
 
@@ -363,6 +367,14 @@ module ssm_loader
   // so they go first. They come as four single beats, 24 cycles apart,
   // because a decay beat takes 16 to 24 cycles to reach the raw region
   // and would hold up the read data behind it.
+  //
+  // Bursts step from each stream's base by whole bursts (x and initial
+  // state 4 beats, B and C 2 beats). A burst that would cross a 4 KB
+  // boundary is cut there, and the rest follows as a burst of its own, so
+  // the bursts after it keep their place in the stream. This keeps B
+  // pairs in one burst, which the B entries need to drain without holding
+  // up other streams. Only a whole burst or the rest of a cut one counts
+  // down the stream's bursts.
   localparam int TIME_BITS = 10;
 
   logic                 load_running;
@@ -374,6 +386,8 @@ module ssm_loader
   logic [4:0]           b_bursts;
   logic [4:0]           c_bursts;
   logic [2:0]           a_bursts;
+  logic [3:0][1:0]      burst_length;
+  logic [3:0]           burst_cut;
   logic [TIME_BITS-1:0] x_time;
   logic [TIME_BITS-1:0] b_time;
   logic [TIME_BITS-1:0] c_time;
@@ -399,6 +413,14 @@ module ssm_loader
   logic [2:0]           cx_stream;
   logic [2:0]           request_stream;
   logic                 request_take;
+
+  // Burst length less one from a page offset, cut at the page end. offset
+  // is the stream's place within a whole burst, and last the length of a
+  // whole burst less one.
+  function automatic logic [1:0] page_length(input logic [5:0] page_offset, input logic [1:0] offset,
+                                             input logic [1:0] last);
+    return (offset != 2'd0 && (page_offset | 6'(last)) == 6'h3F) ? ~offset & last : last;
+  endfunction
 
   function automatic logic earlier(input logic ok_first, input logic [TIME_BITS-1:0] time_first,
                                    input logic ok_second, input logic [TIME_BITS-1:0] time_second);
@@ -438,15 +460,15 @@ module ssm_loader
     case (request_stream)
       STREAM_X: begin
         rd_request_address = x_read_address;
-        rd_request_length  = 4'd3;
+        rd_request_length  = {2'd0, burst_length[0]};
       end
       STREAM_B: begin
         rd_request_address = b_read_address;
-        rd_request_length  = 4'd1;
+        rd_request_length  = {2'd0, burst_length[1]};
       end
       STREAM_C: begin
         rd_request_address = c_read_address;
-        rd_request_length  = 4'd1;
+        rd_request_length  = {2'd0, burst_length[2]};
       end
       STREAM_DECAY: begin
         rd_request_address = a_read_address;
@@ -454,11 +476,22 @@ module ssm_loader
       end
       default: begin
         rd_request_address = init_address;
-        rd_request_length  = 4'd3;
+        rd_request_length  = {2'd0, init_length};
       end
     endcase
     request_take = rd_request_valid & rd_request_ready;
   end
+
+  // Beats of each stream's next burst, for its virtual time
+  logic [2:0] x_span;
+  logic [1:0] b_span;
+  logic [1:0] c_span;
+  logic [2:0] init_span;
+
+  assign x_span    = 3'(burst_length[0]) + 3'd1;
+  assign b_span    = 2'(burst_length[1][0]) + 2'd1;
+  assign c_span    = 2'(burst_length[2][0]) + 2'd1;
+  assign init_span = 3'(init_length) + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -484,42 +517,45 @@ module ssm_loader
     end else if (request_take) begin
       case (request_stream)
         STREAM_X: begin
-          x_bursts <= x_bursts - 6'd1;
-          x_time   <= x_time + TIME_BITS'(8);
+          x_bursts <= x_bursts - 6'(!burst_cut[0]);
+          x_time   <= x_time + TIME_BITS'({x_span, 1'b0});
         end
         STREAM_B: begin
-          b_bursts <= b_bursts - 5'd1;
-          b_time   <= b_time + (load_pass_two ? TIME_BITS'(16) : TIME_BITS'(8));
+          b_bursts <= b_bursts - 5'(!burst_cut[1]);
+          b_time   <= b_time + (load_pass_two ? TIME_BITS'({b_span, 3'd0}) : TIME_BITS'({b_span, 2'd0}));
         end
         STREAM_C: begin
-          c_bursts <= c_bursts - 5'd1;
-          c_time   <= c_time + TIME_BITS'(16);
+          c_bursts <= c_bursts - 5'(!burst_cut[2]);
+          c_time   <= c_time + TIME_BITS'({c_span, 3'd0});
         end
         STREAM_DECAY: begin
           a_bursts <= a_bursts - 3'd1;
           a_time   <= a_time + TIME_BITS'(24);
         end
         default: begin
-          init_time <= init_time + TIME_BITS'(16);
+          init_time <= init_time + TIME_BITS'({init_span, 2'd0});
         end
       endcase
     end
   end
 
-  // Each stream's address loads through its own clock gate, held open in
-  // reset
+  // Each stream's address and next burst length load through its own
+  // clock gate, held open in reset
   logic [3:0]       address_clk;
   logic [3:0][33:0] address_start;
-  logic [3:0][33:0] address_step;
+  logic [3:0][1:0]  address_offset;
   logic [3:0][33:0] address;
+  logic [3:0][33:0] address_next;
+  logic [3:0]       burst_split;
 
-  assign address_start = {a_base + {16'd0, global_chunk, 2'd0}, c_base + {13'd0, global_chunk, 5'd0},
-                          b_base + {13'd0, global_chunk, 5'd0}, x_base + {11'd0, global_chunk, 7'd0}};
-  assign address_step  = {34'd1, 34'd2, 34'd2, 34'd4};
+  assign address_start  = {a_base + {16'd0, global_chunk, 2'd0}, c_base + {13'd0, global_chunk, 5'd0},
+                           b_base + {13'd0, global_chunk, 5'd0}, x_base + {11'd0, global_chunk, 7'd0}};
+  assign address_offset = {2'd0, {1'b0, c_base[0]}, {1'b0, b_base[0]}, x_base[1:0]};
 
   for (genvar index = 0; index < 4; index++) begin : g_address
     localparam logic [2:0] STREAM = (index == 0) ? STREAM_X : (index == 1) ? STREAM_B
                                   : (index == 2) ? STREAM_C : STREAM_DECAY;
+    localparam logic [1:0] LAST   = (index == 0) ? 2'd3 : (index == 3) ? 2'd0 : 2'd1;
 
     ssm_clock_gate u_gate (
       .clk         (clk),
@@ -528,11 +564,28 @@ module ssm_loader
       .gated_clk   (address_clk[index])
     );
 
+    // next whole burst, the page end of a cut one, or the rest of it
+    assign burst_cut[index] = ~burst_split[index] & (burst_length[index] != LAST);
+
+    always_comb begin
+      if (burst_split[index]) begin
+        address_next[index] = address[index] | 34'(address_offset[index]);
+      end else begin
+        address_next[index] = ((address[index] | 34'(LAST)) + 34'd1)
+                            | (burst_cut[index] ? 34'd0 : 34'(address_offset[index]));
+      end
+    end
+
     always_ff @(posedge address_clk[index]) begin
       if (load_state == LOAD_ADDRESS) begin
-        address[index] <= address_start[index];
+        address[index]      <= address_start[index];
+        burst_length[index] <= page_length(address_start[index][5:0], address_offset[index], LAST);
+        burst_split[index]  <= 1'b0;
       end else begin
-        address[index] <= address[index] + address_step[index];
+        address[index]      <= address_next[index];
+        burst_length[index] <= burst_cut[index] ? address_offset[index] - 2'd1
+                                                : page_length(address_next[index][5:0], address_offset[index], LAST);
+        burst_split[index]  <= burst_cut[index];
       end
     end
   end
@@ -562,7 +615,7 @@ module ssm_loader
       init_beats  <= 7'd0;
     end else begin
       if (request_take && request_stream == STREAM_INIT) begin
-        init_bursts <= init_bursts - 5'd1;
+        init_bursts <= init_bursts - 5'(!init_cut);
       end
       if (init_take) begin
         init_beats <= init_beats + 7'd1;
@@ -588,11 +641,29 @@ module ssm_loader
     .gated_clk   (init_address_clk)
   );
 
+  // Bursts cut at a 4 KB boundary as in the other streams
+  logic [33:0] init_address_next;
+
+  assign init_cut = ~init_split & (init_length != 2'd3);
+
+  always_comb begin
+    if (init_split) begin
+      init_address_next = init_address | 34'(init_offset);
+    end else begin
+      init_address_next = ((init_address | 34'd3) + 34'd1) | (init_cut ? 34'd0 : 34'(init_offset));
+    end
+  end
+
   always_ff @(posedge init_address_clk) begin
     if (cmd_valid && cmd_ready && cmd.has_init) begin
       init_address <= cmd.init_base[39:6];
+      init_offset  <= cmd.init_base[7:6];
+      init_length  <= page_length(cmd.init_base[11:6], cmd.init_base[7:6], 2'd3);
+      init_split   <= 1'b0;
     end else begin
-      init_address <= init_address + 34'd4;
+      init_address <= init_address_next;
+      init_length  <= init_cut ? init_offset - 2'd1 : page_length(init_address_next[5:0], init_offset, 2'd3);
+      init_split   <= init_cut;
     end
   end
 

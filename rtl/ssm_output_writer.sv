@@ -107,18 +107,30 @@ module ssm_output_writer
   // A final-state burst takes the next address slot when its first beat
   // is waiting. Its data go out once every output beat addressed before
   // it has gone (final_mark), which keeps W in AW order.
+  //
+  // Final-state bursts step by 16 beats from final_base, and one that
+  // would cross a 4 KB boundary is cut there, the rest following as a
+  // burst of its own. A burst ends at the 16th beat of its step or at the
+  // page end, whichever is first.
   logic       final_addressed;
   pointer_t   final_mark;
   logic [5:0] final_beat;
+  logic [5:0] final_offset;
+  logic [3:0] final_length;
+  logic       final_end;
   logic       final_address_send;
   logic       output_address_send;
   logic [39:5] address_entry;
   logic [1:0]  address_entry_id;
 
+  assign final_offset = fstate_address[11:6];
+  assign final_length = (final_offset[5:4] == 2'b11 && final_offset[3:0] > final_beat[3:0]) ? ~final_offset[3:0]
+                                                                                           : ~final_beat[3:0];
+  assign final_end    = (final_beat[3:0] == 4'd15) | (final_offset == 6'h3F);
+
   assign address_entry        = entry_address[address_pointer[POINTER_BITS-2:0]];
   assign address_entry_id     = entry_id[address_pointer[POINTER_BITS-2:0]];
-  assign final_address_send  = wr_address_ready & fstate_valid & ~final_addressed
-                              & (final_beat[3:0] == 4'd0);
+  assign final_address_send  = wr_address_ready & fstate_valid & ~final_addressed;
   assign output_address_send = wr_address_ready & ~final_address_send
                               & (address_pointer != write_pointer);
 
@@ -126,7 +138,7 @@ module ssm_output_writer
     wr_address_valid  = final_address_send | output_address_send;
     wr_address_stream = final_address_send;
     wr_address        = final_address_send ? fstate_address[39:6] : address_entry[39:6];
-    wr_address_length = final_address_send ? 4'd15 : 4'd0;
+    wr_address_length = final_address_send ? final_length : 4'd0;
   end
 
   // ------------------------------------------------------------------
@@ -150,7 +162,7 @@ module ssm_output_writer
     wr_data_valid = final_data_send | output_data_send;
     wr_data       = final_turn ? fstate_data : {data_entry, data_entry};
     wr_strobe     = final_turn ? {64{1'b1}} : (data_upper ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
-    wr_data_last  = final_turn ? (final_beat[3:0] == 4'd15) : 1'b1;
+    wr_data_last  = final_turn ? final_end : 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -173,7 +185,7 @@ module ssm_output_writer
       end
       if (final_address_send) begin
         final_addressed <= 1'b1;
-      end else if (final_data_send && final_beat[3:0] == 4'd15) begin
+      end else if (final_data_send && final_end) begin
         final_addressed <= 1'b0;
       end
       if (final_data_send) begin

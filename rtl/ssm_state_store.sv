@@ -368,9 +368,17 @@ module ssm_state_store
     end
   end
 
+  // The scan of an eight-chunk group writes slot 7 until it completes, so it
+  // holds the next command's initial state back. A first group whose fold
+  // still waits for its own initial state does not hold it, because every
+  // earlier scan completed before that group started.
+  logic carry_wait;
+  logic slot7_scan;
+
   assign carry_ready = !(group_first && group_has_init) || use_fold;
-  assign slot7_free  = !use_p2[7] && !use_fold && !use_final[7]
-                       && !(group_length == 4'd8 && !scan_complete);
+  assign carry_wait  = !carry_ready && scan_position == 4'd0;
+  assign slot7_scan  = group_length == 4'd8 && !scan_complete && !carry_wait;
+  assign slot7_free  = !use_p2[7] && !use_fold && !use_final[7] && !slot7_scan;
 
   // ----------------------------------------------------------------------
   // Assertions
@@ -384,6 +392,9 @@ module ssm_state_store
 
   init_into_free_slot : assert property (@(posedge clk) disable iff (!rst_sync_n)
     init_grant |-> !use_p2[7] && !use_fold && !use_final[7]);
+
+  init_after_scan : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    init_grant |-> !slot7_scan);
 
   slot_free_at_pass_one : assert property (@(posedge clk) disable iff (!rst_sync_n)
     pass_one_start |-> slot_free_p1[pass_start.chunk]);

@@ -98,6 +98,11 @@ module ssm_protocol_checker (
     cpl_waiting    = 1'b0;
   end
 
+  // Whether a burst runs past the end of its 4 KB page
+  function automatic bit crosses_page(logic [39:0] address, logic [7:0] length, logic [2:0] size);
+    return int'(address[11:0]) + ((int'(length) + 1) << size) > 4096;
+  endfunction
+
   function automatic void fail(string text);
     errors++;
     message_count++;
@@ -246,6 +251,9 @@ module ssm_protocol_checker (
           fail($sformatf("read address 0x%0h not on a beat", araddr));
         if (arid > 4'd4)
           fail($sformatf("read ID %0d", arid));
+        if (arready && crosses_page(araddr, arlen, arsize))
+          fail($sformatf("read burst ID %0d at 0x%0h of %0d beats crosses a 4 KB boundary",
+                         arid, araddr, arlen + 1));
       end
       if (awvalid) begin
         if (awsize != 3'd6 || awburst != 2'b01)
@@ -254,10 +262,13 @@ module ssm_protocol_checker (
           fail($sformatf("write address 0x%0h not on a beat", awaddr));
         if (awid == 4'd0 && awlen != 8'd0)
           fail($sformatf("output write of %0d beats", awlen + 1));
-        if (awid == 4'd1 && awlen != 8'd15)
+        if (awid == 4'd1 && awlen > 8'd15)
           fail($sformatf("final state write of %0d beats", awlen + 1));
         if (awid > 4'd1)
           fail($sformatf("write ID %0d", awid));
+        if (awready && crosses_page(awaddr, awlen, awsize))
+          fail($sformatf("write burst ID %0d at 0x%0h of %0d beats crosses a 4 KB boundary",
+                         awid, awaddr, awlen + 1));
       end
       if (!cpl_tlast)
         fail("completion TLAST low");

@@ -183,13 +183,16 @@ class Case:
 
     # commands
     def command(self, chunks, has_init=False, has_final=False, x_base=None, inputs=None,
-                initial=None, read_errors=(), write_errors=(), outcome="complete", send=True):
+                initial=None, read_errors=(), write_errors=(), outcome="complete", send=True,
+                bases=None):
         """Place a command's operands, send its packet and run it in the model.
 
         read_errors and write_errors name byte offsets into the regions, as
         (tensor, offset). The outcome tells how far a reset lets the command
         get: "complete", "written" (every write done, the record lost) or
         "cut". What a cut command writes before the reset is still compared.
+        bases gives fixed base addresses by field name (x_base, b_base and so
+        on) in place of allocated ones; operands are still placed there.
         """
         tokens = 64 * chunks
         x, b, c, a = inputs if inputs is not None else operands(self.random, chunks)
@@ -202,6 +205,7 @@ class Case:
         fields["y_base"] = self.allocate(128 * tokens)
         fields["init_base"] = self.allocate(4096)
         fields["final_base"] = self.allocate(4096)
+        fields.update(bases or {})
         command = model.Command(**fields)
 
         if x_base is None:
@@ -332,6 +336,17 @@ def latency():
     return case
 
 
+def page_bounds():
+    # every base 64 bytes below a 4 KB boundary, so that each stream of more than one beat
+    # meets a page end in its first burst; reads answered after 40 cycles
+    case = Case("page_bounds", 110)
+    bases = dict(x_base=0x00_000F_FFC0, b_base=0x00_001F_FFC0, c_base=0x00_002F_FFC0,
+                 a_base=0x00_003F_FFC0, y_base=0x00_004F_FFC0, init_base=0x00_005F_FFC0,
+                 final_base=0x00_006F_FFC0)
+    case.command(1, has_init=True, has_final=True, bases=bases)
+    return case
+
+
 def packets():
     case = Case("packets", 103)
     word = model.config_word
@@ -405,6 +420,20 @@ def backpressure():
     for chunks in (3, 9, 1):
         case.command(chunks, has_init=True, has_final=True)
     case.meta["watchdog"] = 30000 + 12000 * case.chunks
+    return case
+
+
+def init_handover():
+    # Two back-to-back commands with initial states, at a read latency of 40. The
+    # one-chunk command ends on a one-chunk group whose pass two of chunk 0 reads slot 7
+    # until just before the next command's first pass one, so the eight-chunk command's
+    # initial state is read while its own first group of eight is under way. The run
+    # takes about 32,900 cycles, and the watchdog allows 10% more.
+    case = Case("init_handover", 110, base=0x6A_0000_0000)
+    case.config(-40, -40, -40)
+    case.command(1, has_init=True)
+    case.command(8, has_init=True)
+    case.meta["watchdog"] = 4000 * case.chunks
     return case
 
 
@@ -650,7 +679,8 @@ def decay_edges():
 
 
 RUNS = dict(workload=workload, packets=packets, backpressure=backpressure, special=special,
-            reset=reset, latency=latency, decay_edges=decay_edges)
+            reset=reset, latency=latency, decay_edges=decay_edges, page_bounds=page_bounds,
+            init_handover=init_handover)
 
 
 def main(names):

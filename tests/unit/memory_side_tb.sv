@@ -31,6 +31,18 @@ module memory_side_tb;
     .rst_sync_n (rst_sync_n)
   );
 
+  // Port strips leave reset with the rest of the engine here
+  logic cmd_port_rst_n, cpl_port_rst_n;
+  logic ar_port_rst_n, r_port_rst_n, aw_port_rst_n, w_port_rst_n, b_port_rst_n;
+
+  assign cmd_port_rst_n = rst_sync_n;
+  assign cpl_port_rst_n = rst_sync_n;
+  assign ar_port_rst_n  = rst_sync_n;
+  assign r_port_rst_n   = rst_sync_n;
+  assign aw_port_rst_n  = rst_sync_n;
+  assign w_port_rst_n   = rst_sync_n;
+  assign b_port_rst_n   = rst_sync_n;
+
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_sync_n) begin

@@ -533,17 +533,21 @@ module state_side_tb;
     @(posedge rst_sync_n);
     for (int c = 0; c < COMMANDS; c++) begin
       if (COMMAND_HAS_INIT[c]) begin
-        if (c > 0) begin
-          wait (last_passes_started[c - 1]);
+        if (fault == 7 && c == 1) begin
+          @(negedge clk);
+        end else begin
+          if (c > 0) begin
+            wait (last_passes_started[c - 1]);
+          end
+          // hold the second command's initial state back, so its fold and
+          // pass two of chunk 0 must wait for it
+          if (c == 1) begin
+            wait (current_command == 1);
+            wait_cycles(2500);
+          end
+          @(negedge clk);
+          while (!slot7_free) @(negedge clk);
         end
-        // hold the second command's initial state back, so its fold and
-        // pass two of chunk 0 must wait for it
-        if (c == 1) begin
-          wait (current_command == 1);
-          wait_cycles(2500);
-        end
-        @(negedge clk);
-        while (!slot7_free) @(negedge clk);
         for (int beat = 0; beat < 64; beat++) begin
           init_valid = 1'b1;
           init_index = 6'(beat);
@@ -726,6 +730,12 @@ module state_side_tb;
           && (slot_ready_p2[0] || carry_ready)) begin
         fail("carry ready before the initial state is written");
       end
+      // A group of eight writes slot 7 until its scan ends, unless it is
+      // a first group whose own initial state is still to come.
+      if (current_length == 8 && group_passes_done != group_passes_expected && slot7_free
+          && !(current_first && COMMAND_HAS_INIT[current_command] && !init_written[current_command])) begin
+        fail($sformatf("slot 7 free while the scan of a group of eight of command %0d runs", current_command));
+      end
     end
   end
 
@@ -772,9 +782,10 @@ module state_side_tb;
       final_beats_handed[c]  = 0;
       if (COMMAND_HAS_FINAL[c]) final_order.push_back(c);
     end
-    // +fault=1 to 6 spoils one input or expectation, so each check can be
+    // +fault=1 to 7 spoils one input or expectation, so each check can be
     // seen to fail: state value, output beat, pass order, pass-two record,
-    // initial-state record, overflow count.
+    // initial-state record, overflow count, and the second command's
+    // initial state written at once, during the first command's group.
     if (!$value$plusargs("fault=%d", fault)) begin
       fault = 0;
     end
