@@ -36,9 +36,41 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -min [expr {-$input_hold_margin}] \
   [get_ports -filter "direction == input" {m_axi_* s_axis_cmd_* m_axis_cpl_*}]
 
-# Repair rounds on extracted wires, each routed and extracted again
+# Output hold is repaired 15 ps beyond the budgets too. Without
+# reconvergence credit, against the flat engine's reference at FF, the
+# outputs of run release-1.2 missed hold by up to 4.9 ps.
+set output_hold_margin 15
+set_output_delay {*}$outside -min [expr {-$output_hold_margin}] \
+  [get_ports -filter "direction == output" {m_axi_* s_axis_cmd_* m_axis_cpl_*}]
+
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(ECO_SETTINGS)
+
+# Reset pin buffer
+# The flow gives rst_n no buffer of its own, and its repair left four of
+# the port strips' synchronizer flops on the pin's net (run release-1.2),
+# which the sign-off's port buffer check fails. A buffer beside the pin
+# takes every load of that net.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set reset_pin [$block findBTerm rst_n]
+set reset_net [$reset_pin getNet]
+if {[llength [$reset_net getITerms]] > 1} {
+  open_edits
+  set pin_box [[lindex [$reset_pin getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$pin_box yMax] / double($dbu) + 2.0}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net rst_n -location [list $x $y] \
+    -buffer_name rst_n_port -net_name rst_n_port
+  route_edits
+}
+puts "Reset pin loads: [llength [$reset_net getITerms]]"
+if {[llength [$reset_net getITerms]] != 1} {
+  utl::error FLW 971 "rst_n drives [llength [$reset_net getITerms]] cell pins, not one buffer."
+}
+
+# Repair rounds on extracted wires, each routed and extracted again
+repair_rounds
 
 # Notch keep-outs go after the last route
 source $::env(NOTCH_FREE)
