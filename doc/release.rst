@@ -7,7 +7,81 @@
 Release Notes of the Engine
 ===========================
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 mends two defects of the engine's RTL and lays the engine
+out anew from RTL that carries release 1.1's port reset change. The
+tile is unchanged. It is not yet signed off: in run release-1.2 the
+tile passed and the engine failed one check, which the layout's timing
+ECO stage now mends (section 1.3).
+
+1.1 What changes for the integrator
+-----------------------------------
+
+- No read or write burst crosses a 4 KB boundary, for every base address
+  that a command can give. A stream steps from its base by whole bursts
+  (x and initial state 4 beats, B and C 2 beats, final state 16 beats),
+  and a burst that would cross a 4 KB boundary is cut there into two.
+  The final state therefore takes four bursts where ``final_base`` is
+  1 KB aligned and five otherwise (Bentonite-SSM Engine Interface,
+  sections 3.1 and 3.2). At most 32 read bursts and 63 write bursts are
+  outstanding, as before.
+- A command with an initial state that follows a command whose last
+  group is one chunk completes. In release 1.1 such a command could wait
+  for ever for its initial state, so its record never came.
+- The handshake outputs keep release 1.1's behaviour, now built from
+  the RTL: each opens at the third rising edge of ``clk`` after
+  ``rst_n`` rises.
+- ``rst_n`` drives one buffer beside its pin.
+- The interface specification now states when a malformed packet's
+  record is queued, what the command port does while all four record
+  places are in use, that a command's output and final-state regions
+  must not overlap its own inputs (but for y_base equal to x_base and
+  final_base equal to init_base), and the 63 outstanding write bursts.
+- Every view (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) of the
+  engine is new, from the new layout.
+
+1.2 Figures
+-----------
+
+From run release-1.2 (layout release-1.2, commit ade8145), before the
+timing ECO stage's two mends.
+
+============================================== =============== =============== ===============
+Figure                                         Bound           Release 1.1     Run release-1.2
+============================================== =============== =============== ===============
+Top setup at SS, routed                        >= 0            +38.9 ps        +37.9 ps
+Top hold, all corners                          >= 0            +9.6 ps         +9.4 ps
+Flat setup at SS                               >= 0            +27.4 ps        +27.4 ps
+Flat hold at SS / FF                           >= 0            +19.2 / +6.9 ps +13.6 / +8.2 ps
+Handshake outputs, setup at SS, no credit      >= +80 ps       +229.0 ps       +124.9 ps
+Port setup at SS, no credit, worst             >= 0            +45.9 ps        +58.6 ps
+Port hold at FF, no credit, worst              >= 0            met             -4.9 ps
+Accumulate loops, 128 lanes, flat, SS          >= 0            +74.2 ps        +74.2 ps
+Logic cells of the top                         reported        111,248         118,741
+SLVT share of the top's logic cells            <= 25%          13.3%           12.4%
+Power at the workload, TT                      reported        234.4 mW        235.0 mW
+Cycles a chunk, latency 128 / 160              <= 3,650        3,588 / 3,592   3,587 / 3,592
+Line and branch coverage, engine               >= 90%          99.9%, 99.4%    99.9%, 99.5%
+Mutants caught, engine                         26/30, 14/20    28/30, 16/20    28/30, 17/20
+============================================== =============== =============== ===============
+
+1.3 Open items and weaknesses
+-----------------------------
+
+- The engine's sign-off failed its port buffer check: the layout's
+  repair left four synchronizer flops on ``rst_n``'s own net. The timing
+  ECO stage now puts a buffer beside the pin that takes every load.
+- Without reconvergence credit, 21 outputs missed hold at FF by up to
+  4.9 ps against the flat run's reference, ``m_axi_bready`` among them
+  by 0.9 ps. The timing ECO stage now repairs output hold 15 ps beyond
+  the budgets.
+- No whole sign-off has run on the layout with both mends (release-1.2b).
+- The weaknesses of release 1.1 in section 2.4 stand, and those listed
+  in the README.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit 0ff5662: a functional ECO of release 1.0's routed
@@ -20,7 +94,7 @@ lines that make prints into ``tools/tools.mk``. As the synthesis and ECO
 steps stamp that file, a build at a later commit runs them again; their
 results do not depend on those patterns.
 
-1.1 What changes for the integrator
+2.1 What changes for the integrator
 -----------------------------------
 
 - Each handshake output (``s_axis_cmd_tready``, ``m_axis_cpl_tvalid``,
@@ -53,10 +127,9 @@ results do not depend on those patterns.
   DEF gives the same sums; the hand-off checks every file against the
   run's record of sums.
 - The views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are
-  rebuilt from the 1.1 layout, and ``views/`` holds them; release 1.0's
-  engine views are in ``views/release-1.0/``.
+  rebuilt from the 1.1 layout.
 
-1.2 What is signed off
+2.2 What is signed off
 ----------------------
 
 - ``ssm_tile``: SIGNOFF PASS, 28 checks passed, the rest not applicable
@@ -76,7 +149,7 @@ results do not depend on those patterns.
   ``ssm_tile`` (29 checks passed, the record check included) and at the 1.1 engine
   (32 checks passed), with nothing open.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 All from run release-1.1.
@@ -99,11 +172,11 @@ Line and branch coverage, engine               >= 90%          99.9%, 99.4%    9
 Mutants caught, engine                         26/30, 14/20    28/30, 16/20    28/30, 16/20
 ============================================== =============== =============== ===============
 
-1.4 Open items and weaknesses
+2.4 Open items and weaknesses
 -----------------------------
 
 Nothing that the sign-off or the project's own checks judge is open.
-The weaknesses of release 1.0 in section 2.3 stand,
+The weaknesses of release 1.0 in section 3.3 stand,
 but for the two that release 1.1 mends: the handshake outputs no longer
 hang on the reset synchronizer's net, and the LEF no longer obstructs
 the notch. Release 1.1 adds these:
@@ -119,7 +192,7 @@ the notch. Release 1.1 adds these:
 - Release 1.0's GDS sums carry that run's time stamps and cannot be
   rebuilt.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is commit 834d529. From a clean clone of that commit, with an
@@ -130,7 +203,7 @@ give the Makefile's call of the stock flow ``-j 1``, which keeps its
 steps one at a time under ``make -j``, as they ran before; none changes
 a file that the sign-off reads.
 
-2.1 What is signed off
+3.1 What is signed off
 ----------------------
 
 - ``ssm_tile``: SIGNOFF PASS, 28 checks passed, the rest not applicable
@@ -152,7 +225,7 @@ No item is open in the pending list. The hand-off package (29 files
 with a manifest of sums) is made by ``make handoff`` and described in
 the Integration of the Engine, section 7.
 
-2.2 Figures
+3.2 Figures
 -----------
 
 All from run release-1.0 unless the table says otherwise.
@@ -182,7 +255,7 @@ Mutants caught, engine, default draw           26/30, 14/20    28/30, 16/20
 Mutants caught, engine, second draw            26/30, 14/20    29/30, 18/20 (run mutants-seed2-3)
 ============================================== =============== ===============
 
-2.3 Open items and weaknesses
+3.3 Open items and weaknesses
 -----------------------------
 
 Nothing that the sign-off or the project's own checks judge is open.

@@ -1,0 +1,137 @@
+.. ======================================================================
+.. release-1.2.rst
+.. Run release-1.2: the new engine layout and its sign-off
+.. ======================================================================
+
+=================
+Run release-1.2
+=================
+
+1. What was run
+===============
+
+On 2026-12-23, in the project's own checkout on this machine, with the
+tile's build restored from its committed inputs (every final file equal
+to ``runs/release-1.1.sha256``):
+
+- The threshold-share check counted anew on release 1.1's layouts, which
+  a clean clone of commit 17b001c rebuilt byte for byte (DEF and netlist
+  equal to ``runs/release-1.1.sha256``).
+- ``make final-ssm_engine views-ssm_engine picture-ssm_engine`` at 8
+  threads on the RTL of commit 60f545d (08:52 to 09:29), and ``make
+  commit-views`` (commit ade8145).
+- ``make signoff-ssm_tile SIGNOFF_ARGS=--record`` (commit 60f545d, 09:01
+  to 09:35), then ``make signoff-ssm_engine SIGNOFF_ARGS=--record``
+  (commit ade8145, 09:40 to 11:14, DRC 5,693 s).
+- The own checks: floorplan, scan flush and four-state runs of both
+  levels, and ``make flat-timing`` on the sign-off's parasitics.
+
+This was not a ``make signoff`` call in a clean clone, and neither
+``make run-sums``, ``make handoff`` nor ``make release`` ran.
+
+2. SLVT share
+=============
+
+The floorplan check counted every component whose master ends in the
+ASAP7 threshold suffix, fill, decap and tap cells included, so fill
+diluted the share. It now counts logic cells alone. On a copy of the
+tile's final DEF in which every third RVT logic cell was renamed to SLVT,
+the old count passed and the new one fails::
+
+  old: ok   SLVT share  20.9% of 89662 cells (limit 25%)
+  new: MISS SLVT share  33.7% of 50189 logic cells, 16930 SLVT (limit 25%; 39473 fill, decap and tap cells not counted)
+
+============================== ================= ======================
+Layout                         Old count         Logic cells only
+============================== ================= ======================
+Tile (release 1.0 to 1.2)      4.9% of 89,662    5.2% of 50,189
+Release 1.0 engine             11.6% of 407,480  13.3% of 111,159
+Release 1.1 engine             11.6% of 407,543  13.3% of 111,248
+Release 1.2 engine (this run)  -                 12.4% of 118,741
+============================== ================= ======================
+
+Synthesis gives the engine 0.5% SLVT. The share grows in the layout's
+repairs: 6.3% of 71,432 cells after placement, 7.6% after the tree and
+13.2% of 110,879 after the repair at global routing (release 1.0's
+stages rebuilt at 17b001c), mostly in buffers. Every layout is under the
+cap, so no change of synthesis or layout was needed for it.
+
+3. RTL defects
+==============
+
+With the burst split and the slot 7 mend, the protocol checker fails any
+AR or AW burst that crosses a 4 KB boundary. On the earlier RTL the run
+page_bounds (every base 64 bytes below a page end) gave 4 x, 2 B, 1 C,
+1 initial-state and 1 final-state burst across a boundary, and every
+other bench run failed the new check too. The run init_handover (1 then
+8 chunks, both with initial states) stopped on the earlier RTL::
+
+  completion: cycle 4208: tag 0x0101 done after 4188 cycles, 1 chunks
+  ERROR: cycle 13160: no transfer on any port for 5000 cycles, stream at operation 17, 1 records, 0 reads and 0 writes pending
+  BENCH FAIL: 1026 errors in test init_handover
+
+On the new RTL all ten bench runs pass (47 s in all in the sign-off,
+over its 40 s note), at 3,587 cycles a chunk (3,588 before) and 3,592 at
+latency 160.
+
+4. Layout
+=========
+
+============================== ============= =============================
+Stage                          Setup at SS   Note
+============================== ============= =============================
+Placement (func)               -55.6 ps      scan lane multiplier; release 1.0 met
+After the tree (func)          -16.0 ps      exponential +19.4 ps (release 1.0: +67.3)
+Global-route repair            +8.0 ps       estimate
+Routed, extracted              -15.0 ps      hold -4.0 ps
+Timing ECO, round 2 kept       +34.3 ps      hold +9.8 ps, 0 limit misses
+Sign-off                       +37.9 ps      hold +9.4 ps
+============================== ============= =============================
+
+The placement's repair left more ends behind than release 1.0's (3,977
+against 18 in mode merged), and the scan lane's multiplier and the
+running sum's adder led after the tree. The timing ECO closed them.
+
+5. Sign-off results
+===================
+
+::
+
+  SIGNOFF PASS ssm_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+  SIGNOFF FAIL ssm_engine (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, faults, record
+  FAIL  electrical   12 of 13 items passed, 1051 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+In the final DEF, ``rst_n`` drives four synchronizer flops of the port
+strips and one slew buffer, which drives the rest. Mutants: 28 of 30 and
+17 of 20; survivor 7 inverts the constant in the C stream's pacing step
+after a cut burst (``rtl/ssm_loader.sv``), which changes only the order
+of read requests.
+
+6. Own checks
+=============
+
+Floorplan, scan flush (24 chains of the engine, 6 of the tile) and both
+four-state runs pass. The flat timing passes at SS (setup +27.4 ps, hold
++13.6 ps, loops +74.2 ps) and FF (hold +8.2 ps), and the port session
+without reconvergence credit passes at SS (+58.6 ps) but fails at FF::
+
+  Ports at FF without reconvergence credit: worst hold at the outputs -4.9 ps, m_axi_araddr[36]
+  Ports at FF without reconvergence credit: 0 ports below zero in setup, 21 in hold
+  Handshake outputs at FF: m_axi_bready misses hold by 0.9 ps
+
+Every handshake output's gating path starts at its strip's last stage
+and passes 4 cells, none on the engine reset's net; setup at SS without
+credit is +124.9 ps (``m_axis_cpl_tvalid``) to +234.0 ps.
+
+7. Mends after the run
+======================
+
+The timing ECO stage now buffers ``rst_n`` beside its pin, routed at
+once (``rst_n`` then drives one cell pin), and repairs output hold 15 ps
+beyond the budgets, as it did input hold. This is layout release-1.2b.
+Section 8 gives what ran on it.
+
+8. Layout release-1.2b
+======================
+

@@ -8,115 +8,60 @@ in eight identical hardened tiles (`ssm_tile`), with an FP32 scan lane, a
 512-bit AXI4 manager, command and completion streams, and eleven SRAM
 macros in an L-shaped top level (`ssm_engine`).
 
-![Placement of the 1.1 engine](doc/pictures/ssm_engine_eco_units.png)
+![Placement of the engine, layout release-1.2b](doc/pictures/ssm_engine_units.png)
 
-The engine's placement in release 1.1 (run release-1.1, commit
-0ff5662), drawn by `make picture-ssm_engine_eco`: the eight tiles
-(hatched grey), the eleven SRAMs (blue), the bus bands under the two
-tile clusters (yellow frames), the port strips along the west and south
-edges and the trunk regions (white frames), the registers of each unit
-(loader red, output writer light blue, result collector orange, scan
-unit green, AXI manager purple, feeders pink) and the rest of the placed
-logic (grey). The ECO's 89 cells sit in the port strips and are too
-small to tell apart at this scale; the notch in the north-east quadrant
-holds nothing. Release 1.0's pictures and the tile's are in
-`doc/pictures/`.
+The engine's placement in layout release-1.2b, drawn by
+`make picture-ssm_engine`: the eight tiles (hatched grey), the eleven
+SRAMs (blue), the bus bands under the two tile clusters (yellow frames),
+the port strips along the west and south edges and the trunk regions
+(white frames), the registers of each unit (loader red, output writer
+light blue, result collector orange, scan unit green, AXI manager
+purple, feeders pink) and the rest of the placed logic (grey). The
+notch in the north-east quadrant holds nothing. The tile's picture and
+those of earlier releases are in `doc/pictures/`.
 
 ## Targets and results
 
-**Release 1.1 is signed off (run release-1.1, commit 0ff5662).** Release 1.1 is a functional ECO on release
-1.0's routed engine, with a reset synchronizer of three stages for each
-strip of handshake pins, and an engine abstract that frees the notch
-(release notes: `doc/release.rst`, section 1). In a clean clone of
-commit 0ff5662, with an empty build folder, one call of `make signoff
-SIGNOFF_ARGS=--record` built the tile and release 1.0's engine, applied
-the ECO, and gave SIGNOFF PASS at `ssm_tile` (28 checks) and at the 1.1
-engine (`signoff/ssm_engine_eco.toml`, 31 checks), with every own check
-passing on the 1.1 layout (run release-1.1, 193 minutes). `make
-handoff` then packed the build, and `make release` applied the release
-bars. The table gives each target of release 1.1 against that run.
+**The engine is not signed off.** The engine is laid out anew from the
+RTL, which now carries release 1.1's port reset change, the split of
+every burst at a 4 KB boundary and the mend of the hang of a command
+with an initial state behind a command whose last group is one chunk
+(release notes: `doc/release.rst`, section 1). In run release-1.2 the
+tile gave SIGNOFF PASS (28 checks, commit 60f545d, layout unchanged),
+and the engine (commit ade8145) SIGNOFF FAIL, with 29 checks passed and
+one failed: the sign-off's port buffer check found `rst_n` meeting four
+synchronizer flops with no buffer between. The same run's flat check of
+the ports without reconvergence credit missed output hold at FF by up
+to 4.9 ps. The timing ECO stage now buffers `rst_n` beside its pin and
+repairs output hold 15 ps beyond the budgets (layout release-1.2b); no
+whole sign-off has run on that layout. Both items stand in
+`signoff/pending`. Release 1.1 (commit 0ff5662) is the last signed-off
+engine; its figures and those of release 1.0 are in the release notes,
+sections 2 and 3.
+
+The table gives each target against run release-1.2, with its records
+in `runs/release-1.2.rst`, `runs/runs.csv` and `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (layout unchanged) | release-1.1, 0ff5662 |
-| 1.1 engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, crossings and frozen included | release-1.1, 0ff5662 |
-| Release bars, both levels | no open item | SIGNOFF PASS with `--release`: tile 29 checks, 1.1 engine 32 checks, record included | release-1.1, 0ff5662 |
-| Own checks on the 1.1 layout | pass | all pass | release-1.1, 0ff5662 |
-| Handshake outputs, gating path | from the strip's last stage, no reset-net cell | all seven: 4 cells, none on `rst_sync_n`'s net (release 1.0: 5 to 9 on it) | release-1.1, 0ff5662; eco-1.1, 9e7ce83 (before) |
-| Handshake outputs, setup at SS without reconvergence credit | >= +80 ps | +229.0 ps worst (`m_axis_cpl_tvalid`); release 1.0: +100.1 ps (`m_axi_wvalid`) | release-1.1, 0ff5662 |
-| Handshake outputs, hold at FF | >= 0 ps | +37.7 ps worst (`m_axi_bready`) | release-1.1, 0ff5662 |
-| Start cells moved by the ECO | 0 | 0 (89 cells added, 277 nets rerouted) | release-1.1, 0ff5662 |
-| Crossings, `rst_n` under the reset scheme | pass, no new `other` entry | pass | release-1.1, 0ff5662 |
-| Top setup at SS / hold at FF, routed | >= 0 ps | +38.9 ps / +9.6 ps | release-1.1, 0ff5662 |
-| Flat setup at SS; hold at SS / FF | >= 0 ps | +27.4 ps; +19.2 / +6.9 ps | release-1.1, 0ff5662 |
-| Port setup without reconvergence credit, flat, SS | >= 0 ps | +45.9 ps worst (`m_axis_cpl_tready`; +80.8 ps in release 1.0) | release-1.1, 0ff5662 |
-| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | release-1.1, 0ff5662 |
-| Port-register skew, SS | <= 50 ps | 15.8 ps | release-1.1, 0ff5662 |
-| Static IR drop; power at the workload | <= 1.5%; reported | 1.45%; 234.4 mW | release-1.1, 0ff5662 |
-| Abstract against the notch, LEF and GDS | pass; fails on release 1.0 | pass; fails on release 1.0's LEF (16 obstructions) and GDS | release-1.1, 0ff5662; eco-1.1 (release 1.0) |
-| Views against the flat engine, ports / tile pins | <= 40 / 120 ps | 23.7 / 103.2 ps | release-1.1, 0ff5662 |
-| Bench on the patched RTL; on release 1.0's RTL | pass; fail on the edges | pass (8 runs); fail (84 errors in the reset run) | release-1.1; eco-1.1 |
-| Coverage; mutants | >= 90%; 26/30, 14/20 | 99.9%, 99.4%; 28/30, 16/20 | release-1.1, 0ff5662 |
-| Release 1.0 rebuilds | same sums | every final file of both levels but the GDS (now without time stamps) | release-1.1, 0ff5662 |
-
-The run records are `runs/release-1.1.rst` and `runs/eco-1.1.rst` (the
-ECO's runs, the handshake outputs before and after, the bench's failing
-run on release 1.0's RTL). The figures of both levels are recorded in
-`runs/signoff.csv`.
-
-Release 1.0, the engine before the ECO, as signed off:
-
-**Release 1.0 (commit 834d529).** In a
-clean clone of that commit, with an empty build folder, one call of
-`make signoff` built both levels to GDS and gave SIGNOFF PASS at
-`ssm_tile` (28 checks passed) and at `ssm_engine` (30 checks passed),
-and every one of the project's own checks passed, the flat timing of
-the whole engine at SS and FF included (run release-1.0, 159 minutes).
-`make handoff` then packed the build for the chip, and `make release`
-applied the release bars at both levels: SIGNOFF PASS at `ssm_tile` (29 checks passed) and at
-`ssm_engine` (31 checks passed), the record check included, with
-nothing open. The release
-notes are in `doc/release.rst`. The table below gives each target
-against that run, with the record of each figure in `runs/` (table in
-`runs/runs.csv`, the sign-off's own figures in `runs/signoff.csv`).
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release-1.0, 834d529 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-1.0, 834d529 |
-| Own checks | pass | all pass | release-1.0, 834d529 |
-| Release bars, both levels | no open item | SIGNOFF PASS with `--release`, 29 and 31 checks | release-1.0, 834d529 |
-| Tile setup at SS, routed (OCV 5%, 30 ps) | >= 0 ps | +27.8 ps | release-1.0, 834d529 |
-| Tile hold, routed, all corners | >= 0 ps | +8.3 ps | release-1.0, 834d529 |
-| Top setup at SS, routed | >= 0 ps | +37.8 ps | release-1.0, 834d529 |
-| Top hold, routed, all corners | >= 0 ps | +9.6 ps (FF) | release-1.0, 834d529 |
-| Exponential of the running sum, setup at SS after the tree | >= 50 ps | +67.3 ps | clean-signoff-4, 60f5332 (the same clock tree database as release-1.0) |
-| Flat timing, setup at SS, registers and ports | >= 0 ps | +27.4 ps | release-1.0, 834d529 |
-| Flat timing, hold at SS / FF | >= 0 ps | +19.2 ps / +5.3 ps | release-1.0, 834d529 |
-| Port setup without reconvergence credit, flat, SS | >= 0 ps | +80.8 ps worst (`m_axi_b*`) | release-1.0, 834d529 |
-| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps worst | release-1.0, 834d529 |
-| Top port-register skew, SS | <= 50 ps | 15.8 ps | release-1.0, 834d529 |
-| Views against the flat engine, ports / tile pins | <= 40 / 120 ps | 23.7 / 103.2 ps | release-1.0, 834d529 |
-| Tile IR drop, workload activity | <= 0.5% | 0.30% | release-1.0, 834d529 |
-| Top IR drop, static | <= 1.5% | 1.45% | release-1.0, 834d529 |
-| DRC, drawn windows (36 of 144; 628 of 3,136), and LVS | no error | pass | release-1.0, 834d529 |
-| Tile DRC, four draws, 105 of 144 windows | no violation | 0 | drc-draws-1, 1a3db73 (same tile layout) |
-| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,588 x 4 = 14,352 | bench workload, release-1.0, 834d529 |
-| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | bench latency, release-1.0, 834d529 |
-| Operand bound, buffer read to lane | 6 cycles | 6, asserted in every run | bench, release-1.0, 834d529 |
-| Tile cells, buffers and ties aside (planned 26,000) | <= 78,000 | 40,558 | release-1.0, 834d529 |
-| Top's own cells, buffers and ties aside (planned 78,000) | <= 234,000 | 52,794; 78,187 before the top's clock gates | release-1.0, 834d529 |
-| Top's own power at the workload, TT | reported | 29.7 mW (61.3 mW before the clock gates); 234.3 mW with tiles and SRAMs | release-1.0, 834d529 |
-| Outlines | frozen | 111.51 um square; 557.28 um square bounding box | release-1.0, 834d529 |
-| Line and branch coverage | >= 90% | 99.9% and 99.4% (engine) | release-1.0, 834d529 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (tile); 28 of 30, 16 of 20 (engine) | release-1.0, 834d529 |
-| Mutants caught, second draw (seed 2) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 (tile); 29 of 30, 18 of 20 (engine) | mutants-seed2-1, 6b91246 (tile); mutants-seed2-3, 834d529 (engine) |
-
-The top's figures before the closure of the review findings F1 to F5
-(setup +2.0 ps, 451 output ports missing in the flat run, 78,187 cells)
-are in runs clean-signoff-3 and flat-2, and those of the run before the
-ECO's input hold margin (flat hold at FF -13.4 ps) in run
-clean-signoff-4.
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release-1.2, 60f545d |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, electrical failed (`rst_n` port buffer) | release-1.2, ade8145 |
+| Engine setup at SS / hold, routed | >= 0 ps | +37.9 ps / +9.4 ps | release-1.2, ade8145 |
+| SLVT share of the logic cells, engine / tile | <= 25% | 12.4% of 118,741 / 5.2% of 50,189 | release-1.2, ade8145 |
+| SLVT share, release 1.1's engine | <= 25% | 13.3% of 111,248 (11.6% with fill, decap and tap cells counted) | rebuild of release 1.1 at 17b001c |
+| No AR or AW burst across a 4 KB boundary | none | none in every bench run; 9 in the page_bounds run on the earlier RTL | release-1.2; bench of 60f545d |
+| Record of a command with an initial state behind a one-chunk group | within the watchdog | init_handover passes; hangs on the earlier RTL | bench of 60f545d |
+| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,587 x 4 = 14,348 | release-1.2, ade8145 |
+| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | release-1.2, ade8145 |
+| Flat setup at SS; hold at SS / FF | >= 0 ps | +27.4 ps; +13.6 / +8.2 ps | release-1.2, ade8145 |
+| Ports without reconvergence credit, SS setup / FF hold | >= 0 ps | +58.6 ps / -4.9 ps (21 outputs, `m_axi_araddr[36]`) | release-1.2, ade8145 |
+| Handshake outputs, SS setup without credit; FF hold | >= +80 ps; >= 0 ps | +124.9 ps; -0.9 ps (`m_axi_bready`) | release-1.2, ade8145 |
+| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps | release-1.2, ade8145 |
+| Exponential, setup at SS after the tree | >= 50 ps | +19.4 ps | release-1.2, ade8145 |
+| DRC (628 of 3,136 windows), LVS, IR drop | pass, <= 1.5% | pass | release-1.2, ade8145 |
+| Power at the workload, TT | reported | 235.0 mW | release-1.2, ade8145 |
+| Coverage; mutants | >= 90%; 26/30, 14/20 | 99.9%, 99.5%; 28/30, 17/20 | release-1.2, ade8145 |
+| Scan flush, four-state runs, floorplan checks | pass | pass | release-1.2, ade8145 |
 
 ## RTL freeze
 
@@ -194,9 +139,37 @@ Closed:
   start at their strips' own synchronizers, with +229.0 ps at SS at
   worst (run release-1.1; `runs/eco-1.1.rst` gives before and after).
 
-Open: nothing. `signoff/pending` holds no item.
+- Release 1.2's RTL: no AR or AW burst crosses a 4 KB boundary, as a
+  burst that would is cut at the page end, and a command's initial
+  state is read behind a command whose last group is one chunk. The
+  protocol checker fails every burst across a 4 KB boundary, and the
+  bench runs page_bounds and init_handover, which fail on the earlier
+  RTL, pass. The engine is laid out anew from this RTL, with the port
+  reset change in place.
+- The SLVT share counts logic cells alone: 12.4% of the engine's
+  118,741 in run release-1.2, 13.3% of release 1.1's 111,248 and 5.2% of
+  the tile's 50,189, under the specification's 25%.
+
+Open (`signoff/pending`):
+- The engine's whole sign-off failed in run release-1.2 on its port
+  buffer check at `rst_n`, and the flat port session without
+  reconvergence credit missed output hold at FF by up to 4.9 ps. The
+  timing ECO stage now mends both (layout release-1.2b); the next step is
+  one `make signoff` at the present commit, then `make run-sums`, `make
+  handoff` and `make release` for release 1.2.
 
 Weaknesses, listed and not mended:
+- The exponential of the running sum has +19.4 ps of setup after the
+  tree in run release-1.2, under the 50 ps that its synthesis and
+  repair margins aim at (+67.3 ps in release 1.0); the routed engine
+  meets setup by +37.9 ps.
+- Mutant survivor 7 of the engine's draw changes the C stream's pacing
+  time after a burst cut at a 4 KB boundary; it changes only the order
+  of read requests, and no bench run tells it apart (run release-1.2).
+- The engine bench cannot hold an initial state back during an earlier
+  command's eight-chunk scan, because the loader takes the next command
+  after that scan has ended; only the state-side unit bench checks that
+  hold (`+fault=7` and the slot 7 check).
 - Release 1.1's handshake gating on the inputs' side (a transfer counts
   only as the pin shows it) costs the ready and valid inputs slack: the
   worst port figure without reconvergence credit fell from +80.8 to
@@ -296,25 +269,25 @@ took 774 s, as every mutant runs the longer reset run. Since commit
 e156a38 `.ci/run` runs the test targets four at a time (`make -j 4`),
 and it passed in 16.8 minutes in a clean clone with an empty HOME,
 while a layout build shared the machine's cores, and in 13.8 minutes
-alone at commit 979ad92. Since release 1.1 the engine's design checks
-run the ECO's configuration, with the bench patch on the patched RTL;
-`.ci/run` passed with an empty HOME in a clean clone at commit 0ff5662
-in 17.9 minutes, while the release-1.1 build shared the cores.
+alone at commit 979ad92.
 
 `make synth-units` synthesizes each unit of the top alone, as its own
 top, for its cell count. `make views-ssm_tile` builds the tile to GDS
 and its views. `make signoff`
-builds the tile to GDS and runs its whole sign-off, then builds release
-1.0's engine to its final database and views, synthesizes the patched
-RTL of `eco/`, applies the port reset ECO (`make eco-port-reset`) and
-writes the 1.1 engine's final files and views, runs the 1.1 engine's
-sign-off (`signoff/ssm_engine_eco.toml`), and then the project's own
-checks on the 1.1 layout (`make own-checks-eco`). `make
-signoff-release-1.0` signs off release 1.0's engine with `make
-own-checks`. The own checks are the floorplan, threshold share and
+builds the tile to GDS and runs its whole sign-off, then builds the
+engine to its final database and views, runs its sign-off and then the
+project's own checks (`make own-checks`). The engine's layout ends with
+the timing ECO stage on the routed database (`make eco-ssm_engine`),
+which buffers `rst_n`, repairs timing with input and output hold margins
+and takes the notch's keep-outs off. Release 1.1's port reset ECO (the
+patches in `eco/`, `flow/scripts/ssm_engine_port_reset_eco.tcl`,
+`signoff/ssm_engine_eco.toml` and `designs/ssm_engine_eco.json`) is no
+longer part of the build, as the RTL carries its change; it runs at
+commit 17b001c, with `make synth-ssm_engine_eco eco-port-reset
+final-ssm_engine_eco`. The own checks are the floorplan, threshold share and
 channels of both final layouts, scan flush, four-state runs, and flat
-timing with the loop report of all 128 lanes, and, for the 1.1 engine,
-the judged report of the seven handshake outputs' paths. `make signoff
+timing with the loop report of all 128 lanes and the judged report of
+the seven handshake outputs' paths. `make signoff
 SIGNOFF_ARGS=--record` records both levels' figures after a change that
 moves them. `make drc-draws-ssm_tile` (or `-ssm_engine`), after that level's whole
 sign-off, runs the DRC check on further draws of windows (`DRC_SEEDS`,
@@ -338,7 +311,7 @@ against the flat engine by port group (about 2 minutes), and `make
 handoff` packs the signed-off build for the chip into `build/handoff`
 with a manifest of sums (Integration of the Engine, section 7). Neither
 runs a layout stage. The hand-off checks the final files against the
-run's record of sums, `runs/RUN.sha256` (`HANDOFF_RUN`, release-1.1 by
+run's record of sums, `runs/RUN.sha256` (`HANDOFF_RUN`, release-1.2 by
 default), which `make run-sums` writes after `make signoff` and which is
 committed with the run; without it the hand-off stops and says so. `make release` then runs `signoff run --release` at both
 levels, each into its own folder under `build/release`; a release is
