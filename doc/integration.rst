@@ -11,12 +11,16 @@ The engine (``ssm_engine``) is one hardened block for each HBM3E
 channel. It holds eight hardened tiles (``ssm_tile``), each placed R0,
 and eleven SRAM macros, and the chip sees only the engine. Its timing
 views, layout and constraints are delivered as one package, which
-``make handoff`` builds in ``build/handoff`` from the signed-off build
-of release 1.1 (run release-1.1, commit 0ff5662; section 7), the port
-reset ECO of release 1.0's engine. Figures below come from that run's
-sign-off reports and own checks, which include the flat timing of the
-same layouts, and each names its run; release 1.0's figures are in its
-release notes (Release Notes of the Engine, section 2).
+``make handoff`` builds in ``build/handoff`` from a signed-off build
+(section 7). The figures below are those of release 1.1 (run
+release-1.1, commit 0ff5662), the port reset ECO of release 1.0's
+engine, whose package is built at commit 17b001c. The engine of release
+1.2 is laid out anew and not yet signed off, and its figures are in its
+release notes (Release Notes of the Engine, section 1). Figures below
+come from that run's sign-off reports and own checks, which include the
+flat timing of the same layouts, and each names its run; release 1.0's
+figures are in its release notes (Release Notes of the Engine,
+section 3).
 
 1. Outline and Keep-outs
 ========================
@@ -64,7 +68,7 @@ bounding box, 557.28 by 557.28 um, as its size. Its obstructions cover
 the L alone, with the two rectangles of the table above on every layer
 that the layout uses and on every routing layer, and no obstruction or
 pin reaches into the notch. The router's abstract obstructs the whole
-die on each layer in use, so ``make views-ssm_engine_eco`` replaces each of
+die on each layer in use, so ``make views-ssm_engine`` replaces each of
 these obstructions by the L (``scripts/notch_abstract.py``), and stops
 if any other shape of the abstract reaches into the notch.
 

@@ -202,12 +202,10 @@ about 10, and 29.6 s in the tile's.
 1.1 Port Reset Runs of Release 1.1
 ----------------------------------
 
-Release 1.1 gives each strip of handshake pins a three-stage reset
-synchronizer (engine specification, section 7.1). Its bench is the
-frozen bench with the port reset patch, run on the patched RTL by the
-ECO's design file. That file adds an eighth run,
-``+test=reset +reset_cycles=2 +port_resets``. The checks below hold in
-all eight runs.
+Since release 1.1 each strip of handshake pins has a three-stage reset
+synchronizer (engine specification, section 7.1). The run
+``+test=reset +reset_cycles=2 +port_resets`` exercises it, and the
+checks below hold in every run.
 
 - The protocol checker holds the seven handshake outputs at 0 while
   ``rst_n`` is low and up to the third rising edge of ``clk`` after it

@@ -86,7 +86,7 @@ Closed:
   the integration notes (`doc/integration.rst`).
 - The reference model (`model/`, 72 unit tests) and the full RTL of both
   levels, 4 columns a tile, all eleven macros.
-- The testbench, written from the specification, with seven runs that
+- The testbench, written from the specification, with ten runs that
   pass (`doc/verification.rst`), coverage and the mutant bars. The
   reset run resets at exactly the least length of two edges, idle, at
   five points of a chunk's passes and at three port events, and a
