@@ -36,10 +36,11 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -min [expr {-$input_hold_margin}] \
   [get_ports -filter "direction == input" {m_axi_* s_axis_cmd_* m_axis_cpl_*}]
 
-# Output hold is repaired 15 ps beyond the budgets too. Without
+# Output hold is repaired 30 ps beyond the budgets too. Without
 # reconvergence credit, against the flat engine's reference at FF, the
-# outputs of run release-1.2 missed hold by up to 4.9 ps.
-set output_hold_margin 15
+# outputs of run release-1.2 missed hold by up to 4.9 ps, and still by
+# 1.9 ps with a margin of 15 ps (layout release-1.2b).
+set output_hold_margin 30
 set_output_delay {*}$outside -min [expr {-$output_hold_margin}] \
   [get_ports -filter "direction == output" {m_axi_* s_axis_cmd_* m_axis_cpl_*}]
 
