@@ -75,9 +75,11 @@ Mutants caught, engine                         26/30, 14/20    28/30, 16/20    2
   ECO stage now puts a buffer beside the pin that takes every load.
 - Without reconvergence credit, 21 outputs missed hold at FF by up to
   4.9 ps against the flat run's reference, ``m_axi_bready`` among them
-  by 0.9 ps. The timing ECO stage now repairs output hold 15 ps beyond
-  the budgets.
-- No whole sign-off has run on the layout with both mends (release-1.2b).
+  by 0.9 ps. The timing ECO stage now repairs output hold 30 ps beyond
+  the budgets, and the worst output then has +2.3 ps.
+- On the layout with both mends (release-1.2c) the sign-off's
+  electrical and slack checks pass and so does every own check, but no
+  whole sign-off has run on it.
 - The weaknesses of release 1.1 in section 2.4 stand, and those listed
   in the README.
 

@@ -128,10 +128,63 @@ credit is +124.9 ps (``m_axis_cpl_tvalid``) to +234.0 ps.
 ======================
 
 The timing ECO stage now buffers ``rst_n`` beside its pin, routed at
-once (``rst_n`` then drives one cell pin), and repairs output hold 15 ps
-beyond the budgets, as it did input hold. This is layout release-1.2b.
-Section 8 gives what ran on it.
+once (``rst_n`` then drives one cell pin), and repairs output hold beyond
+the budgets, as it did input hold: first by 15 ps (layout
+release-1.2b, commit 4ad04d5), then by 30 ps (layout release-1.2c,
+section 9).
 
 8. Layout release-1.2b
 ======================
 
+The ECO's rounds ended at setup +34.5 ps and hold +9.8 ps with no limit
+missed. ``signoff run --only lock,rebuilt,parasitics,electrical,slack``
+passed all five, electrical with 13 of 13 items (setup +31.6 ps, hold
++9.4 ps). Floorplan (SLVT 12.4% of 118,760 logic cells), scan flush and
+the four-state run pass. The flat timing passes at SS (setup +27.4 ps,
+hold +13.6 ps, loops +74.2 ps) and FF (hold +6.7 ps), and the ports
+without credit pass at SS, but at FF seven outputs still miss hold::
+
+  Ports at FF without reconvergence credit: worst hold at the outputs -1.9 ps, m_axi_wdata[510]
+  Ports at FF without reconvergence credit: 0 ports below zero in setup, 7 in hold
+  Handshake outputs at FF: m_axi_bready misses hold by 0.1 ps
+
+The margin moved the worst output by 3.0 ps only. The ECO times the
+outputs against the top's own reference register and the flat session
+against a tile register, and how much of the margin reaches the flat
+session's figure was not measured port by port.
+
+
+9. Layout release-1.2c
+======================
+
+With 30 ps of output hold margin, the ECO's routed start read hold
+-7.7 ps against the margins, and its rounds ended at setup +33.5 ps and
+hold +9.8 ps with no limit missed. On this layout:
+
+- ``signoff run --only lock,rebuilt,parasitics,electrical,slack``: all
+  five pass, electrical 13 of 13 (``rst_n`` drives one buffer), setup
+  +31.6 ps, hold +9.4 ps.
+- Floorplan (SLVT 12.4% of 118,875 logic cells), scan flush and the
+  four-state run: pass.
+- ``make flat-timing``: pass. Setup at SS +27.4 ps, hold at SS +13.6 ps
+  and at FF +8.2 ps, loops +74.2 ps.
+
+::
+
+  Ports at SS without reconvergence credit: 0 ports below zero in setup, 0 in hold
+  Ports at FF without reconvergence credit: worst hold at the outputs 2.3 ps, m_axi_wstrb[44]
+  Ports at FF without reconvergence credit: 0 ports below zero in setup, 0 in hold
+
+============================================ ============ ============ ============
+Ports and handshake outputs, no credit       release-1.2  release-1.2b release-1.2c
+============================================ ============ ============ ============
+Output hold at FF, worst                     -4.9 ps      -1.9 ps      +2.3 ps
+Outputs missing hold at FF                   21           7            0
+Port setup at SS, worst                      +58.6 ps     +58.6 ps     +60.4 ps
+Handshake outputs, setup at SS, worst        +124.9 ps    +126.8 ps    +126.8 ps
+Handshake outputs, hold at FF, worst         -0.9 ps      -0.1 ps      +12.7 ps
+============================================ ============ ============ ============
+
+The DRC, LVS, equivalence, bench, mutants and the other checks of the
+whole sign-off have not run on layouts release-1.2b and release-1.2c,
+so the engine is not signed off.

@@ -8,9 +8,9 @@ in eight identical hardened tiles (`ssm_tile`), with an FP32 scan lane, a
 512-bit AXI4 manager, command and completion streams, and eleven SRAM
 macros in an L-shaped top level (`ssm_engine`).
 
-![Placement of the engine, layout release-1.2b](doc/pictures/ssm_engine_units.png)
+![Placement of the engine, layout release-1.2c](doc/pictures/ssm_engine_units.png)
 
-The engine's placement in layout release-1.2b, drawn by
+The engine's placement in layout release-1.2c, drawn by
 `make picture-ssm_engine`: the eight tiles (hatched grey), the eleven
 SRAMs (blue), the bus bands under the two tile clusters (yellow frames),
 the port strips along the west and south edges and the trunk regions
@@ -33,8 +33,10 @@ one failed: the sign-off's port buffer check found `rst_n` meeting four
 synchronizer flops with no buffer between. The same run's flat check of
 the ports without reconvergence credit missed output hold at FF by up
 to 4.9 ps. The timing ECO stage now buffers `rst_n` beside its pin and
-repairs output hold 15 ps beyond the budgets (layout release-1.2b); no
-whole sign-off has run on that layout. Both items stand in
+repairs output hold 30 ps beyond the budgets (layout release-1.2c). On
+that layout the sign-off's electrical and slack checks pass, with
+parasitics extracted anew, and so does every own check, but no whole
+sign-off has run on it. Both items stand in
 `signoff/pending`. Release 1.1 (commit 0ff5662) is the last signed-off
 engine; its figures and those of release 1.0 are in the release notes,
 sections 2 and 3.
@@ -62,6 +64,9 @@ in `runs/release-1.2.rst`, `runs/runs.csv` and `runs/signoff.csv`.
 | Power at the workload, TT | reported | 235.0 mW | release-1.2, ade8145 |
 | Coverage; mutants | >= 90%; 26/30, 14/20 | 99.9%, 99.5%; 28/30, 17/20 | release-1.2, ade8145 |
 | Scan flush, four-state runs, floorplan checks | pass | pass | release-1.2, ade8145 |
+| Layout release-1.2c: electrical and slack checks of the sign-off | pass | pass, 13 of 13 electrical items; setup +31.6 ps, hold +9.4 ps | release-1.2, section 9 |
+| Layout release-1.2c: ports without credit at FF, hold; handshake hold at FF | >= 0 ps | +2.3 ps (`m_axi_wstrb[44]`); +12.7 ps | release-1.2, section 9 |
+| Layout release-1.2c: every own check | pass | pass (flat hold at FF +8.2 ps) | release-1.2, section 9 |
 
 ## RTL freeze
 
@@ -154,7 +159,8 @@ Open (`signoff/pending`):
 - The engine's whole sign-off failed in run release-1.2 on its port
   buffer check at `rst_n`, and the flat port session without
   reconvergence credit missed output hold at FF by up to 4.9 ps. The
-  timing ECO stage now mends both (layout release-1.2b); the next step is
+  timing ECO stage now mends both (layout release-1.2c, on which the
+  electrical and slack checks and every own check pass); the next step is
   one `make signoff` at the present commit, then `make run-sums`, `make
   handoff` and `make release` for release 1.2.
 
