@@ -562,7 +562,9 @@ OR new data into the old word).
 The loader turns each lane pass into reads of its chunk's tensors and
 writes them into the free operand set. It issues the log decays first,
 then C, B and x, in the ratio of their buffer write rates, with a skid
-buffer for each stream. It computes the running sums S[t] in token order
+buffer for each stream. In a pass-two load that is four beats of x to
+each beat of C, and neither stream runs ahead of that ratio by more than
+one of its whole bursts. It computes the running sums S[t] in token order
 with one FP32 adder, stores them for a pass-two set, and for a pass-one
 set computes the end-decay factors e[t] and the chunk decay A. For a
 pass-two set that is loaded while a pass one runs, it forwards block 0's

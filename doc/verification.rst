@@ -25,37 +25,6 @@ The table below lists the runs. Each ends in ``BENCH PASS`` only if
 every output, final state and completion record is bit-exact and no
 protocol or operand-bound assertion fired.
 
-Run          Contents
-============ ================================================================
-workload     one command of 24 chunks (three scan groups) at a read latency
-             of 128; steady-state cycles a chunk over chunks 8 to 23
-             (``FIGURE chunk_cycles``) and the power window
-packets      malformed packets of every kind, windows changed between
-             queued commands, held completion records, a dependent command
-             sent after the earlier completion, read and write error
-             responses on x, decays, outputs, initial and final states
-backpressure commands of 3, 9 and 1 chunks with initial and final states,
-             25% back-pressure on every channel, write data stalled for
-             400 cycles in a pass two
-special      subnormal inputs, NaN and infinities, a sum that overflows the
-             window, a product above the window, a score halfway between two
-             BF16 values, arithmetic underflow and overflow
-decay_edges  pass-one decay factors on exact BF16 ties, NaN end-decay factors
-             against zero B, decayed C within one FP32 step of a rounding
-             boundary at the steps of the exponential's slope term, and log
-             decays of both signs with one tile's outputs overflowing
-reset        eleven resets: on an idle engine, in mid-packet, with read data
-             in flight, at five points of a chunk's passes, during a
-             final-state burst, with a record waiting and with output writes
-             in flight, nine of them at the least length of two edges, each
-             followed by a command word taken in the first ready cycle
-latency      16 chunks at a read latency of 160, held to 3,650 cycles a chunk
-page_bounds  one chunk with initial and final states, every base 64 bytes
-             below a 4 KB boundary, at a read latency of 40; the protocol
-             checker fails every AR or AW burst that crosses a 4 KB boundary,
-             in this and every other run
-============ ================================================================
-=======
 ============= ================================================================
 Run           Contents
 ============= ================================================================
@@ -97,6 +66,16 @@ The operand bound of six cycles is checked by assertions in the feeders
 (SRAM read to tile port, two cycles, data included) and in the tile
 (tile input register to lane operand register, three cycles, data
 included), evaluated in every run.
+
+Every run also checks the read pacing of each pass-two load (engine
+specification, section 6.1). At each C burst the C beats so far, times
+four, may lead the load's x beats by at most 8, and at each x burst the
+x beats may lead four times the C beats by at most 4, while the load's C
+stream is open. The largest leads in the ten runs are 8 and 0. A loader
+whose C stream adds one beat less to its time for each burst (survivor 7
+of the engine's default draw on the release 1.2 RTL) fails all ten runs,
+with C ahead by up to 72 x beats, and one that adds twice its beats fails
+with x ahead by up to 64.
 
 The interface specification (section 6) requires ``rst_n`` low over at
 least two rising edges of ``clk``, and the reset run holds it for exactly

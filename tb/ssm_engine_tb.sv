@@ -553,6 +553,81 @@ module ssm_engine_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Read pacing
+  // ------------------------------------------------------------------
+  // In a pass-two load, x and C are read four x beats to one C beat, with
+  // C at most one C burst ahead and x at most one x burst ahead (engine
+  // specification, section 6.1). A load's C stream is its 32 C beats, and
+  // its first C burst comes ahead of its first x burst.
+  localparam int C_LOAD_BEATS = 32;
+  localparam int C_LEAD_LIMIT = 8;
+  localparam int X_LEAD_LIMIT = 4;
+
+  int pacing_c_beats;
+  int pacing_x_beats;
+  int pacing_checks;
+  int pacing_c_lead;
+  int pacing_x_lead;
+  int pacing_reads;
+
+  initial begin
+    pacing_c_beats = C_LOAD_BEATS;
+    pacing_x_beats = 0;
+    pacing_checks  = 0;
+    pacing_c_lead  = -1000;
+    pacing_x_lead  = -1000;
+    pacing_reads   = 0;
+  end
+
+  always @(posedge clk) begin
+    int lead;
+    if (!rst_n) begin
+      pacing_c_beats = C_LOAD_BEATS;
+      pacing_x_beats = 0;
+    end else if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
+      pacing_reads++;
+      if (m_axi_arid == 4'd2) begin
+        if (pacing_c_beats >= C_LOAD_BEATS) begin
+          pacing_c_beats = 0;
+          pacing_x_beats = 0;
+        end
+        pacing_c_beats += int'(m_axi_arlen) + 1;
+        lead = 4 * pacing_c_beats - pacing_x_beats;
+        pacing_checks++;
+        if (lead > pacing_c_lead)
+          pacing_c_lead = lead;
+        if (lead > C_LEAD_LIMIT) begin
+          $display("ERROR: cycle %0d: C read at 0x%010h ahead of x by %0d x beats (%0d C beats, %0d x beats of the load), over %0d",
+                   cycle, m_axi_araddr, lead, pacing_c_beats, pacing_x_beats, C_LEAD_LIMIT);
+          bench_errors++;
+        end
+      end else if (m_axi_arid == 4'd0) begin
+        pacing_x_beats += int'(m_axi_arlen) + 1;
+        if (pacing_c_beats < C_LOAD_BEATS) begin
+          lead = pacing_x_beats - 4 * pacing_c_beats;
+          pacing_checks++;
+          if (lead > pacing_x_lead)
+            pacing_x_lead = lead;
+          if (lead > X_LEAD_LIMIT) begin
+            $display("ERROR: cycle %0d: x read at 0x%010h ahead of C by %0d x beats (%0d C beats, %0d x beats of the load), over %0d",
+                     cycle, m_axi_araddr, lead, pacing_c_beats, pacing_x_beats, X_LEAD_LIMIT);
+            bench_errors++;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic report_pacing();
+    $display("bench: read pacing checked at %0d of %0d reads, in pass-two loads, C ahead by %0d x beats at most, x ahead by %0d",
+             pacing_checks, pacing_reads, pacing_c_lead, pacing_x_lead);
+    if (pacing_checks == 0 && pacing_reads > 0) begin
+      $display("ERROR: %0d reads, but no x or C read of a pass-two load was checked for pacing", pacing_reads);
+      bench_errors++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // End of run and verdict
   // ------------------------------------------------------------------
   function automatic int error_total();
@@ -566,6 +641,7 @@ module ssm_engine_tb;
   task automatic finish_run();
     memory.final_check();
     monitor.final_check();
+    report_pacing();
     if (measure_chunks > 0)
       measure();
     if (resets_requested > 0) begin
