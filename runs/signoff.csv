@@ -5,20 +5,20 @@ ssm_engine,bench_latency_chunk_cycles,3592
 ssm_engine,bench_steady_from_ns,29234.5
 ssm_engine,bench_steady_to_ns,86616.5
 ssm_engine,bench_tile_columns,4
-ssm_engine,cell_area_um2,16870.8
+ssm_engine,cell_area_um2,16879.2
 ssm_engine,chunk_lane_cycles,14348
 ssm_engine,core_area_um2,242910
 ssm_engine,die_area_um2,310561
 ssm_engine,excepted_endpoints,116
 ssm_engine,exceptions,7
-ssm_engine,hold_slack_ns,0.009433
+ssm_engine,hold_slack_ns,0.009434
 ssm_engine,max_delays_ns,0.5
 ssm_engine,period_ns,1
-ssm_engine,power_mw,234.986
-ssm_engine,setup_slack_ns,0.037933
+ssm_engine,power_mw,234.981
+ssm_engine,setup_slack_ns,0.03163
 ssm_engine,synth_cells,53145
 ssm_engine,timed_endpoints,89586
-ssm_engine,wire_length_um,1.84842e+06
+ssm_engine,wire_length_um,1.84852e+06
 ssm_engine_eco,bench_chunk_cycles,3588
 ssm_engine_eco,bench_cycles,86843
 ssm_engine_eco,bench_latency_chunk_cycles,3592
