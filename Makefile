@@ -651,7 +651,7 @@ drc-draws-ssm_tile drc-draws-ssm_engine: drc-draws-%:
 # equal the one on disk, and every file of the run's record of sums must
 # equal the build's.
 HANDOFF      = build/handoff
-HANDOFF_RUN ?= release-1.2
+HANDOFF_RUN ?= release-1.2-final
 
 .PHONY: handoff
 handoff:

@@ -12,15 +12,14 @@ channel. It holds eight hardened tiles (``ssm_tile``), each placed R0,
 and eleven SRAM macros, and the chip sees only the engine. Its timing
 views, layout and constraints are delivered as one package, which
 ``make handoff`` builds in ``build/handoff`` from a signed-off build
-(section 7). The figures below are those of release 1.1 (run
-release-1.1, commit 0ff5662), the port reset ECO of release 1.0's
-engine, whose package is built at commit 17b001c. The engine of release
-1.2 is laid out anew and not yet signed off, and its figures are in its
-release notes (Release Notes of the Engine, section 1). Figures below
-come from that run's sign-off reports and own checks, which include the
-flat timing of the same layouts, and each names its run; release 1.0's
-figures are in its release notes (Release Notes of the Engine,
-section 3).
+(section 7). The figures below are those of release 1.2 (run
+release-1.2-final, commit a0e04dc), whose package is built at commit
+a0e04dc. The engine of release 1.2 is laid out anew, so every view of
+it is new, and the tile is unchanged. The figures come from that run's
+sign-off reports and own checks, which include the flat timing of the
+same layouts, and each names its run. The figures of releases 1.1 and
+1.0 are in their release notes (Release Notes of the Engine, sections 2
+and 3).
 
 1. Outline and Keep-outs
 ========================
@@ -121,7 +120,7 @@ To place the scratchpad controller in the notch, the chip must:
 
 The table below gives the least gap between the engine's shapes and
 each inner edge of the notch, over the 5 um beside that edge, as the
-GDS of release 1.0 holds it (freeing the notch moves no shape). The
+GDS of release 1.2 holds it (run release-1.2-final). The
 standard-cell rows of the strip under the north-west tile cluster end
 on the notch's west edge between y = 278.64 and 320.24 um, so the
 wells, implants, cell outlines and M1 rails of their last cells touch
@@ -200,90 +199,94 @@ Inputs are driven by a ``BUFx2_ASAP7_75t_L`` and outputs load 4 fF. In
 mode func, ``scan_en`` and ``test_mode`` are held at 0 and no setup is
 checked from ``scan_in``. ``rst_n`` is not timed against the clock: its
 wire is bounded to 500 ps, clock latency aside, and the two-stage
-synchronizer inside the engine releases the reset.
+synchronizer inside the engine releases the reset. The pin drives one
+buffer beside it, which takes every load of the net.
 
 The engine's timing counts the budgets from one of its own registers,
 the one whose clock arrival lies nearest the mean (at SS in the
-sign-off, ``u_result_collector.g_row[0].g_word[5].word[18]``; the
-sign-off picks one at each corner). The capture side of an output path
-takes that register's clock path, and where it shares the engine's tree
-with the output register, the path earns the clock reconvergence credit
-of the shared part. A register outside the engine shares none of the
-engine's tree, so the chip's own timing of the port paths should count
-no such credit.
+sign-off, ``u_feeder.feed_data[113]``; the sign-off picks one at each
+corner). The capture side of an output path takes that register's clock
+path, and where it shares the engine's tree with the output register,
+the path earns the clock reconvergence credit of the shared part. A
+register outside the engine shares none of the engine's tree, so the
+chip's own timing of the port paths should count no such credit.
 
 Every port register is placed in a strip beside its own pins, and every
 scan chain ends at the top flip-flop nearest its ``scan_out`` pin, so
-the ports meet their budgets without the credit. In release 1.0 the
-reset synchronizer was the exception: it drove ``m_axi_bready`` and
-gated every handshake output, and lay where the reset tree needed it.
-From release 1.1 each strip's own synchronizer gates its handshake
-outputs (Specification of the Engine, section 7.1). The table below gives
-each interface's worst slack without the credit, from the flat timing of
-the whole engine with the sign-off's extracted wires, whose reference is
-a tile register at both corners (run release-1.1, own checks).
+the ports meet their budgets without the credit. Each strip's own
+synchronizer gates its handshake outputs (Specification of the Engine,
+section 7.1). The table below gives each interface's worst slack without
+the credit, from the flat timing of the whole engine with the sign-off's
+extracted wires, whose reference is a tile register at both corners
+(run release-1.2-final, own checks).
 
 =================== ============== ==============
 Interface           Setup, SS      Hold, FF
 =================== ============== ==============
-``m_axi_aw*``       +134.7 ps      +29.4 ps
-``m_axi_w*``        +157.4 ps      +18.9 ps
-``m_axi_b*``        +75.0 ps       +8.4 ps
-``m_axi_ar*``       +122.6 ps      +25.7 ps
-``m_axi_r*``        +70.3 ps       +6.9 ps
-``s_axis_cmd_*``    +115.0 ps      +7.3 ps
-``m_axis_cpl_*``    +45.9 ps       +26.6 ps
-scan pins           +135.5 ps      +27.6 ps
+``m_axi_aw*``       +131.6 ps      +14.2 ps
+``m_axi_w*``        +111.8 ps      +2.3 ps
+``m_axi_b*``        +60.4 ps       +20.3 ps
+``m_axi_ar*``       +124.7 ps      +14.2 ps
+``m_axi_r*``        +60.5 ps       +14.4 ps
+``s_axis_cmd_*``    +73.9 ps       +12.7 ps
+``m_axis_cpl_*``    +63.6 ps       +10.3 ps
+scan pins           +98.9 ps       +8.5 ps
 =================== ============== ==============
 
-Each handshake output's path now starts at the last stage of its
-strip's synchronizer and passes 4 cells, none on the reset net, with
-+229.0 ps of setup slack at SS at worst (``m_axis_cpl_tvalid``); in
-release 1.0 the same paths ran through about 400 ps of reset-net
-buffers. The worst figure of the table is an input's: a transfer now
-counts only as the pin shows it, so ``m_axis_cpl_tready`` passes a
-hold buffer and the AND with its strip's port reset before the
-completion logic (+45.9 ps; +91.7 ps in release 1.0).
+The gating path of each handshake output starts at the last stage of
+its strip's synchronizer and passes 4 cells (5 for ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready``), none on the reset net. Without
+the credit the seven outputs have +126.8 ps of setup slack at SS at
+worst (``m_axis_cpl_tvalid``, from the completion's valid register) and
++12.7 ps of hold at FF (``s_axis_cmd_tready``). The worst setup figure
+of the table is an input's: a transfer counts only as the pin shows it,
+so ``m_axi_bvalid`` passes the AND with its strip's port reset and seven
+hold buffers before the write response logic (+60.4 ps).
 
 3.2 Hold
 --------
 
 The budgets give every input and output a least delay of 0 ps from the
 reference's clock. In the flat engine at FF that reference is a tile
-register whose clock arrives at 304.6 ps at the earliest, before the
-top's own registers (mean 355.9 ps). The timing ECO repairs the inputs'
-hold 25 ps beyond the budget, so every input meets its hold against
-that reference, the worst by 6.9 ps (``m_axi_rdata[296]``), and the
-top's own sign-off, with its reference among the top's registers,
-passes hold at +9.6 ps (run release-1.1). A partner must therefore hold
-each input unchanged until at least the early clock arrival at that
-tile reference, 304.6 ps after the edge at ``clk`` at FF, and the
-chip's timing of the inputs must add delay where its own paths are
-shorter. The outputs change no earlier than 35.6 ps after the late
-clock arrival at the reference, 349.7 ps (worst ``scan_out[2]``,
-+27.6 ps against the 8 ps hold uncertainty), so a register that
-captures an engine output must meet its hold time within that, its own
-clock's lateness included. The Liberty views of section 7 give each
-input's hold constraint against ``clk``.
+register whose clock arrives at 329.8 ps at the earliest, before the
+top's own registers (mean 371.5 ps). The timing ECO repairs the
+functional inputs' hold 25 ps beyond the budget, and every input meets
+its hold against that reference, the worst by 16.1 ps (``scan_in[13]``).
+The top's own sign-off, with its reference among the top's registers,
+passes hold at +9.4 ps (run release-1.2-final). A partner must
+therefore hold each input unchanged until at least the early clock
+arrival at that tile reference, 329.8 ps after the edge at ``clk`` at
+FF, and the chip's timing of the inputs must add delay where its own
+paths are shorter.
+
+The timing ECO also repairs the functional outputs' hold 30 ps beyond
+the budgets, against its own reference among the top's registers.
+Against the flat run's tile reference the outputs change no earlier than
+10.3 ps after its late clock arrival, 392.7 ps (worst
+``m_axi_wstrb[44]``, +2.3 ps against the 8 ps hold uncertainty), so a
+register that captures an engine output must meet its hold time within
+that, its own clock's lateness included. The Liberty views of section 7
+give each input's hold constraint against ``clk``.
 
 3.3 Results
 -----------
 
 The table below gives the engine's timing at its ports and inside.
 
-=========================================== ================ ================
+=========================================== ================ =================
 Figure                                      Result           Run
-=========================================== ================ ================
-Setup slack at SS, sign-off                 +38.9 ps         release-1.1
-Hold slack at FF, sign-off                  +9.6 ps          release-1.1
-Setup at SS between registers, flat         +27.4 ps         release-1.1
-Hold at SS, flat                            +19.2 ps         release-1.1
-Hold at FF, flat                            +6.9 ps          release-1.1
-Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   release-1.1
-Port setup at SS without credit, flat       +45.9 ps worst   release-1.1
-Handshake outputs, setup at SS, no credit   +229.0 ps worst  release-1.1
-Port-register skew at SS                    15.8 ps          release-1.1
-=========================================== ================ ================
+=========================================== ================ =================
+Setup slack at SS, sign-off                 +31.6 ps         release-1.2-final
+Hold slack at FF, sign-off                  +9.4 ps          release-1.2-final
+Setup at SS between registers, flat         +27.4 ps         release-1.2-final
+Hold at SS, flat                            +13.6 ps         release-1.2-final
+Hold at FF, flat                            +8.2 ps          release-1.2-final
+Accumulate loops, 128 lanes, flat, SS       +74.2 ps worst   release-1.2-final
+Port setup at SS without credit, flat       +60.4 ps worst   release-1.2-final
+Port hold at FF without credit, flat        +2.3 ps worst    release-1.2-final
+Handshake outputs, setup at SS, no credit   +126.8 ps worst  release-1.2-final
+Port-register skew at SS                    33.7 ps          release-1.2-final
+=========================================== ================ =================
 
 4. Clock
 ========
@@ -292,28 +295,28 @@ Port-register skew at SS                    15.8 ps          release-1.1
 has no other clock. Scan shifts on the same pin at 10 ns (mode shift,
 ``test_mode`` and ``scan_en`` at 1).
 
-The tree starts at one root buffer after the ``clk`` pin, and its
-wires run on M5. It balances the tiles' clock pins, by the insertion that the tile's own
-view gives, against the engine's registers, and the SRAMs hang on the
-register tree. A register of the engine sits about 16 stages from the
-pin; a tile's register sits 10 stages of the engine's tree and 7 of the
-tile's own, which starts at the tile's clock pin in the middle of its
-south edge. The sign-off read a latency of 539.4 ps and a skew of
-64.4 ps at the engine's registers, and 283.8 ps and 16.9 ps in the tile
-alone. The skew of the port registers is 15.8 ps at SS (run
-release-1.1).
+The tree starts at one root buffer after the ``clk`` pin, and its wires
+run on M5. It balances the tiles' clock pins, by the insertion that the
+tile's own view gives, against the engine's registers, and the SRAMs
+hang on the register tree. A register of the engine sits 16 to 19 stages
+from the pin, its clock gate included; a tile's register sits 10 stages
+of the engine's tree and 7 of the tile's own, which starts at the tile's
+clock pin in the middle of its south edge. The sign-off read a latency
+of 647.0 ps and a skew of 81.8 ps at the engine's registers, and
+283.8 ps and 16.9 ps in the tile alone. The skew of the port registers
+is 33.7 ps at SS (run release-1.2-final).
 
 The table below gives the insertion delay from ``clk`` to the
-registers, early and late, that the Liberty views hold, at an input
-transition of 20 ps at ``clk`` (the budgets' driver gives about 19 ps
-at SS).
+registers, early and late, that the Liberty views of run
+release-1.2-final hold, at an input transition of 20 ps at ``clk`` (the
+budgets' driver gives about 19 ps at SS).
 
 ========= ======================== ========================
 Corner    Engine, early to late    Tile, early to late
 ========= ======================== ========================
-SS        498.0 to 582.3 ps        247.3 to 282.1 ps
-TT        375.4 to 455.2 ps        176.2 to 203.5 ps
-FF        306.3 to 385.7 ps        134.0 to 159.1 ps
+SS        561.8 to 709.4 ps        247.3 to 282.1 ps
+TT        412.0 to 524.9 ps        176.2 to 203.5 ps
+FF        321.0 to 418.2 ps        134.0 to 159.1 ps
 ========= ======================== ========================
 
 5. Reset
@@ -359,24 +362,27 @@ The static IR drop budget is 2% a rail, split 1.5% to the engine's own
 grid and 0.5% to each tile, as the drops of the two levels add. With
 the workload's activity and ideal supplies on the 14 M9 straps of each
 rail, the sign-off read 1.45% (10.2 mV) in the engine's grid and 0.30%
-(2.1 mV) in the tile (run release-1.1). Bumps that feed the straps
-at fewer points would read more. The SRAMs were taken at 5 mW for each
-256 x 256, 2 mW for each 256 x 64 and 1.5 mW for the 128 x 64 macro in
-that analysis; these figures, and the drop that rests on them, are
-estimates.
+(2.1 mV) in the tile (run release-1.2-final). Bumps that feed the
+straps at fewer points would read more. In that analysis each SRAM
+counts its Liberty power at the workload's activity, 2.8 to 2.9 mW, and
+a further 5 mW for each 256 x 256, 2 mW for each 256 x 64 and 1.5 mW
+for the 128 x 64 macro. These figures, and the drop that rests on them,
+are estimates.
 
 The table below gives the power at the workload from the sign-off
-reports (run release-1.1).
+reports (run release-1.2-final). The SRAMs' row holds their Liberty
+power (31.6 mW) and the further 39.5 mW that the analysis adds for the
+eleven.
 
 =============================== ==========
 Part                            Power
 =============================== ==========
-Engine, total                   234.4 mW
-Clock tree                      5.1 mW
-Registers                       7.9 mW
-Logic                           16.7 mW
-Macros, tiles and SRAMs         204.6 mW
-SRAMs, of the macros (estimate) 31.5 mW
+Engine, total                   235.0 mW
+Clock tree                      5.2 mW
+Registers                       8.1 mW
+Logic                           17.0 mW
+Macros, tiles and SRAMs         204.7 mW
+SRAMs, of the macros (estimate) 71.1 mW
 Leakage, of the total           1.7 mW
 One tile alone                  16.7 mW
 =============================== ==========
@@ -433,10 +439,11 @@ the inputs, as a driving cell would enter every arc. The engine's view
 times the tiles by the tile's view of the same corner and the SRAMs by
 their typical views, derated 10% either way at every corner, as the
 sign-off does. It holds 620 setup, 619 hold and 1,416 clock-to-output
-arcs, and the tile's 409, 409 and 80. No port path of the engine starts
-or ends at an SRAM, so no port figure rests on the SRAMs' typical
-models. The tile's LEF obstructs its whole outline on every layer that
-its layout uses, and the engine's obstructs the L alone (section 1.1).
+arcs, and the tile's 409, 409 and 80, at every corner (run
+release-1.2-final). No port path of the engine starts or ends at an
+SRAM, so no port figure rests on the SRAMs' typical models. The tile's
+LEF obstructs its whole outline on every layer that its layout uses,
+and the engine's obstructs the L alone (section 1.1).
 
 The views are committed in ``views/`` (``make commit-views``), and each
 sign-off compares them with the views that the flow has just built.
@@ -453,38 +460,42 @@ so that the comparison leaves out the choice of reference register. The
 check fails where a group's largest difference exceeds 40 ps at the
 engine's ports or 120 ps at the tiles' pins, or where a pin is timed on
 one side only. The table below gives the largest difference, view minus
-flat, of each group at either corner, on the layouts of release 1.1
-(run eco-1.1, on this machine's build of the same files as run
-release-1.1).
+flat, of each group at either corner, on the layouts of release 1.2
+(``make check-views`` in the clone and build folder of run
+release-1.2-final, after its sign-off).
 
-================= ========== ========== ==============================
+================= ========== ========== ==========================================================
 Group             Setup      Hold       Worst pin
-================= ========== ========== ==============================
-``m_axi`` AR      -6.3 ps    +6.6 ps    ``m_axi_arready``
-``m_axi`` R       -12.7 ps   +13.8 ps   ``m_axi_rdata[65]``
-``m_axi`` AW      -6.1 ps    +6.3 ps    ``m_axi_awready``
-``m_axi`` W       -7.3 ps    +6.9 ps    ``m_axi_wstrb[0]``, ``wready``
-``m_axi`` B       -7.5 ps    +6.3 ps    ``m_axi_bvalid``, ``bid[0]``
-``s_axis_cmd``    -9.0 ps    +8.2 ps    ``s_axis_cmd_tvalid``, ``tdata[53]``
-``m_axis_cpl``    -4.8 ps    +4.8 ps    ``m_axis_cpl_tdata[25]``, ``tready``
-Scan              +9.6 ps    +23.7 ps   ``scan_out[15]``, ``scan_in[13]``
-Tile feed         -103.2 ps  +75.3 ps   ``feed_data[236]`` of tile 7
-Tile result       -52.5 ps   +40.8 ps   ``result_data[28]`` of tile 4
-Tile scan         -65.7 ps   +51.1 ps   ``scan_out[5]`` of tile 6
-================= ========== ========== ==============================
+================= ========== ========== ==========================================================
+``m_axi`` AR      -10.4 ps   +10.5 ps   ``m_axi_arready``
+``m_axi`` R       -16.0 ps   +16.3 ps   ``m_axi_rdata[196]``, ``[98]``
+``m_axi`` AW      -11.8 ps   +11.8 ps   ``m_axi_awready``
+``m_axi`` W       -15.2 ps   +16.1 ps   ``m_axi_wready``
+``m_axi`` B       -11.6 ps   +11.8 ps   ``m_axi_bvalid``, ``bid[0]``
+``s_axis_cmd``    -12.5 ps   +13.6 ps   ``s_axis_cmd_tdata[4]``
+``m_axis_cpl``    -10.7 ps   +10.9 ps   ``m_axis_cpl_tready``
+Scan              +10.2 ps   +28.1 ps   ``scan_out[12]``, ``scan_in[13]``
+Tile feed         -112.3 ps  +85.3 ps   ``feed_data[176]`` of tile 7
+Tile result       -42.9 ps   +33.2 ps   ``result_data[28]`` of tile 4, ``result_valid`` of tile 0
+Tile scan         -66.4 ps   +37.3 ps   ``scan_in[1]``, ``scan_out[1]`` of tile 4
+================= ========== ========== ==========================================================
 
 All these come from SS; at FF every difference is smaller. The largest
-difference at the engine's ports is 23.7 ps, and the margin of 40 ps
-covers it. At every functional port the view gives the lower setup
-slack and the higher hold slack than the flat engine. The tiles'
-differences, up to 103.2 ps under a margin of 120 ps, come from the
-flat run: it leaves the nets that reach a tile pin without their wires
-(447 drivers in part), so its data arrive at the tiles early. There the
-views give the lower setup slack and the higher hold slack, as does the
+difference at the engine's ports is 28.1 ps, and the margin of 40 ps
+covers it. At the functional inputs the view gives the lower setup
+slack and the higher hold slack than the flat engine. At the outputs it
+gives the higher setup slack, by at most 9.4 ps at SS
+(``m_axi_wdata[271]``), so there the view's setup is the more
+optimistic by that much, and the lower hold slack, by at most 9.6 ps. The tiles' differences, up to
+112.3 ps under a margin of 120 ps, come from the flat run: it leaves the
+nets that reach a tile pin without their wires (447 drivers in part), so
+its data arrive at the tiles early. At most of the tiles' pins the views
+give the lower setup slack and the higher hold slack, as does the
 engine's sign-off, which times the tiles by their views. No figure of
 the table rests on the SRAMs' typical-only models, as no port path
 starts or ends at an SRAM. A fast view of the engine written with the
-slow libraries also loaded fails the check by 522 ps.
+slow libraries also loaded failed the check by 522 ps (run
+views-check-1).
 
 8. Software
 ===========
@@ -498,25 +509,31 @@ interface specification, section 3.3, gives the rule.
 9. Known Weaknesses
 ===================
 
-Release 1.1 is signed off at both levels: SIGNOFF PASS for the tile and
-the 1.1 engine, and every own check of the project passes (run
-release-1.1). The list below gives what the chip must allow for.
+Release 1.2 is signed off at both levels: ``make signoff`` gave SIGNOFF
+PASS for the tile (28 checks) and the engine (30 checks), and every own
+check of the project passes (run release-1.2-final). The list below
+gives what the chip must allow for.
 
 - The ready and valid inputs pass the handshake gating of their strip,
-  which costs them setup slack: ``m_axis_cpl_tready`` has +45.9 ps at SS
+  which costs them setup slack: ``m_axi_bvalid`` has +60.4 ps at SS
   without reconvergence credit, the least of any port (section 3.1).
 - The handshake outputs open at the third rising edge of ``clk`` after
   ``rst_n`` rises, one edge later than in release 1.0.
-- The inputs meet their hold at FF by 6.9 ps against the flat run's
-  reference, a tile register (section 3.2), and the margin rests on the
-  timing ECO's repair beyond the budget. A partner that drives an input
-  earlier than the budget's 0 ps eats into it.
+- The inputs meet their hold at FF by 16.1 ps against the flat run's
+  reference, a tile register (section 3.2), and the functional inputs'
+  margin rests on the timing ECO's repair beyond the budget. A partner
+  that drives an input earlier than the budget's 0 ps eats into it.
+- The outputs meet their hold at FF by 2.3 ps without reconvergence
+  credit against the same reference (``m_axi_wstrb[44]``), on the timing
+  ECO's repair 30 ps beyond the budgets (section 3.2). A chip whose
+  capturing registers are clocked late eats into it.
 - The static IR drop of the engine's grid, 1.45%, is 0.05 points under
   its budget, from ideal supplies on the M9 straps and estimated SRAM
   power.
 - The DRC ran on drawn windows: 105 of the tile's 144 over four draws
-  of its unchanged layout, and 628 of the engine's 3,136 on its present
-  layout. The rest of each die has not been checked.
+  of its unchanged layout (run drc-draws-1), and 628 of the engine's
+  3,136 on its new layout (run release-1.2-final). The rest of each die
+  has not been checked.
 - The engine's LEF gives the square bounding box as its size, as LEF
   has no other outline than the shapes of an OVERLAP layer, which the
   ASAP7 technology LEF does not declare. A chip without that layer must
@@ -533,6 +550,11 @@ release-1.1). The list below gives what the chip must allow for.
 - The flat timing leaves the nets at the tiles' edges without their
   wires (section 7.3), so its figures at the tiles' pins are the less
   exact ones.
+- At the outputs the engine's Liberty view gives up to 9.4 ps more
+  setup slack than the flat engine at SS (section 7.3), so the chip's
+  setup timing of the outputs with the view is the more optimistic by
+  that much. Every output has +60.4 ps or more without credit in the
+  flat engine.
 - The RTL's assertions of the feeders and the result collector hold at
   the least reset of two edges in the sign-off's simulator, and fail in
   the team's four-state simulator at that length (they pass at three),

@@ -10,11 +10,14 @@ Release Notes of the Engine
 1. Release 1.2
 ==============
 
-Release 1.2 mends two defects of the engine's RTL and lays the engine
-out anew from RTL that carries release 1.1's port reset change. The
-tile is unchanged. It is not yet signed off: in run release-1.2 the
-tile passed and the engine failed one check, which the layout's timing
-ECO stage now mends (section 1.3).
+Release 1.2 is commit a0e04dc. It mends two defects of the engine's RTL
+and lays the engine out anew from RTL that carries release 1.1's port
+reset change. The tile is unchanged. From a clean clone of that commit,
+with an empty build folder, ``make signoff``, ``make run-sums``, ``make
+handoff`` and ``make release`` ran one after the other (run
+release-1.2-final, on 2026-12-23). An earlier ``make signoff`` at commit
+19902fc (run signoff-1.2c), whose files differ from a0e04dc's only in
+the run records, gave the same verdicts and the same final files.
 
 1.1 What changes for the integrator
 -----------------------------------
@@ -42,46 +45,70 @@ ECO stage now mends (section 1.3).
 - Every view (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS) of the
   engine is new, from the new layout.
 
-1.2 Figures
+1.2 What is signed off
+----------------------
+
+- ``ssm_tile``: SIGNOFF PASS, 28 checks passed, the rest not applicable
+  (frozen, macros, antenna, levels, faults, record).
+- ``ssm_engine``: SIGNOFF PASS, 30 checks passed, the rest not
+  applicable (frozen, antenna, faults, record).
+- Every own check of the project passed on the 1.2 layouts: floorplan,
+  threshold share and channels, scan flush and four-state runs of both
+  final netlists, the flat timing at SS and FF with the loop report,
+  and the port sessions without reconvergence credit with the judged
+  handshake report.
+- The release bars (``signoff run --release``): SIGNOFF PASS at ``ssm_tile``
+  (29 checks passed, the record check included); the engine's run has
+  not ended at this commit.
+
+1.3 Figures
 -----------
 
-From run release-1.2 (layout release-1.2, commit ade8145), before the
-timing ECO stage's two mends.
+All from run release-1.2-final.
 
 ============================================== =============== =============== ===============
-Figure                                         Bound           Release 1.1     Run release-1.2
+Figure                                         Bound           Release 1.1     Release 1.2
 ============================================== =============== =============== ===============
-Top setup at SS, routed                        >= 0            +38.9 ps        +37.9 ps
+Top setup at SS, routed                        >= 0            +38.9 ps        +31.6 ps
 Top hold, all corners                          >= 0            +9.6 ps         +9.4 ps
 Flat setup at SS                               >= 0            +27.4 ps        +27.4 ps
 Flat hold at SS / FF                           >= 0            +19.2 / +6.9 ps +13.6 / +8.2 ps
-Handshake outputs, setup at SS, no credit      >= +80 ps       +229.0 ps       +124.9 ps
-Port setup at SS, no credit, worst             >= 0            +45.9 ps        +58.6 ps
-Port hold at FF, no credit, worst              >= 0            met             -4.9 ps
+Handshake outputs, setup at SS, no credit      >= +80 ps       +229.0 ps       +126.8 ps
+Port setup at SS, no credit, worst             >= 0            +45.9 ps        +60.4 ps
+Port hold at FF, no credit, worst              >= 0            met             +2.3 ps
 Accumulate loops, 128 lanes, flat, SS          >= 0            +74.2 ps        +74.2 ps
-Logic cells of the top                         reported        111,248         118,741
+Port-register skew, SS                         <= 50 ps        15.8 ps         33.7 ps
+Logic cells of the top                         reported        111,248         118,875
 SLVT share of the top's logic cells            <= 25%          13.3%           12.4%
 Power at the workload, TT                      reported        234.4 mW        235.0 mW
+Static IR drop, top                            <= 1.5%         1.45%           1.45%
 Cycles a chunk, latency 128 / 160              <= 3,650        3,588 / 3,592   3,587 / 3,592
 Line and branch coverage, engine               >= 90%          99.9%, 99.4%    99.9%, 99.5%
-Mutants caught, engine                         26/30, 14/20    28/30, 16/20    28/30, 17/20
+Mutants caught, engine                         26/30, 14/20    28/30, 16/20    29/30, 17/20
 ============================================== =============== =============== ===============
 
-1.3 Open items and weaknesses
+The handshake outputs have less setup slack than in release 1.1's ECO
+layout and stay 46.8 ps above their bound; the cause of the difference
+was not traced. The port registers' skew, 33.7 ps, stays under its
+limit of 50 ps.
+
+1.4 Open items and weaknesses
 -----------------------------
 
-- The engine's sign-off failed its port buffer check: the layout's
-  repair left four synchronizer flops on ``rst_n``'s own net. The timing
-  ECO stage now puts a buffer beside the pin that takes every load.
-- Without reconvergence credit, 21 outputs missed hold at FF by up to
-  4.9 ps against the flat run's reference, ``m_axi_bready`` among them
-  by 0.9 ps. The timing ECO stage now repairs output hold 30 ps beyond
-  the budgets, and the worst output then has +2.3 ps.
-- On the layout with both mends (release-1.2c) the sign-off's
-  electrical and slack checks pass and so does every own check, but no
-  whole sign-off has run on it.
-- The weaknesses of release 1.1 in section 2.4 stand, and those listed
-  in the README.
+Nothing that the sign-off or the project's own checks judge is open.
+The weaknesses of release 1.1 in section 2.4 stand, and those listed in
+the README. Release 1.2 adds these:
+
+- The exponential of the running sum has +19.4 ps of setup after the
+  clock tree in the layout's own stages (run release-1.2), under the
+  50 ps that its synthesis and repair margins aim at; the timing ECO
+  stage closes the routed engine at +31.6 ps.
+- The outputs meet their hold at FF by 2.3 ps at worst without
+  reconvergence credit against the flat run's reference, a tile
+  register, on the timing ECO's output hold repair beyond the budgets.
+- The engine bench cannot hold an initial state back during an earlier
+  command's eight-chunk scan; only the state-side unit bench checks
+  that hold (Verification of the Engine, section 4).
 
 2. Release 1.1
 ==============

@@ -458,6 +458,30 @@ the second draw of the engine again caught 29 of 30 and 18 of 20, with
 one mutant proved equivalent in each set. Its survivors are the three
 above: 2 and 90 under the same numbers, and 99 as 97.
 
+Release 1.2's RTL (the burst split at 4 KB boundaries, the slot 7 mend
+and the port synchronizers) changed the default draw again. In the whole
+sign-off of that RTL with the ten runs (run release-1.2-final, commit
+a0e04dc; run signoff-1.2c at commit 19902fc left the same survivors) it
+caught 29 of 30 and 17 of 20, with one mutant proved equivalent in each
+set; the command set mutant 9 (the decoder's select of a malformed
+packet's record tag) aside by its rule, without proof, and drew another.
+The mutant of the C stream's pacing step (7) is now caught by every
+run's pacing check (section 1). Survivors 31, 92 and 96 are 31 of the
+table above and 91 and 94 of the first table, with the reasons given
+there. The new survivor is:
+
+=========== ===================================================================
+Survivor    Reason
+=========== ===================================================================
+110         the loader's ``previous_pass_one`` left out of reset. A reset
+            clears ``step`` and sets the load state to idle, so the first
+            load after it is pass one of chunk 0, whose ``load_forward`` is
+            0 whatever the register holds, and that load's offer writes the
+            register before any later load reads it. The value it keeps
+            over a reset is therefore never read, and the mutant is
+            equivalent in effect.
+=========== ===================================================================
+
 3. Own Checks
 =============
 

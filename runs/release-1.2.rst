@@ -188,3 +188,87 @@ Handshake outputs, hold at FF, worst         -0.9 ps      -0.1 ps      +12.7 ps
 The DRC, LVS, equivalence, bench, mutants and the other checks of the
 whole sign-off have not run on layouts release-1.2b and release-1.2c,
 so the engine is not signed off.
+
+10. Run signoff-1.2c
+====================
+
+In a clean clone of commit 19902fc (the bench's read pacing check on
+layout release-1.2c), with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--record THREADS=8`` ran from 14:26 to 16:37 (131 minutes)
+and gave SIGNOFF PASS at both levels, with every own check passing::
+
+  SIGNOFF PASS ssm_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+  SIGNOFF PASS ssm_engine: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its record is ``runs/signoff.csv`` (commit a0e04dc, with the empty
+pending list). Its build folder was lost when the machine was replaced
+before ``make handoff`` and ``make release`` had run, so the run below
+repeated it.
+
+11. Run release-1.2-final
+=========================
+
+In a clean clone of commit a0e04dc, with an empty build folder, these
+targets ran one after the other on 2026-12-23:
+
+- ``make signoff SIGNOFF_ARGS=--record THREADS=8`` (17:16 to 20:02, 166
+  minutes). A CI run in another clone shared the cores for the first 18
+  minutes. The tile's sign-off ran from 17:21 to 17:55, the engine's
+  layout to 18:14 and its sign-off from 18:16 to 19:57 (DRC 6,030 s),
+  then the own checks. The record left ``runs/signoff.csv`` unchanged.
+- ``make run-sums HANDOFF_RUN=release-1.2-final`` wrote
+  ``runs/release-1.2-final.sha256``. It equals, line for line, the
+  record that ``make run-sums`` had written from run signoff-1.2c's
+  build, which was not committed, so both runs built the same final
+  files.
+- ``make handoff HANDOFF_RUN=release-1.2-final`` (20:09, 38 s) and
+  ``make release`` (from 20:09).
+
+The sign-off's verdicts and some of its items::
+
+  SIGNOFF PASS ssm_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+  SIGNOFF PASS ssm_engine: 30 passed; not applicable: frozen, antenna, faults, record
+  slack pass setup/func/SS | 0.03163 ns (at least 0), g_tile[7].data[9]$_DFF_P_/QN to u_result_collector.g_row[7].g_word[7].word[28]$_DFF_P_/D
+  electrical pass port_buffers | 0 ports meet logic with no buffer or pad between
+  ir pass drop/VSS | 1.451 % (at most 1.5), 10.2 mV at decay.u_macro (270.152, 146.256)
+  drc note the deck ran on 628 of the die's 3136 windows; --seed draws others
+  lvs pass opens | 0 of 122686 nets open
+  coverage pass lines | 99.914 % (at least 90), 2317 of 2319 covered
+  coverage pass branches | 99.452 % (at least 90), 908 of 913 covered
+  mutants pass all | 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+  mutants pass control | 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+  bench note the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+
+The engine's survivors are 31, 92, 96 and 110 (Verification of the
+Engine, section 2). The own checks of the engine, from the same call
+(the tile's floorplan, scan flush and four-state run passed too)::
+
+  ok   SLVT share               12.4% of 118875 logic cells, 14738 SLVT (limit 25%; 296287 fill, decap and tap cells not counted)
+  ok   scan flip-flops          19346 scan flip-flops, 19346 on chains
+  scan_flush: PASS
+  fourstate_netlist: passed, log in build/checks/fourstate_netlist/ssm_engine/run.log
+  Setup at SS: worst slack 27.4 ps
+  Hold at SS: worst slack 13.6 ps
+  Worst loop: g_tile[0].u_tile/g_lane[2], slack 74.2 ps
+  Hold at FF: worst slack 8.2 ps
+  Ports at SS without reconvergence credit: 0 ports below zero in setup, 0 in hold
+  Ports at FF without reconvergence credit: worst hold at the inputs 16.1 ps, scan_in[13]
+  Ports at FF without reconvergence credit: worst hold at the outputs 2.3 ps, m_axi_wstrb[44]
+  Port budgets at FF without reconvergence credit: PASS
+
+Every handshake output's gating path starts at its strip's last
+synchronizer stage and passes 4 or 5 cells, none on ``rst_sync_n``'s
+net, with +126.8 ps (``m_axis_cpl_tvalid``) to +235.8 ps of setup at SS
+and +12.7 ps (``s_axis_cmd_tready``) or more of hold at FF, without
+credit. The hand-off packed 30 files::
+
+  ssm_engine: notch from 278.64, 278.64 um, with 0 obstructions and 0 pin shapes in it; L obstructed on 10 of 10 routing layers
+  ssm_engine: GDS has shapes in the notch on 0 of 46 layers
+  Hand-off: 30 files in build/handoff, commit a0e04dc
+
+The release bars of the tile passed::
+
+  SIGNOFF PASS ssm_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+The engine's release run had not ended when this record was written.
+

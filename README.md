@@ -22,51 +22,51 @@ those of earlier releases are in `doc/pictures/`.
 
 ## Targets and results
 
-**The engine is not signed off.** The engine is laid out anew from the
+**Release 1.2 is signed off at both levels; its release bars have passed at the tile.** The engine is laid out anew from the
 RTL, which now carries release 1.1's port reset change, the split of
 every burst at a 4 KB boundary and the mend of the hang of a command
 with an initial state behind a command whose last group is one chunk
-(release notes: `doc/release.rst`, section 1). In run release-1.2 the
-tile gave SIGNOFF PASS (28 checks, commit 60f545d, layout unchanged),
-and the engine (commit ade8145) SIGNOFF FAIL, with 29 checks passed and
-one failed: the sign-off's port buffer check found `rst_n` meeting four
-synchronizer flops with no buffer between. The same run's flat check of
-the ports without reconvergence credit missed output hold at FF by up
-to 4.9 ps. The timing ECO stage now buffers `rst_n` beside its pin and
-repairs output hold 30 ps beyond the budgets (layout release-1.2c). On
-that layout the sign-off's electrical and slack checks pass, with
-parasitics extracted anew, and so does every own check, but no whole
-sign-off has run on it. Both items stand in
-`signoff/pending`. Release 1.1 (commit 0ff5662) is the last signed-off
-engine; its figures and those of release 1.0 are in the release notes,
-sections 2 and 3.
+(release notes: `doc/release.rst`, section 1). Its timing ECO stage
+buffers `rst_n` beside its pin and repairs output hold 30 ps beyond the
+budgets (layout release-1.2c). One `make signoff` in a clean clone, from
+an empty build folder, gave SIGNOFF PASS at both levels, and every own
+check passed: first at commit 19902fc (run signoff-1.2c, whose build
+was lost with its machine), then at commit a0e04dc (run
+release-1.2-final), with the same final files. Run release-1.2-final
+went on with `make run-sums`, `make handoff` and `make release`; at
+this commit the tile's release bars have passed and the engine's run
+has not ended. Nothing stands in
+`signoff/pending`. The figures of releases 1.1 and 1.0 are in the
+release notes, sections 2 and 3.
 
-The table gives each target against run release-1.2, with its records
-in `runs/release-1.2.rst`, `runs/runs.csv` and `runs/signoff.csv`.
+The table gives each target against run release-1.2-final (commit
+a0e04dc), with its records in `runs/release-1.2.rst` (section 10),
+`runs/runs.csv` and `runs/signoff.csv`; run signoff-1.2c gave the same
+figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release-1.2, 60f545d |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 passed, electrical failed (`rst_n` port buffer) | release-1.2, ade8145 |
-| Engine setup at SS / hold, routed | >= 0 ps | +37.9 ps / +9.4 ps | release-1.2, ade8145 |
-| SLVT share of the logic cells, engine / tile | <= 25% | 12.4% of 118,741 / 5.2% of 50,189 | release-1.2, ade8145 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release-1.2-final, a0e04dc |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-1.2-final, a0e04dc |
+| Release bars, tile / engine | SIGNOFF PASS with `--release` | tile SIGNOFF PASS, 29 checks; engine running | release-1.2-final, a0e04dc |
+| Engine setup at SS / hold, routed | >= 0 ps | +31.6 ps / +9.4 ps | release-1.2-final, a0e04dc |
+| SLVT share of the logic cells, engine / tile | <= 25% | 12.4% of 118,875 / 5.2% of 50,189 | release-1.2-final, a0e04dc |
 | SLVT share, release 1.1's engine | <= 25% | 13.3% of 111,248 (11.6% with fill, decap and tap cells counted) | rebuild of release 1.1 at 17b001c |
-| No AR or AW burst across a 4 KB boundary | none | none in every bench run; 9 in the page_bounds run on the earlier RTL | release-1.2; bench of 60f545d |
-| Record of a command with an initial state behind a one-chunk group | within the watchdog | init_handover passes; hangs on the earlier RTL | bench of 60f545d |
-| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,587 x 4 = 14,348 | release-1.2, ade8145 |
-| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | release-1.2, ade8145 |
-| Flat setup at SS; hold at SS / FF | >= 0 ps | +27.4 ps; +13.6 / +8.2 ps | release-1.2, ade8145 |
-| Ports without reconvergence credit, SS setup / FF hold | >= 0 ps | +58.6 ps / -4.9 ps (21 outputs, `m_axi_araddr[36]`) | release-1.2, ade8145 |
-| Handshake outputs, SS setup without credit; FF hold | >= +80 ps; >= 0 ps | +124.9 ps; -0.9 ps (`m_axi_bready`) | release-1.2, ade8145 |
-| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps | release-1.2, ade8145 |
-| Exponential, setup at SS after the tree | >= 50 ps | +19.4 ps | release-1.2, ade8145 |
-| DRC (628 of 3,136 windows), LVS, IR drop | pass, <= 1.5% | pass | release-1.2, ade8145 |
-| Power at the workload, TT | reported | 235.0 mW | release-1.2, ade8145 |
-| Coverage; mutants | >= 90%; 26/30, 14/20 | 99.9%, 99.5%; 28/30, 17/20 | release-1.2, ade8145 |
-| Scan flush, four-state runs, floorplan checks | pass | pass | release-1.2, ade8145 |
-| Layout release-1.2c: electrical and slack checks of the sign-off | pass | pass, 13 of 13 electrical items; setup +31.6 ps, hold +9.4 ps | release-1.2, section 9 |
-| Layout release-1.2c: ports without credit at FF, hold; handshake hold at FF | >= 0 ps | +2.3 ps (`m_axi_wstrb[44]`); +12.7 ps | release-1.2, section 9 |
-| Layout release-1.2c: every own check | pass | pass (flat hold at FF +8.2 ps) | release-1.2, section 9 |
+| No AR or AW burst across a 4 KB boundary | none | none in every bench run; 9 in the page_bounds run on the earlier RTL | release-1.2-final; bench of 60f545d |
+| Record of a command with an initial state behind a one-chunk group | within the watchdog | init_handover passes; hangs on the earlier RTL | release-1.2-final; bench of 60f545d |
+| Read pacing of pass-two loads, x to C | 4 to 1, within one burst | largest leads 8 and 0 beats | release-1.2-final, a0e04dc |
+| Cycles a chunk x columns, latency 128 | <= 14,600 | 3,587 x 4 = 14,348 | release-1.2-final, a0e04dc |
+| Cycles a chunk, latency 160 | <= 3,650 | 3,592 | release-1.2-final, a0e04dc |
+| Flat setup at SS; hold at SS / FF | >= 0 ps | +27.4 ps; +13.6 / +8.2 ps | release-1.2-final, a0e04dc |
+| Ports without reconvergence credit, SS setup / FF hold | >= 0 ps | +60.4 ps (`m_axi_b*`) / +2.3 ps (`m_axi_wstrb[44]`) | release-1.2-final, a0e04dc |
+| Handshake outputs, SS setup without credit; FF hold | >= +80 ps; >= 0 ps | +126.8 ps (`m_axis_cpl_tvalid`); +12.7 ps (`s_axis_cmd_tready`) | release-1.2-final, a0e04dc |
+| Accumulate loops, 128 lanes, flat, SS | >= 0 ps | +74.2 ps | release-1.2-final, a0e04dc |
+| Exponential, setup at SS after the tree | >= 50 ps | +19.4 ps | release-1.2 (same layout stages) |
+| DRC (628 of 3,136 windows), LVS, IR drop | pass, <= 1.5% | pass, IR 1.45% (VSS) | release-1.2-final, a0e04dc |
+| Power at the workload, TT | reported | 235.0 mW | release-1.2-final, a0e04dc |
+| Coverage; mutants | >= 90%; 26/30, 14/20 | 99.9%, 99.5%; 29/30, 17/20 | release-1.2-final, a0e04dc |
+| Scan flush, four-state runs, floorplan checks | pass | pass | release-1.2-final, a0e04dc |
+| Hand-off package; views against the flat engine | built; within 40 / 120 ps | 30 files; 28.1 ps at the ports, 112.3 ps at the tiles' pins | release-1.2-final, a0e04dc |
 
 ## RTL freeze
 
@@ -152,36 +152,39 @@ Closed:
   RTL, pass. The engine is laid out anew from this RTL, with the port
   reset change in place.
 - The SLVT share counts logic cells alone: 12.4% of the engine's
-  118,741 in run release-1.2, 13.3% of release 1.1's 111,248 and 5.2% of
-  the tile's 50,189, under the specification's 25%.
+  118,875 in layout release-1.2c, 13.3% of release 1.1's 111,248 and
+  5.2% of the tile's 50,189, under the specification's 25%.
+- Release 1.2 (commit a0e04dc, run release-1.2-final;
+  `doc/release.rst`, section 1): the engine laid out anew, with
+  `rst_n` buffered beside its pin and output hold repaired 30 ps beyond
+  the budgets in the timing ECO stage, `make signoff` from an empty
+  build folder in a clean clone with SIGNOFF PASS at both levels and
+  every own check passing (runs signoff-1.2c and release-1.2-final, with
+  the same final files), the hand-off package and the release bars.
+- Every pass-two load is checked for its read pacing, four beats of x
+  to each beat of C with neither stream ahead by more than one of its
+  whole bursts (Verification of the Engine, section 1).
 
-Open (`signoff/pending`):
-- The engine's whole sign-off failed in run release-1.2 on its port
-  buffer check at `rst_n`, and the flat port session without
-  reconvergence credit missed output hold at FF by up to 4.9 ps. The
-  timing ECO stage now mends both (layout release-1.2c, on which the
-  electrical and slack checks and every own check pass); the next step is
-  one `make signoff` at the present commit, then `make run-sums`, `make
-  handoff` and `make release` for release 1.2.
+Open (`signoff/pending`): nothing.
 
 Weaknesses, listed and not mended:
 - The exponential of the running sum has +19.4 ps of setup after the
-  tree in run release-1.2, under the 50 ps that its synthesis and
-  repair margins aim at (+67.3 ps in release 1.0); the routed engine
-  meets setup by +37.9 ps.
-- Mutant survivor 7 of the engine's draw changes the C stream's pacing
-  time after a burst cut at a 4 KB boundary; it changes only the order
-  of read requests, and no bench run tells it apart (run release-1.2).
+  tree in release 1.2's layout (run release-1.2), under the 50 ps that
+  its synthesis and repair margins aim at (+67.3 ps in release 1.0).
+  The routed engine meets setup by +31.6 ps (run release-1.2-final).
+- The engine's bench runs take 56 s in all in the sign-off, over the
+  40 s beyond which it notes that gatesim and mutants run slowly (run
+  release-1.2-final).
 - The engine bench cannot hold an initial state back during an earlier
   command's eight-chunk scan, because the loader takes the next command
   after that scan has ended; only the state-side unit bench checks that
   hold (`+fault=7` and the slot 7 check).
-- Release 1.1's handshake gating on the inputs' side (a transfer counts
-  only as the pin shows it) costs the ready and valid inputs slack: the
-  worst port figure without reconvergence credit fell from +80.8 to
-  +45.9 ps, at `m_axis_cpl_tready`, through a hold buffer of the ECO's
-  repair and the new gate (run release-1.1; `runs/eco-1.1.rst`,
-  section 3). Every port still meets its budget.
+- The handshake gating on the inputs' side (a transfer counts only as
+  the pin shows it, from release 1.1) costs the ready and valid inputs
+  slack. In release 1.1 the worst port figure without reconvergence
+  credit fell from +80.8 to +45.9 ps, at `m_axis_cpl_tready` (run
+  release-1.1; `runs/eco-1.1.rst`, section 3). In release 1.2 the worst
+  is +60.4 ps, at the B channel (run release-1.2-final).
 - The bench checks only "not before edge 3" for `arvalid`, `awvalid`,
   `wvalid` and `cpl_tvalid` after reset, as an idle engine raises them
   much later, and the first cycle in which `rready` or `bready` is 1
@@ -195,12 +198,22 @@ Weaknesses, listed and not mended:
   without a warning; every instance in the design gives two or three.
 - Release 1.0's GDS sums in `runs/release-1.0.sha256` carry that run's
   time stamps and cannot be rebuilt; its other files can.
-- The inputs' hold at FF against the flat run's reference, a tile
-  register, is met by 6.9 ps (5.3 ps in release 1.0), on the timing
-  ECO's repair beyond the budget (run release-1.1).
+- Against the flat run's reference, a tile register, the inputs meet
+  their hold at FF by 16.1 ps at worst (`scan_in[13]`) and the outputs
+  by 2.3 ps (`m_axi_wstrb[44]`), on the timing ECO's repair beyond the
+  budgets (run release-1.2-final).
 - The flat timing leaves the nets that reach a tile pin without their
   wires (447 drivers in part), so at the tiles' pins it differs from
-  the views by up to 103.2 ps (run release-1.0).
+  the views by up to 112.3 ps, under the check's margin of 120 ps (run
+  release-1.2-final; 103.2 ps in run release-1.0).
+- At the outputs the engine's Liberty view gives up to 9.4 ps more
+  setup slack than the flat engine at SS (`m_axi_wdata[271]`), so its
+  output setup is the more optimistic by that much; its hold there, and
+  both checks at the inputs, are the less optimistic (run
+  release-1.2-final; Integration of the Engine, section 7.3).
+- The hand-off manifest names the run's commit as "-", as it looks the
+  run up in `runs/runs.csv`, which gets the run's row only after the
+  run; the manifest's first line gives the commit that built it.
 - Synthesis and setup repair keep no margin of their own beyond the one
   now given to the running sum's exponential, so the top's other
   arithmetic leaves placement near the clock. In a second placement the
@@ -275,7 +288,8 @@ took 774 s, as every mutant runs the longer reset run. Since commit
 e156a38 `.ci/run` runs the test targets four at a time (`make -j 4`),
 and it passed in 16.8 minutes in a clean clone with an empty HOME,
 while a layout build shared the machine's cores, and in 13.8 minutes
-alone at commit 979ad92.
+alone at commit 979ad92. At commit a0e04dc it passed in 18.5 minutes
+in a clean clone with an empty HOME, beside a layout build.
 
 `make synth-units` synthesizes each unit of the top alone, as its own
 top, for its cell count. `make views-ssm_tile` builds the tile to GDS
@@ -302,8 +316,9 @@ count works on the tile and fails on the top (run drc-draws-1). On 15 cores, fro
 took 4 minutes, its sign-off 28, the top's build 14 and its sign-off
 116 minutes, 163 in all (run clean-signoff-2; 167 in run
 clean-signoff-3, 132 in run clean-signoff-4, 159 in run release-1.0,
-beside other work, and 193 in run release-1.1 with the ECO, where the
-1.1 engine's sign-off took 124 minutes), most of it the DRC of 628
+beside other work, 193 in run release-1.1 with the ECO, where the
+1.1 engine's sign-off took 124 minutes, 131 in run signoff-1.2c and 166
+in run release-1.2-final, beside a CI run for its first 18 minutes), most of it the DRC of 628
 windows and the constraint audit, which searches from
 each of the top's 1,325 port bits (the top's configuration gives its
 tools five times the command's time-outs for it). A level's sign-off
@@ -317,9 +332,10 @@ against the flat engine by port group (about 2 minutes), and `make
 handoff` packs the signed-off build for the chip into `build/handoff`
 with a manifest of sums (Integration of the Engine, section 7). Neither
 runs a layout stage. The hand-off checks the final files against the
-run's record of sums, `runs/RUN.sha256` (`HANDOFF_RUN`, release-1.2 by
+run's record of sums, `runs/RUN.sha256` (`HANDOFF_RUN`, release-1.2-final by
 default), which `make run-sums` writes after `make signoff` and which is
 committed with the run; without it the hand-off stops and says so. `make release` then runs `signoff run --release` at both
 levels, each into its own folder under `build/release`; a release is
 `make signoff`, `make run-sums`, `make handoff` and `make release` in a
-clean clone, one after the other (runs release-1.0 and release-1.1).
+clean clone, one after the other (runs release-1.0, release-1.1 and
+release-1.2-final).
