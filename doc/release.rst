@@ -58,8 +58,8 @@ the run records, gave the same verdicts and the same final files.
   and the port sessions without reconvergence credit with the judged
   handshake report.
 - The release bars (``signoff run --release``): SIGNOFF PASS at ``ssm_tile``
-  (29 checks passed, the record check included); the engine's run has
-  not ended at this commit.
+  (29 checks passed, the record check included) and at ``ssm_engine``
+  (31 checks passed), with nothing open.
 
 1.3 Figures
 -----------

@@ -266,9 +266,20 @@ credit. The hand-off packed 30 files::
   ssm_engine: GDS has shapes in the notch on 0 of 46 layers
   Hand-off: 30 files in build/handoff, commit a0e04dc
 
-The release bars of the tile passed::
+``make release`` ran from 20:09 to 22:30: the tile's release bars to
+20:42, the engine's from 20:42 (DRC 6,428 s, with a CI run sharing the
+cores from 21:06 to 21:27). Both passed, the record check comparing
+every figure with ``runs/signoff.csv``::
 
+  PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS ssm_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS ssm_engine: 31 passed; not applicable: frozen, antenna, faults
 
-The engine's release run had not ended when this record was written.
+``make check-views`` passed in the same build, with largest
+differences of 28.1 ps at the engine's ports (margin 40 ps) and 112.3 ps
+at the tiles' pins (margin 120 ps). No check failed in this run; the
+checks not applicable are those that the verdicts list. As in every
+run, DRC covered 628 of the engine's 3,136 windows and 36 of the tile's
+144.
 

@@ -40,4 +40,4 @@ release-1.1,2026-12-22,0ff5662,both,make signoff; make run-sums; make handoff; m
 release-1.2,2026-12-23,ade8145,both,layout; tile and engine sign-off; own checks,37.9,0,9.4,-,0,118741,16870.8,new engine layout from the RTL with the port reset change and both mends; tile SIGNOFF PASS (28); engine SIGNOFF FAIL (29 passed; electrical: rst_n port buffer); own checks pass but the port session without credit at FF (-4.9 ps hold at 21 outputs); SLVT 12.4% of logic cells
 release-1.2c,2026-12-23,6f1fbc5,ssm_engine,timing ECO stage with the rst_n buffer and 30 ps output hold margin; partial sign-off and own checks,31.6,0,9.4,-,-,118875,-,signoff --only lock rebuilt parasitics electrical slack: all pass; every own check passes (ports without credit at FF +2.3 ps); no whole sign-off; release-1.2b (15 ps margin) left 7 outputs at up to -1.9 ps
 signoff-1.2c,2026-12-23,19902fc,both,make signoff,31.6,0,9.4,-,0,118875,16879.2,one call of make signoff from an empty build folder in a clean clone (131 min) with --record; tile SIGNOFF PASS (28); engine SIGNOFF PASS (30); every own check passes (ports without credit at FF +2.3 ps; flat hold at FF +8.2 ps); build lost with the machine before the hand-off
-release-1.2-final,2026-12-23,a0e04dc,both,make signoff; make run-sums; make handoff; make release,31.6,0,9.4,-,0,118875,16879.2,one call of make signoff from an empty build folder in a clean clone (166 min) with --record: tile SIGNOFF PASS (28); engine SIGNOFF PASS (30); every own check passes; same final files as signoff-1.2c; hand-off package of 30 files; views check 28.1 / 112.3 ps; release bars: tile SIGNOFF PASS (29 checks); engine running
+release-1.2-final,2026-12-23,a0e04dc,both,make signoff; make run-sums; make handoff; make release,31.6,0,9.4,-,0,118875,16879.2,one call of make signoff from an empty build folder in a clean clone (166 min) with --record: tile SIGNOFF PASS (28); engine SIGNOFF PASS (30); every own check passes; same final files as signoff-1.2c; hand-off package of 30 files; views check 28.1 / 112.3 ps; release bars: SIGNOFF PASS at the tile (29 checks) and the engine (31 checks)

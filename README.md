@@ -22,7 +22,7 @@ those of earlier releases are in `doc/pictures/`.
 
 ## Targets and results
 
-**Release 1.2 is signed off at both levels; its release bars have passed at the tile.** The engine is laid out anew from the
+**Release 1.2 is signed off.** The engine is laid out anew from the
 RTL, which now carries release 1.1's port reset change, the split of
 every burst at a 4 KB boundary and the mend of the hang of a command
 with an initial state behind a command whose last group is one chunk
@@ -33,22 +33,21 @@ an empty build folder, gave SIGNOFF PASS at both levels, and every own
 check passed: first at commit 19902fc (run signoff-1.2c, whose build
 was lost with its machine), then at commit a0e04dc (run
 release-1.2-final), with the same final files. Run release-1.2-final
-went on with `make run-sums`, `make handoff` and `make release`; at
-this commit the tile's release bars have passed and the engine's run
-has not ended. Nothing stands in
+went on with `make run-sums`, `make handoff` and `make release`, which
+gave SIGNOFF PASS with `--release` at both levels. Nothing stands in
 `signoff/pending`. The figures of releases 1.1 and 1.0 are in the
 release notes, sections 2 and 3.
 
 The table gives each target against run release-1.2-final (commit
-a0e04dc), with its records in `runs/release-1.2.rst` (section 10),
-`runs/runs.csv` and `runs/signoff.csv`; run signoff-1.2c gave the same
-figures.
+a0e04dc), with its records in `runs/release-1.2.rst` (sections 10 and
+11), `runs/runs.csv` and `runs/signoff.csv`; run signoff-1.2c recorded
+the same sign-off figures and built the same final files.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | release-1.2-final, a0e04dc |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-1.2-final, a0e04dc |
-| Release bars, tile / engine | SIGNOFF PASS with `--release` | tile SIGNOFF PASS, 29 checks; engine running | release-1.2-final, a0e04dc |
+| Release bars, tile / engine | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 / 31 checks | release-1.2-final, a0e04dc |
 | Engine setup at SS / hold, routed | >= 0 ps | +31.6 ps / +9.4 ps | release-1.2-final, a0e04dc |
 | SLVT share of the logic cells, engine / tile | <= 25% | 12.4% of 118,875 / 5.2% of 50,189 | release-1.2-final, a0e04dc |
 | SLVT share, release 1.1's engine | <= 25% | 13.3% of 111,248 (11.6% with fill, decap and tap cells counted) | rebuild of release 1.1 at 17b001c |
@@ -78,8 +77,10 @@ now hold both outlines. An RTL change needs a reason from a report, a
 review or a failing test. Since the freeze the top's storage has got
 clock gates (Design Review of the Engine, finding F1), and the
 collector's row-control assertion compares the row mode only while a
-descriptor is held (finding F5). The tile's RTL and netlist are those
-signed off before.
+descriptor is held (finding F5). Release 1.1 added a reset
+synchronizer to each strip of handshake pins, and release 1.2 cuts
+every burst at a 4 KB boundary and mends the slot 7 hold of a command's
+initial state. The tile's RTL and netlist are those signed off before.
 
 ## Status
 
@@ -289,7 +290,8 @@ e156a38 `.ci/run` runs the test targets four at a time (`make -j 4`),
 and it passed in 16.8 minutes in a clean clone with an empty HOME,
 while a layout build shared the machine's cores, and in 13.8 minutes
 alone at commit 979ad92. At commit a0e04dc it passed in 18.5 minutes
-in a clean clone with an empty HOME, beside a layout build.
+in a clean clone with an empty HOME, beside a layout build, and at
+commit 3769d78 in 20.5 minutes, beside the engine's release run.
 
 `make synth-units` synthesizes each unit of the top alone, as its own
 top, for its cell count. `make views-ssm_tile` builds the tile to GDS
