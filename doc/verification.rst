@@ -524,10 +524,10 @@ DRC window count         window files of the sign-off  an empty run folder, and 
                                                        is a die-wide wire
 Equivalence of the top's each unit of the top          a unit netlist with one AND
 units                    synthesized alone             gate made an OR
-Port logs (``make        the seven bench runs on the   a loader copy whose read
-port-traces``), compared RTL or on netlists            pacing breaks ties the other
-between two designs                                    way: every run passes, every
-                                                       log differs
+Port logs                the seven bench runs on the   a loader copy whose read
+(``make port-traces``),  RTL or on netlists            pacing breaks ties the other
+compared between two                                   way: every run passes, every
+designs                                                log differs
 ======================== ============================= ============================
 
 The four-state runs hold every input idle, so they check only the
